@@ -188,10 +188,11 @@ luma mux word and ends with one window that empties the pipeline.
 ===== ================================ ================================= ==================================
 Phase Entropy decoder (group w)        Reconstruction (group w - 1)      History and line buffer
 ===== ================================ ================================= ==================================
-0     predicted sizes; Co mux word     predict pixel 0                   insert pixel 2 of group w - 2;
-                                                                         write it
+0     luma predicted sizes; Co mux     predict pixel 0                   insert pixel 2 of group w - 2;
+      word; hold luma prefix bits                                        write it
 1     Cg mux word; luma prefix and     reconstruct pixel 0               look up index 0; read ahead
-      flatness bits
+      flatness bits; chroma predicted
+      sizes; hold chroma prefix bits
 2     luma residual 0 or index 0;      predict pixel 1                   look up index 1; write pixel 0
       chroma prefixes or indices
 3     residuals                        reconstruct pixel 1               look up index 2; read ahead
@@ -206,8 +207,19 @@ The reconstruction loop is two cycles: the last pixel of a group, its
 history lookup and the above-row pixels reach the prediction of the next
 group's first pixel in the following cycle. Rate control uses phases 0 to
 4 for the group parsed in the previous window. Its range selection is
-multiplied out over phases 4, 5 and 0 and taken in phase 1, before the
-next group's rate control needs it in phase 3.
+multiplied out over phases 4, 5 and 0, with each partial product added in
+the phase after it, and the range is taken in phase 2, before the next
+group's rate control needs it in phase 3.
+
+Every step of the entropy decoder that reads a prefix takes its ten bits
+from a register loaded in the phase before, so the funnel shift is not in
+the prefix and pointer loop. Cg takes its mux word in that phase, and its
+bits are then taken from the refilled words. Each residual is sized in the
+cycle after it is parsed, so the last chroma residual of a group is sized
+in phase 0 and chroma takes its predicted sizes in phase 1. The size that
+rate control compares with its targets is summed in phase 1 from the
+largest required size of each unit. None of this changes the window: a
+row of 512 pixels still takes 1,026 cycles.
 
 The previous row lives in ``u_lb_mem`` (512 words of 32 bits, Y in
 [25:18], Co in [17:9], Cg in [8:0]). Writes take the even phases and reads
@@ -324,14 +336,21 @@ Throughput with 30% stalls     2.12 to 2.15 cycles per pixel
 Corrupted expected pixel       detected, runner exits 1
 Damaged stream                 decode_error raised, pixels mismatch, the
                                next frame decodes correctly
-Cell count (Yosys, SRAM as a   19,969 cells at 512 pixels (21,266 before
-black box)                     the blends were shared), 3,540 flops
+Cell count (Yosys, SRAM as a   20,416 cells at 512 pixels, 3,655 flops
+black box)                     (19,969 and 3,540 before the paths were
+                               pipelined)
 Cell count (flow synthesis,    25,991 cells at 512 pixels without buffers
-engine alone)                  and ties (27,902 before)
+engine alone)                  and ties (27,902 before), not repeated since
+                               the paths were pipelined
 Setup at slow corner, no wire  worst slack +0.46 ns at 512 pixels after
 load (OpenROAD, 5% derate,     resizing and buffering with a 0.5 ns margin,
 0.25 ns uncertainty)           and +2.69 ns into the line-buffer launch
-                               registers
+                               registers, before the paths were pipelined
+Register-to-register arrival,  6.83 ns at most (8.72 ns before the paths
+slow corner, no wire load      were pipelined). By unit: history update
+(Yosys and ABC at 8.333 ns,    6.83, prediction 6.39, entropy decoder 5.82,
+OpenROAD buffering, no         rate control 5.74. 351 endpoints arrive
+resizing, 5% derate)           after 5.0 ns (613 before)
 ============================== ===============================================
 
 Known differences
@@ -344,9 +363,13 @@ remain:
   the flow's synthesis the prediction datapath takes about 8,200 cells, the
   entropy decoder 6,400, the history 4,900, rate control 4,500 and the
   working registers with the colour conversion 1,900.
-* Without wires the worst setup slack is +0.46 ns, so the paths that
-  placement lengthens by about 0.6 ns can still fail. The worst are the
-  entropy decoder's prefix step (pointer to consumed bits) and the history
-  update (compare, first match and shift enables).
+* Without wires and without resizing, the longest register-to-register
+  path still arrives at 6.83 ns, longer than the 5.0 ns that leaves room for
+  wires on the chip. It is the history insert of a group's third pixel in
+  phase 0 (compare, first match and shift enables). That pixel is
+  reconstructed only in phase 5 and must be in the history before the next
+  group's first lookup in phase 1, so the insert cannot move to another
+  phase without changing the window. The blends and the offset sum of the
+  prediction arrive at 6.2 to 6.4 ns.
 * The 384-pixel build was simulated but not synthesized since the changes.
 * No gate-level simulation was run.

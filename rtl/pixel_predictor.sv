@@ -196,18 +196,32 @@ module pixel_predictor
 
   // history lookup
   // Entries 25 to 31 of a line after the first are the seven pixels above
-  // the group, from x - 2 (clamped to the slice) onwards.
+  // the group, from x - 2 (clamped to the slice) onwards. The index for
+  // phases 1 to 3 is registered in the phase before, so only the entry
+  // select remains in the lookup path.
   logic [4:0]  lookup_index;
   logic        lookup_above;
   logic [3:0]  above_index;
+  logic [4:0]  index_next;
   logic [3:0]  above_base;
   logic [25:0] lookup_pixel;
 
-  assign lookup_index = (phase == 3'd1) ? recon_index[0] : (phase == 3'd2) ? recon_index[1] : recon_index[2];
-  assign lookup_above = !recon_first_line & (lookup_index >= 5'(SHARED));
+  assign index_next = (phase == 3'd0) ? recon_index[0] : (phase == 3'd1) ? recon_index[1] : recon_index[2];
   assign above_base = (recon_line_start ? 4'd6 : recon_line_end ? 4'(6 + END_SHIFT) : 4'd8)
-                      + ((phase == 3'd1) ? 4'd0 : 4'd1);
-  assign above_index = above_base - 4'(lookup_index - 5'(SHARED));
+                      + ((phase == 3'd0) ? 4'd0 : 4'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_index <= '0;
+      lookup_above <= 1'b0;
+      above_index <= '0;
+    end else if (advance) begin
+      lookup_index <= index_next;
+      lookup_above <= !recon_first_line & (index_next >= 5'(SHARED));
+      above_index <= above_base - 4'(index_next - 5'(SHARED));
+    end
+  end
+
   assign history_index = lookup_index;
   assign lookup_pixel = lookup_above ? above[above_index] : history_lookup;
 

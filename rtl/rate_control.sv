@@ -84,7 +84,9 @@ module rate_control (
   logic               offset_clamp;
   logic [10:0]        pixel_count;
   logic [1:0]         prev_pixels;
-  logic [3:0]         prev_range;
+  logic [4:0]         range_min_qp;
+  logic [4:0]         range_max_qp;
+  logic signed [6:0]  range_bpg_offset;
   logic [4:0]         st_qp;
   logic [4:0]         prev_qp;
   logic [6:0]         rc_size_group;
@@ -132,6 +134,26 @@ module rate_control (
     bpg_target = bpg_target - $signed({3'd0, slice_bpg_offset[15:11]});
   end
 
+  // bits removed for the group
+  // They are found in step 0 from the pixel count before it moves, which
+  // keeps the count adder out of the fullness sum in step 1.
+  logic [11:0]        count_after;
+  logic [11:0]        removal_excess;
+  logic [1:0]         removed;
+  logic [1:0]         removed_held;
+
+  assign count_after = {1'b0, pixel_count} + {10'd0, rc_pixels};
+  assign removal_excess = count_after - {2'b00, initial_xmit_delay} + 12'd1;
+
+  always_comb begin
+    if (count_after < {2'b00, initial_xmit_delay})
+      removed = 2'd0;
+    else if (removal_excess > {10'd0, rc_pixels})
+      removed = rc_pixels;
+    else
+      removed = removal_excess[1:0];
+  end
+
   logic signed [22:0] increment_held;
   logic signed [7:0]  bpg_target_held;
 
@@ -143,6 +165,7 @@ module rate_control (
       increment_held <= '0;
       bpg_target_held <= '0;
       prev_pixels <= '0;
+      removed_held <= '0;
     end else if (frame_start) begin
       scale <= '0;
       scale_counter <= '0;
@@ -150,10 +173,12 @@ module rate_control (
       increment_held <= '0;
       bpg_target_held <= '0;
       prev_pixels <= '0;
+      removed_held <= '0;
     end else if (step0) begin
       increment_held <= increment;
       bpg_target_held <= bpg_target;
       prev_pixels <= rc_pixels;
+      removed_held <= removed;
       if (start_increment) begin
         scale <= 6'd9;
         scale_counter <= '0;
@@ -178,24 +203,10 @@ module rate_control (
   logic signed [17:0] offset_sum;
   logic signed [12:0] offset_carry;
   logic               offset_below;
-  logic [11:0]        count_after;
-  logic [11:0]        removal_excess;
-  logic [1:0]         removed;
 
   assign fraction_sum = $signed({13'd0, throttle_fraction}) + increment_held;
   assign offset_sum = xform_offset + offset_carry;
   assign offset_below = offset_sum < $signed({2'b00, final_offset});
-  assign count_after = {1'b0, pixel_count} + {10'd0, rc_pixels};
-  assign removal_excess = count_after - {2'b00, initial_xmit_delay} + 12'd1;
-
-  always_comb begin
-    if (count_after < {2'b00, initial_xmit_delay})
-      removed = 2'd0;
-    else if (removal_excess > {10'd0, rc_pixels})
-      removed = rc_pixels;
-    else
-      removed = removal_excess[1:0];
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -216,7 +227,7 @@ module rate_control (
       throttle_fraction <= fraction_sum[10:0];
       offset_carry <= fraction_sum[23:11];
       pixel_count <= count_after[11] ? 11'h7ff : count_after[10:0];
-      buffer_fullness <= buffer_fullness + $signed({11'd0, rc_coded_bits}) - $signed({13'd0, removed, 3'd0});
+      buffer_fullness <= buffer_fullness + $signed({11'd0, rc_coded_bits}) - $signed({13'd0, removed_held, 3'd0});
     end else if (step2) begin
       offset_clamp <= offset_clamp | offset_below;
       if ((offset_clamp | offset_below) && !offset_below)
@@ -227,10 +238,6 @@ module rate_control (
   end
 
   // step 3: targets and bit-save state
-  logic [15:0]        range_entry;
-  logic [4:0]         range_min_qp;
-  logic [4:0]         range_max_qp;
-  logic signed [6:0]  range_bpg_offset;
   logic [4:0]         top_max_qp;
   logic signed [19:0] model_sum;
   logic signed [9:0]  target_raw;
@@ -240,10 +247,6 @@ module rate_control (
   logic signed [9:0]  target_low_raw;
   logic [6:0]         activity;
 
-  assign range_entry = range_table[prev_range*16 +: 16];
-  assign range_min_qp = range_entry[15:11];
-  assign range_max_qp = range_entry[10:6];
-  assign range_bpg_offset = $signed({range_entry[5], range_entry[5:0]});
   assign top_max_qp = range_table[14*16+6 +: 5];
   assign model_sum = $signed({buffer_fullness[17], buffer_fullness[17], buffer_fullness})
                      + $signed({xform_offset[17], xform_offset[17], xform_offset})
@@ -449,84 +452,117 @@ module rate_control (
   end
 
   // multiply the model fullness by the scale
-  logic signed [26:0] product;
+  // Two scale bits a phase, in phases 4, 5 and 0. Each partial product is
+  // registered and added in the phase after it, so the product is complete
+  // in phase 1 and the range is taken in phase 2. The product starts from
+  // eight times the model size less one, so that its upper bits are the
+  // model level without another adder.
+  logic signed [27:0] product;
+  logic signed [26:0] partial;
+  logic signed [26:0] partial_next;
   logic [1:0]         scale_bits;
-  logic               product_valid;
+  logic signed [19:0] model_sum_held;
   logic               multiply_pending;
+  logic               multiply_last;
+  logic               product_valid;
 
-  always_comb begin
-    case (phase)
-      3'd4: scale_bits = scale[1:0];
-      3'd5: scale_bits = scale[3:2];
-      default: scale_bits = scale[5:4];
-    endcase
+  // select the scale bits of the next phase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      scale_bits <= '0;
+    else if (advance)
+      case (phase)
+        3'd3: scale_bits <= scale[1:0];
+        3'd4: scale_bits <= scale[3:2];
+        default: scale_bits <= scale[5:4];
+      endcase
   end
 
-  logic signed [19:0] model_sum_held;
-  logic signed [26:0] partial_held;
-
-  assign partial_held = $signed({{7{model_sum_held[19]}}, model_sum_held}) * $signed({1'b0, scale_bits});
+  assign partial_next = $signed({{7{model_sum_held[19]}}, model_sum_held}) * $signed({1'b0, scale_bits});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
+      partial <= '0;
       model_sum_held <= '0;
-      product_valid <= 1'b0;
       multiply_pending <= 1'b0;
+      multiply_last <= 1'b0;
+      product_valid <= 1'b0;
     end else if (frame_start) begin
       product <= '0;
+      partial <= '0;
       model_sum_held <= '0;
-      product_valid <= 1'b0;
       multiply_pending <= 1'b0;
+      multiply_last <= 1'b0;
+      product_valid <= 1'b0;
     end else if (advance && rc_active && phase == 3'd3) begin
       model_sum_held <= model_sum;
     end else if (advance && rc_active && phase == 3'd4) begin
-      product <= partial_held;
+      partial <= partial_next;
     end else if (advance && rc_active && phase == 3'd5) begin
-      product <= product + (partial_held <<< 2);
+      product <= $signed({partial[26], partial}) + $signed({9'd0, rc_model_size, 3'd0}) - 28'sd8;
+      partial <= partial_next <<< 2;
       multiply_pending <= 1'b1;
     end else if (advance && phase == 3'd0) begin
-      if (multiply_pending)
-        product <= product + (partial_held <<< 4);
-      product_valid <= multiply_pending;
+      if (multiply_pending) begin
+        product <= product + $signed({partial[26], partial});
+        partial <= partial_next <<< 4;
+      end
+      multiply_last <= multiply_pending;
       multiply_pending <= 1'b0;
     end else if (advance && phase == 3'd1) begin
+      if (multiply_last)
+        product <= product + $signed({partial[26], partial});
+      product_valid <= multiply_last;
+      multiply_last <= 1'b0;
+    end else if (advance && phase == 3'd2) begin
       product_valid <= 1'b0;
     end
   end
 
   // select the range for the next group
-  logic signed [23:0] model_fullness;
+  // The thresholds are compared side by side and the highest range that
+  // passes selects its table entry directly. A group with no product before
+  // it, the first of the frame, takes range 0.
   logic signed [24:0] model_level;
   logic signed [18:0] threshold_level;
-  logic [3:0]         range_found;
+  logic [14:0]        range_pass;
+  logic [14:0]        range_select;
+  logic [15:0]        range_entry;
 
-  assign model_fullness = product[26:3];
-  assign model_level = $signed({model_fullness[23], model_fullness}) + $signed({9'd0, rc_model_size}) - 25'sd1;
+  assign model_level = product[27:3];
   assign threshold_level = model_level[24:6];
 
   always_comb begin
-    range_found = 4'd0;
-    for (int index = 1; index < 15; index++) begin
-      if (!model_level[24] && threshold_level >= $signed({11'd0, buf_thresh[(index-1)*8 +: 8]}))
-        range_found = 4'(index);
-    end
+    range_pass[0] = 1'b1;
+    for (int index = 1; index < 15; index++)
+      range_pass[index] = !model_level[24] && threshold_level >= $signed({11'd0, buf_thresh[(index-1)*8 +: 8]});
+    for (int index = 0; index < 15; index++)
+      range_select[index] = range_pass[index] & ((range_pass >> (index + 1)) == 15'd0);
+    range_entry = '0;
+    for (int index = 0; index < 15; index++)
+      range_entry = range_entry | (range_select[index] ? range_table[index*16 +: 16] : 16'd0);
+    if (!product_valid)
+      range_entry = range_table[15:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      prev_range <= '0;
-    else if (frame_start)
-      prev_range <= '0;
-    else if (advance && phase == 3'd1 && product_valid)
-      prev_range <= range_found;
+    if (!rst_n) begin
+      range_min_qp <= '0;
+      range_max_qp <= '0;
+      range_bpg_offset <= '0;
+    end else if (advance && phase == 3'd2) begin
+      range_min_qp <= range_entry[15:11];
+      range_max_qp <= range_entry[10:6];
+      range_bpg_offset <= $signed({range_entry[5], range_entry[5:0]});
+    end
   end
 
   // report faults
   logic model_overflow;
   logic underflow;
 
-  assign model_overflow = advance & (phase == 3'd1) & product_valid & (model_fullness > 24'sd0);
+  assign model_overflow = advance & (phase == 3'd2) & product_valid & (model_level >= $signed({9'd0, rc_model_size}));
   assign underflow = step3 & buffer_fullness[17];
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -264,7 +264,44 @@ module substream_demux (
     end
   end
 
+  // hold the prefix bits a phase ahead
+  // Each prefix is read from bits held in the phase before its step, which
+  // keeps the funnel shift out of the prefix and pointer loop. Cg takes its
+  // mux word in that phase, so its bits come from the refilled pair.
+  logic [9:0]  prefix_bits [3];
+  logic [1:0]  flat_held;
+  logic [2:0]  flat_raw_held;
+  logic        cg_spent;
+  logic [47:0] cg_base;
+  logic [5:0]  cg_pointer;
+  logic [60:0] cg_refilled;
+  logic [WINDOW-1:0] cg_window;
+
+  assign cg_spent = pointer[2] >= 6'(MUX_WORD);
+  assign cg_base = (fill[2] == 7'd0) ? mux_word : cg_spent ? word_second[2] : word_first[2];
+  assign cg_pointer = (fill[2] == 7'd0) ? 6'd0 : cg_spent ? pointer[2] - 6'(MUX_WORD) : pointer[2];
+  assign cg_refilled = {cg_base, mux_word[47 -: WINDOW]};
+  assign cg_window = need[2] ? cg_refilled[6'd60 - cg_pointer -: WINDOW] : window[2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int unit = 0; unit < 3; unit++)
+        prefix_bits[unit] <= '0;
+      flat_held <= '0;
+      flat_raw_held <= '0;
+    end else if (advance && phase == 3'd0) begin
+      prefix_bits[0] <= window[0][4'(WINDOW-1) - {2'd0, flat_bits} -: 10];
+      flat_held <= flat_bits;
+      flat_raw_held <= window[0][WINDOW-1 -: 3];
+    end else if (advance && phase == 3'd1) begin
+      prefix_bits[1] <= window[1][WINDOW-1 -: 10];
+      prefix_bits[2] <= cg_window[WINDOW-1 -: 10];
+    end
+  end
+
   // predicted sizes for this group
+  // Luma takes them in phase 0 and chroma in phase 1, after the last chroma
+  // residual of the group before has been sized.
   logic [3:0] predicted_size [3];
   logic [3:0] adjusted_size [3];
   logic [3:0] max_size [3];
@@ -277,7 +314,7 @@ module substream_demux (
         max_size[unit] <= '0;
         max_prefix[unit] <= '0;
       end
-    end else if (advance && vld_active && phase == 3'd0) begin
+    end else if (advance && vld_active && (phase == 3'd0 || phase == 3'd1)) begin
       for (int unit = 0; unit < 3; unit++) begin
         logic [3:0] level_now;
         logic [3:0] level_before;
@@ -295,9 +332,11 @@ module substream_demux (
           size_clamped = size_limit - 4'd1;
         else
           size_clamped = size_guess[3:0];
-        adjusted_size[unit] <= size_clamped;
-        max_size[unit] <= size_limit;
-        max_prefix[unit] <= size_limit + ((unit == 0) ? 4'd1 : 4'd0) - size_clamped;
+        if ((unit == 0) == (phase == 3'd0)) begin
+          adjusted_size[unit] <= size_clamped;
+          max_size[unit] <= size_limit;
+          max_prefix[unit] <= size_limit + ((unit == 0) ? 4'd1 : 4'd0) - size_clamped;
+        end
       end
     end
   end
@@ -317,7 +356,7 @@ module substream_demux (
   logic [3:0] luma_size_now;
 
   assign flat_strobe = advance & vld_active & (phase == 3'd1);
-  assign flat_raw = window[0][WINDOW-1 -: 3];
+  assign flat_raw = flat_raw_held;
 
   assign prefix_step[0] = vld_active & (phase == 3'd1);
   assign prefix_step[1] = vld_active & (phase == 3'd2);
@@ -332,9 +371,7 @@ module substream_demux (
 
   always_comb begin
     for (int unit = 0; unit < 3; unit++) begin
-      logic [3:0] start;
-      start = (unit == 0) ? {2'd0, flat_bits} : 4'd0;
-      zeros[unit] = leading_zeros(window[unit][4'(WINDOW-1) - start -: 10]);
+      zeros[unit] = leading_zeros(prefix_bits[unit]);
       terminated[unit] = zeros[unit] < max_prefix[unit];
       prefix[unit] = terminated[unit] ? zeros[unit] : max_prefix[unit];
       prefix_length[unit] = terminated[unit] ? {1'b0, zeros[unit]} + 5'd1 : {1'b0, max_prefix[unit]};
@@ -400,7 +437,7 @@ module substream_demux (
     for (int unit = 0; unit < 3; unit++)
       consume[unit] = 5'd0;
     if (prefix_step[0])
-      consume[0] = {3'd0, flat_bits} + prefix_length[0];
+      consume[0] = {3'd0, flat_held} + prefix_length[0];
     if (vld_active && phase == 3'd2 && history) begin
       for (int unit = 0; unit < 3; unit++)
         consume[unit] = 5'd5;
@@ -415,10 +452,6 @@ module substream_demux (
   end
 
   // unit state
-  logic [3:0] required_max [3];
-  logic [5:0] required_sum [3];
-  logic [4:0] rc_size_unit [3];
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       history <= 1'b0;
@@ -426,57 +459,77 @@ module substream_demux (
       for (int unit = 0; unit < 3; unit++) begin
         size[unit] <= '0;
         index[unit] <= '0;
-        predicted_size[unit] <= '0;
-        required_max[unit] <= '0;
-        required_sum[unit] <= '0;
-        rc_size_unit[unit] <= '0;
         for (int k = 0; k < 3; k++)
           residual[unit][k] <= '0;
       end
     end else if (frame_start) begin
       history <= 1'b0;
-      for (int unit = 0; unit < 3; unit++)
-        predicted_size[unit] <= '0;
     end else if (advance) begin
       if (prefix_step[0]) begin
         history <= history_now;
         size[0] <= luma_size_now;
         midpoint[0] <= !history_now & (luma_size_now == max_size[0]);
-        required_sum[0] <= 6'd2;
-        required_max[0] <= 4'd0;
-        if (history_now)
-          rc_size_unit[0] <= 5'd16;
       end
       if (prefix_step[1] && !history) begin
         for (int unit = 1; unit < 3; unit++) begin
           size[unit] <= adjusted_size[unit] + prefix[unit];
           midpoint[unit] <= (adjusted_size[unit] + prefix[unit]) == max_size[unit];
-          required_sum[unit] <= 6'd2;
-          required_max[unit] <= 4'd0;
         end
       end
       if (vld_active && phase == 3'd2 && history) begin
         for (int unit = 0; unit < 3; unit++)
           index[unit] <= window[unit][WINDOW-1 -: 5];
-        rc_size_unit[1] <= 5'd0;
-        rc_size_unit[2] <= 5'd0;
       end
       for (int unit = 0; unit < 3; unit++) begin
-        if (residual_step[unit]) begin
+        if (residual_step[unit])
+          residual[unit][residual_number[unit]] <= residual_value[unit];
+      end
+    end
+  end
+
+  // size each residual in the cycle after its step
+  // The last chroma residual of a group is sized in phase 0, before chroma
+  // takes its predicted sizes in phase 1.
+  logic [2:0] sizing;
+  logic [1:0] sizing_number [3];
+  logic [8:0] sizing_value [3];
+  logic [3:0] required_max [3];
+  logic [5:0] required_sum [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sizing <= '0;
+      for (int unit = 0; unit < 3; unit++) begin
+        sizing_number[unit] <= '0;
+        sizing_value[unit] <= '0;
+        predicted_size[unit] <= '0;
+        required_max[unit] <= '0;
+        required_sum[unit] <= '0;
+      end
+    end else if (frame_start) begin
+      sizing <= '0;
+      for (int unit = 0; unit < 3; unit++)
+        predicted_size[unit] <= '0;
+    end else begin
+      for (int unit = 0; unit < 3; unit++) begin
+        sizing[unit] <= advance & residual_step[unit];
+        if (advance && residual_step[unit]) begin
+          sizing_number[unit] <= residual_number[unit];
+          sizing_value[unit] <= residual_value[unit];
+        end
+        if (sizing[unit]) begin
           logic [3:0] required;
           logic [5:0] sum_next;
-          logic [3:0] max_next;
-          required = 4'd0;
-          required = midpoint[unit] ? size[unit] : residual_size(residual_value[unit]);
-          sum_next = required_sum[unit] + {2'd0, required} + ((residual_number[unit] == 2'd2) ? {2'd0, required} : 6'd0);
-          max_next = (required > required_max[unit]) ? required : required_max[unit];
-          residual[unit][residual_number[unit]] <= residual_value[unit];
+          required = midpoint[unit] ? size[unit] : residual_size(sizing_value[unit]);
+          sum_next = required_sum[unit] + {2'd0, required} + ((sizing_number[unit] == 2'd2) ? {2'd0, required} : 6'd0);
           required_sum[unit] <= sum_next;
-          required_max[unit] <= max_next;
-          if (residual_number[unit] == 2'd2) begin
+          if (required > required_max[unit])
+            required_max[unit] <= required;
+          if (sizing_number[unit] == 2'd2)
             predicted_size[unit] <= sum_next[5:2];
-            rc_size_unit[unit] <= 5'(max_next * 3 + 1);
-          end
+        end else if (advance && ((unit == 0) ? prefix_step[0] : (prefix_step[unit] && !history))) begin
+          required_sum[unit] <= 6'd2;
+          required_max[unit] <= 4'd0;
         end
       end
     end
@@ -486,41 +539,47 @@ module substream_demux (
   logic [6:0] coded_bits;
   logic [6:0] coded_final;
   logic [6:0] consumed;
-  logic [6:0] rc_size_final;
-  logic [4:0] rc_size_last [3];
+  logic [4:0] consume_held [3];
+  logic [6:0] rc_size_now;
 
   // count the coded bits one cycle behind the parse
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      consumed <= '0;
-    else if (frame_start)
-      consumed <= '0;
-    else if (advance)
-      consumed <= {2'd0, consume[0]} + {2'd0, consume[1]} + {2'd0, consume[2]};
-  end
-
-  assign coded_final = coded_bits + consumed;
-
-  always_comb begin
-    for (int unit = 0; unit < 3; unit++) begin
-      logic [3:0] required;
-      logic [3:0] largest;
-      required = midpoint[unit] ? size[unit] : residual_size(residual_value[unit]);
-      largest = (required > required_max[unit]) ? required : required_max[unit];
-      if (residual_step[unit] && residual_number[unit] == 2'd2 && unit != 0)
-        rc_size_last[unit] = 5'(largest * 3 + 1);
-      else
-        rc_size_last[unit] = rc_size_unit[unit];
+    if (!rst_n) begin
+      for (int unit = 0; unit < 3; unit++)
+        consume_held[unit] <= '0;
+    end else if (frame_start) begin
+      for (int unit = 0; unit < 3; unit++)
+        consume_held[unit] <= '0;
+    end else if (advance) begin
+      for (int unit = 0; unit < 3; unit++)
+        consume_held[unit] <= consume[unit];
     end
   end
 
-  assign rc_size_final = {2'd0, rc_size_last[0]} + {2'd0, rc_size_last[1]} + {2'd0, rc_size_last[2]};
+  assign consumed = {2'd0, consume_held[0]} + {2'd0, consume_held[1]} + {2'd0, consume_held[2]};
+  assign coded_final = coded_bits + consumed;
+
+  // take the rate-control size in phase 1, once every residual is sized
+  always_comb begin
+    rc_size_now = 7'd16;
+    if (!history) begin
+      rc_size_now = 7'd3;
+      for (int unit = 0; unit < 3; unit++)
+        rc_size_now = rc_size_now + {3'd0, required_max[unit]} + {2'd0, required_max[unit], 1'b0};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      summary_rc_size <= '0;
+    else if (advance && phase == 3'd1)
+      summary_rc_size <= rc_size_now;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coded_bits <= '0;
       summary_coded_bits <= '0;
-      summary_rc_size <= '0;
       summary_history <= 1'b0;
       summary_midpoint_units <= '0;
       record_level[0] <= '0;
@@ -537,7 +596,6 @@ module substream_demux (
     end else if (advance && vld_active) begin
       coded_bits <= coded_final;
       if (phase == 3'd5) begin
-        summary_rc_size <= rc_size_final;
         summary_history <= history;
         summary_midpoint_units <= 2'({1'b0, midpoint[0]} + {1'b0, midpoint[1]} + {1'b0, midpoint[2]});
         record_level[0] <= qlevel(master_qp, 1'b0);
