@@ -15,14 +15,19 @@ LINE_CLOCKS = lanes.line_beats(SLICE_WIDTH) // 2
 RESET_TIMING = dict(zip(TIMING_FIELDS, (8, 16, LINE_CLOCKS, 464 if SLICES == 3 else 348, 4, 24, 1536, 1596)))
 
 
-def picture_params(height):
-    return dsc.default_params(pic_height=height, slice_width=SLICE_WIDTH)
+def picture_params(height, rate=None):
+    """The parameter set for a picture height, with rate-control values changed as rate gives."""
+    params = dsc.default_params(pic_height=height, slice_width=SLICE_WIDTH)
+    if rate:
+        params.update(rate)
+        params = dsc.derive(params)
+    return params
 
 
-def config_registers(height, weights, timing):
-    """The 112 register values for a picture height, filter weights and panel timing."""
+def config_registers(height, weights, timing, rate=None):
+    """The 112 register values for a picture height, filter weights, panel timing and rate control."""
     values = [0] * REGISTERS
-    decoder = dsc.registers(picture_params(height))
+    decoder = dsc.registers(picture_params(height, rate))
     for address, value in decoder.items():
         values[address] = value
     red = weights["red"]
@@ -36,10 +41,10 @@ def split_slices(picture):
     return [[row[k * SLICE_WIDTH:(k + 1) * SLICE_WIDTH] for row in picture] for k in range(SLICES)]
 
 
-def encode_picture(picture):
+def encode_picture(picture, rate=None):
     """Encode each slice; return chunks[row][slice] as bit strings of CHUNK_BITS."""
     height = len(picture)
-    params = picture_params(height)
+    params = picture_params(height, rate)
     chunk_bytes = params["chunk_bytes"]
     chunks = [[None] * SLICES for _ in range(height)]
     for index, rows in enumerate(split_slices(picture)):

@@ -33,8 +33,10 @@ module hydrangea_tb;
   localparam int CONFIG_WEIGHTS_A = 2;
   localparam int CONFIG_WEIGHTS_B = 3;
   localparam int CONFIG_TIMING_B = 4;
+  localparam int CONFIG_RATE_B = 5;
   localparam int PICTURE_SEAMS = 5;
   localparam int PICTURE_HISTORY = 6;
+  localparam int PICTURE_RATE_B = 7;
 
   // register addresses
   localparam int FILTER_BASE = 8'h60;
@@ -241,7 +243,7 @@ module hydrangea_tb;
     frame_count = int'(catalog[3]);
     if (catalog[4] != 16'(ROWS) || catalog[5] != 16'(LINE_BEATS) || catalog[6] != 16'(CHUNK_WORDS)
         || catalog[7] != 16'(REGISTERS) || picture_count > MAX_PICTURES || config_count > MAX_CONFIGS
-        || frame_count > MAX_FRAMES || config_count <= CONFIG_TIMING_B || picture_count <= PICTURE_HISTORY)
+        || frame_count > MAX_FRAMES || config_count <= CONFIG_RATE_B || picture_count <= PICTURE_RATE_B)
       fail("case files do not match the bench");
     note($sformatf("cases: %0d pictures, %0d configuration sets, %0d weight sets, %0d frames of panel data",
                    picture_count, config_count, weight_set_count, frame_count));
@@ -650,6 +652,10 @@ module hydrangea_tb;
       if (host_abort) begin
         host_abort = 1'b0;
       end
+
+      // the test mode check drives the link itself
+      if (test_mode)
+        continue;
       drive_idle();
 
       // random words while rst_n is low, and a NOP in the first cycle after it
@@ -1492,10 +1498,10 @@ module hydrangea_tb;
     start_chip(CONFIG_NORMAL);
     queue_frame(0);
     queue_frame(1);
-    wait_shown(1, 400.0);
 
-    // core restart with credits in flight, right behind a chunk packet
-    wait_row(1 + seed % 5, 300.0);
+    // core restart in the first frame, with credits in flight, right
+    // behind a chunk packet
+    wait_row(1 + seed % 5, 400.0);
     readies = link_ready_count;
     push_front(KIND_RESTART, 1, DOMAIN_CORE);
     wait_link_ready(readies + 1, 20.0);
@@ -1538,19 +1544,130 @@ module hydrangea_tb;
     wait_shown(shown + 1, 500.0);
   endtask
 
-  // BIST started in mid-traffic, then rst_n and a whole correct frame.
+  // Drive one word in test mode, from a falling clk_core edge to the next.
+  task automatic drive_core_word(input logic [19:0] word);
+    @(negedge clk_core);
+    host_valid = 1'b1;
+    host_data = word;
+    @(negedge clk_core);
+    host_valid = 1'b0;
+    host_data = '0;
+  endtask
+
+  // Read credit frames on host_credit for a number of core cycles. In test
+  // mode host_credit_clk is clk_core, and each bit is taken at the falling
+  // edge after the rising edge that launched it.
+  task automatic read_test_credits(input int cycles, output int readies, output int returned [SLICES]);
+    int bits;
+    int code;
+    bit in_frame;
+    readies = 0;
+    for (int slice = 0; slice < SLICES; slice++)
+      returned[slice] = 0;
+    in_frame = 1'b0;
+    bits = 0;
+    code = 0;
+    repeat (cycles) begin
+      @(negedge clk_core);
+      if ($isunknown(host_credit)) begin
+        fail("test mode: host_credit is unknown");
+      end else if (!in_frame) begin
+        in_frame = host_credit;
+        bits = 0;
+        code = 0;
+      end else begin
+        code = (code << 1) | int'(host_credit);
+        bits++;
+        if (bits == 3) begin
+          in_frame = 1'b0;
+          if (code == 7)
+            readies++;
+          else if (code < SLICES)
+            returned[code]++;
+          else
+            fail($sformatf("test mode: credit code %0d", code));
+        end
+      end
+    end
+  endtask
+
+  // In test mode every domain runs on clk_core and takes its reset straight
+  // from rst_n, and restarts and bist_start are gated off. The check runs
+  // before the first reset_chip, while the panel, credit and status
+  // monitors are still idle, and ends with rst_n low so that the chip
+  // leaves test mode in reset.
+  task automatic check_test_mode();
+    int readies;
+    int returned [SLICES];
+    bit full;
+    note("test mode: all domains on clk_core");
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk_core);
+    rst_n = 1'b1;
+
+    // link ready and the full credits of every slice
+    read_test_credits(96, readies, returned);
+    full = 1'b1;
+    for (int slice = 0; slice < SLICES; slice++)
+      if (returned[slice] != CREDITS)
+        full = 1'b0;
+    if (readies != 1 || !full)
+      fail($sformatf("test mode: %0d link ready and %0d credits for slice 0 after rst_n, expected 1 and %0d for each slice",
+                     readies, returned[0], CREDITS));
+    else
+      note("test mode: link ready and full credits after rst_n");
+
+    // an unknown packet type sets the error flag
+    drive_core_word(20'h5_1234);
+    repeat (16) @(negedge clk_core);
+    expect_status(1, 1'b1, "an unknown type in test mode");
+
+    // a restart of both domains and a BIST request change nothing
+    drive_core_word({TYPE_RESTART, 8'h00, 8'(DOMAIN_BOTH)});
+    bist_start = 1'b1;
+    read_test_credits(64, readies, returned);
+    if (readies != 0)
+      fail("test mode: a restart sent link ready");
+    expect_status(1, 1'b1, "a restart and bist_start in test mode");
+    bist_start = 1'b0;
+    repeat (4) @(negedge clk_core);
+
+    // rst_n clears the flag at once, and test mode ends in reset
+    rst_n = 1'b0;
+    @(negedge clk_core);
+    expect_status(1, 1'b0, "rst_n in test mode");
+    test_mode = 1'b0;
+    #(2.0 * RESET_NS);
+    rst_n = 1'b1;
+  endtask
+
+  // Test mode, then BIST started in mid-frame, then rst_n and a whole
+  // correct frame.
   task automatic test_bist();
     real deadline;
     real started;
+    int idle_cycles;
+    check_test_mode();
     start_chip(CONFIG_NORMAL);
     queue_frame(0);
     queue_frame(1);
     wait_row(3, 400.0);
 
+    // Stop the host at a packet boundary first. A word that reaches the
+    // link once BIST holds the core in reset is dropped and sets the error
+    // flag, which must otherwise stay clear.
+    host_queue.delete();
+    idle_cycles = 0;
+    while (idle_cycles < 2 && !finished) begin
+      @(posedge host_clk);
+      idle_cycles = host_valid ? 0 : idle_cycles + 1;
+    end
+
     // start at a falling core edge, away from the rising edge that samples it
     @(negedge clk_core);
     disrupt("bist_start");
-    host_queue.delete();
     host_abort = 1'b1;
     link_waiting = 1'b1;
     link_ready_grace_until = $realtime + 1_000_000.0;
@@ -1695,22 +1812,22 @@ module hydrangea_tb;
     shown = frames_shown;
     resume(CONFIG_NORMAL);
     queue_rows(2, CREDITS, ROWS - 1, 1'b0);
-    queue_frame(3);
 
-    // every kind again between live chunk packets
+    // every kind again between live chunk packets of the next frame
     for (int kind = 0; kind < 6; kind++) begin
       send_malformed(kind);
       queue_rows(4, kind, kind, kind == 0);
     end
     queue_rows(4, 6, ROWS - 1, 1'b0);
     queue_frame(PICTURE_SEAMS);
-    wait_shown(shown + 3, 800.0);
+    wait_shown(shown + 2, 800.0);
   endtask
 
   // Commit rules: a set written in two packets takes effect whole, a
   // CONFIG and a second COMMIT during a pending commit are dropped, a
   // timing change loads whole, and after a core restart no frame starts
-  // before the COMMIT.
+  // before the COMMIT, whose set of other weights and rate control then
+  // takes effect whole.
   task automatic test_commit();
     int shown;
     int readies;
@@ -1757,23 +1874,24 @@ module hydrangea_tb;
     push_front(KIND_RESTART, 1, DOMAIN_CORE);
     wait_link_ready(readies + 1, 20.0);
     frame_active_forbidden = 1'b1;
-    queue_rows(1, 0, CREDITS - 1, 1'b1);
+    queue_rows(PICTURE_RATE_B, 0, CREDITS - 1, 1'b1);
     wait_ns(2.0 * real'(timing_now.h_total) * PANEL_PERIOD_NS);
     shown = lines_shown;
     wait_ns(1.2 * real'(timing_now.v_total * timing_now.h_total) * PANEL_PERIOD_NS);
     if (lines_shown != shown)
       fail("the panel showed lines before the first COMMIT after a core restart");
     frame_active_forbidden = 1'b0;
+
+    // The set has other weights and another rate-control set, and the
+    // picture decodes right only under its own rate control.
     switches = timing_switches;
     push_front(KIND_COMMIT, 0, 0);
-    push_front(KIND_CONFIG, CONFIG_WEIGHTS_A, (REGISTERS << 8) | 0);
-    queue_rows(1, CREDITS, ROWS - 1, 1'b0);
-    queue_frame(PICTURE_SEAMS);
-    queue_frame(0);
+    push_front(KIND_CONFIG, CONFIG_RATE_B, (REGISTERS << 8) | 0);
+    queue_rows(PICTURE_RATE_B, CREDITS, ROWS - 1, 1'b0);
     shown = frames_shown;
     wait_switch(switches, 500.0);
     wait_shown(shown + 1, 300.0);
-    if (gen_weight_set[last_gen_shown] != 1)
+    if (gen_weight_set[last_gen_shown] != 1 || sent_picture[show_position] != PICTURE_RATE_B)
       fail("the set sent after the core restart was not used whole");
   endtask
 
@@ -1786,10 +1904,8 @@ module hydrangea_tb;
     int underflows_before;
     gap_per_mille = 10;
     start_chip(CONFIG_NORMAL);
-    queue_frame(0);
-    wait_shown(1, 400.0);
 
-    // pause after three rows of a frame until the panel underflows
+    // pause after three rows of the first frame until the panel underflows
     underflows_before = underflows;
     queue_rows(1, 0, 2, 1'b1);
     push(KIND_HOLD_UNDERFLOW, 0, 400);
@@ -1818,7 +1934,9 @@ module hydrangea_tb;
   endtask
 
   // Slices skewed by holding one slice's chunks after the frame start must
-  // still show the frame whole, with exact pixels at the seams.
+  // still show the frame whole, with exact pixels at the seams, and the
+  // frame after it, whose 26 colours come from deep in the colour history,
+  // must follow whole.
   task automatic test_skew();
     int shown;
     int position;
@@ -1833,18 +1951,16 @@ module hydrangea_tb;
     slice_hold_frame[2] = frame_starts + 1;
     position = sent_count;
     queue_frame(PICTURE_SEAMS);
-    queue_frame(1);
     shown = frames_shown;
     wait_shown(shown + 1, 400.0);
     if (show_position != position)
       fail($sformatf("the frame decoded with skewed slices was not shown (position %0d shown)", show_position));
-    wait_shown(shown + 2, 300.0);
 
-    // a picture of 26 colours, taken from deep in the colour history
+    // next, a picture of 26 colours, taken from deep in the colour history
     queue_frame(PICTURE_HISTORY);
-    wait_shown(shown + 3, 300.0);
+    wait_shown(shown + 2, 300.0);
     if (sent_picture[show_position] != PICTURE_HISTORY)
-      fail("the colour history picture was not shown");
+      fail("the colour history picture was not shown after the skewed frame");
   endtask
 
   // run control

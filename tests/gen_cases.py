@@ -8,6 +8,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model import chip, lanes, link, spr  # noqa: E402
+from model.dsc import DecodeError  # noqa: E402
+from model.dsc.params import RC_BUF_THRESH  # noqa: E402
 
 ROWS = 8
 CONFIG_STRIDE = 128
@@ -20,6 +22,9 @@ WEIGHT_SETS = [
     {"red": (64, 40, 8), "blue": (200, 12, 2)},
 ]
 
+# a second rate-control set, with one buffer threshold moved
+RATE_B = {"rc_buf_thresh": [7424 if index == 8 else value for index, value in enumerate(RC_BUF_THRESH)]}
+
 ACTIVE = chip.LINE_CLOCKS
 NORMAL_TIMING = dict(zip(chip.TIMING_FIELDS, (8, 16, ACTIVE, ACTIVE + 28, 2, 3, ROWS, 12)))
 WORKLOAD_TIMING = dict(zip(chip.TIMING_FIELDS, (4, 8, ACTIVE, ACTIVE + 15, 2, 3, ROWS, 12)))
@@ -27,11 +32,12 @@ SECOND_TIMING = dict(zip(chip.TIMING_FIELDS, (10, 20, ACTIVE, ACTIVE + 44, 3, 4,
 
 # configuration sets in the order that the testbench numbers them
 CONFIGS = [
-    ("normal", 0, NORMAL_TIMING),
-    ("workload", 0, WORKLOAD_TIMING),
-    ("weights_a", 1, NORMAL_TIMING),
-    ("weights_b", 2, NORMAL_TIMING),
-    ("timing_b", 0, SECOND_TIMING),
+    ("normal", 0, NORMAL_TIMING, None),
+    ("workload", 0, WORKLOAD_TIMING, None),
+    ("weights_a", 1, NORMAL_TIMING, None),
+    ("weights_b", 2, NORMAL_TIMING, None),
+    ("timing_b", 0, SECOND_TIMING, None),
+    ("rate_b", 1, NORMAL_TIMING, RATE_B),
 ]
 
 
@@ -76,14 +82,16 @@ def history(rng):
     return rows
 
 
+# pictures in the order that the testbench numbers them, each encoded with its rate-control set
 PICTURES = [
-    ("noise_a", noise, 11),
-    ("noise_b", noise, 12),
-    ("noise_c", noise, 13),
-    ("noise_d", noise, 14),
-    ("gradient", gradient, 15),
-    ("seams", seams, 16),
-    ("history", history, 17),
+    ("noise_a", noise, 11, None),
+    ("noise_b", noise, 12, None),
+    ("noise_c", noise, 13, None),
+    ("noise_d", noise, 14, None),
+    ("gradient", gradient, 15, None),
+    ("seams", seams, 16, None),
+    ("history", history, 17, None),
+    ("noise_rate_b", noise, 18, RATE_B),
 ]
 
 
@@ -146,23 +154,33 @@ def main():
     # configuration sets
     registers = []
     config_words = []
-    for name, weight_set, timing in CONFIGS:
-        values = chip.config_registers(ROWS, WEIGHT_SETS[weight_set], timing)
+    for name, weight_set, timing, rate in CONFIGS:
+        values = chip.config_registers(ROWS, WEIGHT_SETS[weight_set], timing, rate)
         registers.append(values)
         block = values + [weight_set] + [0] * (CONFIG_STRIDE - chip.REGISTERS - 1)
         config_words.extend(block)
-        print(f"config {len(registers) - 1} {name}: weight set {weight_set}, timing {list(timing.values())}", flush=True)
+        print(f"config {len(registers) - 1} {name}: weight set {weight_set}, timing {list(timing.values())}, "
+              f"rate control {'reset' if rate is None else 'second set'}", flush=True)
 
     # chunk packets of every picture
     chunk_words = []
     decoded_pictures = []
-    for name, maker, seed in PICTURES:
+    for name, maker, seed, rate in PICTURES:
         picture = maker(random.Random(seed))
-        chunks = chip.encode_picture(picture)
+        chunks = chip.encode_picture(picture, rate)
         words = chip.chunk_packets(chunks)
         assert len(words) == ROWS * chip.SLICES * (1 + -(-chip.CHUNK_BITS // 20))
         chunk_words.extend(words)
-        decoded_pictures.append(chip.decode_picture(chunks, registers[0]))
+        values = chip.config_registers(ROWS, WEIGHT_SETS[0], NORMAL_TIMING, rate)
+        decoded = chip.decode_picture(chunks, values)
+        decoded_pictures.append(decoded)
+
+        # a picture of the second rate-control set must not decode under the reset set
+        if rate is not None:
+            try:
+                assert chip.decode_picture(chunks, registers[0]) != decoded, name
+            except DecodeError:
+                pass
         print(f"picture {len(decoded_pictures) - 1} {name}: encoded and decoded", flush=True)
 
     # expected panel lines of every picture under every weight set
