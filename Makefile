@@ -6,16 +6,20 @@ SHELL := /bin/bash
 BUILD := build/hydrangea
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD)/orfs RESULTS_DIR=$(CURDIR)/$(BUILD)/synth
-OPENROAD := openroad -exit -no_init -threads 8
+OPENROAD := BUILD_DIR=$(BUILD) openroad -exit -no_init -threads 8
 DESIGN_SOURCES := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place grt picture ci-flow clean-flow
+.PHONY: synth floorplan place grt dft cts route final picture ci-flow clean-flow
 
 synth: $(BUILD)/synth/1_2_yosys.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
 grt: $(BUILD)/grt.odb
+dft: $(BUILD)/dft.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final/6_final.odb
 
 # synthesis in ORFS
 $(BUILD)/synth/1_2_yosys.v: $(DESIGN_SOURCES) design.json flow/config.mk flow/synth_units.tcl $(CONSTRAINTS)
@@ -39,6 +43,21 @@ $(BUILD)/place.odb: $(BUILD)/grid.odb flow/place.tcl
 $(BUILD)/grt.odb: $(BUILD)/place.odb flow/grt.tcl
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/grt.log
 
+$(BUILD)/dft.odb: $(BUILD)/place.odb flow/dft.tcl
+	$(OPENROAD) flow/dft.tcl 2>&1 | tee $(BUILD)/dft.log
+
+$(BUILD)/cts.odb: $(BUILD)/dft.odb flow/cts.tcl
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts.log
+
+$(BUILD)/route_prep.odb: $(BUILD)/cts.odb flow/route_prep.tcl
+	$(OPENROAD) flow/route_prep.tcl 2>&1 | tee $(BUILD)/route_prep.log
+
+$(BUILD)/route.odb: $(BUILD)/route_prep.odb flow/route.tcl
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log
+
+$(BUILD)/final/6_final.odb: $(BUILD)/route.odb flow/final.tcl
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
+
 # layout picture of the globally routed chip, kept in doc/images
 picture: doc/images/layout.png
 
@@ -47,14 +66,18 @@ doc/images/layout.png: $(BUILD)/grt.odb flow/picture.tcl flow/picture.py
 	STAGE=grt $(OPENROAD) flow/picture.tcl
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/grt_boxes.txt $@
 
-# CI part: placement without setup repair, floorplan check and early sign-off
+# CI part: placement without setup repair, spares and scan chains, floorplan
+# and scan check, and early sign-off
 # Its placement has a file of its own, so that make grt never starts from it.
 $(BUILD)/place_ci.odb: $(BUILD)/grid.odb flow/place.tcl
 	SETUP_REPAIR=0 $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/place_ci.log
 
-ci-flow: $(BUILD)/place_ci.odb
-	ODB=$(BUILD)/place_ci.odb $(OPENROAD) scripts/check_floorplan.tcl
-	signoff run signoff/hydrangea.toml --early $(BUILD)/place_ci.odb --out build/signoff-early
+$(BUILD)/dft_ci.odb: $(BUILD)/place_ci.odb flow/dft.tcl
+	VARIANT=_ci $(OPENROAD) flow/dft.tcl 2>&1 | tee $(BUILD)/dft_ci.log
+
+ci-flow: $(BUILD)/dft_ci.odb
+	ODB=$(BUILD)/dft_ci.odb $(OPENROAD) scripts/check_floorplan.tcl
+	signoff run signoff/hydrangea.toml --early $(BUILD)/dft_ci.odb --out build/signoff-early
 
 clean-flow:
 	rm -rf $(BUILD)

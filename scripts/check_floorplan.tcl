@@ -40,6 +40,8 @@ set added_area 0.0
 set macro_area 0.0
 set flops 0
 set scan_flops 0
+set spare_flops 0
+set spare_cells_area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -55,8 +57,20 @@ foreach inst [$block getInsts] {
       lappend pads $inst
     }
   } elseif {[$master isCore]} {
-    # Cells that placement repair added come on top of utilization.
-    if {[regexp {^(place|rebuffer|split|clone|wire|max_cap|max_length|load_slew|gate_clone)[0-9]+$} [lindex [split [plain_name $inst] /] end]]} {
+    # Cells that placement repair added come on top of utilization, and so
+    # do the layout's diodes, decap, fill, lockups and the tree.
+    set leaf [lindex [split [plain_name $inst] /] end]
+    if {[string match spare_* $leaf]} {
+      set spare_cells_area [expr {$spare_cells_area + $area}]
+      if {[regexp {^sg13g2_df} [$master getName]]} {
+        incr spare_flops
+      }
+      continue
+    }
+    if {[regexp {^(antenna_sram_|decap_|FILLER|scan_lockup|clkbuf|clkload|hold|ANTENNA)} $leaf]
+        || [regexp {^sg13g2_(fill|decap|antenna)} [$master getName]]} {
+      set added_area [expr {$added_area + $area}]
+    } elseif {[regexp {^(place|rebuffer|split|clone|wire|max_cap|max_length|load_slew|gate_clone|fanout)[0-9]+$} [lindex [split [plain_name $inst] /] end]]} {
       set added_area [expr {$added_area + $area}]
     } else {
       set cell_area [expr {$cell_area + $area}]
@@ -76,9 +90,9 @@ result placed [expr {$unplaced == 0}] "$unplaced unplaced instances"
 
 # Utilization
 # The specification's utilization counts synthesized cells with scan flops
-# and spare cells, plus the SRAMs. Spare cells come after placement, so their
+# and spare cells, plus the SRAMs. Before the spare cells are placed, their
 # 0.02 mm2 is added as in the floorplan.
-set spare_area 20000.0
+set spare_area [expr {$spare_cells_area > 0 ? $spare_cells_area : 20000.0}]
 set core_area [expr {($core_east - $core_west) * ($core_north - $core_south)}]
 set utilization [expr {100 * ($cell_area + $spare_area + $macro_area) / $core_area}]
 result utilization [expr {abs($utilization - 52.0) <= 1.0}] \
@@ -316,6 +330,135 @@ foreach inst [$block getInsts] {
   }
 }
 result scan_enable [expr {$enabled == $scan_flops}] "$enabled of $scan_flops scan enables reach the scan_en pad"
+
+# Scan chains
+# Each chain runs from host_data[k] to u_scan_out_k through scan inputs,
+# lockup latches and the buffers that repair may add. Falling-edge flops
+# lead, a lockup latch stands at each change of clock tree, and no chain ends
+# on a synchronizer's first stage.
+proc clock_tree {inst} {
+  set net [[$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "GATE_N"}]] getNet]
+  set inverted 0
+  for {set depth 0} {$depth < 60} {incr depth} {
+    if {$net eq "NULL"} {
+      return [list none $inverted]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return [list port $inverted]
+    }
+    set cell [$driver getInst]
+    set name [plain_name $cell]
+    set master [[$cell getMaster] getName]
+    if {[string match *host_clk_mux* $name]} {
+      return [list host $inverted]
+    } elseif {[string match *panel_clk_mux* $name]} {
+      return [list panel $inverted]
+    } elseif {$name eq "u_pad_clk_core"} {
+      return [list core $inverted]
+    } elseif {[string match sg13g2_*lgcp* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[string match sg13g2_inv* $master]} {
+      set inverted [expr {!$inverted}]
+      set net [[$cell findITerm A] getNet]
+    } elseif {[string match sg13g2_buf* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      return [list "other:$master" $inverted]
+    }
+  }
+  return [list deep $inverted]
+}
+
+# the next element on a chain: a scan input, a lockup's input or the chain's
+# tail buffer, behind any buffers
+proc chain_next {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set cell [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set leaf [lindex [split [plain_name $cell] /] end]
+      set master [[$cell getMaster] getName]
+      if {$pin eq "SCD" || ($pin eq "D" && [string match scan_lockup_* $leaf]) || [string match *u_scan_out_* $leaf]} {
+        lappend found $cell
+      } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
+        set output [$cell findITerm X]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set chain_lengths {}
+set on_chains 0
+set chain_faults {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set pad [$block findInst u_pad_host_data_$chain]
+  set net [expr {$pad eq "NULL" ? "NULL" : [[$pad findITerm p2c] getNet]}]
+  set length 0
+  set seen_rising 0
+  set previous_tree ""
+  set after_lockup 0
+  set last ""
+  set steps 0
+  while {$net ne "NULL" && $steps < 100000} {
+    incr steps
+    set next [chain_next $net]
+    if {[llength $next] != 1} {
+      lappend chain_faults "chain $chain forks or breaks after [llength $next] branches at step $steps"
+      break
+    }
+    set cell [lindex $next 0]
+    set leaf [lindex [split [plain_name $cell] /] end]
+    if {[string match *u_scan_out_* $leaf]} {
+      if {![string match *u_scan_out_$chain $leaf]} {
+        lappend chain_faults "chain $chain ends on $leaf"
+      }
+      break
+    }
+    if {[string match scan_lockup_* $leaf]} {
+      set after_lockup 1
+      set net [[$cell findITerm Q] getNet]
+      continue
+    }
+    lassign [clock_tree $cell] tree inverted
+    if {$inverted} {
+      if {$seen_rising} {
+        lappend chain_faults "chain $chain: falling-edge flop [plain_name $cell] after a rising one"
+      }
+    } else {
+      set seen_rising 1
+    }
+    if {$previous_tree ne "" && $tree ne $previous_tree && !$after_lockup} {
+      lappend chain_faults "chain $chain: no lockup from the $previous_tree tree to the $tree tree at [plain_name $cell]"
+    }
+    set previous_tree $tree
+    set after_lockup 0
+    set last $cell
+    incr length
+    set net [[$cell findITerm Q] getNet]
+  }
+  if {$last ne "" && [string match *stage1* [plain_name $last]]} {
+    lappend chain_faults "chain $chain ends on the synchronizer stage [plain_name $last]"
+  }
+  lappend chain_lengths $length
+  incr on_chains $length
+}
+set longest [tcl::mathfunc::max {*}$chain_lengths]
+set shortest [tcl::mathfunc::min {*}$chain_lengths]
+foreach fault [lrange $chain_faults 0 9] {
+  puts "     $fault"
+}
+result scan_chains [expr {![llength $chain_faults] && $on_chains == $scan_flops && $longest - $shortest <= 1}] \
+  "lengths $chain_lengths, $on_chains of $scan_flops scan flops on chains, [llength $chain_faults] faults"
+result spare_flops [expr {$spare_flops > 0}] "$spare_flops spare flops, none of them scan flops"
 
 # Supplies
 set open_supplies 0

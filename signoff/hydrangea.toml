@@ -4,10 +4,14 @@ include = "signoff/hydrangea.limits.toml"
 design = "design.json"
 patience = 4
 
+# the routed chip; -D final=FOLDER points a run at another stage's copy
+[vars]
+final = "build/hydrangea/final"
+
 [files]
 synth = "build/hydrangea/synth/1_2_yosys.v"
-odb = "build/hydrangea/final/6_final.odb"
-gds = "build/hydrangea/final/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 # the kit's corners, with the pad views
 [[corner]]
@@ -50,3 +54,20 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
+
+# scan and test structures that the layout adds
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "scan chains, lockup latches and the scan outputs' connections are stitched after placement and act only in test mode"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what = "constant_output"
+names = ["spare_*"]
+reason = "spare gates and flops wait with their inputs tied low for a metal-only change"

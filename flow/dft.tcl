@@ -1,0 +1,415 @@
+# Spare cells and scan chains
+
+source flow/load.tcl
+set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : ""}]
+load_stage $build/place$variant.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc make_inst {master name x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "cannot create $name ($master)"
+  }
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc make_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  if {$net eq "NULL"} {
+    error "cannot create net $name"
+  }
+  return $net
+}
+
+# Merge buffers on the clock roots
+# Synthesis leaves a single-drive buffer where the core clock leaves the
+# clock and reset unit, and the tree builder then treats everything behind
+# it as a tree of its own, 1.2 ns late. Its loads move to the root net and
+# the buffer goes.
+set merged 0
+foreach root [list [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]] {
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    foreach load [$output getITerms] {
+      if {[$load getInst] eq $inst} continue
+      $load disconnect
+      $load connect $root
+    }
+    puts "Merged clock buffer [plain_name $inst] into [$root getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr merged
+  }
+}
+
+# Macro keep-outs, with their halos, in um
+set keepouts {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keepouts [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+# Move a point out of any keep-out, to the nearest edge and 5 um beyond it.
+proc clear_point {x y} {
+  foreach box $::keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x0 - 5}] $y [expr {$x - $x0}]] [list [expr {$x1 + 5}] $y [expr {$x1 - $x}]] \
+      [list $x [expr {$y0 - 5}] [expr {$y - $y0}]] [list $x [expr {$y1 + 5}] [expr {$y1 - $y}]]]
+    lassign [lindex [lsort -real -index 2 $moves] 0] x y
+  }
+  return [list $x $y]
+}
+
+# Spare groups
+# A group on every point of a 180 um grid leaves no cell more than 128 um
+# from one. Points under an SRAM move to its nearest edge. Inputs are tied
+# low through three tie cells, to stay within the fanout limit of 8, and the
+# flops are not scan flops, so they stay off the chains and off the tree.
+set spare_pitch 180.0
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set columns [expr {int(ceil(($core_x1 - $core_x0) / $spare_pitch))}]
+set rows [expr {int(ceil(($core_y1 - $core_y0) / $spare_pitch))}]
+set step_x [expr {($core_x1 - $core_x0) / $columns}]
+set step_y [expr {($core_y1 - $core_y0) / $rows}]
+set groups 0
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    lassign [clear_point [expr {$core_x0 + ($column + 0.5) * $step_x}] [expr {$core_y0 + ($row + 0.5) * $step_y}]] x y
+    set prefix spare_${column}_${row}
+    set ties {}
+    foreach index {0 1 2} {
+      set tie [make_inst sg13g2_tielo ${prefix}_tie$index $x $y]
+      set net [make_net ${prefix}_low$index]
+      [$tie findITerm L_LO] connect $net
+      lappend ties $net
+    }
+    set cells {
+      inv0 sg13g2_inv_1 {A 0}
+      inv1 sg13g2_inv_1 {A 0}
+      nand0 sg13g2_nand2_1 {A 0 B 0}
+      nand1 sg13g2_nand2_1 {A 0 B 0}
+      nor0 sg13g2_nor2_1 {A 1 B 1}
+      nor1 sg13g2_nor2_1 {A 1 B 1}
+      mux0 sg13g2_mux2_1 {A0 1 A1 1 S 1}
+      flop0 sg13g2_dfrbpq_1 {D 2 CLK 2 RESET_B 2}
+      flop1 sg13g2_dfrbpq_1 {D 2 CLK 2 RESET_B 2}
+    }
+    foreach {name master inputs} $cells {
+      set inst [make_inst $master ${prefix}_$name $x $y]
+      foreach {pin tie} $inputs {
+        [$inst findITerm $pin] connect [lindex $ties $tie]
+      }
+    }
+    incr groups
+  }
+}
+puts "Spare groups: $groups on a ${columns} x ${rows} grid, [format %.1f $step_x] x [format %.1f $step_y] um"
+log_step "spare groups"
+
+# Clock tree and edge of each scan flop
+# Walk back from the clock pin through gates, buffers and inverters to the
+# test clock mux of the host or panel domain, or to the core clock pad.
+proc driver_of {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && $driver ne ""} {
+    return $driver
+  }
+  return ""
+}
+
+# Results are kept by net, since thousands of flops share each clock net.
+proc clock_source {iterm} {
+  set start [$iterm getNet]
+  if {$start ne "NULL" && [info exists ::clock_sources($start)]} {
+    return $::clock_sources($start)
+  }
+  set inverted 0
+  set net $start
+  set result ""
+  for {set depth 0} {$depth < 40 && $result eq ""} {incr depth} {
+    if {$net eq "NULL"} {
+      set result [list none $inverted]
+      break
+    }
+    if {[info exists ::clock_sources($net)]} {
+      lassign $::clock_sources($net) tree flip
+      set result [list $tree [expr {$inverted ^ $flip}]]
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      set result [list port $inverted]
+      break
+    }
+    set inst [$driver getInst]
+    set name [plain_name $inst]
+    set master [[$inst getMaster] getName]
+    if {[string match *host_clk_mux* $name]} {
+      set result [list host $inverted]
+    } elseif {[string match *panel_clk_mux* $name]} {
+      set result [list panel $inverted]
+    } elseif {[string match sg13g2_IOPad* $master]} {
+      set result [list [expr {$name eq "u_pad_clk_core" ? "core" : "pad"}] $inverted]
+    } elseif {[string match sg13g2_slgcp* $master] || [string match sg13g2_lgcp* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match sg13g2_inv* $master]} {
+      set inverted [expr {!$inverted}]
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_buf* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      set result [list "other:$master" $inverted]
+    }
+  }
+  if {$result eq ""} {
+    set result [list deep $inverted]
+  }
+  if {$start ne "NULL"} {
+    set ::clock_sources($start) $result
+  }
+  return $result
+}
+
+# Sort scan flops into segments
+# Falling-edge flops head every chain. Each clock tree then has a segment of
+# its own, so a chain changes tree only where a lockup latch stands.
+set segments {falling {} host {} core {} panel {}}
+set rising_net {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  lassign [clock_source [$inst findITerm CLK]] tree inverted
+  if {$tree ni {core host panel}} {
+    error "[plain_name $inst]: clock traced to $tree"
+  }
+  if {$inverted && $tree ne "core"} {
+    error "[plain_name $inst]: falling-edge flop on the $tree tree"
+  }
+  set box [$inst getBBox]
+  set entry [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  dict lappend segments [expr {$inverted ? "falling" : $tree}] $entry
+}
+dict for {segment flops} $segments {
+  puts "Segment $segment: [llength $flops] scan flops"
+}
+
+# Cut each segment into eight strips of equal count from west to east, and
+# order each strip along a serpentine of 20 um bands, so that a flop's scan
+# output runs to a neighbour and the only long hops are between segments.
+# Strips go to chains so that chain lengths differ by one at most.
+proc serpentine {flops} {
+  set keyed {}
+  foreach entry $flops {
+    lassign $entry inst x y
+    set band [expr {int($y / (20.0 * $::dbu))}]
+    set key [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $key $entry]
+  }
+  set sorted [lsort -integer -index 1 $keyed]
+  set sorted [lsort -integer -index 0 $sorted]
+  set ordered {}
+  foreach item $sorted {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+set chains 8
+set chain_flops {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  dict set chain_flops $chain {}
+}
+set offset 0
+foreach segment {falling host core panel} {
+  set flops [lsort -integer -index 1 [dict get $segments $segment]]
+  set count [llength $flops]
+  set base [expr {$count / $chains}]
+  set extra [expr {$count % $chains}]
+  set start 0
+  for {set step 0} {$step < $chains} {incr step} {
+    set chain [expr {($offset + $step) % $chains}]
+    set length [expr {$base + ($step < $extra ? 1 : 0)}]
+    set strip [serpentine [lrange $flops $start [expr {$start + $length - 1}]]]
+    dict set chain_flops $chain [concat [dict get $chain_flops $chain] [list [list $segment $strip]]]
+    incr start $length
+  }
+  set offset [expr {($offset + $extra) % $chains}]
+}
+
+# Stitch
+# Chain k enters at host_data[k] and leaves through u_scan_out_k to
+# panel_data[k]. A lockup latch, open while its launching tree's clock is
+# low, stands at each change of tree, so the receiving flop sees the bit half
+# a cycle later whatever the skew between the trees. A chain never ends on a
+# synchronizer's first stage, since the crossing check reads that as a
+# second load on the stage.
+proc find_one {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[string match $pattern [plain_name $inst]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "$pattern matches [llength $found] instances"
+  }
+  return [lindex $found 0]
+}
+
+proc q_net {inst} {
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [make_net "[plain_name $inst]_scan_q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc connect_input {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+set tie_high [make_inst sg13g2_tiehi scan_lockup_tie [expr {($core_x0 + $core_x1) / 2}] [expr {$core_y0 + 20}]]
+set lockup_reset [make_net scan_lockup_reset]
+[$tie_high findITerm L_HI] connect $lockup_reset
+set lockup_loads 0
+set lockups 0
+set report {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set pad [find_one u_pad_host_data_$chain]
+  set previous_net [[$pad findITerm p2c] getNet]
+  set previous_tree ""
+  set previous_clock ""
+  set previous_inst $pad
+  set length 0
+  set runs [dict get $chain_flops $chain]
+
+  # keep synchronizer first stages off the chain's end
+  set last_run [lindex $runs end]
+  set tail [lindex $last_run 1]
+  for {set index [expr {[llength $tail] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match *stage1* [plain_name [lindex $tail $index 0]]]} break
+  }
+  if {$index < 0} {
+    error "chain $chain: every flop of its last run is a synchronizer's first stage"
+  }
+  set tail [concat [lreplace $tail $index $index] [list [lindex $tail $index]]]
+  set runs [lreplace $runs end end [list [lindex $last_run 0] $tail]]
+
+  foreach run $runs {
+    lassign $run segment flops
+    if {![llength $flops]} continue
+    set tree [expr {$segment eq "falling" ? "core" : $segment}]
+    if {$previous_tree ne "" && $tree ne $previous_tree} {
+      # lockup between the trees, clocked by the launching tree's true clock
+      set box [$previous_inst getBBox]
+      set lockup [make_inst sg13g2_dllrq_1 scan_lockup_$lockups \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+      connect_input [$lockup findITerm D] $previous_net
+      connect_input [$lockup findITerm GATE_N] $previous_clock
+      connect_input [$lockup findITerm RESET_B] $lockup_reset
+      incr lockup_loads
+      set previous_net [make_net scan_lockup_${lockups}_q]
+      [$lockup findITerm Q] connect $previous_net
+      incr lockups
+    }
+    foreach entry $flops {
+      set inst [lindex $entry 0]
+      connect_input [$inst findITerm SCD] $previous_net
+      set previous_net [q_net $inst]
+      set previous_inst $inst
+      incr length
+    }
+    # the launching tree's true clock: the clock pin's net, or for a
+    # falling-edge flop the net before its inverter
+    lassign [clock_source [$previous_inst findITerm CLK]] - inverted
+    set clock_net [[$previous_inst findITerm CLK] getNet]
+    if {$inverted} {
+      set clock_net [[[[driver_of $clock_net] getInst] findITerm A] getNet]
+    }
+    set previous_clock $clock_net
+    set previous_tree $tree
+  }
+  set tail_buffer [find_one *u_scan_out_$chain]
+  connect_input [$tail_buffer findITerm A] $previous_net
+  lappend report [format "Chain %d: %d flops, ends at %s" $chain $length [plain_name $previous_inst]]
+}
+foreach line $report {
+  puts $line
+}
+puts "Lockup latches: $lockups"
+if {$lockup_loads > 8} {
+  # spread the lockups' reset pins over more tie cells
+  set loads {}
+  foreach iterm [$lockup_reset getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set index 0
+  foreach iterm $loads {
+    if {$index % 8 == 0 && $index > 0} {
+      set box [[$iterm getInst] getBBox]
+      set tie [make_inst sg13g2_tiehi scan_lockup_tie$index [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+      set net [make_net scan_lockup_reset$index]
+      [$tie findITerm L_HI] connect $net
+    }
+    if {$index >= 8} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr index
+  }
+}
+
+# Remove the tie cells that scan replacement left without loads
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  set net [[lindex [$inst getITerms] 0] getNet]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "NULL" || [llength [$net getITerms]] <= 1} {
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+}
+puts "Removed $removed unloaded tie cells"
+log_step "scan chains"
+
+# legalize the new cells
+global_connect
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+log_step "legalization"
+
+estimate_parasitics -placement
+report_stage_timing "spares and scan"
+write_db $build/dft$variant.odb
+write_verilog $build/scan$variant.v

@@ -1,0 +1,20 @@
+# Fill and final views
+
+source flow/load.tcl
+load_stage $build/route.odb
+set_propagated_clock [all_clocks]
+
+# Fill the rows
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+log_step "fill"
+
+# Report timing with global-route parasitics of the routed wires
+estimate_parasitics -placement
+report_stage_timing "final, placement parasitics"
+
+file mkdir $build/final
+write_db $build/final/6_final.odb
+write_verilog $build/final/6_final.v
+write_def $build/final/6_final.def

@@ -1,0 +1,203 @@
+# Antenna diodes, decap and global route
+
+source flow/load.tcl
+load_stage $build/cts.odb
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc place_cell {master name x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "cannot create $name ($master)"
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Diodes at the SRAM edges
+# The SRAM views carry no antenna data, so check_antennas cannot see a long
+# net that ends on an SRAM pin or starts at one. Each SRAM input gets a
+# diode just outside the pin-edge halo, and each gate that an SRAM output
+# drives gets one beside it.
+set diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set pins_south [expr {[$inst getOrient] eq "R0"}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {$pins_south ? [$box yMin] - 32 * $dbu : [$box yMax] + 31 * $dbu}]
+      set diode [place_cell sg13g2_antennanp antenna_sram_$diodes $x $y]
+      [$diode findITerm A] connect $net
+      incr diodes
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {$load eq $iterm || ![$load isInputSignal]} continue
+        set location [[$load getInst] getLocation]
+        set diode [place_cell sg13g2_antennanp antenna_sram_$diodes [lindex $location 0] [lindex $location 1]]
+        [$diode findITerm A] connect $net
+        incr diodes
+      }
+    }
+  }
+}
+puts "SRAM antenna diodes: $diodes"
+global_connect
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+log_step "SRAM diodes"
+
+# Decap
+# Decap goes into the gaps of every row at an even rate per micron of free
+# row, for 8% of the standard-cell area, so that it is spread across the
+# core rather than gathered where the grid drops most. Gaps keep a site
+# free either side, and rows under SRAMs and their halos are skipped.
+set cell_area 0.0
+set by_row {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore]} continue
+  set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+  set box [$inst getBBox]
+  dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set keepouts {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# free spans of a row: the row minus keep-outs that cross it
+proc free_spans {x0 x1 y0 y1} {
+  set spans [list [list $x0 $x1]]
+  foreach box $::keepouts {
+    lassign $box bx0 by0 bx1 by1
+    if {$by1 <= $y0 || $by0 >= $y1} continue
+    set cut {}
+    foreach span $spans {
+      lassign $span s0 s1
+      if {$bx1 <= $s0 || $bx0 >= $s1} {
+        lappend cut $span
+        continue
+      }
+      if {$bx0 > $s0} {
+        lappend cut [list $s0 $bx0]
+      }
+      if {$bx1 < $s1} {
+        lappend cut [list $bx1 $s1]
+      }
+    }
+    set spans $cut
+  }
+  return $spans
+}
+
+set rows {}
+set free_length 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set spans [free_spans [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  foreach span $spans {
+    set free_length [expr {$free_length + [lindex $span 1] - [lindex $span 0]}]
+  }
+  lappend rows [list $row $spans]
+}
+set site_width [[[lindex $rows 0 0] getSite] getWidth]
+set row_height [[[lindex $rows 0 0] getSite] getHeight]
+set decap_share 0.08
+set rate [expr {$decap_share * $cell_area / $row_height / $free_length}]
+puts [format "Cell area %.0f um2, free row length %.0f um, decap width %.4f um per um of row" \
+  [expr {$cell_area / $dbu / $dbu}] [expr {$free_length / $dbu}] $rate]
+
+set decap_widths {}
+foreach name {sg13g2_decap_8 sg13g2_decap_4} {
+  dict set decap_widths $name [[$db findMaster $name] getWidth]
+}
+set owed 0.0
+set decaps 0
+set decap_area 0.0
+foreach entry $rows {
+  lassign $entry row spans
+  set box [$row getBBox]
+  set origin [$box xMin]
+  set y [$box yMin]
+  set cells {}
+  if {[dict exists $by_row $y]} {
+    set cells [lsort -integer -index 0 [dict get $by_row $y]]
+  }
+  foreach span $spans {
+    lassign $span span0 span1
+    set owed [expr {$owed + $rate * ($span1 - $span0)}]
+
+    # gaps of this span between placed cells
+    set gaps {}
+    set position $span0
+    foreach cell $cells {
+      lassign $cell c0 c1
+      if {$c1 <= $span0 || $c0 >= $span1} continue
+      if {$c0 > $position} {
+        lappend gaps [list $position $c0]
+      }
+      set position [expr {max($position, $c1)}]
+    }
+    if {$position < $span1} {
+      lappend gaps [list $position $span1]
+    }
+
+    foreach gap $gaps {
+      lassign $gap g0 g1
+      set x [expr {$origin + $site_width * int(ceil(double($g0 - $origin) / $site_width)) + $site_width}]
+      set limit [expr {$g1 - $site_width}]
+      foreach name {sg13g2_decap_8 sg13g2_decap_4} {
+        set width [dict get $decap_widths $name]
+        while {$owed >= $width && $x + $width <= $limit} {
+          set decap [place_cell $name decap_$decaps $x $y]
+          $decap setPlacementStatus FIRM
+          set x [expr {$x + $width}]
+          set owed [expr {$owed - $width}]
+          set decap_area [expr {$decap_area + $width * double($row_height)}]
+          incr decaps
+        }
+      }
+    }
+  }
+}
+puts [format "Decap cells: %d, %.0f um2, %.1f%% of the cell area" $decaps \
+  [expr {$decap_area / $dbu / $dbu}] [expr {100 * $decap_area / $cell_area}]]
+global_connect
+log_step "decap"
+
+# Global route
+# Crowding Metal2 slows detailed routing, so it keeps more of its capacity
+# free than the layers above.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_report_file $build/route_congestion.rpt -verbose
+log_step "global route"
+
+# Repair antennas on the global routes
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+log_step "antenna repair"
+
+estimate_parasitics -global_routing
+report_stage_timing "global route"
+write_db $build/route_prep.odb
+write_guides $build/route.guide
