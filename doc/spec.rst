@@ -30,7 +30,7 @@ Units and data flow
 
 The cell counts below are from the trial netlist at three slices (ORFS
 synthesis, hierarchical, ABC area script, slow corner), counted without
-buffers and ties. They are not RTL-freeze figures.
+buffers and ties. The frozen RTL's figures are under *Floorplan*.
 
 .. list-table::
    :header-rows: 1
@@ -488,6 +488,16 @@ is switched by the clock. Clock gates are the ``clk_gate`` wrapper around
 ``sg13g2_slgcp_1`` with ``scan_en`` on its test enable, so every gated clock
 runs while shifting.
 
+The chains are stitched after placement by ``flow/dft.tcl``. At RTL freeze
+they hold 17,833 scan flops, 2,229 or 2,230 a chain, in four segments: the
+690 falling-edge flops, then the host tree's 385 flops, the core tree's
+16,284 rising-edge flops and the panel tree's 474 flops. Each segment is cut
+into eight strips of equal count from west to east, a strip per chain, and
+each strip is ordered along a serpentine of 20 um bands. The three changes
+of tree in a chain take ``sg13g2_dllrq_1`` lockup latches (24 in all), each
+open while its launching tree's clock is low and reset tied high. The spare
+groups' 392 flops are plain flops with their inputs tied low.
+
 Capture timing is not checked. In capture (``test_mode`` 1, ``scan_en`` 0)
 the crossings become paths on one clock between different trees, and the
 mode list has no capture mode to time them. This is open in the *Design
@@ -665,16 +675,19 @@ pads.
 Floorplan
 ---------
 
-The first floorplan at three slices is a trial on the trial netlist, made
-before RTL freeze. Its core is a 2,380 um square centred in a 3,220 um die,
-at 52% utilization (51.9%). The core is fixed from the synthesized area at
-RTL freeze, at 52% utilization, and the die follows from the core and the
-pad ring. Utilization is the area of the synthesized cells (scan flops and
-spare cells included) plus the SRAMs, over the core area. Tree, repair, hold
-and decap cells come on top and are reported apart. The ring takes 420 um on
-each side: 70 um of seal ring, the 70 um bond pads, the 180 um I/O cells
-with 180 um corner cells, and 100 um for the core supply ring on TopMetal1
-and TopMetal2 and the pad connections. Signals route on Metal1 to Metal5.
+The RTL is frozen at commit 990f8a6. Its synthesis (ORFS, hierarchical, ABC
+speed script, slow corner) gives 88,744 cells without buffers and ties and
+1.70 mm2 of cells once the ABC buffers are removed. With 0.26 mm2 more for
+the scan flops, about 0.02 mm2 of spare groups and 0.97 mm2 of SRAM, 52%
+utilization needs a 2,390 um square core on a 10 um step (51.7%), centred
+in a 3,230 um die. Later RTL changes need a reason from a report, a review
+or a failing test, and are recorded with their run. Utilization is the area
+of the synthesized cells (scan flops and spare cells included) plus the
+SRAMs, over the core area. Tree, repair, hold and decap cells come on top
+and are reported apart. The ring takes 420 um on each side: 70 um of seal
+ring, the 70 um bond pads, the 180 um I/O cells with 180 um corner cells,
+and 100 um for the core supply ring on TopMetal1 and TopMetal2 and the pad
+connections. Signals route on Metal1 to Metal5.
 
 A 140 um band along every core edge holds no macro. It holds the I/O
 registers next to their pads (host capture on the west, panel launch on the
@@ -944,11 +957,11 @@ pixels, more than the 24 or so that a line uses up.
 Core area
 ~~~~~~~~~
 
-The SRAMs take 3 x (93,181 + 79,720 + 150,102) um2 = 0.97 mm2. The trial
-netlist's cells take 1.70 mm2, their scan flops 0.25 mm2 more and the spare
-groups about 0.02 mm2, 2.94 mm2 with the SRAMs. At 52% utilization they need
-5.65 mm2, so the core is 2,380 um square on a 10 um step (51.9%). With 420
-um of ring on each side the die is 3,220 um, and each side's 2,580 um
+The SRAMs take 3 x (93,181 + 79,720 + 150,102) um2 = 0.97 mm2. At RTL
+freeze the cells take 1.70 mm2, their scan flops 0.26 mm2 more and the spare
+groups about 0.02 mm2, 2.95 mm2 with the SRAMs. At 52% utilization they need
+5.68 mm2, so the core is 2,390 um square on a 10 um step (51.7%). With 420
+um of ring on each side the die is 3,230 um, and each side's 2,590 um
 between the corner cells holds 25 pads at a pitch of 103 um. A die set by
 the pads alone, at their 80 um width, would be 2,640 um, so the die is set
 by the core. The plan's four-slice core of 2,100 um assumed about 1.0 mm2
