@@ -2,6 +2,7 @@
 
 module credit_tx (
   input  logic       clk,
+  input  logic       rst_n,
 
   input  logic       code_valid,
   input  logic [2:0] code,
@@ -11,11 +12,24 @@ module credit_tx (
   output logic       host_credit_clk
 );
 
+  // delay the clear
+  // The host reset clears the sender only after it has been low for four
+  // cycles, so a frame already started is always finished, and lets it go
+  // at once when it ends. The delay flops need no reset of their own, since
+  // they sample the held reset. In test mode the host reset stays high while
+  // shifting, so the sender is never cleared then.
+  logic [3:0] clear_delay;
+  logic       sender_rst_n;
+
+  always_ff @(posedge clk) begin
+    clear_delay <= {clear_delay[2:0], rst_n};
+  end
+
+  assign sender_rst_n = rst_n | clear_delay[3];
+
   // shift out frames
-  // The sender has no reset, so a frame already started is always
-  // finished. Any other state, the unknown one at power-up included, falls
-  // to idle at the next edge. Codes come from a FIFO side that is held in
-  // reset with the core, so none is offered while a reset is on.
+  // Codes come from a FIFO side that is held in reset with the core, so
+  // none is offered while a reset is on.
   logic [3:0] frame_bits;
   logic [2:0] bits_left;
   logic       code_take;
@@ -23,22 +37,27 @@ module credit_tx (
   assign code_ready = (bits_left == 3'd0) || (bits_left == 3'd1);
   assign code_take = code_valid & code_ready;
 
-  always_ff @(posedge clk) begin
-    case (bits_left)
-      3'd2, 3'd3, 3'd4: begin
-        frame_bits <= {frame_bits[2:0], 1'b0};
-        bits_left <= bits_left - 3'd1;
-      end
-      default: begin
-        if (code_take) begin
-          frame_bits <= {1'b1, code};
-          bits_left <= 3'd4;
-        end else begin
-          frame_bits <= '0;
-          bits_left <= '0;
+  always_ff @(posedge clk or negedge sender_rst_n) begin
+    if (!sender_rst_n) begin
+      frame_bits <= '0;
+      bits_left <= '0;
+    end else begin
+      case (bits_left)
+        3'd2, 3'd3, 3'd4: begin
+          frame_bits <= {frame_bits[2:0], 1'b0};
+          bits_left <= bits_left - 3'd1;
         end
-      end
-    endcase
+        default: begin
+          if (code_take) begin
+            frame_bits <= {1'b1, code};
+            bits_left <= 3'd4;
+          end else begin
+            frame_bits <= '0;
+            bits_left <= '0;
+          end
+        end
+      endcase
+    end
   end
 
   // The top frame bit drives the pad with no logic after it.

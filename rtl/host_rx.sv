@@ -124,6 +124,7 @@ module host_rx (
   // send credit frames
   credit_tx u_credit_tx (
     .clk             (clk_host),
+    .rst_n           (rst_host_n),
     .code_valid      (frame_code_valid),
     .code            (frame_code),
     .code_ready      (frame_code_ready),
