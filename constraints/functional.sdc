@@ -81,6 +81,10 @@ set_output_delay -clock clk_core -min 0.0 [get_ports {status[*]}]
 # board loads
 set_load 10.0 [all_outputs]
 
+# design rules
+# The kit's cells allow a fanout of 8 at most, clock nets included.
+set_max_fanout 8 [current_design]
+
 # on-chip variation, 5% on cells and nets
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

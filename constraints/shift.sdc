@@ -10,6 +10,13 @@ create_clock -name clk_scan -period 40.0 [get_ports clk_core]
 set_clock_uncertainty -setup 1.20 [get_clocks clk_scan]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
 
+# Functional data inputs while shifting
+# The scan enable holds every scan flop on its scan input, and the cell takes
+# D only while SCE is low (its Liberty next state is SCE ? SCD : D), so the
+# functional data inputs capture nothing. The Liberty times D against the
+# clock whatever SCE holds, so those checks are cut here.
+set_false_path -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"] -filter "name == D"]
+
 # Pad inputs
 set_input_transition 1.0 [all_inputs]
 
@@ -22,6 +29,10 @@ set_output_delay -clock clk_scan -min 0.0 [all_outputs]
 
 # board loads
 set_load 10.0 [all_outputs]
+
+# design rules
+# The kit's cells allow a fanout of 8 at most, clock nets included.
+set_max_fanout 8 [current_design]
 
 # on-chip variation, 5% on cells and nets
 set_timing_derate -early 0.95

@@ -4,14 +4,14 @@ Design review
 Each row below is a fault in hydrangea, shown by a concrete case. R1 to R12
 were found in the plan as first written and S1 to S5 in its frame, reset
 and configuration rules, all before design work. F1 to F5 were found later,
-in the RTL, the testbench runs and the first synthesis, and F6 in the
-three-slice lane budget. Each fix is part of the *Specification* and, where
+in the RTL, the testbench runs and the first synthesis, F6 in the
+three-slice lane budget, F7 in the four-state netlist check and F8 after
+the clock tree. Each fix is part of the *Specification* and, where
 it shows at the pins, of the *Interface* document. The last column names
 the testbench run, unit bench, flow run or sign-off check that covers the
 case. The chip testbench runs are ``workload``, ``resets``, ``restarts``,
-``bist``, ``malformed``, ``commit``, ``underflow`` and ``skew``. R12, S5 and
-F6 are open, and the fixes of F1, F2 and F4 are not yet all in the
-committed RTL.
+``bist``, ``malformed``, ``commit``, ``underflow`` and ``skew``. R12, S5, F6
+and F8 are open.
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +258,26 @@ committed RTL.
        the FIFOs normally fill to 32 pixels between lines.
      - ``underflow``, for the blanking. No run yet holds a lane at the
        level.
+   * - F7
+     - The credit sender had no reset. In four-state simulation of the
+       netlist its unknown bit count reached the code FIFO's read pointer
+       after reset, and ``host_credit`` stayed unknown. The specification
+       already said the sender takes ``rst_n`` through the host
+       synchronizer.
+     - serious
+     - Fixed after RTL freeze. The sender is cleared by the host reset four
+       ``clk_host`` cycles after it asserts, so a started frame is still
+       finished, and released at once.
+     - The four-state check on the RTL and on the final netlist, and the
+       ``resets`` run.
+   * - F8
+     - Clock gates sit one branch above the flops they feed, so their
+       enables see the clock about 1 ns earlier than the flops that launch
+       them. After the clock tree the enables of the colour history's entry
+       gates, which come from the history compare, are the worst core paths
+       (-2.6 ns before routing).
+     - serious
+     - Open. The tree builder does not place the gates lower in the tree.
+       A register enable instead of a clock gate for these entries, or an
+       earlier compare, would remove the loss.
+     - Sign-off setup in ``func`` at the slow corner.

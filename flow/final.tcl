@@ -17,4 +17,3 @@ report_stage_timing "final, placement parasitics"
 file mkdir $build/final
 write_db $build/final/6_final.odb
 write_verilog $build/final/6_final.v
-write_def $build/final/6_final.def

@@ -6,13 +6,23 @@ set_propagated_clock [all_clocks]
 
 # Route on Metal1 to Metal5
 # The guides of the global route are read back, since a database keeps no
-# guides.
+# guides. Metal1 serves for pin access only.
 read_guides $build/route.guide
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log \
-  -bottom_routing_layer Metal1 -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/route_drc.rpt \
+  -droute_end_iter 64 -verbose 1
 log_step "detailed route"
 
-# Check antennas after routing
+# Repair antennas on the routed nets
+# Diodes go in beside the gates of each net that still breaks a ratio, and
+# the router then reconnects the nets it has to, up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas -report_file $build/route_antenna_$round.rpt]
+  puts "Antenna round $round: $violations nets over the ratio"
+  if {$violations == 0} break
+  repair_antennas -ratio_margin 10
+  detailed_route -output_drc $build/route_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  log_step "antenna round $round"
+}
 check_antennas -report_file $build/route_antenna.rpt
 write_db $build/route.odb

@@ -135,6 +135,7 @@ foreach entry $rows {
   set box [$row getBBox]
   set origin [$box xMin]
   set y [$box yMin]
+  set orient [$row getOrient]
   set cells {}
   if {[dict exists $by_row $y]} {
     set cells [lsort -integer -index 0 [dict get $by_row $y]]
@@ -166,6 +167,7 @@ foreach entry $rows {
         set width [dict get $decap_widths $name]
         while {$owed >= $width && $x + $width <= $limit} {
           set decap [place_cell $name decap_$decaps $x $y]
+          $decap setOrient $orient
           $decap setPlacementStatus FIRM
           set x [expr {$x + $width}]
           set owed [expr {$owed - $width}]

@@ -4,14 +4,14 @@ include = "signoff/hydrangea.limits.toml"
 design = "design.json"
 patience = 4
 
-# the routed chip; -D final=FOLDER points a run at another stage's copy
+# the build; -D build=FOLDER points a run at another build of the flow
 [vars]
-final = "build/hydrangea/final"
+build = "build/hydrangea"
 
 [files]
-synth = "build/hydrangea/synth/1_2_yosys.v"
-odb = "$final/6_final.odb"
-gds = "$final/6_final.gds"
+synth = "$build/synth/1_2_yosys.v"
+odb = "$build/final/6_final.odb"
+gds = "$build/final/6_final.gds"
 
 # the kit's corners, with the pad views
 [[corner]]
