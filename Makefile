@@ -10,7 +10,7 @@ OPENROAD := BUILD_DIR=$(BUILD) openroad -exit -no_init -threads 8
 DESIGN_SOURCES := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place grt dft cts route final picture ci-flow clean-flow
+.PHONY: synth floorplan place grt dft cts route final picture ci-flow clean-flow signoff
 
 synth: $(BUILD)/synth/1_2_yosys.v
 floorplan: $(BUILD)/floorplan.odb
@@ -57,6 +57,18 @@ $(BUILD)/route.odb: $(BUILD)/route_prep.odb flow/route.tcl
 
 $(BUILD)/final/6_final.odb: $(BUILD)/route.odb flow/final.tcl
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
+
+include flow/gds.mk
+
+# sign-off: every stage to the sealed GDS, the sign-off command in full, and
+# the project's own checks on the final netlist and database
+signoff: $(BUILD)/final/6_final.gds
+	signoff run signoff/hydrangea.toml -D build=$(BUILD) --out build/signoff/hydrangea; \
+	  status=$$?; \
+	  python3 scripts/scan_shift/scan_shift.py $(BUILD)/final/6_final.v --out build/scan_shift || status=1; \
+	  python3 scripts/xcheck/xcheck.py --netlist $(BUILD)/final/6_final.v --out build/xcheck || status=1; \
+	  bash scripts/checklist/run.sh $(BUILD)/final/6_final.odb build/signoff/hydrangea || status=1; \
+	  exit $$status
 
 # layout picture of the globally routed chip, kept in doc/images
 picture: doc/images/layout.png
