@@ -8,7 +8,8 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
   WORK_HOME=$(CURDIR)/$(BUILD)/orfs RESULTS_DIR=$(CURDIR)/$(BUILD)/synth
 OPENROAD := BUILD_DIR=$(BUILD) openroad -exit -no_init -threads 8
 DESIGN_SOURCES := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+# Synthesis and the stages read the functional constraints only.
+CONSTRAINTS := constraints/func.sdc constraints/functional.sdc
 
 .PHONY: synth floorplan place grt dft cts route final picture ci-flow clean-flow signoff
 
@@ -70,13 +71,12 @@ signoff: $(BUILD)/final/6_final.gds
 	  bash scripts/checklist/run.sh $(BUILD)/final/6_final.odb build/signoff/hydrangea || status=1; \
 	  exit $$status
 
-# layout picture of the globally routed chip, kept in doc/images
+# layout picture of the final GDS, kept in doc/images
 picture: doc/images/layout.png
 
-doc/images/layout.png: $(BUILD)/grt.odb flow/picture.tcl flow/picture.py
+doc/images/layout.png: $(BUILD)/final/6_final.gds flow/picture_gds.py
 	mkdir -p doc/images
-	STAGE=grt $(OPENROAD) flow/picture.tcl
-	$(PYTHON_EXE) flow/picture.py $(BUILD)/grt_boxes.txt $@
+	$(PYTHON_EXE) flow/picture_gds.py $< $@
 
 # CI part: placement without setup repair, spares and scan chains, floorplan
 # and scan check, and early sign-off

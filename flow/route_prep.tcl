@@ -166,8 +166,11 @@ foreach entry $rows {
       foreach name {sg13g2_decap_8 sg13g2_decap_4} {
         set width [dict get $decap_widths $name]
         while {$owed >= $width && $x + $width <= $limit} {
+          # orient before placing, since a location is the corner of the
+          # oriented cell
           set decap [place_cell $name decap_$decaps $x $y]
           $decap setOrient $orient
+          $decap setLocation $x $y
           $decap setPlacementStatus FIRM
           set x [expr {$x + $width}]
           set owed [expr {$owed - $width}]
