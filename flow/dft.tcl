@@ -303,17 +303,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set length 0
   set runs [dict get $chain_flops $chain]
 
-  # keep synchronizer first stages off the chain's end
-  set last_run [lindex $runs end]
-  set tail [lindex $last_run 1]
-  for {set index [expr {[llength $tail] - 1}]} {$index >= 0} {incr index -1} {
-    if {![string match *stage1* [plain_name [lindex $tail $index 0]]]} break
+  # keep synchronizer first stages off the end of every run, since a run
+  # ends on a lockup latch or on the chain's tail buffer
+  set ordered {}
+  foreach run $runs {
+    lassign $run segment flops
+    for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+      if {![string match *stage1* [plain_name [lindex $flops $index 0]]]} break
+    }
+    if {$index < 0 && [llength $flops]} {
+      error "chain $chain: every flop of its $segment run is a synchronizer's first stage"
+    }
+    if {$index >= 0} {
+      set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+    }
+    lappend ordered [list $segment $flops]
   }
-  if {$index < 0} {
-    error "chain $chain: every flop of its last run is a synchronizer's first stage"
-  }
-  set tail [concat [lreplace $tail $index $index] [list [lindex $tail $index]]]
-  set runs [lreplace $runs end end [list [lindex $last_run 0] $tail]]
+  set runs $ordered
 
   foreach run $runs {
     lassign $run segment flops

@@ -424,6 +424,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
       break
     }
     if {[string match scan_lockup_* $leaf]} {
+      if {$last ne "" && [string match *stage1* [plain_name $last]]} {
+        lappend chain_faults "chain $chain: the synchronizer stage [plain_name $last] feeds a lockup latch"
+      }
       set after_lockup 1
       set net [[$cell findITerm Q] getNet]
       continue
