@@ -68,7 +68,7 @@ signoff: $(BUILD)/final/6_final.gds
 	  status=$$?; \
 	  python3 scripts/scan_shift/scan_shift.py $(BUILD)/final/6_final.v --out build/scan_shift || status=1; \
 	  python3 scripts/xcheck/xcheck.py --netlist $(BUILD)/final/6_final.v --out build/xcheck || status=1; \
-	  bash scripts/checklist/run.sh $(BUILD)/final/6_final.odb build/signoff/hydrangea || status=1; \
+	  UTILIZATION_DB=$(BUILD)/scan.odb bash scripts/checklist/run.sh --before-spares $(BUILD)/final/6_final.odb build/signoff/hydrangea || status=1; \
 	  exit $$status
 
 # layout picture of the final GDS, kept in doc/images

@@ -142,7 +142,6 @@ foreach entry $rows {
   }
   foreach span $spans {
     lassign $span span0 span1
-    set owed [expr {$owed + $rate * ($span1 - $span0)}]
 
     # gaps of this span between placed cells
     set gaps {}
@@ -159,8 +158,13 @@ foreach entry $rows {
       lappend gaps [list $position $span1]
     }
 
+    # Decap owed grows with the row length passed, so that each gap takes
+    # its share and the cells spread along the row.
+    set passed $span0
     foreach gap $gaps {
       lassign $gap g0 g1
+      set owed [expr {$owed + $rate * ($g1 - $passed)}]
+      set passed $g1
       set x [expr {$origin + $site_width * int(ceil(double($g0 - $origin) / $site_width)) + $site_width}]
       set limit [expr {$g1 - $site_width}]
       foreach name {sg13g2_decap_8 sg13g2_decap_4} {

@@ -32,7 +32,10 @@ check() {
   echo
 }
 
-check utilization openroad -no_init -python -exit "$here/utilization.py" "$database" "${spare_option[@]}"
+# The specification's utilization counts the synthesized cells as
+# synthesized, so UTILIZATION_DB can name the scan-replaced database from
+# before placement repair (with --before-spares).
+check utilization openroad -no_init -python -exit "$here/utilization.py" "${UTILIZATION_DB:-$database}" "${spare_option[@]}"
 check decap openroad -no_init -python -exit "$here/decap.py" "$database"
 check spares openroad -no_init -python -exit "$here/spares.py" "$database"
 check electromigration openroad -no_init -python -exit "$here/electromigration.py" "$database" "$signoff_folder/ir"
