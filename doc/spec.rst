@@ -681,7 +681,10 @@ speed script, slow corner) gives 88,744 cells without buffers and ties and
 the scan flops, about 0.02 mm2 of spare groups and 0.97 mm2 of SRAM, 52%
 utilization needs a 2,390 um square core on a 10 um step (51.7%), centred
 in a 3,230 um die. Later RTL changes need a reason from a report, a review
-or a failing test, and are recorded with their run. Utilization is the area
+or a failing test, and are recorded with their run. The one change so far
+clears the credit sender from the host reset, after the four-state netlist
+check found ``host_credit`` unknown (F7 in the *Design review*). It adds
+four flops, and the synthesized count is 89,114 cells. Utilization is the area
 of the synthesized cells (scan flops and spare cells included) plus the
 SRAMs, over the core area. Tree, repair, hold and decap cells come on top
 and are reported apart. The ring takes 420 um on each side: 70 um of seal

@@ -67,11 +67,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
 
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare gates and flops wait with their inputs tied low for a metal-only change"
-
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
