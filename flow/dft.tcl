@@ -408,6 +408,12 @@ foreach inst [$block getInsts] {
 puts "Removed $removed unloaded tie cells"
 log_step "scan chains"
 
+# Give each tie load a tie cell of its own
+# Flops without a reset share one tie-high cell per unit, which left a net
+# of 1,634 pins with a 40 ns slew.
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+
 # legalize the new cells
 global_connect
 set_placement_padding -global -left 1 -right 1

@@ -26,7 +26,8 @@ TIES = ("sg13g2_tiehi", "sg13g2_tielo")
 database, block = load_block(arguments.odb)
 dbu = block.getDbUnitsPerMicron()
 
-# Gather groups by name prefix (spare_X_Y of spare_X_Y_inv0)
+# Gather groups by name prefix (spare_X_Y of spare_X_Y_inv0, and of the tie
+# cells that the flow names after their loads, such as spare_X_Y_inv0_123)
 groups = {}
 logic = []
 for inst in block.getInsts():
@@ -34,7 +35,10 @@ for inst in block.getInsts():
         continue
     kind = cell_kind(inst)
     if kind == "spare":
-        prefix = plain_name(inst).rsplit("_", 1)[0]
+        match = re.match(r"(spare_\d+_\d+)_", plain_name(inst))
+        if not match:
+            fail(f"spare cell {plain_name(inst)} has no spare_X_Y prefix")
+        prefix = match.group(1)
         groups.setdefault(prefix, []).append(inst)
     elif kind not in ("decap", "fill", "antenna") and not inst.getMaster().getName().startswith(TIES):
         logic.append(inst)
