@@ -9,7 +9,7 @@ clk_core setup slack, TNS the total over all path groups, and hold WNS the
 worst hold slack at the fast corner. Cells are counted as sign-off's size
 check counts them, without buffers (the signal pads among them) and ties,
 and the area is the standard-cell area after the ABC buffers are removed.
-No run has reached detailed routing, so there is no DRC count yet.
+Runs before ``route-trial`` did not reach detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -111,8 +111,61 @@ No run has reached detailed routing, so there is no DRC count yet.
      - 2,380 / 3,220 um
      - 1.682 mm2
 
-The routed TNS of the last three runs is mostly ``panel_clk``, whose
-figure before the clock tree is meaningless (see ``grt-789bdd0.rst``).
-The records are ``place-4s.rst``, ``place-3s.rst``, ``synth-abc.rst`` and
-``grt-789bdd0.rst``. ``make picture`` draws ``doc/images/layout.png`` from
-the last global route.
+   * - ``trial-d2216c5``
+     - d2216c5
+     - 3
+     - global route
+     - 86,503
+     - -0.82 ns placed, -2.89 ns routed
+     - -113 ns placed, -3,077 ns routed
+     - +0.12 ns
+     - 0
+     - not run
+     - 2,380 / 3,220 um
+     - 1.70 mm2
+   * - ``place-990f8a6``
+     - 990f8a6
+     - 3
+     - global route
+     - 88,744
+     - -0.36 ns placed, -2.03 ns routed
+     - -109 ns placed, -1,316 ns routed
+     - +0.11 ns
+     - 0
+     - not run
+     - 2,390 / 3,230 um
+     - 1.70 mm2
+   * - ``route-trial``
+     - 990f8a6
+     - GDS, sign-off timing and layout
+     - 
+     - 88,744
+     - -6.17 ns (sign-off, func, slow)
+     - -4,923 ns (setup, func, slow)
+     - -1.12 ns (output), -2.37 ns (shift)
+     - 0
+     - 0 router markers, deck not finished
+     - 2,390 / 3,230 um
+     - 2.40 mm2 placed
+   * - ``full-1fe1d75``
+     - 1fe1d75
+     - 3
+     - GDS, full sign-off
+     - 89,114
+     - -5.88 ns (sign-off, func, slow)
+     - -3,882 ns (setup, func, slow)
+     - -1.06 ns (output), -0.23 ns (registers)
+     - 0
+     - 0 router markers, 357 deck markers (partial)
+     - 2,390 / 3,230 um
+     - 2.39 mm2 placed
+
+Up to ``place-990f8a6``, timing is OpenROAD's with ideal clocks. From
+``route-trial`` on, WNS and TNS are sign-off's, with propagated clocks and
+extracted parasitics, and the area is sign-off's placed cell area without
+fill, decap and taps. The routed TNS of the global-route runs is mostly
+``panel_clk``, whose figure before the clock tree is meaningless (see
+``grt-789bdd0.rst``). The records are ``place-4s.rst``, ``place-3s.rst``,
+``synth-abc.rst``, ``grt-789bdd0.rst``, ``place-990f8a6.rst``,
+``xcheck-credit.rst``, ``route-trial.rst`` and ``full-1fe1d75.rst``.
+``make picture`` draws ``doc/images/layout.png`` from the final GDS.

@@ -10,61 +10,96 @@ pads. It is built with three slice engines (`SLICES` = 3, 512-column slices,
 9 SRAMs, 67.5 Hz at full height), which the specification's slice-count rule
 chose after the first synthesis.
 
-The design is not signed off. It has been taken through placement and
-global route on its floorplan; clock trees, routing, GDS and sign-off in
-every mode come next.
+The design is not signed off. The RTL is frozen, and the first full pass
+has taken it through scan stitching, clock trees, routing, fill and a
+sealed GDS, with sign-off run on the result in every mode. Timing, the
+deck checks and several layout checks still fail, and each miss stands in
+`signoff/pending`.
 
-![Placed chip: pads, SRAMs and the three slices in colour](doc/images/layout.png)
+![Final layout: pad ring and seal ring, the nine SRAMs of three slices, the grid and routing](doc/images/layout.png)
 
 ## Targets and results
 
-Figures come from the runs named here; `runs/README.rst` has the run table
-and a record of each run. Timing is at the slow corner (1.08 V, 125 C) with
-5% derates and ideal clocks, since no clock tree is built yet.
+Figures come from the runs named here. `runs/README.rst` has the run table
+and a record of each run. Timing is sign-off's, on extracted parasitics with
+5% derates, unless a row says otherwise.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 120 MHz at slow, OCV | not met: -0.91 ns worst register path placed, -2.20 ns at global route | `grt-789bdd0`, 789bdd0 |
-| Status pins | 50% of the clock period in each mode | not met: -1.06 ns (the 16 mA pad into 10 pF alone takes 4.49 ns of the 3.92 ns left) | `grt-789bdd0`, 789bdd0 |
-| Host and panel clocks | 100 MHz, 50 MHz | not judged: the forwarded clocks are ideal before the tree | `grt-789bdd0` |
-| Size | about 32,000 cells; sign-off bar 96,000 | 86,651 cells without buffers and ties | `grt-789bdd0`, 789bdd0 |
+| Core clock | 120 MHz at the slow corner with 5% OCV | not met: -5.88 ns setup at sign-off (2,626 endpoints); -0.36 ns between registers after placement with ideal clocks, against the -0.42 ns target for placement | `full-1fe1d75`; `place-990f8a6` |
+| Host and panel clocks | 100 MHz, 50 MHz, budgets at the pins | setup met in func; DDR outputs miss hold against `panel_clk` by 1.06 ns | `full-1fe1d75` |
+| Hold, every mode and corner | no miss | not met: -1.06 ns at the panel outputs, -0.13 to -0.23 ns on shift paths | `full-1fe1d75` |
+| Status pins | 50% of the shift period | not met against the locked 50% of each mode's clock: -4.50 ns | `full-1fe1d75` |
+| Size | about 32,000 cells; sign-off bar 96,000 | 89,114 cells without buffers and ties; size check passes | `full-1fe1d75`, 1fe1d75 |
 | Slice count | 3 to 4, nearest 32,000 cells | 3 (4 slices: 139,995 cells) | `place-4s`, `place-3s` |
-| Decode rate | 180 Mpixel/s at 3 slices (the locked goal of 240 is the 4-slice rate) | 179.86 Mpixel/s | testbench run `workload`, 475f3f4 |
-| Core utilization | 52% | 51.6%, core 2,380 um in a 3,220 um die (trial netlist, before RTL freeze) | `grt-789bdd0` |
-| Midline channels | no overflow | 0 in both channels and in total | `grt-789bdd0` |
-| Testbench | every run passes | 10 of 10 runs pass; line and branch coverage pass | sign-off `lock,design,bench,coverage`, 475f3f4 |
-| Mutants | 26 of 30 and 14 of 20 caught | 24 of 30 (open); 19 of 20 in control logic | sign-off `mutants`, 475f3f4 (control: 74df0ea) |
-| Scan | 8 chains, balanced | scan flops in place, chains not stitched | `grt-789bdd0` |
-| IR drop, EM, antennas, fill, decap, spare cells | see the specification | not built or measured yet | |
+| Decode rate | 180 Mpixel/s at 3 slices (the locked goal of 240 is the 4-slice rate) | 179.86 Mpixel/s | testbench run `workload`, 1fe1d75 |
+| Core utilization | 52% at RTL freeze | 51.8%, core 2,390 um in a 3,230 um die | `full-1fe1d75` |
+| Testbench, gate-level | every run passes on RTL and netlists | 10 of 10 runs on RTL, all 20 gate-level items; coverage passes | `full-1fe1d75` |
+| Equivalence | final netlist equal to synthesis and RTL | pass (equiv and rtl) | `full-1fe1d75` |
+| Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (open); 20 of 20 in control logic | `full-1fe1d75` |
+| Scan | 8 chains balanced to one flop, shifted on the final netlist | 2,229 to 2,230 flops a chain, 24 lockups; all ones, zeros and alternating bits pass (53,904 bits) | `full-1fe1d75` |
+| Four-state reset | no control output unknown after reset | pass on RTL and final netlist | `full-1fe1d75` |
+| Static IR drop | 2% at 1.25 times the workload (1.6% at the workload) | 0.66% at 264.9 mW, 0.82% restated at 1.25 times | `full-1fe1d75` |
+| Electromigration | straps and pad connections under the DC limit at 1.25 times | not met: 1.118 of the limit at a VSS pad pin on Metal3 | `full-1fe1d75` |
+| Decap | at least 6% of cell area, spread evenly | 7.4%; spread not met in this run (fixed in the flow since) | `full-1fe1d75` |
+| Spare cells | a group within 150 um of every logic cell | 196 groups, worst 122.6 um | `full-1fe1d75` |
+| Antennas, grid, placement, power | sign-off checks | pass | `full-1fe1d75` |
+| Routing | Metal1 to Metal5, no router markers | 0 markers; the top-layer check counts the ports on their bond pads (listed as a tool item) | `full-1fe1d75` |
+| Crossings | every crossing listed and proved | one fault: a scan lockup on a reset synchronizer's first stage (fixed in the stitching since) | `full-1fe1d75` |
+| DRC, LVS | clean, no waiver | not met: LVS fails only at the SRAM edges, where the Metal1 rails touch each macro's inner Metal1 (3 of 26 items); DRC: 357 markers in the decks that finished, all fill spacing (M2Fil.b to M5Fil.b, M2Fil.h, M3Fil.h) but one M2.j, with the main deck still running at landing | `full-1fe1d75` |
+| Midline channels | no overflow | 0 | `full-1fe1d75` |
 
-Closed: the specification, the interface, the decoder model and the full
-RTL with its testbench; the floorplan with pads, macros, grid and placement;
-the channel overflow. Open: core-clock timing after placement (target no
-worse than -0.42 ns), the status-pin budget, mutants, scan stitching, clock
-trees, routing, GDS and every layout check, RTL freeze. `signoff/pending`
-lists the open sign-off items.
+Closed: the specification, interface, model, RTL and testbench; RTL freeze
+(the frozen RTL's one later change, to the credit sender, came from the
+four-state check and is recorded in `runs/`); the floorplan, grid, pads and
+SRAMs; scan stitching, clock trees, routing, fill, seal ring and GDS;
+equivalence, gate-level simulation, IR, antennas and spare cells. Open:
+core-clock setup and hold, the DDR output hold, the status-pin budget,
+electromigration at the pad pins, slew and capacitance on tie nets and SRAM
+outputs, port skew in shift, the mutant bar, and the deck results above.
+Capture-mode timing is not checked, since no mode times it. Each sign-off
+miss stands in `signoff/pending` with its figure.
 
 ## Using the repository
 
 The test command is `make test`. It runs the unit benches (`tests/unit`,
 `tests/render`, `tests/engine`), the chip testbench through sign-off
 (lock, design, bench, coverage and mutants), and the CI flow: synthesis,
-floorplan, scan replacement, grid and placement, then the floorplan check
-and early sign-off on the placed database. `.ci/run` installs what it needs
-and calls `make test`.
+floorplan, scan replacement, grid, placement, spare cells and scan chains,
+then the floorplan and scan check and early sign-off on that database.
+`.ci/run` installs what it needs and calls `make test`.
+
+`make signoff` rebuilds every stage from a clean checkout to the sealed
+GDS, runs the sign-off command in full, and then the project's own checks
+on the final netlist and database. It takes about two hours to the GDS and
+as long again for sign-off, so it runs outside CI.
 
 | Target | What it builds |
 |---|---|
 | `make synth` | ORFS synthesis of the flat chip |
-| `make floorplan`, `make place` | the project's own stages in `flow/` |
-| `make grt` | global route with the channel overflow report |
-| `make ci-flow` | placement, floorplan check and early sign-off |
-| `make picture` | `doc/images/layout.png` from the placed database |
+| `make floorplan`, `make place` | floorplan with pads, SRAMs and grid, scan replacement, placement |
+| `make grt` | global route of the placement, with the midline channel overflow |
+| `make dft` | spare groups and the eight scan chains with lockup latches |
+| `make cts` | clock trees, setup and hold repair |
+| `make route` | SRAM diodes, decap, global and detailed route, antenna repair |
+| `make final`, `make gds` | fill cells, final database and netlist, GDS with seal ring and density fill |
+| `make signoff` | all of the above, the sign-off command and the project's own checks |
+| `make ci-flow` | the CI flow through scan stitching, with the checks above |
+| `make picture` | `doc/images/layout.png` from the final GDS |
+
+The project's own checks, each shown failing once on a bad input:
+
+| Check | What it holds | Command |
+|---|---|---|
+| Floorplan and scan | pads, SRAM places and orientations, halos, utilization, grid, routing layers, and every chain traced from `host_data[k]` to `panel_data[k]` | `ODB=... openroad -exit scripts/check_floorplan.tcl` |
+| Scan shift | all ones, all zeros and alternating bits through every chain of a netlist, in Icarus | `python3 scripts/scan_shift/scan_shift.py NETLIST --out DIR` |
+| Four-state reset | no control output unknown from 1 us after reset to 20 us, in Icarus | `python3 scripts/xcheck/xcheck.py --netlist NETLIST --out DIR` |
+| Checklist figures | utilization as the specification defines it, decap share and spread, spare distance, electromigration and static drop at 1.25 times the workload | `bash scripts/checklist/run.sh ODB SIGNOFF_FOLDER` |
 
 Tools: the machine's `signoff` command (the project's sign-off),
-OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator 5,
-Icarus Verilog 13, Python 3 with NumPy, and the IHP SG13G2 PDK in
-`$PDK_ROOT`. Build results go to `build/`.
+OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), KLayout with its
+Python module, Verilator 5, Icarus Verilog 13, Python 3 with NumPy, and the
+IHP SG13G2 PDK in `$PDK_ROOT`. Build results go to `build/`.
 
 | Folder | Contents |
 |---|---|
@@ -72,7 +107,8 @@ Icarus Verilog 13, Python 3 with NumPy, and the IHP SG13G2 PDK in
 | `tb/`, `tests/` | chip testbench, unit benches, generated test cases |
 | `model/` | reference model: DSC decoder and encoder, renderer, lanes, host link |
 | `constraints/` | SDC for the modes `func`, `shift` and `bist` |
-| `flow/`, `scripts/` | ORFS settings, own Tcl stages, floorplan check |
+| `flow/` | ORFS settings and the own stages, GDS and picture scripts |
+| `scripts/` | floorplan and scan check, scan shift and four-state simulations, checklist figures |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, decoder, design review |
 | `runs/` | run table and run records |
