@@ -291,6 +291,11 @@ dict for {slice where} $quadrants {
   place_sram [find_macro "*g_slice?$slice?*u_spr_mem*"] $x $spr_y $orient
 }
 
+# Cut the rows around the SRAMs
+# Rows that ran on under a macro carried the grid's Metal1 rails into it,
+# where they touched the macro's own Metal1 at its edges.
+cut_rows -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width 10.0
+
 # Slice regions
 # Each slice's cells get a region over its quadrant. It leaves the outer half
 # of the band and 30 um either side of the midlines to the top-level units.
