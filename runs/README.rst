@@ -156,7 +156,7 @@ Runs before ``route-trial`` did not reach detailed routing.
      - -3,882 ns (setup, func, slow)
      - -1.06 ns (output), -0.23 ns (registers)
      - 0
-     - 0 router markers, 357 deck markers (partial)
+     - 0 router markers, 214,976 deck markers (partial)
      - 2,390 / 3,230 um
      - 2.39 mm2 placed
 

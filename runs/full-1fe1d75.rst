@@ -88,11 +88,14 @@ Sign-off
      - LVS: 23 of 26 items pass; the other three are the SRAM types,
        where Metal1 wires touch the macro's inner Metal1 at its edge
        (93,588, 79,719 and 149,676 places), since the standard-cell rows
-       and their Metal1 rails run on under the macros. DRC: the density
-       deck and five of the added decks finished with 357 markers, 350 of
-       them fill spacing (M2Fil.b 232, M3Fil.b 59, M4Fil.b 53, M5Fil.b 6),
-       six fill density rules (M2Fil.h, M3Fil.h) and one M2.j; the main
-       deck had not finished when this record was written
+       and their Metal1 rails ran on under the macros. DRC, in the decks
+       that finished: 214,976 markers. Metal1 spacing and width (M1.b
+       149,990, M1.e 63,251) lie inside the SRAMs, from the same rails. Fill
+       lies closer to the bond pads than the pad rules allow (Pad.fR_M2
+       840, Pad.fR_TM2 136). The project's tiled fill breaks fill-to-fill
+       spacing 350 times (M2Fil.b 232, M3Fil.b 59, M4Fil.b 53, M5Fil.b 6)
+       and six density windows (M2Fil.h, M3Fil.h), and there is one M2.j.
+       One added deck had not finished when this record was written
 
 .. list-table:: Worst slack by mode and corner, ns
    :header-rows: 1
@@ -163,8 +166,9 @@ Own checks
 
 The flow scripts changed after this run, in the commits that follow it: the
 scan stitching keeps synchronizer first stages off the end of every scan
-run, decap is spread along each row, and each tie load gets its own tie
-cell. ``make signoff`` at a later commit therefore does not rebuild this
+run, decap is spread along each row, each tie load gets its own tie cell,
+and the rows are cut around the SRAMs so that no Metal1 rail runs into
+them. ``make signoff`` at a later commit therefore does not rebuild this
 run's layout. A second build from this run's placement with those changes
 (``pass3``) added design, setup and hold repair on the global routes: it
 found 2,077 setup and 715 hold endpoints, upsized 745 cells and inserted
