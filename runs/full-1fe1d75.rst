@@ -90,9 +90,10 @@ Sign-off
        (93,588, 79,719 and 149,676 places), since the standard-cell rows
        and their Metal1 rails ran on under the macros. DRC, in the decks
        that finished: 214,976 markers. Metal1 spacing and width (M1.b
-       149,990, M1.e 63,251) lie inside the SRAMs, from the same rails. Fill
-       lies closer to the bond pads than the pad rules allow (Pad.fR_M2
-       840, Pad.fR_TM2 136). The project's tiled fill breaks fill-to-fill
+       149,990, M1.e 63,251) lie inside the SRAMs, from the same rails. Metal2
+       and TopMetal2 leave the bond pads' openings with less than the
+       recommended 7 um exit length (Pad.fR_M2 840, Pad.fR_TM2 136), where
+       the bond pads abut the I/O cells. The project's tiled fill breaks fill-to-fill
        spacing 350 times (M2Fil.b 232, M3Fil.b 59, M4Fil.b 53, M5Fil.b 6)
        and six density windows (M2Fil.h, M3Fil.h), and there is one M2.j.
        One added deck had not finished when this record was written

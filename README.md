@@ -46,7 +46,7 @@ and a record of each run. Timing is sign-off's, on extracted parasitics with
 | Antennas, grid, placement, power | sign-off checks | pass | `full-1fe1d75` |
 | Routing | Metal1 to Metal5, no router markers | 0 markers; the top-layer check counts the ports on their bond pads (listed as a tool item) | `full-1fe1d75` |
 | Crossings | every crossing listed and proved | one fault: a scan lockup on a reset synchronizer's first stage (fixed in the stitching since) | `full-1fe1d75` |
-| DRC, LVS | clean, no waiver | not met: LVS fails only at the SRAM edges, where the grid's Metal1 rails touched each macro's inner Metal1 (3 of 26 items); DRC: 214,976 markers in the decks that finished, 213,241 of them Metal1 inside the SRAMs from the same rails (the rows are cut around the SRAMs since), 976 fill too close to the bond pads and 357 fill spacing and density; one deck still running at landing | `full-1fe1d75` |
+| DRC, LVS | clean, no waiver | not met: LVS fails only at the SRAM edges, where the grid's Metal1 rails touched each macro's inner Metal1 (3 of 26 items); DRC: 214,976 markers in the decks that finished, 213,241 of them Metal1 inside the SRAMs from the same rails (the rows are cut around the SRAMs since), 976 short metal exits from the bond pad openings (a recommended rule) and 357 fill spacing and density; one deck still running at landing | `full-1fe1d75` |
 | Midline channels | no overflow | 0 | `full-1fe1d75` |
 
 Closed: the specification, interface, model, RTL and testbench; RTL freeze
