@@ -159,6 +159,18 @@ Runs before ``route-trial`` did not reach detailed routing.
      - 0 router markers, 214,976 deck markers (partial)
      - 2,390 / 3,230 um
      - 2.39 mm2 placed
+   * - ``route-192b9ba``
+     - 1fe1d75
+     - 3
+     - GDS, sign-off layout
+     - 89,114
+     - -1.70 ns (OpenROAD, registers, final)
+     - not run
+     - not run
+     - 0
+     - 0 router markers, decks not run
+     - 2,390 / 3,230 um
+     - 2.44 mm2 placed
 
 Up to ``place-990f8a6``, timing is OpenROAD's with ideal clocks. From
 ``route-trial`` on, WNS and TNS are sign-off's, with propagated clocks and
@@ -167,5 +179,6 @@ fill, decap and taps. The routed TNS of the global-route runs is mostly
 ``panel_clk``, whose figure before the clock tree is meaningless (see
 ``grt-789bdd0.rst``). The records are ``place-4s.rst``, ``place-3s.rst``,
 ``synth-abc.rst``, ``grt-789bdd0.rst``, ``place-990f8a6.rst``,
-``xcheck-credit.rst``, ``route-trial.rst`` and ``full-1fe1d75.rst``.
+``xcheck-credit.rst``, ``route-trial.rst``, ``full-1fe1d75.rst`` and
+``route-192b9ba.rst``.
 ``make picture`` draws ``doc/images/layout.png`` from the final GDS.

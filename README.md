@@ -57,6 +57,9 @@ equivalence, gate-level simulation, IR, antennas and spare cells. Open:
 core-clock setup and hold, the DDR output hold, the status-pin budget,
 electromigration at the pad pins, slew and capacitance on tie nets and SRAM
 outputs, port skew in shift, the mutant bar, and the deck results above.
+A second routed build with the corrected flow (`route-192b9ba`, sign-off
+layout only) passes placement, antenna, grid, macros, power and IR with the
+rows cut around the SRAMs, and its timing and decks are not run yet.
 Capture-mode timing is not checked, since no mode times it. Each sign-off
 miss stands in `signoff/pending` with its figure.
 
