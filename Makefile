@@ -63,12 +63,22 @@ include flow/gds.mk
 
 # sign-off: every stage to the sealed GDS, the sign-off command in full, and
 # the project's own checks on the final netlist and database
+SIGNOFF_JOBS ?= 8
+
+# The scan shift and four-state simulations run beside the sign-off command;
+# the checklist reads its IR results and runs after it.
 signoff: $(BUILD)/final/6_final.gds
-	signoff run signoff/hydrangea.toml -D build=$(BUILD) --out build/signoff/hydrangea; \
+	mkdir -p build; \
+	  python3 scripts/scan_shift/scan_shift.py $(BUILD)/final/6_final.v --out build/scan_shift > build/scan_shift.log 2>&1 & shift_job=$$!; \
+	  python3 scripts/xcheck/xcheck.py --netlist $(BUILD)/final/6_final.v --out build/xcheck > build/xcheck.log 2>&1 & xcheck_job=$$!; \
+	  signoff run signoff/hydrangea.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/hydrangea; \
 	  status=$$?; \
-	  python3 scripts/scan_shift/scan_shift.py $(BUILD)/final/6_final.v --out build/scan_shift || status=1; \
-	  python3 scripts/xcheck/xcheck.py --netlist $(BUILD)/final/6_final.v --out build/xcheck || status=1; \
+	  wait $$shift_job || status=1; \
+	  echo "== scan shift (build/scan_shift.log)"; tail -n 20 build/scan_shift.log; \
+	  wait $$xcheck_job || status=1; \
+	  echo "== four-state check (build/xcheck.log)"; tail -n 20 build/xcheck.log; \
 	  UTILIZATION_DB=$(BUILD)/scan.odb bash scripts/checklist/run.sh --before-spares $(BUILD)/final/6_final.odb build/signoff/hydrangea || status=1; \
+	  echo "make signoff: exit $$status"; \
 	  exit $$status
 
 # layout picture of the final GDS, kept in doc/images

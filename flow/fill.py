@@ -125,6 +125,13 @@ def hard_outlines(layer):
 # margin around placed tiles is at least half the lane between them, so
 # that the lanes drop out of the remainder: left in, they make one polygon
 # with a hole per tile, which the next fill takes minutes over.
+# Each polygon of the remainder gets the lattice origin that fits it best.
+# Pieces of the remainder can meet, and tiles of two such pieces then came
+# 0.19 to 0.4 um apart, under the kit's 0.42 um between fill shapes (M2Fil.b
+# to M5Fil.b, 350 markers in the first full pass): the remainder is merged
+# before each size, and clear_spacing takes out a tile of each pair still
+# too close. A lattice common to the die cost 10% of the Metal2 tiles and a
+# quarter of TopMetal2's.
 def fill(cell, region, tiles, space):
     for width, height, pitch_x, pitch_y, pattern in tiles:
         if region.is_empty():
@@ -141,7 +148,30 @@ def fill(cell, region, tiles, space):
         container.fill_region(region, tile, box, row_step, column_step, None, remaining, margin, None)
         count = sum(instance.size() for instance in container.each_inst() if instance.cell_index == tile)
         log(f"  {cell}: {count} tiles of {width:g} x {height:g} um")
-        region = remaining
+        region = remaining.merged()
+
+
+# Take out one tile of each pair of fill shapes closer than the kit's fill
+# spacing, and stop if any pair is left.
+def clear_spacing(cell, layer, space):
+    container = layout.cell(cell)
+    index = layout.layer(layer, 22)
+    pairs = db.Region(container.begin_shapes_rec(index)).space_check(um(space))
+    removed = 0
+    for pair in pairs.each():
+        probe = pair.first.bbox().enlarged(1, 1)
+        for instance in list(container.each_overlapping_inst(probe)):
+            if instance.size() > 1:
+                instance.explode()
+        for instance in list(container.each_overlapping_inst(probe)):
+            if instance.bbox().enlarged(1, 1).contains(pair.first.p1) and instance.bbox().enlarged(1, 1).contains(pair.first.p2):
+                instance.delete()
+                removed += 1
+                break
+    left = db.Region(container.begin_shapes_rec(index)).space_check(um(space))
+    if not left.is_empty():
+        fail(f"{cell}: {left.count()} pairs of fill shapes stay closer than {space} um")
+    log(f"  {cell}: {pairs.count()} pairs under {space} um, {removed} tiles taken out")
 
 
 tile_cells = {}
@@ -194,15 +224,23 @@ metal_tiles = [(3.5, 3.5, 5.0, 5.0, "grid"), (2.0, 2.0, 3.0, 3.0, "grid"), (1.0,
 # nothing else on Metal1. With the tiles of the other layers the chip stayed
 # under the kit's 35% global Metal1 density.
 row_tiles = [(4.0, 4.0, 5.0, 5.0, "grid"), (4.6, 2.0, 5.2, 2.6, "grid")] + metal_tiles[1:]
+
+# Metal2 and Metal3 carry less routing over the open areas, and with the
+# tiles above the first full pass read Metal2 at 32.4% of the die (35% is the
+# kit's global minimum) and both layers at 23.8 to 24.9% in four windows of
+# 800 um (25% minimum). Their tiles are denser: 4 um on a 4.8 um pitch (69%),
+# 2 um on 2.6 and 1 um on 1.6, all at least 0.6 um apart.
+dense_tiles = [(4.0, 4.0, 4.8, 4.8, "grid"), (2.0, 2.0, 2.6, 2.6, "grid"), (1.0, 1.0, 1.6, 1.6, "grid")]
 for name, layer in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
     keep_out = (hard_outlines(layer).sized(um(0.5)) + pads.sized(um(3.0)) + transistors.sized(um(1.0))
                 + no_metal_fill + shapes(layer, 23) + shapes(layer, 24))
     area = metal_fill_area(name, layer, 0.5, keep_out)
-    tiles = row_tiles if layer == 8 else metal_tiles
+    tiles = row_tiles if layer == 8 else dense_tiles if layer in (10, 30) else metal_tiles
     add_container(f"FILL_{name.upper()}")
     for width, height, *rest in tiles:
         make_tile(f"FILL_{name.upper()}", width, height, [((layer, 22), (0.0, 0.0, width, height))])
     fill(f"FILL_{name.upper()}", area, tiles, 0.6)
+    clear_spacing(f"FILL_{name.upper()}", layer, 0.42)
 
 # fill TopMetal1 and TopMetal2
 # Tiles of 5 x 10 um keep 3.1 um from drawn metal and from each other, just
@@ -216,6 +254,7 @@ for name, layer in (("TopMetal1", 126), ("TopMetal2", 134)):
     for width, height, *rest in top_tiles:
         make_tile(f"FILL_{name.upper()}", width, height, [((layer, 22), (0.0, 0.0, width, height))])
     fill(f"FILL_{name.upper()}", area, top_tiles, 3.1)
+    clear_spacing(f"FILL_{name.upper()}", layer, 3.0)
 
 layout.write(args.out_gds)
 log(f"wrote {args.out_gds}")

@@ -13,6 +13,13 @@ synth = "$build/synth/1_2_yosys.v"
 odb = "$build/final/6_final.odb"
 gds = "$build/final/6_final.gds"
 
+# The kit's extra rule decks are left out, as the release bars leave them out
+# for a design of over 10,000 cells. In the first full pass one of them ran
+# for over two and a half hours without an end; the others reported only
+# fill-to-fill spacing (since mended in flow/fill.py).
+[decks]
+extra_rules = false
+
 # the kit's corners, with the pad views
 [[corner]]
 name = "slow_1p08V_125C"
