@@ -56,7 +56,7 @@ $(BUILD)/route_prep.odb: $(BUILD)/cts.odb flow/route_prep.tcl
 $(BUILD)/route.odb: $(BUILD)/route_prep.odb flow/route.tcl
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log
 
-$(BUILD)/final/6_final.odb: $(BUILD)/route.odb flow/final.tcl
+$(BUILD)/final/6_final.odb: $(BUILD)/route.odb flow/final.tcl flow/grid_trim.tcl
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
 
 include flow/gds.mk

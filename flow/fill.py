@@ -228,18 +228,22 @@ row_tiles = [(4.0, 4.0, 5.0, 5.0, "grid"), (4.6, 2.0, 5.2, 2.6, "grid")] + metal
 # Metal2 and Metal3 carry less routing over the open areas, and with the
 # tiles above the first full pass read Metal2 at 32.4% of the die (35% is the
 # kit's global minimum) and both layers at 23.8 to 24.9% in four windows of
-# 800 um (25% minimum). Their tiles are denser: 4 um on a 4.8 um pitch (69%),
-# 2 um on 2.6 and 1 um on 1.6, all at least 0.6 um apart.
-dense_tiles = [(4.0, 4.0, 4.8, 4.8, "grid"), (2.0, 2.0, 2.6, 2.6, "grid"), (1.0, 1.0, 1.6, 1.6, "grid")]
+# 800 um (25% minimum). Their tiles are denser: 4 um on a 4.8 um pitch (69%,
+# under the kit's 75% in a window), 2 um on 2.5 and 1 um on 1.45, all at
+# least 0.45 um apart (each size 0.45 um from the larger ones), and they keep 0.45 um from drawn metal (0.42 um in the
+# kit's rules). With 2 um on 2.6 and 1 um on 1.6 the corrected flow's layout
+# still read 23.9% and 24.9% of Metal2 and 25.0% of Metal3 in windows over
+# the SRAMs of the west column.
+dense_tiles = [(4.0, 4.0, 4.8, 4.8, "grid"), (2.0, 2.0, 2.5, 2.5, "grid"), (1.0, 1.0, 1.45, 1.45, "grid")]
 for name, layer in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
     keep_out = (hard_outlines(layer).sized(um(0.5)) + pads.sized(um(3.0)) + transistors.sized(um(1.0))
                 + no_metal_fill + shapes(layer, 23) + shapes(layer, 24))
-    area = metal_fill_area(name, layer, 0.5, keep_out)
+    area = metal_fill_area(name, layer, 0.45 if layer in (10, 30) else 0.5, keep_out)
     tiles = row_tiles if layer == 8 else dense_tiles if layer in (10, 30) else metal_tiles
     add_container(f"FILL_{name.upper()}")
     for width, height, *rest in tiles:
         make_tile(f"FILL_{name.upper()}", width, height, [((layer, 22), (0.0, 0.0, width, height))])
-    fill(f"FILL_{name.upper()}", area, tiles, 0.6)
+    fill(f"FILL_{name.upper()}", area, tiles, 0.45 if layer in (10, 30) else 0.6)
     clear_spacing(f"FILL_{name.upper()}", layer, 0.42)
 
 # fill TopMetal1 and TopMetal2

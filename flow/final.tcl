@@ -4,6 +4,13 @@ source flow/load.tcl
 load_stage $build/route.odb
 set_propagated_clock [all_clocks]
 
+# Trim the power grid where its generator breaks the kit's rules
+source flow/grid_trim.tcl
+set block [ord::get_db_block]
+trim_rail_stacks $block
+trim_straps_at_pads $block
+log_step "grid trim"
+
 # Fill the rows
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
