@@ -11,7 +11,7 @@ DESIGN_SOURCES := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.loa
 # Synthesis and the stages read the functional constraints only.
 CONSTRAINTS := constraints/func.sdc constraints/functional.sdc
 
-.PHONY: synth floorplan place grt dft cts route final picture ci-flow clean-flow signoff
+.PHONY: synth floorplan place grt dft cts route eco final picture ci-flow clean-flow signoff
 
 synth: $(BUILD)/synth/1_2_yosys.v
 floorplan: $(BUILD)/floorplan.odb
@@ -20,6 +20,7 @@ grt: $(BUILD)/grt.odb
 dft: $(BUILD)/dft.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final/6_final.odb
 
 # synthesis in ORFS
@@ -56,7 +57,10 @@ $(BUILD)/route_prep.odb: $(BUILD)/cts.odb flow/route_prep.tcl
 $(BUILD)/route.odb: $(BUILD)/route_prep.odb flow/route.tcl
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log
 
-$(BUILD)/final/6_final.odb: $(BUILD)/route.odb flow/final.tcl flow/grid_trim.tcl
+$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log
+
+$(BUILD)/final/6_final.odb: $(BUILD)/eco.odb flow/final.tcl flow/grid_trim.tcl
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
 
 include flow/gds.mk

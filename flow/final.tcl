@@ -1,7 +1,7 @@
 # Fill and final views
 
 source flow/load.tcl
-load_stage $build/route.odb
+load_stage $build/eco.odb
 set_propagated_clock [all_clocks]
 
 # Trim the power grid where its generator breaks the kit's rules

@@ -1,0 +1,144 @@
+# Timing ECO on the routed database
+#
+# Repair reads the routed wires' extracted parasitics, which the placement
+# estimates of the earlier stages left far from: weak drivers on long routed
+# nets, many of them around the SRAMs, set most of the setup misses of the
+# first full pass. Slew and capacitance are repaired first (new buffers),
+# setup only by resizing and pin swaps, and hold with delay cells. Moved and
+# new cells are legalised with every other cell locked, and the design is
+# routed again from the global routes (see below for why every wire).
+#
+# Trial on the layout of route-192b9ba (6 threads): clk_core between
+# registers from -4.08 to -2.62 ns and total negative slack from -2,986 to
+# -1,952 ns on this stage's own extraction at the slow corner, without OCV;
+# the recovery of a rate buffer's address registers went from +1.37 to
+# -1.00 ns.
+
+source flow/load.tcl
+load_stage $build/route.odb
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Extract the routed wires, with the technology LEF's cut resistances
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+write_spef $build/eco_before.spef
+read_spef -corner slow $build/eco_before.spef
+read_spef -corner fast $build/eco_before.spef
+log_step "extraction"
+report_stage_timing "routed, extracted"
+report_checks -path_delay max -corner slow -group_path_count 2 -fields {slew cap fanout input_pins} -digits 3
+
+# Keep each instance's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Global route of every net, so that changed nets can be routed again
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+# The guides of the first global route are read back, so that the global
+# router starts from the routes that the wires follow.
+read_guides $build/route.guide
+global_route -start_incremental -allow_congestion
+log_step "global route"
+
+# Repair slew and capacitance on the routed nets
+repair_design
+log_step "design repair"
+
+# Resize on setup, then repair hold in the functional and shift senses
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -sequence "sizeup,swap"
+log_step "setup repair"
+# Output ports are left out of hold repair: their misses against the
+# forwarded clocks read 3 to 4 ns here, where both corners share one
+# generated-clock latency, against about 1 ns at sign-off, and a delay cell
+# on a pad's input would not mend a skew between tree leaves.
+set_false_path -hold -to [all_outputs]
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -repair_tns 100
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -repair_tns 100
+set_case_analysis 0 [get_ports scan_en]
+log_step "hold repair"
+
+# Legalise the changed and new cells with every other cell locked
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "ECO: [llength $changed] cells resized or added"
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+check_placement -verbose
+
+# Count the nets of every cell that changed or moved
+set dirty [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set moved 1
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master x y
+    lassign [$inst getLocation] nx ny
+    set moved [expr {$master ne [[$inst getMaster] getName] || $x != $nx || $y != $ny}]
+  }
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  if {!$moved} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+puts "ECO: [dict size $dirty] nets changed"
+global_connect
+global_route -end_incremental -allow_congestion
+log_step "incremental global route"
+
+# Route every signal net again from the guides
+# Reading a routed database in a new session, the router took some paths
+# at the SRAMs' and pads' off-grid pins for non-orthogonal wires and stopped
+# (DRT-1010, 49 nets in a trial), and with only the changed nets' wires
+# dropped it began with 271,541 violations. Every signal wire is dropped
+# instead, and the route stage's own steps follow.
+set dropped 0
+foreach net [$block getNets] {
+  if {[lsearch {POWER GROUND} [$net getSigType]] >= 0} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr dropped
+  }
+}
+puts "ECO: wires of $dropped nets dropped"
+detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
+log_step "detailed route"
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas -report_file $build/eco_antenna_$round.rpt]
+  puts "Antenna round $round: $violations nets over the ratio"
+  if {$violations == 0} break
+  repair_antennas -ratio_margin 10
+  detailed_route -output_drc $build/eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  log_step "antenna round $round"
+}
+check_antennas -report_file $build/eco_antenna.rpt
+
+# Judge the result on its own extraction
+extract_parasitics -ext_model_file $rules
+write_spef $build/eco.spef
+read_spef -corner slow $build/eco.spef
+read_spef -corner fast $build/eco.spef
+report_stage_timing "after ECO, extracted"
+write_db $build/eco.odb
