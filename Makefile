@@ -66,7 +66,8 @@ $(BUILD)/final/6_final.odb: $(BUILD)/eco.odb flow/final.tcl flow/grid_trim.tcl
 include flow/gds.mk
 
 # sign-off: every stage to the sealed GDS, the sign-off command in full, and
-# the project's own checks on the final netlist and database
+# the project's own checks on the final netlist and database; the run records
+# its figures in runs/signoff.csv, which sign-off's record check reads later
 SIGNOFF_JOBS ?= 8
 
 # The scan shift and four-state simulations run beside the sign-off command;
@@ -75,7 +76,7 @@ signoff: $(BUILD)/final/6_final.gds
 	mkdir -p build; \
 	  python3 scripts/scan_shift/scan_shift.py $(BUILD)/final/6_final.v --out build/scan_shift > build/scan_shift.log 2>&1 & shift_job=$$!; \
 	  python3 scripts/xcheck/xcheck.py --netlist $(BUILD)/final/6_final.v --out build/xcheck > build/xcheck.log 2>&1 & xcheck_job=$$!; \
-	  signoff run signoff/hydrangea.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/hydrangea; \
+	  signoff run signoff/hydrangea.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record --out build/signoff/hydrangea; \
 	  status=$$?; \
 	  wait $$shift_job || status=1; \
 	  echo "== scan shift (build/scan_shift.log)"; tail -n 20 build/scan_shift.log; \

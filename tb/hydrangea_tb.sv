@@ -408,6 +408,8 @@ module hydrangea_tb;
   bit frame_active_forbidden;
   bit frame_active_seen;
   bit error_flag_reported;
+  real vsync_rise_time;
+  int frame_start_checks;
 
   // initial state of every bench variable
   initial begin : bench_init
@@ -497,6 +499,8 @@ module hydrangea_tb;
     frame_active_forbidden = 1'b0;
     frame_active_seen = 1'b0;
     error_flag_reported = 1'b0;
+    vsync_rise_time = 0.0;
+    frame_start_checks = 0;
     for (int address = 0; address < REGISTERS; address++) begin
       shadow[address] = 16'h0;
       committed[address] = 16'h0;
@@ -1241,6 +1245,30 @@ module hydrangea_tb;
     end
   end
 
+  // time each frame start from its panel vsync
+  // The panel side raises its frame request in the clock that raises
+  // panel_vsync, after a panel restart too, since the restart holds the
+  // timing generator and both sides of the lane FIFOs for the same 16 core
+  // cycles. The request crosses into clk_core through two flops, and
+  // status[0] rises three core clocks later, or 116 when the 112 registers
+  // of a committed set are copied first. The phase of clk_core against
+  // clk_panel places the rise anywhere in the last of those core clocks.
+  always @(posedge panel_vsync)
+    vsync_rise_time = $realtime;
+
+  always @(posedge status[0]) begin
+    if (reset_seen && rst_n && !bist_start && !test_mode && !finished) begin
+      real clocks;
+      clocks = ($realtime - vsync_rise_time) / period_ns;
+      frame_start_checks++;
+      if (trace)
+        note($sformatf("status[0] rises %0.2f core clocks after panel_vsync", clocks));
+      if (!(clocks > 3.99 && clocks < 5.01) && !(clocks > 4.0 + real'(REGISTERS) + 0.99 && clocks < 4.0 + real'(REGISTERS) + 2.01))
+        fail($sformatf("status[0] rose %0.2f core clocks after panel_vsync, expected 4 to 5, or %0d to %0d after a commit",
+                       clocks, 4 + REGISTERS + 1, 4 + REGISTERS + 2));
+    end
+  end
+
   // test steps
 
   task automatic reset_chip(input real low_ns);
@@ -1969,8 +1997,8 @@ module hydrangea_tb;
     if (finished)
       return;
     finished = 1'b1;
-    note($sformatf("summary: %0d frames shown, %0d lines whole and correct, %0d underflows, %0d link ready, %0d commits taken, %0d words sent, %0d errors",
-                   frames_shown, good_lines, underflows, link_ready_count, commit_taken_count, words_sent, errors));
+    note($sformatf("summary: %0d frames shown, %0d lines whole and correct, %0d underflows, %0d link ready, %0d commits taken, %0d frame starts timed, %0d words sent, %0d errors",
+                   frames_shown, good_lines, underflows, link_ready_count, commit_taken_count, frame_start_checks, words_sent, errors));
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -2030,6 +2058,8 @@ module hydrangea_tb;
     wait_ns(2000.0);
     if (frames_shown == 0)
       fail("no frame was shown");
+    if (frame_start_checks == 0)
+      fail("no frame start was timed against panel_vsync");
     finish_run();
   end
 
