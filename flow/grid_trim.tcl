@@ -19,8 +19,10 @@ proc sbox_via_name {box} {
 # its boundary), and where a TopMetal1 strap crosses that end the stack from
 # a cut row's Metal1 rail overlaps the strap's own Metal5-TopMetal1 via: the
 # first full pass of the corrected flow found TopVia1 cuts of the wrong size
-# and spacing there (TV1.a 22, TV1.b 23) and two Metal5 notches (M5.b). The
-# rails keep their stacks at the next TopMetal1 strap, 75.6 um on.
+# and spacing there (TV1.a 22, TV1.b 23) and two Metal5 notches (M5.b). A
+# stack goes whole, or its lower vias are left as islands that the sign-off
+# grid check finds cut off. The rails keep their stacks at the next
+# TopMetal1 strap, 75.6 um on.
 proc trim_rail_stacks {block} {
   set tech [[$block getDb] getTech]
   set straps {}
@@ -34,23 +36,33 @@ proc trim_rail_stacks {block} {
       }
     }
   }
-  set removed 0
+  # group the stacks' vias by their centre
+  set stacks [dict create]
   foreach name {VDD VSS} {
     foreach swire [[$block findNet $name] getSWires] {
       foreach box [$swire getWires] {
-        set via [sbox_via_name $box]
-        if {![string match "via*_1500_440_*" $via]} continue
-        set x0 [expr {[$box xMin] - 500}]; set x1 [expr {[$box xMax] + 500}]
-        set y0 [expr {[$box yMin] - 500}]; set y1 [expr {[$box yMax] + 500}]
-        foreach strap $straps {
-          lassign $strap sx0 sy0 sx1 sy1
-          if {$x0 < $sx1 && $x1 > $sx0 && $y0 < $sy1 && $y1 > $sy0} {
-            odb::dbSBox_destroy $box
-            incr removed
-            break
-          }
-        }
+        if {![string match "via*_1500_440_*" [sbox_via_name $box]]} continue
+        set key [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        dict lappend stacks $key $box
       }
+    }
+  }
+  set removed 0
+  dict for {key boxes} $stacks {
+    set near 0
+    foreach box $boxes {
+      set x0 [expr {[$box xMin] - 500}]; set x1 [expr {[$box xMax] + 500}]
+      set y0 [expr {[$box yMin] - 500}]; set y1 [expr {[$box yMax] + 500}]
+      foreach strap $straps {
+        lassign $strap sx0 sy0 sx1 sy1
+        if {$x0 < $sx1 && $x1 > $sx0 && $y0 < $sy1 && $y1 > $sy0} { set near 1; break }
+      }
+      if {$near} break
+    }
+    if {!$near} continue
+    foreach box $boxes {
+      odb::dbSBox_destroy $box
+      incr removed
     }
   }
   puts "Grid trim: $removed rail vias removed beside SRAM straps"
