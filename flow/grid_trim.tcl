@@ -20,8 +20,8 @@ proc sbox_via_name {box} {
 # a cut row's Metal1 rail overlaps the strap's own Metal5-TopMetal1 via: the
 # first full pass of the corrected flow found TopVia1 cuts of the wrong size
 # and spacing there (TV1.a 22, TV1.b 23) and two Metal5 notches (M5.b). A
-# stack goes whole, or its lower vias are left as islands that the sign-off
-# grid check finds cut off. The rails keep their stacks at the next
+# stack goes whole, with the generator's Metal5 fill patch on it, or what
+# is left forms islands that the sign-off grid check finds cut off. The rails keep their stacks at the next
 # TopMetal1 strap, 75.6 um on.
 proc trim_rail_stacks {block} {
   set tech [[$block getDb] getTech]
@@ -48,6 +48,7 @@ proc trim_rail_stacks {block} {
     }
   }
   set removed 0
+  set footprints {}
   dict for {key boxes} $stacks {
     set near 0
     foreach box $boxes {
@@ -60,11 +61,35 @@ proc trim_rail_stacks {block} {
       if {$near} break
     }
     if {!$near} continue
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    lappend footprints [list $x0 $y0 $x1 $y1]
     foreach box $boxes {
       odb::dbSBox_destroy $box
       incr removed
     }
   }
+
+  # remove the generator's fill patches on those stacks
+  set patches 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getWireShapeType] ne "DRCFILL"} continue
+        foreach footprint $footprints {
+          lassign $footprint x0 y0 x1 y1
+          if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            odb::dbSBox_destroy $box
+            incr patches
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "Grid trim: $patches fill patches removed with them"
   puts "Grid trim: $removed rail vias removed beside SRAM straps"
   return $removed
 }
