@@ -135,10 +135,14 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 check_antennas -report_file $build/eco_antenna.rpt
 
+# Write the database before the extraction, which drops the router's
+# patches: written after it, the first ECO build lost 28,104 minimum-area
+# patches on Metal2 to Metal4, which the sign-off routing check found.
+write_db $build/eco.odb
+
 # Judge the result on its own extraction
 extract_parasitics -ext_model_file $rules
 write_spef $build/eco.spef
 read_spef -corner slow $build/eco.spef
 read_spef -corner fast $build/eco.spef
 report_stage_timing "after ECO, extracted"
-write_db $build/eco.odb
