@@ -99,8 +99,9 @@ proc trim_rail_stacks {block} {
 # ring, where a pad's connection to its ring can lie 4.1 um beside them:
 # the kit wants 5 um between lines over 2.5 um wide that run together for
 # over 50 um (TM2.bR). The strap is cut back to a 45 um run, with its
-# TopVia2 cuts past the new end; it stays joined to every TopMetal1 strap
-# and to the inner ring.
+# TopVia2 cuts past the new end, and so is the supply pin shape that the
+# grid draws on it; it stays joined to every TopMetal1 strap and to the
+# inner ring.
 proc trim_straps_at_pads {block} {
   set total 0
   while {[set trimmed [trim_straps_once $block]] > 0} { incr total $trimmed }
@@ -139,8 +140,19 @@ proc trim_straps_once {block} {
       }
       set y0 [$box_a yMin]; set y1 [$box_a yMax]
       set type [$box_a getWireShapeType]
+      set old_box [list [$box_a xMin] [$box_a yMin] [$box_a xMax] [$box_a yMax]]
       odb::dbSBox_destroy $box_a
       odb::dbSBox_create $swire_a $layer $x0 $y0 $x1 $y1 $type
+
+      # cut the grid's pin shape on the strap back with it
+      foreach bpin [[$block findBTerm $net_a] getBPins] {
+        foreach pin_box [$bpin getBoxes] {
+          if {[$pin_box getTechLayer] ne $layer} continue
+          if {[list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]] ne $old_box} continue
+          odb::dbBox_destroy $pin_box
+          odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+        }
+      }
       foreach swire [[$block findNet $net_a] getSWires] {
         foreach via [$swire getWires] {
           if {![$via isVia]} continue
