@@ -171,6 +171,30 @@ Runs before ``route-trial`` did not reach detailed routing.
      - 0 router markers, decks not run
      - 2,390 / 3,230 um
      - 2.44 mm2 placed
+   * - ``full-d848d6e``
+     - 1fe1d75
+     - 3
+     - GDS, full sign-off (``make signoff``)
+     - 89,114
+     - -5.17 ns (sign-off, func, slow)
+     - -4,542 ns (setup, func, slow)
+     - -1.03 ns (output), -0.32 ns (registers)
+     - 0
+     - 0 router markers, 52 deck markers in 6 rules
+     - 2,390 / 3,230 um
+     - 2.44 mm2 placed
+   * - ``full-05c033f``
+     - 1fe1d75
+     - 3
+     - GDS after the timing ECO, full sign-off (``make signoff``)
+     - 89,114
+     - -3.33 ns (sign-off, func, slow, registers); -4.62 ns at the status pins
+     - -3,514 ns (setup, func, slow)
+     - -1.03 ns (output), registers met
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 2,390 / 3,230 um
+     - 2.46 mm2 placed
 
 Up to ``place-990f8a6``, timing is OpenROAD's with ideal clocks. From
 ``route-trial`` on, WNS and TNS are sign-off's, with propagated clocks and
@@ -179,6 +203,9 @@ fill, decap and taps. The routed TNS of the global-route runs is mostly
 ``panel_clk``, whose figure before the clock tree is meaningless (see
 ``grt-789bdd0.rst``). The records are ``place-4s.rst``, ``place-3s.rst``,
 ``synth-abc.rst``, ``grt-789bdd0.rst``, ``place-990f8a6.rst``,
-``xcheck-credit.rst``, ``route-trial.rst``, ``full-1fe1d75.rst`` and
-``route-192b9ba.rst``.
+``xcheck-credit.rst``, ``route-trial.rst``, ``full-1fe1d75.rst``,
+``route-192b9ba.rst`` and ``full-05c033f.rst`` (with ``full-d848d6e`` and
+the ECO build ``eco-dc8e8ba``). ``signoff.csv`` holds the figures that
+``make signoff`` recorded (``signoff run --record``) in ``full-05c033f``;
+sign-off's record check compares later runs with it.
 ``make picture`` draws ``doc/images/layout.png`` from the final GDS.

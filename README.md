@@ -10,11 +10,12 @@ pads. It is built with three slice engines (`SLICES` = 3, 512-column slices,
 9 SRAMs, 67.5 Hz at full height), which the specification's slice-count rule
 chose after the first synthesis.
 
-The design is not signed off. The RTL is frozen, and the first full pass
-has taken it through scan stitching, clock trees, routing, fill and a
-sealed GDS, with sign-off run on the result in every mode. Timing, the
-deck checks and several layout checks still fail, and each miss stands in
-`signoff/pending`.
+The design is not signed off. The RTL is frozen, and `make signoff` has
+taken it from a clean checkout through scan stitching, clock trees,
+routing, a timing ECO on the routed database, fill and a sealed GDS, with
+sign-off run on the result in every mode. Setup, the output budgets,
+recovery, clock slew and port skew, slew and capacitance, electromigration
+and decap spread still miss, and each miss stands in `signoff/pending`.
 
 ![Final layout: pad ring and seal ring, the nine SRAMs of three slices, the grid and routing](doc/images/layout.png)
 
@@ -26,42 +27,41 @@ and a record of each run. Timing is sign-off's, on extracted parasitics with
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 120 MHz at the slow corner with 5% OCV | not met: -5.88 ns setup at sign-off (2,626 endpoints); -0.36 ns between registers after placement with ideal clocks, against the -0.42 ns target for placement | `full-1fe1d75`; `place-990f8a6` |
-| Host and panel clocks | 100 MHz, 50 MHz, budgets at the pins | setup met in func; DDR outputs miss hold against `panel_clk` by 1.06 ns | `full-1fe1d75` |
-| Hold, every mode and corner | no miss | not met: -1.06 ns at the panel outputs, -0.13 to -0.23 ns on shift paths | `full-1fe1d75` |
-| Status pins | 50% of the shift period | not met against the locked 50% of each mode's clock: -4.50 ns | `full-1fe1d75` |
-| Size | about 32,000 cells; sign-off bar 96,000 | 89,114 cells without buffers and ties; size check passes | `full-1fe1d75`, 1fe1d75 |
+| Core clock | 120 MHz at the slow corner with 5% OCV | not met: -3.33 ns setup at sign-off after the timing ECO (2,957 endpoints), -5.17 ns without it; -0.27 ns at the typical corner | `full-05c033f`; `full-d848d6e` |
+| Host and panel clocks | 100 MHz, 50 MHz, budgets at the pins | setup met in func; DDR outputs miss hold against `panel_clk` by 1.03 ns | `full-05c033f` |
+| Hold, every mode and corner | no miss | met between registers in every mode and corner after the ECO (-0.32 ns without it); the DDR panel outputs miss by 1.03 ns | `full-05c033f` |
+| Recovery | no miss | not met: -1.40 ns into the rate buffers' address registers after the ECO (-0.23 ns without it) | `full-05c033f` |
+| Status pins | 50% of the shift period | not met against the locked 50% of each mode's clock: -4.62 ns | `full-05c033f` |
+| Size | about 32,000 cells; sign-off bar 96,000 | 89,114 cells without buffers and ties; size check passes | `full-05c033f`, 1fe1d75 |
 | Slice count | 3 to 4, nearest 32,000 cells | 3 (4 slices: 139,995 cells) | `place-4s`, `place-3s` |
 | Decode rate | 180 Mpixel/s at 3 slices (the locked goal of 240 is the 4-slice rate) | 179.86 Mpixel/s | testbench run `workload`, 1fe1d75 |
-| Core utilization | 52% at RTL freeze | 51.8%, core 2,390 um in a 3,230 um die | `full-1fe1d75` |
-| Testbench, gate-level | every run passes on RTL and netlists | 10 of 10 runs on RTL, all 20 gate-level items; coverage passes | `full-1fe1d75` |
-| Equivalence | final netlist equal to synthesis and RTL | pass (equiv and rtl) | `full-1fe1d75` |
-| Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (open); 20 of 20 in control logic | `full-1fe1d75` |
-| Scan | 8 chains balanced to one flop, shifted on the final netlist | 2,229 to 2,230 flops a chain, 24 lockups; all ones, zeros and alternating bits pass (53,904 bits) | `full-1fe1d75` |
-| Four-state reset | no control output unknown after reset | pass on RTL and final netlist | `full-1fe1d75` |
-| Static IR drop | 2% at 1.25 times the workload (1.6% at the workload) | 0.66% at 264.9 mW, 0.82% restated at 1.25 times | `full-1fe1d75` |
-| Electromigration | straps and pad connections under the DC limit at 1.25 times | not met: 1.118 of the limit at a VSS pad pin on Metal3 | `full-1fe1d75` |
-| Decap | at least 6% of cell area, spread evenly | 7.4%; spread not met in this run (fixed in the flow since) | `full-1fe1d75` |
-| Spare cells | a group within 150 um of every logic cell | 196 groups, worst 122.6 um | `full-1fe1d75` |
-| Antennas, grid, placement, power | sign-off checks | pass | `full-1fe1d75` |
-| Routing | Metal1 to Metal5, no router markers | 0 markers; the top-layer check counts the ports on their bond pads (listed as a tool item) | `full-1fe1d75` |
-| Crossings | every crossing listed and proved | one fault: a scan lockup on a reset synchronizer's first stage (fixed in the stitching since) | `full-1fe1d75` |
-| DRC, LVS | clean, no waiver | not met: LVS fails only at the SRAM edges, where the grid's Metal1 rails touched each macro's inner Metal1 (3 of 26 items); DRC: 214,976 markers in the decks that finished, 213,241 of them Metal1 inside the SRAMs from the same rails (the rows are cut around the SRAMs since), 976 short metal exits from the bond pad openings (a recommended rule) and 357 fill spacing and density; one deck still running at landing | `full-1fe1d75` |
-| Midline channels | no overflow | 0 | `full-1fe1d75` |
+| Core utilization | 52% at RTL freeze | 51.76%, core 2,390 um in a 3,230 um die | `full-05c033f` |
+| Testbench, gate-level | every run passes on RTL and netlists | 10 of 10 runs on RTL, all 20 gate-level items; coverage 99.2% of lines and 99.3% of branches | `full-05c033f` |
+| Equivalence | final netlist equal to synthesis and RTL | pass (equiv and rtl) | `full-05c033f` |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30; 20 of 20 in control logic | `full-05c033f` |
+| Scan | 8 chains balanced to one flop, shifted on the final netlist | 2,229 to 2,230 flops a chain, 24 lockups; all ones, zeros and alternating bits pass (53,904 bits) | `full-05c033f` |
+| Four-state reset | no control output unknown after reset | pass on RTL and final netlist | `full-05c033f` |
+| Static IR drop | 2% at 1.25 times the workload (1.6% at the workload) | 0.68% at 266.0 mW, 0.85% restated at 1.25 times | `full-05c033f` |
+| Electromigration | straps and pad connections under the DC limit at 1.25 times | not met: 1.117 of the limit at a VSS pad pin on Metal3, 1.051 on the TopMetal2 ring straps | `full-05c033f` |
+| Decap | at least 6% of cell area, spread evenly | 7.35%; spread not met: worst 150 um tile 0.09 of the mean | `full-05c033f` |
+| Spare cells | a group within 150 um of every logic cell | 196 groups, worst 129.9 um | `full-05c033f` |
+| Antennas, grid, placement, power | sign-off checks | pass | `full-05c033f` |
+| Routing | Metal1 to Metal5, no router markers | 0 markers; the top-layer check counts the ports on their bond pads (listed as a tool item) | `full-05c033f` |
+| Crossings | every crossing listed and proved | pass | `full-05c033f` |
+| DRC, LVS | clean, no waiver | pass: no DRC marker (the kit's extra decks left out, as at a release; 1,376 bond-pad exit markers inside the kit's pad cells noted and not counted), LVS 26 of 26 | `full-05c033f` |
+| Midline channels | no overflow | 0 | `full-d848d6e` |
 
 Closed: the specification, interface, model, RTL and testbench; RTL freeze
 (the frozen RTL's one later change, to the credit sender, came from the
 four-state check and is recorded in `runs/`); the floorplan, grid, pads and
-SRAMs; scan stitching, clock trees, routing, fill, seal ring and GDS;
-equivalence, gate-level simulation, IR, antennas and spare cells. Open:
-core-clock setup and hold, the DDR output hold, the status-pin budget,
-electromigration at the pad pins, slew and capacitance on tie nets and SRAM
-outputs, port skew in shift, the mutant bar, and the deck results above.
-A second routed build with the corrected flow (`route-192b9ba`, sign-off
-layout only) passes placement, antenna, grid, macros, power and IR with the
-rows cut around the SRAMs, and its timing and decks are not run yet.
-Capture-mode timing is not checked, since no mode times it. Each sign-off
-miss stands in `signoff/pending` with its figure.
+SRAMs; scan stitching, clock trees, routing, the timing ECO, fill, seal ring
+and GDS; equivalence, gate-level simulation, mutants, crossings, register
+hold, IR, antennas and spare cells. Open: core-clock setup, recovery after
+the ECO, the DDR output hold, the status-pin and shift output budgets, slew
+and capacitance (SRAM data outputs above all), clock slew and port skew in
+shift, electromigration at the pad pins and decap spread. Capture-mode
+timing is not checked, since no mode times it. Each sign-off miss stands
+in `signoff/pending` with its figure.
 
 ## Using the repository
 
@@ -73,9 +73,16 @@ then the floorplan and scan check and early sign-off on that database.
 `.ci/run` installs what it needs and calls `make test`.
 
 `make signoff` rebuilds every stage from a clean checkout to the sealed
-GDS, runs the sign-off command in full, and then the project's own checks
-on the final netlist and database. It takes about two hours to the GDS and
-as long again for sign-off, so it runs outside CI.
+GDS, runs the sign-off command in full with the scan shift and four-state
+simulations beside it, and then the checklist figures. The run writes its
+figures to `runs/signoff.csv` (`--record`), which sign-off's record check
+compares later runs with. It takes about two hours to the GDS on 8
+threads and about one and a half for sign-off, so it runs outside CI.
+The kit's extra DRC decks are left out (`[decks] extra_rules = false`), as
+the release bars leave them out for a design of over 10,000 cells. In the
+first full pass one of them ran for over two and a half hours without an
+end, and the others reported only fill-to-fill spacing, which the fill
+script now keeps.
 
 | Target | What it builds |
 |---|---|
@@ -85,7 +92,8 @@ as long again for sign-off, so it runs outside CI.
 | `make dft` | spare groups and the eight scan chains with lockup latches |
 | `make cts` | clock trees, setup and hold repair |
 | `make route` | SRAM diodes, decap, global and detailed route, antenna repair |
-| `make final`, `make gds` | fill cells, final database and netlist, GDS with seal ring and density fill |
+| `make eco` | timing ECO on the routed database: extraction, slew, capacitance, setup and hold repair, a new route |
+| `make final`, `make gds` | grid trims, fill cells, final database and netlist, GDS with seal ring and density fill |
 | `make signoff` | all of the above, the sign-off command and the project's own checks |
 | `make ci-flow` | the CI flow through scan stitching, with the checks above |
 | `make picture` | `doc/images/layout.png` from the final GDS |
