@@ -39,7 +39,7 @@ $(BUILD)/scan.odb: $(BUILD)/floorplan.odb flow/scan.tcl
 $(BUILD)/grid.odb: $(BUILD)/scan.odb flow/grid.tcl
 	$(OPENROAD) flow/grid.tcl 2>&1 | tee $(BUILD)/grid.log
 
-$(BUILD)/place.odb: $(BUILD)/grid.odb flow/place.tcl
+$(BUILD)/place.odb: $(BUILD)/grid.odb flow/place.tcl flow/place_repair.tcl
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/place.log
 
 $(BUILD)/grt.odb: $(BUILD)/place.odb flow/grt.tcl
@@ -64,6 +64,7 @@ $(BUILD)/final/6_final.odb: $(BUILD)/eco.odb flow/final.tcl flow/grid_trim.tcl
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
 
 include flow/gds.mk
+-include flow/handoff.mk
 
 # sign-off: every stage to the sealed GDS, the sign-off command in full, and
 # the project's own checks on the final netlist and database; the run records
@@ -96,7 +97,7 @@ doc/images/layout.png: $(BUILD)/final/6_final.gds flow/picture_gds.py
 # CI part: placement without setup repair, spares and scan chains, floorplan
 # and scan check, and early sign-off
 # Its placement has a file of its own, so that make grt never starts from it.
-$(BUILD)/place_ci.odb: $(BUILD)/grid.odb flow/place.tcl
+$(BUILD)/place_ci.odb: $(BUILD)/grid.odb flow/place.tcl flow/place_repair.tcl
 	SETUP_REPAIR=0 $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/place_ci.log
 
 $(BUILD)/dft_ci.odb: $(BUILD)/place_ci.odb flow/dft.tcl

@@ -3,8 +3,10 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# twice the planned 32,000 cells
-cells = 64000
+# the planned size at three slices, corrected after the first synthesis from
+# the 32,000 first estimated; sign-off's factor of 1.5 covers synthesis
+# settings and stays within the frozen core
+cells = 90000
 
 # 2% per rail at 1.25 times the workload's power is 1.6% at its own power
 [limits]
@@ -48,10 +50,10 @@ modes = ["func", "bist"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.60]
 
-# scan shift clock
+# scan shift and capture clock
 [[timing.clock]]
 name = ["clk_scan"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.20]
 
@@ -90,17 +92,17 @@ output_ns = [0.0, 4.5]
 against = "pin"
 load_ff = 10000.0
 
-# reset, test and status pins, 50% of their clock's period
+# reset, test and status pins, 50% of the 40 ns shift period in every mode
 [[timing.port]]
 name = ["rst_n", "test_mode", "scan_en", "bist_start", "status*"]
-input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
 load_ff = 10000.0
 
-# scan shift through the shared host and panel pins
+# scan shift and capture through the shared host and panel pins
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 load_ff = 10000.0
@@ -111,7 +113,14 @@ name = ["*"]
 modes = ["func", "bist"]
 load_ff = 10000.0
 
-# sustained decode rate of the workload run
+# sustained decode rate of the workload run at three slices: 180 Mpixel/s,
+# measured at the panel pins, where the 20 ns panel clock makes the shortest
+# line that three engines can fill 427 cycles (179.86 Mpixel/s)
 [[goal]]
 figure = "bench_pixel_rate_mps"
-min = 240.0
+min = 179.8
+
+# outline fixed at RTL freeze by 52% utilization: a 3,230 um square die
+[[goal]]
+figure = "die_area_um2"
+max = 10432900.0
