@@ -297,6 +297,11 @@ low and is sampled at the next rising edge. ``panel_de``,
 ``panel_hsync`` and ``panel_vsync`` change after the rising edge and are
 sampled at the falling edge.
 
+While ``test_mode`` is high, ``panel_clk`` keeps running, but every
+``panel_data`` pin holds its even beat for the whole clock and changes only
+after the rising edge. Pins ``[7:0]`` carry the scan chain outputs in that
+mode.
+
 Output delay is 4.5 ns of each 10 ns bit time against ``panel_clk`` at the
 pins, into 10 pF.
 

@@ -270,6 +270,7 @@ module hydrangea_core
     .clk_core         (core_clk),
     .rst_core_n       (rst_core_mem_n),
     .rst_core_lane_n  (rst_core_lane_n),
+    .test_mode        (test_mode),
     .scan_en          (scan_en),
     .cfg_valid        (cfg_valid),
     .cfg_addr         (cfg_addr),

@@ -6,6 +6,7 @@ module panel_fmt
   input  logic                   clk_core,
   input  logic                   rst_core_n,
   input  logic                   rst_core_lane_n,
+  input  logic                   test_mode,
   input  logic                   scan_en,
 
   input  logic                   cfg_valid,
@@ -239,12 +240,13 @@ module panel_fmt
   ddr_out #(
     .WIDTH (40)
   ) u_ddr_out (
-    .clk      (clk_panel),
-    .rst_n    (rst_panel_n),
-    .even     (even),
-    .odd      (odd),
-    .data_out (panel_data_out),
-    .clk_out  (panel_clk_out)
+    .clk       (clk_panel),
+    .rst_n     (rst_panel_n),
+    .test_mode (test_mode),
+    .even      (even),
+    .odd       (odd),
+    .data_out  (panel_data_out),
+    .clk_out   (panel_clk_out)
   );
 
   always_ff @(posedge clk_panel or negedge rst_panel_n) begin

@@ -19,6 +19,13 @@ module sg13g2_mux2_2 (
 );
 endmodule
 
+module sg13g2_or2_1 (
+  output logic X,
+  input  logic A,
+  input  logic B
+);
+endmodule
+
 module RM_IHPSG13_1P_512x64_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,

@@ -36,6 +36,7 @@ module panel_fmt_tb;
   logic                   cfg_valid = 1'b0;
   logic [7:0]             cfg_addr = '0;
   logic [15:0]            cfg_data = '0;
+  logic                   test_mode = 1'b0;
   logic [LANES-1:0]       lane_valid;
   logic [LANES-1:0]       lane_ready;
   logic [LANES-1:0][15:0] lane_pixel;
@@ -52,6 +53,7 @@ module panel_fmt_tb;
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
     .rst_core_lane_n  (rst_core_lane_n),
+    .test_mode        (test_mode),
     .scan_en          (1'b0),
     .cfg_valid        (cfg_valid),
     .cfg_addr         (cfg_addr),
@@ -176,6 +178,8 @@ module panel_fmt_tb;
   logic de;
   logic hsync;
   logic vsync;
+  int  test_clocks = 0;
+  int  test_data = 0;
 
   task automatic fail(input string message);
     errors = errors + 1;
@@ -192,7 +196,14 @@ module panel_fmt_tb;
     vsync = panel_vsync_out;
     #10;
     odd_beats = panel_data_out;
-    if (!rst_panel_n) begin
+    if (test_mode) begin
+      // hold the even beat for the whole clock in test mode
+      if (odd_beats !== even_beats)
+        fail($sformatf("test mode: beats %h then %h in one clock", even_beats, odd_beats));
+      test_clocks = test_clocks + 1;
+      if (even_beats != 0)
+        test_data = test_data + 1;
+    end else if (!rst_panel_n) begin
       if (in_reset && (de || hsync || vsync || even_beats != 0 || odd_beats != 0))
         fail("outputs not low in panel reset");
       reset_samples = reset_samples + 1;
@@ -421,6 +432,14 @@ module panel_fmt_tb;
     first_count = frames_whole;
     #(5 * V_TOTAL_NEW * H_TOTAL_NEW * 20);
     expect_whole(first_count, "after timing change");
+
+    // test mode to the end, from a falling edge so that no clock is split
+    @(negedge panel_clk_out);
+    test_mode = 1'b1;
+    #(2 * V_TOTAL_NEW * H_TOTAL_NEW * 20);
+    if (test_clocks < V_TOTAL_NEW * H_TOTAL_NEW || test_data == 0)
+      fail($sformatf("test mode: %0d clocks, %0d with data", test_clocks, test_data));
+    $display("test mode: %0d clocks, %0d with data, %0d errors so far", test_clocks, test_data, errors);
 
     if (errors == 0)
       $display("PASS panel_fmt_tb");

@@ -71,7 +71,7 @@ run() {
   shift 2
   echo "run $name $*"
   timeout 600 vvp -n "$build/$name.vvp" "$@" > "$build/$name.log" 2>&1
-  grep -E "^(frame|start|after|FAIL|PASS)" "$build/$name.log" | head -20
+  grep -E "^(frame|start|after|test|FAIL|PASS)" "$build/$name.log" | head -20
   if [ "$want" = pass ] && ! grep -q "^PASS $name" "$build/$name.log"; then
     echo "FAIL: $name $*"
     failures=$((failures + 1))
