@@ -237,6 +237,15 @@ can therefore land before the window has taken the one before it. The
 engine keeps the word that the new read replaces and shifts that one in.
 Each history insert is staged in the phase before it in the same way.
 
+The history's insert and clear strobes are registers, set as their phase is
+entered, so an insert or clear acts in the first cycle of its phase even
+when the engine stalls there. The entry clock gates then see only the
+compare and the first-match search. The stall logic arrives late in the
+cycle, and a clock gate sees the clock about 1 ns before the flops that
+launch its enable, so the stall logic is kept off the gates' enables.
+Nothing reads the history in phases 4, 5 and 0, so an insert that lands
+early in a stalled phase gives the same results.
+
 Stream and frame
 ~~~~~~~~~~~~~~~~
 

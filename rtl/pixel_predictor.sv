@@ -189,8 +189,22 @@ module pixel_predictor
   logic        insert_match;
 
   // history control
-  assign history_clear = at0 & recon_line_start;
-  assign history_update = (at0 & !recon_line_start) | ((at4 | at5) & !recon_line_end);
+  // Each insert or clear is registered as its phase is entered and acts in
+  // the first cycle of that phase, so that the entry clock gates see only
+  // the compare and not the stall logic. Nothing reads the history in
+  // phases 4, 5 and 0, so an insert that lands early in a stalled phase
+  // changes no result.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_update <= 1'b0;
+      history_clear <= 1'b0;
+    end else begin
+      history_update <= !frame_start & advance & ((recon_active & !recon_line_end & (phase == 3'd3 || phase == 3'd4))
+                                                  | (prep_active & !prep_line_start & (phase == 3'd5)));
+      history_clear <= !frame_start & advance & prep_active & prep_line_start & (phase == 3'd5);
+    end
+  end
+
   assign history_pixel = insert_pixel;
   assign history_match = insert_match;
 

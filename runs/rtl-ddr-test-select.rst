@@ -65,13 +65,20 @@ Results
 ============================================ ============== ==============
 Check                                        Before         After
 ============================================ ============== ==============
-Cells without buffers and ties (synthesis)   89,114         see below
+Cells without buffers and ties (synthesis)   89,114         88,984
+``panel_fmt`` cells (synthesis)              6,723          6,764
 Renderer and panel unit bench                pass           pass, with the
                                                             test-mode phase
 Slice engine unit bench                      pass           pass
 Sign-off ``design``, ``bench``, ``coverage`` pass           pass (179.86
                                                             Mpixel/s)
 ============================================ ============== ==============
+
+Both syntheses ran ``make synth`` with the same flow settings and
+constraints, the first on the RTL before the change, which repeats the
+89,114 cells of ``full-05c033f``. The formatter grew by exactly the 41
+select cells. The total still fell, because the mapping of units whose RTL
+did not change moved once the netlist changed (one renderer by 155 cells).
 
 The renderer and panel unit bench needs a connection for the new port and
 a lint shell for ``sg13g2_or2_1``. It gained a test-mode phase that checks
