@@ -11,7 +11,7 @@ DESIGN_SOURCES := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.loa
 # Synthesis and the stages read the functional constraints only.
 CONSTRAINTS := constraints/func.sdc constraints/functional.sdc
 
-.PHONY: synth floorplan place grt dft cts route eco final picture ci-flow clean-flow signoff
+.PHONY: synth floorplan place grt dft cts route eco final picture ci-flow clean-flow signoff full-height test test-units test-bench
 
 synth: $(BUILD)/synth/1_2_yosys.v
 floorplan: $(BUILD)/floorplan.odb
@@ -114,6 +114,10 @@ clean-flow:
 SIGNOFF_BENCH := lock,design,bench,coverage,mutants
 
 test: test-units test-bench ci-flow
+
+# full-height frame at the workload's 427-clock panel line, outside CI
+full-height:
+	python3 tests/full_height/run.py --out build/full_height
 
 test-units:
 	bash tests/unit/run.sh

@@ -63,20 +63,25 @@ set panel_controls [get_ports {panel_de panel_hsync panel_vsync}]
 set_output_delay -clock panel_clk -clock_fall -max 4.5 $panel_controls
 set_output_delay -clock panel_clk -clock_fall -min 0.0 $panel_controls
 
-# reset, half a core period
-set_input_delay -clock clk_core -max 4.167 [get_ports rst_n]
-set_input_delay -clock clk_core -min 0.0 [get_ports rst_n]
-
-# The reset is released through one sync_2ff per domain, so its path into the
-# host and panel synchronizers is a crossing from the core clock's budget.
-set_max_delay -ignore_clock_latency 8.333 -from [get_ports rst_n] -to [get_clocks {clk_host clk_panel}]
-set_false_path -hold -from [get_ports rst_n] -to [get_clocks {clk_host clk_panel}]
-
-# test and status pins, half a core period
-set_input_delay -clock clk_core -max 4.167 [get_ports {test_mode scan_en bist_start}]
-set_input_delay -clock clk_core -min 0.0 [get_ports {test_mode scan_en bist_start}]
-set_output_delay -clock clk_core -max 4.167 [get_ports {status[*]}]
+# reset, test and status pins, half the shift period
+set test_inputs [get_ports {rst_n test_mode scan_en bist_start}]
+set_input_delay -clock clk_core -max 20.0 $test_inputs
+set_input_delay -clock clk_core -min 0.0 $test_inputs
+set_output_delay -clock clk_core -max 20.0 [get_ports {status[*]}]
 set_output_delay -clock clk_core -min 0.0 [get_ports {status[*]}]
+
+# The reset asserts asynchronously, and each domain releases it through its
+# own reset_sync, whose flops are the only endpoints of rst_n here. Its paths
+# are bounded to the pin budget plus one core period without clock latency,
+# and removal is not checked.
+set_max_delay -ignore_clock_latency 28.333 -from [get_ports rst_n] -to [get_clocks {clk_core clk_host clk_panel}]
+set_false_path -hold -from [get_ports rst_n] -to [get_clocks {clk_core clk_host clk_panel}]
+
+# A status bit changes at most once in many core cycles, and the testbench
+# asserts that, while test_mode is low, no status bit changes again within 4
+# clk_core cycles. The 20 ns budget is therefore met over 4 cycles.
+set_multicycle_path -setup 4 -to [get_ports {status[*]}]
+set_multicycle_path -hold 3 -to [get_ports {status[*]}]
 
 # board loads
 set_load 10.0 [all_outputs]

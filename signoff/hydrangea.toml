@@ -62,6 +62,10 @@ sdc = ["constraints/shift.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # scan and test structures that the layout adds
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -38,6 +38,14 @@ module hydrangea_tb;
   localparam int PICTURE_HISTORY = 6;
   localparam int PICTURE_RATE_B = 7;
 
+  // full-height run, whose case files are written at run time
+  localparam int TALL_ROWS = 1536;
+  localparam int TALL_PICTURE = MAX_PICTURES;
+  localparam int TALL_FRAME = MAX_FRAMES;
+  localparam int TALL_BLOCK = MAX_PICTURES * ROWS * SLICES;
+  localparam int CONFIG_TALL = 6;
+  localparam real TALL_FRAME_NS = 14_000_000.0;
+
   // register addresses
   localparam int FILTER_BASE = 8'h60;
   localparam int PANEL_BASE = 8'h68;
@@ -68,6 +76,7 @@ module hydrangea_tb;
   localparam int MAX_GENERATIONS = 64;
   localparam int MAX_ERRORS = 200;
   localparam int MEASURE_FRAMES = 2;
+  localparam int STATUS_HOLD_CYCLES = 4;
 
   typedef struct packed {
     int h_sync;
@@ -231,6 +240,8 @@ module hydrangea_tb;
   int config_count;
   int weight_set_count;
   int frame_count;
+  logic [19:0] tall_chunks [];
+  logic [39:0] tall_frames [];
 
   task automatic load_cases();
     $readmemh("tests/cases/catalog.hex", catalog);
@@ -250,11 +261,73 @@ module hydrangea_tb;
   endtask
 
   function automatic int frame_of(input int picture, input int weight_set);
+    if (picture == TALL_PICTURE)
+      return (weight_set == 0) ? TALL_FRAME : -1;
     for (int index = 0; index < frame_count; index++)
       if (int'(catalog[8 + 2 * index]) == picture && int'(catalog[9 + 2 * index]) == weight_set)
         return index;
     return -1;
   endfunction
+
+  function automatic int rows_of(input int frame);
+    return (frame == TALL_FRAME) ? TALL_ROWS : ROWS;
+  endfunction
+
+  function automatic logic [39:0] expected_beat(input int frame, input int row, input int beat);
+    if (frame == TALL_FRAME)
+      return tall_frames[row * LINE_BEATS + beat];
+    return frame_mem[(frame * ROWS + row) * LINE_BEATS + beat];
+  endfunction
+
+  function automatic logic [19:0] chunk_word(input int block, input int index);
+    if (block >= TALL_BLOCK)
+      return tall_chunks[(block - TALL_BLOCK) * PACKET_WORDS + index];
+    return chunk_mem[block * PACKET_WORDS + index];
+  endfunction
+
+  // Read a case file of the full-height run, one hexadecimal word a line.
+  task automatic read_words(input string path, input int expected, output logic [39:0] words [$]);
+    int file;
+    string line;
+    logic [39:0] word;
+    words = {};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      if (line.len() >= 2 && line.substr(0, 1) == "//")
+        continue;
+      if ($sscanf(line, "%h", word) != 1) begin
+        fail($sformatf("%s: unparsed line '%s'", path, line));
+        break;
+      end
+      words.push_back(word);
+    end
+    $fclose(file);
+    if (words.size() != expected)
+      fail($sformatf("%s holds %0d words, expected %0d", path, words.size(), expected));
+  endtask
+
+  task automatic load_full_height(input string folder);
+    logic [39:0] words [$];
+    read_words({folder, "/config.hex"}, CONFIG_STRIDE, words);
+    for (int index = 0; index < CONFIG_STRIDE && index < words.size(); index++)
+      config_mem[CONFIG_TALL * CONFIG_STRIDE + index] = 16'(words[index]);
+    read_words({folder, "/chunks.hex"}, TALL_ROWS * SLICES * PACKET_WORDS, words);
+    tall_chunks = new[words.size()];
+    foreach (words[index])
+      tall_chunks[index] = 20'(words[index]);
+    read_words({folder, "/frames.hex"}, TALL_ROWS * LINE_BEATS, words);
+    tall_frames = new[words.size()];
+    foreach (words[index])
+      tall_frames[index] = words[index];
+    if (config_count > CONFIG_TALL || config_mem[CONFIG_TALL * CONFIG_STRIDE] != 16'(TALL_ROWS))
+      fail("the full-height configuration set does not fit the bench");
+    note($sformatf("full height: %0d chunk words and %0d panel beats read from %s",
+                   tall_chunks.size(), tall_frames.size(), folder));
+  endtask
 
   // configuration mirror: what the chip must hold after each packet
   logic [15:0] shadow [REGISTERS];
@@ -353,6 +426,9 @@ module hydrangea_tb;
   int     h_total_workload;
   int     damage_block;
   bit     damage_shown;
+  bit     record_credits;
+  int     credit_records [SLICES];
+  real    credit_times [SLICES][CREDITS + TALL_ROWS];
 
   // panel monitor state
   timing_t timing_now;
@@ -391,6 +467,8 @@ module hydrangea_tb;
   int      lines_shown;
   int      good_lines;
   int      underflows;
+  int      panel_row;
+  int      first_underflow_row;
   int      first_diff;
   real     rst_fall_time;
   real     panel_rise_time;
@@ -435,9 +513,11 @@ module hydrangea_tb;
       slice_hold_until[slice] = 0.0;
       slice_hold_frame[slice] = -1;
       slice_hold_delay[slice] = 0.0;
+      credit_records[slice] = 0;
     end
     damage_block = -1;
     damage_shown = 1'b0;
+    record_credits = 1'b0;
     link_waiting = 1'b1;
     after_rst_n = 1'b1;
     host_abort = 1'b0;
@@ -484,6 +564,8 @@ module hydrangea_tb;
     lines_shown = 0;
     good_lines = 0;
     underflows = 0;
+    panel_row = -1;
+    first_underflow_row = -1;
     first_diff = 0;
     rst_fall_time = 0.0;
     panel_rise_time = 0.0;
@@ -501,6 +583,12 @@ module hydrangea_tb;
     error_flag_reported = 1'b0;
     vsync_rise_time = 0.0;
     frame_start_checks = 0;
+    core_edges = 0;
+    core_rise_time = 0.0;
+    status_edge = 0;
+    status_held = 1'b0;
+    status_changes = 0;
+    status_hold_errors = 0;
     for (int address = 0; address < REGISTERS; address++) begin
       shadow[address] = 16'h0;
       committed[address] = 16'h0;
@@ -585,7 +673,7 @@ module hydrangea_tb;
       credits[slice]--;
       chunks_sent[slice]++;
     end
-    drive_word(chunk_mem[block * PACKET_WORDS]);
+    drive_word(chunk_word(block, 0));
     for (int index = 1; index < PACKET_WORDS; index++) begin
       next_slot();
       while (gap_per_mille > 0 && int'(next_random() % 1000) < gap_per_mille && !host_abort) begin
@@ -596,7 +684,7 @@ module hydrangea_tb;
         drive_idle();
         return;
       end
-      drive_word((block == damage_block) ? WORD_NOP : chunk_mem[block * PACKET_WORDS + index]);
+      drive_word((block == damage_block) ? WORD_NOP : chunk_word(block, index));
     end
     if (block == damage_block)
       damage_block = -1;
@@ -615,7 +703,7 @@ module hydrangea_tb;
     for (int index = 0; index < count; index++) begin
       logic [15:0] value;
       value = config_mem[config_set * CONFIG_STRIDE + first + index];
-      if (config_set == CONFIG_WORKLOAD && first + index == H_TOTAL_ADDRESS)
+      if ((config_set == CONFIG_WORKLOAD || config_set == CONFIG_TALL) && first + index == H_TOTAL_ADDRESS)
         value = 16'(h_total_workload);
       if (!commit_pending)
         shadow[first + index] = value;
@@ -772,6 +860,10 @@ module hydrangea_tb;
           fail($sformatf("credit for slice %0d before link ready after rst_n", code));
       end else begin
         credits[code]++;
+        if (record_credits && credit_records[code] < CREDITS + TALL_ROWS) begin
+          credit_times[code][credit_records[code]] = $realtime;
+          credit_records[code]++;
+        end
         if (credits[code] > CREDITS)
           fail($sformatf("slice %0d holds %0d credits, more than %0d", code, credits[code], CREDITS));
       end
@@ -787,8 +879,10 @@ module hydrangea_tb;
         fail("link ready without a reset or core restart");
       link_waiting = 1'b0;
       after_rst_n = 1'b0;
-      for (int slice = 0; slice < SLICES; slice++)
+      for (int slice = 0; slice < SLICES; slice++) begin
         credits[slice] = 0;
+        credit_records[slice] = 0;
+      end
       link_ready_count++;
       note($sformatf("link ready (%0d)", link_ready_count));
     end else begin
@@ -876,10 +970,8 @@ module hydrangea_tb;
   endtask
 
   function automatic bit line_matches(input int frame, input int row);
-    int base;
-    base = (frame * ROWS + row) * LINE_BEATS;
     for (int beat = 0; beat < LINE_BEATS; beat++)
-      if (line_buf[beat] !== frame_mem[base + beat]) begin
+      if (line_buf[beat] !== expected_beat(frame, row, beat)) begin
         first_diff = beat;
         return 1'b0;
       end
@@ -888,6 +980,8 @@ module hydrangea_tb;
 
   task automatic count_underflow(input string what);
     underflows++;
+    if (first_underflow_row < 0)
+      first_underflow_row = panel_row;
     if (disrupted)
       note($sformatf("underflow: %s", what));
     else
@@ -901,17 +995,17 @@ module hydrangea_tb;
       count_underflow($sformatf("row %0d does not carry whole data", row));
     end else begin
       int lane;
-      int base;
+      logic [39:0] expected;
       lane = 0;
-      base = (frame * ROWS + row) * LINE_BEATS;
+      expected = expected_beat(frame, row, first_diff);
       for (int k = 0; k < LANES; k++)
-        if (line_buf[first_diff][10 * k +: 10] !== frame_mem[base + first_diff][10 * k +: 10]) begin
+        if (line_buf[first_diff][10 * k +: 10] !== expected[10 * k +: 10]) begin
           lane = k;
           break;
         end
       fail($sformatf("row %0d of expected frame %0d: beat %0d lane %0d is %03h, expected %03h",
                      row, frame, first_diff, lane, line_buf[first_diff][10 * lane +: 10],
-                     frame_mem[base + first_diff][10 * lane +: 10]));
+                     expected[10 * lane +: 10]));
     end
   endtask
 
@@ -921,7 +1015,7 @@ module hydrangea_tb;
     good_lines++;
     if (measuring)
       window_good++;
-    if (row == ROWS - 1 && show_rows == ROWS) begin
+    if (row == rows_of(show_frame) - 1 && show_rows == rows_of(show_frame)) begin
       show_state = SHOW_DONE;
       frames_shown++;
       last_gen_shown = show_gen;
@@ -1015,6 +1109,7 @@ module hydrangea_tb;
     timing = timing_in_use();
     if (line_in_frame >= timing.v_back && line_in_frame < timing.v_back + timing.v_active) begin
       row = line_in_frame - timing.v_back;
+      panel_row = row;
       if (measuring)
         window_slots++;
       if (de_clocks == 0) begin
@@ -1242,6 +1337,49 @@ module hydrangea_tb;
           error_flag_reported = 1'b1;
         end
       end
+    end
+  end
+
+  // status hold
+  // In func and bist the status pins are timed as a multicycle path of
+  // STATUS_HOLD_CYCLES clk_core cycles, so each value must come from a
+  // rising clk_core edge and stay for that many cycles. A change that
+  // rst_n or test mode causes is asynchronous and starts the count afresh.
+  // A netlist with cell delays gives +status_skew_ns, the latest that a
+  // change may follow its edge.
+  real status_skew_ns;
+  int  core_edges;
+  real core_rise_time;
+  int  status_edge;
+  bit  status_held;
+  int  status_changes;
+  int  status_hold_errors;
+
+  always @(posedge clk_core) begin
+    core_edges++;
+    core_rise_time = $realtime;
+  end
+
+  always @(negedge rst_n or test_mode)
+    status_held = 1'b0;
+
+  always @(status) begin
+    if (!reset_seen || finished || !rst_n || test_mode) begin
+      status_held = 1'b0;
+    end else begin
+      status_changes++;
+      if ($realtime - core_rise_time > status_skew_ns) begin
+        status_hold_errors++;
+        fail($sformatf("status changed to %b %0.3f ns after a rising clk_core edge, between edges",
+                       status, $realtime - core_rise_time));
+      end
+      if (status_held && core_edges - status_edge < STATUS_HOLD_CYCLES) begin
+        status_hold_errors++;
+        fail($sformatf("status changed to %b %0d clk_core cycles after its last change, held for less than %0d",
+                       status, core_edges - status_edge, STATUS_HOLD_CYCLES));
+      end
+      status_edge = core_edges;
+      status_held = 1'b1;
     end
   end
 
@@ -1672,7 +1810,10 @@ module hydrangea_tb;
   endtask
 
   // Test mode, then BIST started in mid-frame, then rst_n and a whole
-  // correct frame.
+  // correct frame. With +bist_fault the netlist has a fault in one SRAM's
+  // BIST path, and the test must report a failure.
+  bit bist_fault;
+
   task automatic test_bist();
     real deadline;
     real started;
@@ -1713,7 +1854,7 @@ module hydrangea_tb;
     note($sformatf("BIST done after %0.1f us", ($realtime - started) / 1000.0));
     repeat (4) @(posedge clk_core);
     expect_status(0, 1'b1, "BIST");
-    expect_status(1, 1'b0, "BIST");
+    expect_status(1, bist_fault, "BIST");
     @(negedge clk_core);
     bist_start = 1'b0;
     wait_ns(1000.0);
@@ -1991,14 +2132,142 @@ module hydrangea_tb;
       fail("the colour history picture was not shown after the skewed frame");
   endtask
 
+  // A frame of the full 1,536 rows at the workload's 427-clock line, which
+  // the engines fill only if a 512-pixel line takes at most 1,024 core
+  // cycles. A slower engine falls a fraction of a pixel behind each line,
+  // which an 8-row frame never shows, so any underflow here fails. The pins
+  // cannot name the lane that ran dry. The lane given is the one whose
+  // engine read the chunk of that row last, from the credits. The credit
+  // spacing over the middle of the frame gives the line, the engine's own
+  // once an underflow has freed it from the panel. It follows the compressed
+  // data rather than the pixels, so the rate buffer's drift over the window
+  // moves it by up to about a cycle.
+  int tall_frames_sent;
+
+  task automatic test_full_height();
+    string folder;
+    int shown;
+    int good;
+    int underflows_before;
+    int late_lane;
+    real late_time;
+    real panel_line;
+    real engine_line [SLICES];
+    real slowest;
+    bit measured;
+    string lines;
+    if (!$value$plusargs("cases_full=%s", folder))
+      folder = "build/full_height/case";
+    load_full_height(folder);
+    if (errors > 0)
+      return;
+    gap_per_mille = 0;
+    record_credits = 1'b1;
+    start_chip(CONFIG_TALL);
+    note($sformatf("full height: %0d frame(s) of %0d rows, H_TOTAL %0d", tall_frames_sent, TALL_ROWS, h_total_workload));
+
+    // feed the rows as credits allow, keeping the host queue short
+    fork
+      begin : feeder
+        for (int frame = 0; frame < tall_frames_sent && !finished; frame++)
+          for (int row = 0; row < TALL_ROWS && !finished; row++) begin
+            while (host_queue.size() > 4 * SLICES && !finished)
+              @(posedge host_clk);
+            queue_rows(TALL_PICTURE, row, row, row == 0);
+          end
+      end
+    join_none
+
+    // judge every underflow once the first row is on the panel
+    wait_row(0, 2.0 * TALL_FRAME_NS / 1000.0);
+    disrupted = 1'b0;
+    first_underflow_row = -1;
+    underflows_before = underflows;
+    shown = frames_shown;
+    good = good_lines - 1;
+    note("full height: row 0 shown");
+
+    // report every 256 rows on the panel, with slice 0's credit spacing over its last 256 chunks
+    fork
+      begin : progress
+        int last_row;
+        int read;
+        real spacing;
+        last_row = -1;
+        while (!finished) begin
+          @(posedge panel_hsync);
+          if (panel_row != last_row && panel_row % 256 == 255) begin
+            read = credit_records[0];
+            spacing = (read > 256) ? (credit_times[0][read - 1] - credit_times[0][read - 257]) / 256.0 / period_ns : 0.0;
+            note($sformatf("full height: panel row %0d, %0d underflows, chunks read by slice: %0d %0d %0d, spacing %0.1f",
+                           panel_row, underflows - underflows_before, credit_records[0] - CREDITS,
+                           credit_records[1] - CREDITS, credit_records[SLICES - 1] - CREDITS, spacing));
+          end
+          last_row = panel_row;
+        end
+      end
+    join_none
+
+    // run until the last frame is decoded and off the panel
+    wait_queue_empty(real'(tall_frames_sent) * TALL_FRAME_NS / 1000.0);
+    while (status[0] === 1'b1 && !finished)
+      @(posedge clk_core);
+    while (show_state == SHOW_ACTIVE && !finished)
+      @(posedge clk_panel);
+
+    // line from the credit spacing over the middle half of each slice's first frame
+    panel_line = real'(h_total_workload) * PANEL_PERIOD_NS / period_ns;
+    measured = 1'b1;
+    slowest = 0.0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (credit_records[slice] < CREDITS + TALL_ROWS) begin
+        measured = 1'b0;
+        engine_line[slice] = 0.0;
+      end else begin
+        engine_line[slice] = (credit_times[slice][CREDITS + 3 * TALL_ROWS / 4] - credit_times[slice][CREDITS + TALL_ROWS / 4])
+                             / real'(TALL_ROWS / 2) / period_ns;
+        if (engine_line[slice] > slowest)
+          slowest = engine_line[slice];
+      end
+    end
+    if (!measured)
+      fail("full height: too few credits returned to time the engine line");
+
+    // lane furthest behind at the first underflow
+    late_lane = -1;
+    late_time = 0.0;
+    if (first_underflow_row >= 0)
+      for (int slice = 0; slice < SLICES; slice++)
+        if (credit_records[slice] > CREDITS + first_underflow_row
+            && credit_times[slice][CREDITS + first_underflow_row] > late_time) begin
+          late_time = credit_times[slice][CREDITS + first_underflow_row];
+          late_lane = slice;
+        end
+
+    lines = $sformatf("full height: %0d of %0d frames shown whole, %0d of %0d lines whole and correct, %0d underflows",
+                      frames_shown - shown, tall_frames_sent, good_lines - good, tall_frames_sent * TALL_ROWS,
+                      underflows - underflows_before);
+    if (first_underflow_row >= 0)
+      lines = {lines, $sformatf(", the first at row %0d, lane %0d", first_underflow_row, late_lane)};
+    note(lines);
+    note($sformatf("full height: engine line %0.1f, %0.1f and %0.1f core cycles by credit spacing, panel line %0.1f",
+                   engine_line[0], engine_line[1], engine_line[SLICES - 1], panel_line));
+    $display("FULL_HEIGHT frames_shown=%0d frames=%0d good_lines=%0d lines=%0d underflows=%0d first_row=%0d first_lane=%0d engine_line=%0.1f panel_line=%0.1f",
+             frames_shown - shown, tall_frames_sent, good_lines - good, tall_frames_sent * TALL_ROWS,
+             underflows - underflows_before, first_underflow_row, late_lane, slowest, panel_line);
+    if (frames_shown - shown != tall_frames_sent)
+      fail($sformatf("full height: %0d of %0d frames shown whole", frames_shown - shown, tall_frames_sent));
+  endtask
+
   // run control
 
   task automatic finish_run();
     if (finished)
       return;
     finished = 1'b1;
-    note($sformatf("summary: %0d frames shown, %0d lines whole and correct, %0d underflows, %0d link ready, %0d commits taken, %0d frame starts timed, %0d words sent, %0d errors",
-                   frames_shown, good_lines, underflows, link_ready_count, commit_taken_count, frame_start_checks, words_sent, errors));
+    note($sformatf("summary: %0d frames shown, %0d lines whole and correct, %0d underflows, %0d link ready, %0d commits taken, %0d frame starts timed, %0d status changes held, %0d words sent, %0d errors",
+                   frames_shown, good_lines, underflows, link_ready_count, commit_taken_count, frame_start_checks,
+                   status_changes - status_hold_errors, words_sent, errors));
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -2006,8 +2275,11 @@ module hydrangea_tb;
     $finish;
   endtask
 
+  real watchdog_ns = 0.0;
+
   initial begin : watchdog
-    #(WATCHDOG_NS);
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
     fail("watchdog: the run did not end");
     finish_run();
   end
@@ -2022,10 +2294,18 @@ module hydrangea_tb;
     if (!$value$plusargs("period_ns=%f", period))
       period = 8.333;
     period_ns = period;
+    if (!$value$plusargs("status_skew_ns=%f", status_skew_ns))
+      status_skew_ns = 0.001;
+    bist_fault = $test$plusargs("bist_fault");
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0001_0DCD);
     if (random_state == 0)
       random_state = 1;
     h_total_workload = int'($ceil(2.0 * real'(SLICE_WIDTH) * period_ns / PANEL_PERIOD_NS));
+    if ($value$plusargs("h_total=%d", h_total_workload))
+      note($sformatf("H_TOTAL %0d from the command line", h_total_workload));
+    if (!$value$plusargs("frames=%d", tall_frames_sent) || tall_frames_sent < 1)
+      tall_frames_sent = 1;
+    watchdog_ns = (test_name == "full_height") ? WATCHDOG_NS + real'(tall_frames_sent + 1) * TALL_FRAME_NS : WATCHDOG_NS;
     note($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns));
     load_cases();
 
@@ -2051,6 +2331,7 @@ module hydrangea_tb;
       "commit": test_commit();
       "underflow": test_underflow();
       "skew": test_skew();
+      "full_height": test_full_height();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2060,6 +2341,8 @@ module hydrangea_tb;
       fail("no frame was shown");
     if (frame_start_checks == 0)
       fail("no frame start was timed against panel_vsync");
+    if (status_changes == 0)
+      fail("no change of status was checked for its hold");
     finish_run();
   end
 
