@@ -59,7 +59,8 @@ log_step "SRAM diodes"
 # Decap goes into the gaps of every row at an even rate per micron of free
 # row, for 8% of the standard-cell area, so that it is spread across the
 # core rather than gathered where the grid drops most. Gaps keep a site
-# free either side, and rows under SRAMs and their halos are skipped.
+# free either side where the row has room, and rows under SRAMs and their
+# halos are skipped.
 set cell_area 0.0
 set by_row {}
 foreach inst [$block getInsts] {
@@ -127,8 +128,11 @@ set decap_widths {}
 foreach name {sg13g2_decap_8 sg13g2_decap_4} {
   dict set decap_widths $name [[$db findMaster $name] getWidth]
 }
+set small_width [dict get $decap_widths sg13g2_decap_4]
+set large_width [dict get $decap_widths sg13g2_decap_8]
 set owed 0.0
 set decaps 0
+set abutting 0
 set decap_area 0.0
 foreach entry $rows {
   lassign $entry row spans
@@ -158,35 +162,62 @@ foreach entry $rows {
       lappend gaps [list $position $span1]
     }
 
-    # Decap owed grows with the row length passed, so that each gap takes
-    # its share and the cells spread along the row.
+    # A cell goes in once the row passed up to its east end owes it. Owing
+    # a whole gap at its west end piled a long empty gap's share there and
+    # left the sparse bands along the core's edges with a tenth of the mean
+    # density. Where more than a large decap is overdue at a gap, as in the
+    # channels at over 80% use, the gap is used up to its edges without
+    # the free sites.
     set passed $span0
     foreach gap $gaps {
       lassign $gap g0 g1
-      set owed [expr {$owed + $rate * ($g1 - $passed)}]
-      set passed $g1
-      set x [expr {$origin + $site_width * int(ceil(double($g0 - $origin) / $site_width)) + $site_width}]
-      set limit [expr {$g1 - $site_width}]
-      foreach name {sg13g2_decap_8 sg13g2_decap_4} {
-        set width [dict get $decap_widths $name]
-        while {$owed >= $width && $x + $width <= $limit} {
-          # orient before placing, since a location is the corner of the
-          # oriented cell
-          set decap [place_cell $name decap_$decaps $x $y]
-          $decap setOrient $orient
-          $decap setLocation $x $y
-          $decap setPlacementStatus FIRM
-          set x [expr {$x + $width}]
-          set owed [expr {$owed - $width}]
-          set decap_area [expr {$decap_area + $width * double($row_height)}]
-          incr decaps
-        }
+      set margin $site_width
+      if {$owed + $rate * ($g0 - $passed) > $large_width} {
+        set margin 0
       }
+      set x [expr {$origin + $site_width * int(ceil(double($g0 - $origin) / $site_width)) + $margin}]
+      set limit [expr {$g1 - $margin}]
+      while {$x + $small_width <= $limit} {
+        set name sg13g2_decap_8
+        if {$x + [dict get $decap_widths $name] > $limit} {
+          set name sg13g2_decap_4
+        }
+        set width [dict get $decap_widths $name]
+        set due [expr {$owed + $rate * ($x + $width - $passed)}]
+        if {$due < $width} {
+          # skip to the site where this cell is owed
+          set start [expr {$passed + ($width - $owed) / $rate - $width}]
+          set x [expr {$origin + $site_width * int(ceil(($start - $origin) / double($site_width)))}]
+          continue
+        }
+
+        # orient before placing, since a location is the corner of the
+        # oriented cell
+        set decap [place_cell $name decap_$decaps $x $y]
+        $decap setOrient $orient
+        $decap setLocation $x $y
+        $decap setPlacementStatus FIRM
+        if {$x <= $g0 || $x + $width >= $g1} {
+          incr abutting
+        }
+        set owed [expr {$due - $width}]
+        set x [expr {$x + $width}]
+        set passed $x
+        set decap_area [expr {$decap_area + $width * double($row_height)}]
+        incr decaps
+      }
+      if {$g1 > $passed} {
+        set owed [expr {$owed + $rate * ($g1 - $passed)}]
+        set passed $g1
+      }
+    }
+    if {$span1 > $passed} {
+      set owed [expr {$owed + $rate * ($span1 - $passed)}]
     }
   }
 }
-puts [format "Decap cells: %d, %.0f um2, %.1f%% of the cell area" $decaps \
-  [expr {$decap_area / $dbu / $dbu}] [expr {100 * $decap_area / $cell_area}]]
+puts [format "Decap cells: %d, %.0f um2, %.1f%% of the cell area, %d of them against a cell" $decaps \
+  [expr {$decap_area / $dbu / $dbu}] [expr {100 * $decap_area / $cell_area}] $abutting]
 global_connect
 log_step "decap"
 

@@ -154,6 +154,9 @@ def holding(boxes, points):
 
 # Find each segment's width. It is taken across the widest shape that holds
 # both ends, or at a step between shapes, the narrower of the two ends.
+# Widths are measured square to the segment, as the current crosses them: a
+# pad's 3 um pin strip beside its bond pad, or a 2 um I/O filler on a pad
+# ring rail, is long in that direction and must not count at its short side.
 def segment_widths(boxes, ends):
     count = len(ends)
     first_rows, first_boxes = holding(boxes, ends[:, 0:2])
@@ -170,8 +173,11 @@ def segment_widths(boxes, ends):
     numpy.maximum.at(widths, rows, across)
     first_width = numpy.zeros(count)
     second_width = numpy.zeros(count)
-    numpy.maximum.at(first_width, first_rows, narrow[first_boxes])
-    numpy.maximum.at(second_width, second_rows, narrow[second_boxes])
+    for rows_found, boxes_found, end_width in ((first_rows, first_boxes, first_width),
+                                               (second_rows, second_boxes, second_width)):
+        across = numpy.where(horizontal[rows_found], sizes_y[boxes_found],
+                             numpy.where(vertical[rows_found], sizes_x[boxes_found], narrow[boxes_found]))
+        numpy.maximum.at(end_width, rows_found, across)
     step = widths == 0
     widths[step] = numpy.minimum(first_width[step], second_width[step])
     return widths
@@ -209,7 +215,9 @@ database, block = load_block(arguments.odb)
 dbu = block.getDbUnitsPerMicron()
 tech = block.getTech()
 core = box_microns(block.getCoreArea(), dbu)
-pads = numpy.array([box_microns(inst.getBBox(), dbu) for inst in block.getInsts() if inst.getMaster().isPad()])
+# Bond pads are cover cells, and count with their pads.
+pads = numpy.array([box_microns(inst.getBBox(), dbu) for inst in block.getInsts()
+                    if inst.getMaster().isPad() or inst.getMaster().isCover()])
 print(f"Limits of {arguments.lef}, mA per um of width or per cut: "
       + ", ".join(f"{layer} {value:g}" for layer, value in limits.items()))
 print(f"Currents scaled by {arguments.scale:g}")
