@@ -6,12 +6,13 @@ were found in the plan as first written and S1 to S5 in its frame, reset
 and configuration rules, all before design work. F1 to F5 were found later,
 in the RTL, the testbench runs and the first synthesis, F6 in the
 three-slice lane budget, F7 in the four-state netlist check and F8 after
-the clock tree. Each fix is part of the *Specification* and, where
+the clock tree. R13 to R17 were found in the revised plan after the
+second full pass. Each fix is part of the *Specification* and, where
 it shows at the pins, of the *Interface* document. The last column names
 the testbench run, unit bench, flow run or sign-off check that covers the
 case. The chip testbench runs are ``workload``, ``resets``, ``restarts``,
-``bist``, ``malformed``, ``commit``, ``underflow`` and ``skew``. R12, S5, F6
-and F8 are open.
+``bist``, ``malformed``, ``commit``, ``underflow`` and ``skew``. F6 and R13
+are open.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +278,63 @@ and F8 are open.
        gates, which come from the history compare, are the worst core paths
        (-2.6 ns before routing).
      - serious
-     - Open. The tree builder does not place the gates lower in the tree.
-       A register enable instead of a clock gate for these entries, or an
-       earlier compare, would remove the loss.
-     - Sign-off setup in ``func`` at the slow corner.
+     - Fixed after the second full pass. The history's insert and clear
+       strobes are registers set as their phase is entered, so the entry
+       gates' enables carry only the compare and first-match search, and
+       no longer the engine's stall logic.
+     - Sign-off setup in ``func`` at the slow corner, and the engine bench
+       with unchanged cycle counts.
+   * - R13
+     - A 512-pixel engine line of 1,026 cycles is 8,549.7 ns against the
+       427-clock panel line of 8,540 ns, so a lane falls 0.58 pixels behind
+       each line, about 890 pixels over 1,536 lines, while its lead is
+       about 18 pixels. The 12-line ``workload`` run still reads 179.86
+       Mpixel/s, because the figure is the programmed panel line until a
+       lane underflows.
+     - serious
+     - Open. The engine line must take at most 1,024 cycles. A 512-pixel
+       row is 171 six-cycle windows, 1,026 cycles, with no turnaround
+       between rows, and the entropy decoder, rate control and predictor
+       use all six phases of every window. Meeting 1,024 needs a
+       four-cycle window once a row in those three units.
+     - The full-height run at the 427-clock line (``make full-height``),
+       which fails on lane underflow while the engine line is too long.
+   * - R14
+     - At freeze a cell takes about 22.5 um2 of the 2.0 mm2 left beside the
+       SRAMs at 52%, so a size ceiling of twice 90,000 cells with sign-off's
+       factor of 1.5 allows 270,000 cells, 123% of the frozen core.
+     - serious
+     - The size limit is the corrected planned size of 90,000 cells, and
+       sign-off's factor of 1.5 (135,000, about 70% of the core) covers
+       synthesis settings.
+     - Sign-off's size check.
+   * - R15
+     - In test mode the panel tree carries the 40 ns ``clk_scan``, one flop
+       of each DDR bit launches at its falling edge at 20 ns, and the 20 ns
+       output budget less 1.2 ns of uncertainty leaves -1.2 ns before the
+       flop, mux and 30 mA pad (-12.11 ns measured in ``shift``).
+     - serious
+     - While ``test_mode`` is high the DDR select holds the rising-edge
+       flop, so case analysis removes the falling-edge path. The forwarded
+       clocks stay generated clocks in the test modes with no output delay.
+     - Sign-off's output budgets in ``shift`` and ``capture``.
+   * - R16
+     - SRAM pins lie on the bottom edge in R0 and on the top edge in MX. A
+       quarter turn would lay the macros' vertical Metal4 supply pins along
+       the Metal5 stripes that must cross them, so ``spr_mem`` 2 in the
+       south-east cannot face lane 2 on the east edge.
+     - minor
+     - No macro is rotated, pin edges face north or south, the
+       *Specification* gives every SRAM's position and orientation, and
+       lane 2's wires run along ``spr_mem`` 2's pin edge to the east band.
+     - The floorplan check (orientation and pin sides).
+   * - R17
+     - ``scan_en`` is a case value in every mode, so no mode times its paths
+       from the pad into every scan enable and clock-gate test enable. At a
+       change from shift to capture it has 40 - 20 - 1.2 = 18.8 ns, less
+       setup, to reach every sink across a 2,390 um core.
+     - minor
+     - ``scan_en`` is left free in ``capture``, so that its paths are timed
+       against ``clk_scan`` with the 20 ns budget, and its net is built as
+       a buffered tree.
+     - Sign-off in ``capture``.

@@ -57,9 +57,10 @@ Slice engine cells (slices 0, 1, 2)          22,046         21,993
                                              21,709         21,821
 Slice engine unit bench (384 and 512         pass           pass
 pixels, with and without 30% stalls)
-Renderer and panel unit bench                pass           not affected
+Renderer and panel unit bench                pass           pass
 Sign-off ``design``, ``bench``, ``coverage`` pass           pass (179.86
                                                             Mpixel/s)
+Sign-off ``mutants`` (all, control)          27/30, 20/20   27/30, 20/20
 ============================================ ============== ==============
 
 The engine bench gave the same cycle count for every frame of its 16 runs
@@ -68,9 +69,23 @@ matched the model.
 
 The syntheses ran ``make synth`` with the same flow settings and
 constraints, before and after this change (the first with the DDR output
-change already in). Each engine gained the two strobe flops, and the rest
-of the difference (-53 to +124 cells an engine) is ABC mapping the same
-logic differently. The count stays below the specification's 90,000.
+change already in). The engines changed by -53, +124 and +112 cells. Two
+of these are the strobe flops, and the rest is ABC mapping the same logic
+differently. The count stays below the specification's 90,000.
+
+Two hand-made mutants of the new strobe were run on the engine bench
+(``mixed8`` at 512 pixels, 30% stalls). An insert of a group's third pixel
+one phase late fails at pixel 279 of row 0. Dropping the row-end condition
+of the inserts in phases 4 and 5 passes, and is equivalent, since the
+history is cleared at the next row start before anything reads it.
+
+The mutant run came after both RTL changes (the bars are 26 of 30 and 14
+of 20). Its three survivors lie outside the changed code: a BIST write
+enable stuck at 1 in ``sram_sp`` (the renderer memory's
+``bist_read_issued``), the green products register of ``spr_filter``
+never reset, and the lane unpacker's reset stuck inactive in the enable of
+its clock gate. They are the same three as in ``full-05c033f``. No mutant
+of that run lies in the changed code.
 
 Other clock gates also miss in ``full-05c033f`` with enables that pass
 through the stall logic, not through a compare. They were left as they
@@ -101,6 +116,6 @@ Not checked
 
 Timing after placement, the clock tree and routing was not run, so the
 gain on the gate enables and the slack of the two new strobe flops, whose
-inputs come from the stall logic, are estimates. The stall logic itself
+inputs come from the stall logic, were not measured. The stall logic itself
 is still long (about 7 ns) and limits other endpoints, such as rate
 control's ``first_flat_set`` at -3.12 ns in ``full-05c033f``.
