@@ -2,6 +2,9 @@
 
 source flow/load.tcl
 load_stage $build/dft.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
 # Build the trees
 # Liberty's fanout limit of 8 binds the tree too, so leaves take at most
@@ -11,9 +14,79 @@ load_stage $build/dft.odb
 set_wire_rc -clock -layer Metal4
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 150 \
   -distance_between_buffers 150 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none
 log_step "clock tree"
+
+# Split wide and crowded clock nets
+# The builder left branch nets up to 1,500 um wide, where macro sinks were
+# clustered across the core and register taps fell beside an SRAM, and gave
+# the prefetch clock gates' root buffers 16 loads. Loads of such a net are
+# cut into groups of at most eight within a 150 um box (on the platform's
+# clock wire model a 150 um wire adds about 9 ps of its own RC), and each
+# group gets a buffer at its middle. Trunk nets, which drive only tree
+# buffers, keep the builder's spacing.
+proc load_groups {items span} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= 8 && $width + $height <= $span} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [load_groups [lrange $sorted $half end] $span]]
+}
+
+set span [expr {150 * $dbu}]
+set split_nets 0
+set split_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set net [$output getNet]
+  set items {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend items [list $iterm $x $y]
+    if {![string match clk* [[$iterm getInst] getName]]} {
+      incr sinks
+    }
+  }
+  if {[llength $items] < 2 || ($sinks == 0 && [llength $items] <= 8)} continue
+  set groups [load_groups $items $span]
+  if {[llength $groups] == 1} continue
+  if {[llength $groups] > 8} {
+    puts "Warning: [$inst getName] keeps a fanout of [llength $groups] after its split"
+  }
+  foreach group $groups {
+    set xs [lmap item $group {lindex $item 1}]
+    set ys [lmap item $group {lindex $item 2}]
+    set name clksplit_${split_buffers}
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
+    $buffer setLocation [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block $name]
+    $leaf setSigType CLOCK
+    [$buffer findITerm X] connect $leaf
+    foreach item $group {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $leaf
+    }
+    [$buffer findITerm A] connect $net
+    incr split_buffers
+  }
+  incr split_nets
+}
+puts "Clock nets split: $split_nets, with $split_buffers buffers"
+log_step "clock net split"
 
 set_propagated_clock [all_clocks]
 
@@ -27,18 +100,25 @@ report_stage_timing "clock tree, before repair"
 
 # Repair slew and capacitance on the moved nets, then setup and hold
 # The test pins are free while repair_design buffers their nets, as in
-# placement.
-set test_pins [get_ports {test_mode bist_start}]
+# placement, and wires over 1,000 um get repeaters as there, which the
+# reset and scan enable trees need across the core.
+set test_pins [get_ports {test_mode scan_en bist_start}]
 unset_case_analysis $test_pins
-repair_design
+repair_design -max_wire_length 1000
 set_case_analysis 0 $test_pins
 log_step "design repair"
 
-# Setup repair leaves out rebuffering, whose required-time update stops with
-# an out-of-range assertion in sta::RequiredCmp on this design (a known
-# OpenSTA fault with the IHP SRAMs, on one thread too).
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone"
+# Setup repair keeps a margin of 0.5 ns, the gap that sign-off's routed
+# extraction has opened below this stage's placement estimate. Rebuffering
+# is left out, as in placement.
+set setup_margin 0.5
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone"
 log_step "setup repair"
+
+# Output ports are left out of hold repair, as in the ECO: against the
+# forwarded clocks they read about 5 ns here, where both corners share one
+# generated-clock latency, and 1.03 ns at sign-off.
+set_false_path -hold -to [all_outputs]
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -repair_tns 100
 log_step "hold repair"
 
@@ -51,6 +131,54 @@ repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
 log_step "shift hold repair"
 
+# Swap one mode's constraints for another's in this session.
+# Deleting a clock deletes the delays and exceptions that name it. The
+# others go by name.
+proc load_mode {sdc} {
+  foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+      delete_generated_clock $clock
+    }
+  }
+  delete_clock [all_clocks]
+  unset_path_exceptions -to [get_ports {status[*]}]
+  unset_path_exceptions -hold -from [all_inputs]
+  unset_path_exceptions -hold -to [all_outputs]
+  unset_path_exceptions -hold -to [get_pins -hierarchical */SCD]
+  unset_case_analysis [get_ports {test_mode scan_en bist_start rst_n}]
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
+# Repair hold in capture
+# clk_scan reaches every register through the host, core and panel trees,
+# so the functional crossings become single-clock paths between trees.
+# Only hold between registers is repaired there. In a trial, delay that
+# capture's hold put on the host inputs took their functional setup to
+# -3.5 ns, and delay on scan inputs broke the crossing bounds of func, so
+# ports and scan inputs stay out. Shift hold covers the scan inputs.
+load_mode constraints/capture.sdc
+report_worst_slack -min
+report_checks -path_delay max -corner slow -from [get_ports scan_en] -format end -group_path_count 3
+report_checks -path_delay min -corner fast -from [get_ports scan_en] -format end -group_path_count 3
+set_false_path -hold -from [all_inputs]
+set_false_path -hold -to [all_outputs]
+set_false_path -hold -to [get_pins -hierarchical */SCD]
+report_worst_slack -min
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -repair_tns 100
+log_step "capture hold repair"
+report_worst_slack -min
+report_checks -path_delay min -corner fast -group_path_count 3 -format end
+load_mode constraints/func.sdc
+
+# Resize on func setup again
+# In a trial, the capture hold buffers took a core-to-panel crossing past
+# its 8.333 ns bound in func (-0.91 ns), so func setup is repaired once more
+# by sizing and pin swaps alone, which add no delay to the hold paths.
+report_stage_timing "clock tree, after capture hold"
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -sequence "sizeup,swap"
+log_step "func setup repair"
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -59,5 +187,8 @@ log_step "detailed placement"
 
 estimate_parasitics -placement
 report_stage_timing "clock tree"
+
+# recovery into the reset trees
+report_checks -path_delay max -corner slow -path_group asynchronous -group_path_count 3 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_db $build/cts.odb

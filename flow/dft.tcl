@@ -408,6 +408,126 @@ foreach inst [$block getInsts] {
 puts "Removed $removed unloaded tie cells"
 log_step "scan chains"
 
+# Buffered trees for the resets and the scan enable
+# Placement repair leaves each of these nets as a fanout chain of up to ten
+# buffers that grew one limit at a time, and later repairs resize and
+# extend it. Each is rebuilt here, before the clock trees, as a tree of
+# clusters of at most eight pins, cut across the longer side of their box
+# into halves of whole clusters, with a buffer at the middle of each one.
+# Buffers and nets are named tree_*, so that later stages can find them.
+proc tree_loads {net} {
+  set loads {}
+  set buffers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm X] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return [list $loads $buffers]
+}
+
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc split_cluster {items} {
+  if {[llength $items] <= 8} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set groups [expr {([llength $sorted] + 7) / 8}]
+  set half [expr {round([llength $sorted] * ($groups / 2) / double($groups))}]
+  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]]] [split_cluster [lrange $sorted $half end]]]
+}
+
+proc build_tree {net name} {
+  lassign [tree_loads $net] loads buffers
+  set items {}
+  foreach iterm $loads {
+    lappend items [list $iterm {*}[pin_point $iterm]]
+  }
+
+  # cluster level by level up to eight pins
+  set level 0
+  set count 0
+  while {[llength $items] > 8} {
+    set master [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+    set next {}
+    foreach cluster [split_cluster $items] {
+      set xs [lmap item $cluster {lindex $item 1}]
+      set ys [lmap item $cluster {lindex $item 2}]
+      lassign [clear_point [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0 / $::dbu}] \
+        [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0 / $::dbu}]] x y
+      set buffer [make_inst $master tree_${name}_${level}_[llength $next] $x $y]
+      set output [make_net tree_${name}_${level}_[llength $next]]
+      [$buffer findITerm X] connect $output
+      foreach item $cluster {
+        connect_input [lindex $item 0] $output
+      }
+      lappend next [list [$buffer findITerm A] [um $x] [um $y]]
+      incr count
+    }
+    set items $next
+    incr level
+  }
+
+  # root buffer beside the driver, kept inside the core
+  lassign [pin_point [$net getFirstOutput]] x y
+  set x [expr {min(max($x, [$::core xMin] + [um 10]), [$::core xMax] - [um 10]) / double($::dbu)}]
+  set y [expr {min(max($y, [$::core yMin] + [um 10]), [$::core yMax] - [um 10]) / double($::dbu)}]
+  lassign [clear_point $x $y] x y
+  set root [make_inst sg13g2_buf_16 tree_${name}_root $x $y]
+  set output [make_net tree_${name}_root]
+  [$root findITerm X] connect $output
+  foreach item $items {
+    connect_input [lindex $item 0] $output
+  }
+  [$root findITerm A] connect $net
+  incr count
+
+  # drop the old chain
+  set old_nets [lmap buffer $buffers {[$buffer findITerm X] getNet}]
+  foreach buffer $buffers {
+    odb::dbInst_destroy $buffer
+  }
+  foreach old $old_nets {
+    if {$old ne "NULL" && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  puts [format "Tree %s: %d loads, %d buffers removed, %d placed on %d levels" $name [llength $loads] \
+    [llength $buffers] $count [expr {$level + 1}]]
+}
+
+# Find each reset's root, the test-mode select after its synchronizer, from
+# the domain's reset net in the core.
+foreach reset {rst_core_n rst_core_mem_n rst_core_lane_n rst_panel_n rst_panel_mem_n rst_panel_lane_n rst_link_n rst_host_n} {
+  set net [$block findNet u_core/$reset]
+  if {$net eq "NULL"} {
+    error "reset net u_core/$reset not found"
+  }
+  build_tree $net $reset
+}
+build_tree [[[$block findInst u_pad_scan_en] findITerm p2c] getNet] scan_en
+log_step "reset and scan enable trees"
+
 # Give each tie load a tie cell of its own
 # Flops without a reset share one tie-high cell per unit, which left a net
 # of 1,634 pins with a 40 ns slew.

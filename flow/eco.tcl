@@ -48,6 +48,21 @@ read_guides $build/route.guide
 global_route -start_incremental -allow_congestion
 log_step "global route"
 
+# Keep the reset and scan enable trees
+# The first ECO resized and buffered reset nets in its repairs and took
+# recovery into the rate buffers' address registers from -0.23 to
+# -1.40 ns at sign-off. The trees that the scan stage built are timed and
+# repaired with recovery in the clock-tree stage, so the ECO leaves them.
+set tree_nets [get_nets -quiet tree_*]
+set tree_cells [get_cells -quiet tree_*]
+if {![llength $tree_nets] || ![llength $tree_cells]} {
+  error "no reset or scan enable tree found"
+}
+set_dont_touch $tree_nets
+set_dont_touch $tree_cells
+puts "ECO: [llength $tree_nets] tree nets and [llength $tree_cells] tree buffers kept"
+report_checks -path_delay max -corner slow -path_group asynchronous -group_path_count 3 -format end
+
 # Repair slew and capacitance on the routed nets
 repair_design
 log_step "design repair"
@@ -65,6 +80,40 @@ set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
 log_step "hold repair"
+
+# Repair hold in capture, where clk_scan crosses between the host, core and
+# panel trees. Deleting a clock deletes the delays and exceptions that name
+# it, and the others go by name.
+proc load_mode {sdc} {
+  foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+      delete_generated_clock $clock
+    }
+  }
+  delete_clock [all_clocks]
+  unset_path_exceptions -to [get_ports {status[*]}]
+  unset_path_exceptions -hold -from [all_inputs]
+  unset_path_exceptions -hold -to [all_outputs]
+  unset_path_exceptions -hold -to [get_pins -hierarchical */SCD]
+  unset_case_analysis [get_ports {test_mode scan_en bist_start rst_n}]
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+# Ports and scan inputs stay out, as in the clock-tree stage, and func
+# setup is resized once more after it.
+load_mode constraints/capture.sdc
+set_false_path -hold -from [all_inputs]
+set_false_path -hold -to [all_outputs]
+set_false_path -hold -to [get_pins -hierarchical */SCD]
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -repair_tns 100
+log_step "capture hold repair"
+load_mode constraints/func.sdc
+set_false_path -hold -to [all_outputs]
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -sequence "sizeup,swap"
+log_step "func setup repair"
+unset_dont_touch $tree_nets
+unset_dont_touch $tree_cells
+report_checks -path_delay max -corner slow -path_group asynchronous -group_path_count 3 -format end
 
 # Legalise the changed and new cells with every other cell locked
 set changed {}
