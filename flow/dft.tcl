@@ -526,6 +526,28 @@ foreach reset {rst_core_n rst_core_mem_n rst_core_lane_n rst_panel_n rst_panel_m
   build_tree $net $reset
 }
 build_tree [[[$block findInst u_pad_scan_en] findITerm p2c] getNet] scan_en
+
+# Delay scan_en ahead of its root buffer
+# In capture scan_en may change at the clock edge at the pad, while every
+# scan enable is clocked about 1.6 ns later at the fast corner through the
+# trees (full-05c033f: hold -1.57 ns). Seven delay cells of about 0.27 ns
+# each at the fast corner, ahead of the root, delay every sink alike, and
+# their 5 to 6 ns at the slow corner leave the rising-edge scan enables over
+# 10 ns of their 20 ns budget.
+set scan_en_root [$block findInst tree_scan_en_root]
+set pad_net [[$scan_en_root findITerm A] getNet]
+lassign [$scan_en_root getLocation] x y
+set previous $pad_net
+for {set stage 0} {$stage < 7} {incr stage} {
+  lassign [clear_point [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] cell_x cell_y
+  set delay [make_inst sg13g2_dlygate4sd3_1 tree_scan_en_delay_$stage $cell_x $cell_y]
+  set output [make_net tree_scan_en_delay_$stage]
+  [$delay findITerm A] connect $previous
+  [$delay findITerm X] connect $output
+  set previous $output
+}
+[$scan_en_root findITerm A] disconnect
+[$scan_en_root findITerm A] connect $previous
 log_step "reset and scan enable trees"
 
 # Give each tie load a tie cell of its own

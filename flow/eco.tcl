@@ -19,7 +19,19 @@ load_stage $build/route.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extract the routed wires, with the technology LEF's cut resistances
+# Restore the technology LEF's cut resistances
+# The platform's RC script sets the vias in the database to a tenth of the
+# technology LEF's values, and extraction reads them from there.
+set lef_db [odb::dbDatabase_create]
+odb::read_lef $lef_db $platform_dir/lef/sg13g2_tech.lef
+foreach layer [[$lef_db getTech] getLayers] {
+  if {[$layer getType] eq "CUT"} {
+    [[ord::get_db_tech] findLayer [$layer getName]] setResistance [$layer getResistance]
+  }
+}
+odb::dbDatabase_destroy $lef_db
+
+# Extract the routed wires
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules

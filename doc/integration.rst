@@ -1,0 +1,315 @@
+Integration
+===========
+
+hydrangea is delivered as one flat chip with its own pad ring. The die is
+3,230 um square in IHP SG13G2, sealed with the kit's seal ring at its edge,
+and carries 100 pads, 25 on each side on a pitch of 103 um. Each I/O cell
+has a 70 um bond pad on TopMetal2 outside it, with its centre 105 um from
+the die edge. You bond to those pads only. Figures below name the run that
+gave them. Run ``full-05c033f`` (commit 880802a) is the latest full pass,
+and it is not signed off (see `Open items`_).
+
+Pads
+----
+
+Every pad is listed in the generated `Pinout <pinout.rst>`_ document, with
+its number, side, bond pad centre, pad cell, direction, drive and load.
+Pad 1 is the north end of the west side, and the numbers run
+counter-clockwise, seen from above. The groups lie as follows:
+
+======================= ======================================================== ============================================
+Group                   Pins                                                     Pads
+======================= ======================================================== ============================================
+Host link               ``host_clk``, ``host_valid``, ``host_data[19:0]``,       west 1 to 25, then south 1 to 6 (pads 1 to
+                        ``host_credit``, ``host_credit_clk``                     31), with ``host_clk`` at pad 16
+Clocks, reset and test  ``clk_core``, ``clk_panel``, ``rst_n``, ``test_mode``,   middle of the south side (pads 33 to 42)
+                        ``scan_en``, ``bist_start``, ``status[1:0]``
+Panel bus               ``panel_clk``, ``panel_de``, ``panel_hsync``,            east end of the south side (pads 43 to 50),
+                        ``panel_vsync``, ``panel_data[39:0]``                    then the east side from the south and the
+                                                                                 north side (pads 51 to 100), with
+                                                                                 ``panel_clk`` at pad 75 and
+                                                                                 ``panel_data[0]`` at pad 100
+======================= ======================================================== ============================================
+
+Inputs use ``sg13g2_IOPadIn``, whose pad pin presents 0.221 pF at the
+typical corner. The panel outputs use ``sg13g2_IOPadOut30mA``, and
+``host_credit``, ``host_credit_clk`` and ``status[1:0]`` use
+``sg13g2_IOPadOut16mA``. Every output is timed into a board load of 10 pF,
+and every input with a 1 ns transition at the pin. Lane 3 of the panel bus
+(``panel_data[39:30]``) is held at zero, because the chip has three slices.
+
+Supplies
+--------
+
+The core runs from ``VDD`` and ``VSS``, and the I/O cells from ``IOVDD``
+and ``IOVSS`` as well. Each rail has six pads, spread over all four sides.
+The core ring on TopMetal1 and TopMetal2 is fed from the six pads of each
+core rail and from nothing else, so you must bond and connect all six.
+
+====== ================== ======================== ========================
+Rail   Pad cell           Pads                     Voltage (slow, typ, fast)
+====== ================== ======================== ========================
+VDD    sg13g2_IOPadVdd    7, 23, 40, 53, 69, 86    1.08, 1.20, 1.32 V
+VSS    sg13g2_IOPadVss    15, 32, 48, 61, 78, 94   ground
+IOVDD  sg13g2_IOPadIOVdd  3, 19, 36, 57, 73, 90    3.0, 3.3, 3.6 V
+IOVSS  sg13g2_IOPadIOVss  11, 28, 44, 65, 82, 98   ground
+====== ================== ======================== ========================
+
+The workload (a sustained full-rate noise image, with every engine and
+renderer busy and the panel bus toggling) takes 266.0 mW at the typical
+corner in ``full-05c033f``. The activity comes from a simulation without
+cell delays, so glitch power is left out.
+
+==================== ========
+Part                 Power
+==================== ========
+Pads                 97.1 mW
+Clock trees          77.8 mW
+Registers            53.5 mW
+Combinational logic  19.4 mW
+SRAMs                18.1 mW
+Total                266.0 mW
+==================== ========
+
+Leakage is 0.05 mW of the total.
+
+Sign-off's static drop analysis feeds each core rail from its six bond pads
+alone. In ``full-05c033f`` it gives 0.68% at the workload's power, which is
+0.85% on ``VDD`` and 0.84% on ``VSS`` at 1.25 times that power, against the
+specification's 2%. The pads' own current and the I/O rails are not part
+of that analysis. Electromigration at the same currents is an open item.
+
+Clocks
+------
+
+=================== ========= ========= =========================================================
+Pin                 Direction Frequency Use
+=================== ========= ========= =========================================================
+``clk_core``        input     120 MHz   engines, renderers, demultiplexer, BIST and SRAMs, and
+                                        the scan clock of every register in test mode (25 MHz)
+``host_clk``        input     100 MHz   host link capture and credit return
+``clk_panel``       input     50 MHz    panel timing and the DDR output stage
+``host_credit_clk`` output    100 MHz   ``host_clk`` forwarded, the reference of ``host_credit``
+``panel_clk``       output    50 MHz    ``clk_panel`` forwarded, the reference of the panel bus
+=================== ========= ========= =========================================================
+
+The three input clocks are asynchronous to each other, and the chip
+assumes no phase relation between them. Every crossing inside goes through
+an asynchronous FIFO or a two-flop synchronizer. Each forwarded clock
+leaves through its own tree and pad beside its data, so the host takes
+``host_credit`` against ``host_credit_clk`` and the panel takes its data
+against ``panel_clk``, never against ``host_clk`` or ``clk_panel``. Every clock must run while ``rst_n``
+is low, and ``test_mode`` and ``scan_en`` must be low in functional use.
+
+Reset
+-----
+
+``rst_n`` asserts asynchronously and is released in each clock domain
+through its own synchronizer. Bring the chip up as follows:
+
+#. Apply the supplies, with ``rst_n``, ``test_mode``, ``scan_en`` and
+   ``bist_start`` low.
+#. Start ``clk_core``, ``host_clk`` and ``clk_panel``.
+#. Hold ``rst_n`` low for at least 100 ns with all three clocks running,
+   then raise it. Each domain leaves reset two cycles of its own clock
+   later.
+#. Wait for link ready on ``host_credit`` (see `Link bring-up`_) before you
+   send anything on the host link.
+
+======================= ================================ =============================================
+Reset                   Minimum length                   Notes
+======================= ================================ =============================================
+``rst_n`` low           100 ns                           clears every domain, the configuration and
+                                                         every FIFO
+Core restart            16 ``clk_core`` cycles (133 ns)  ``RESTART`` packet with target 1 or 3,
+                                                         timed inside the chip
+Panel restart           16 ``clk_core`` cycles (133 ns)  ``RESTART`` packet with target 2 or 3,
+                                                         timed inside the chip
+``bist_start`` high     as long as it is high            holds the functional core in reset, and
+                                                         ``rst_n`` must follow
+======================= ================================ =============================================
+
+The 100 ns of ``rst_n`` span twelve ``clk_core``, ten ``host_clk`` and five
+``clk_panel`` cycles, which covers a credit frame that was already started
+and the clock gates that close in the next low phase of their clock.
+
+Link bring-up
+-------------
+
+The host sends 20-bit words on ``host_data`` with ``host_valid``, launched
+on the rising edge of ``host_clk``. The chip returns flow control on
+``host_credit`` in 4-bit frames (a start bit of 1, then a 3-bit code, most
+significant bit first) launched on the rising edge of ``host_credit_clk``.
+The line idles low. Packet formats and codes are given in the *Interface*
+document, section Host link.
+
+#. After ``rst_n`` or a core restart, the host sets its credits to zero and
+   sends nothing.
+#. The chip sends link ready (code 7) as its core domain leaves reset.
+#. The full credits of every slice follow, four a slice for slices 0 to 2,
+   each as a frame with the slice's code (0 to 2).
+#. The host writes the configuration with ``CONFIG`` packets and sends
+   ``COMMIT``. At the next panel vsync the chip copies the committed set,
+   answers with code 4 and starts its first frame.
+#. The host sends one ``CHUNK`` packet for a slice for each credit it holds
+   and gets a credit back once the slice's engine has read the chunk.
+
+Words that arrive while the core domain is in reset are dropped and set the
+error flag on ``status[1]``.
+
+=================================== ========================== ==============================================
+Pins                                Reference                  Budget at the pins
+=================================== ========================== ==============================================
+``host_data[19:0]``, ``host_valid`` rising ``host_clk``        valid from 6.5 ns after one edge to the next
+                                                               edge (a 3.5 ns window)
+``host_credit``                     rising ``host_credit_clk`` valid from 3.5 ns after the edge that
+                                                               launches it until the next edge (an output
+                                                               delay of 6.5 ns in the 10 ns period)
+=================================== ========================== ==============================================
+
+Panel bus
+---------
+
+``panel_data`` carries two beats in each ``panel_clk`` cycle. The even beat
+is driven while ``panel_clk`` is high and is sampled by the panel at the
+falling edge, and the odd beat is driven while it is low and is sampled at
+the next rising edge. ``panel_de``, ``panel_hsync`` and ``panel_vsync``
+change after the rising edge and are sampled at the falling edge. Pixel
+packing and the timing registers are given in the *Interface* document,
+section Panel bus.
+
+At the pins every panel output must be valid from 5.5 ns after the
+``panel_clk`` edge that starts its 10 ns bit time until the edge that
+samples it (an output delay of 4.5 ns maximum and 0 ns minimum), into
+10 pF. In ``full-05c033f`` the panel outputs meet setup, but 30 of the
+data outputs change up to 1.03 ns before the sampling edge of ``panel_clk``
+at the slow corner (0.87 ns at typical, 0.73 ns at fast). Until this is
+closed in the layout, the panel's hold requirement is met only if the board
+delays ``panel_data`` against ``panel_clk`` by at least that much plus the
+panel's own hold time.
+
+Test
+----
+
+Scan
+~~~~
+
+Every flop except the spare groups' flops is a scan flop. Eight chains run
+from ``host_data[k]`` to ``panel_data[k]`` (k from 0 to 7) while
+``test_mode`` is high, and every register then takes its clock from
+``clk_core`` through the test clock muxes.
+
+#. Set ``test_mode`` to 1 and hold ``rst_n`` at 1 and ``bist_start`` at 0.
+#. Shift with ``scan_en`` at 1 and ``clk_core`` at up to 25 MHz (40 ns).
+#. Capture with ``scan_en`` at 0 and one ``clk_core`` pulse.
+
+The chain lengths below come from the scan shift simulation on the final
+netlist of ``full-05c033f``, which passed all ones, all zeros and
+alternating bits through every chain. The latency counts the ``clk_core``
+cycles from a bit on the scan input to the same bit on the scan output.
+Each chain starts with the falling-edge flops of the SRAM wrappers and has
+three lockup latches, where it passes from one clock tree to the next.
+
+========= ======= ============ ======= ==============
+Chains    Flops   Falling-edge Latches Latency
+========= ======= ============ ======= ==============
+0 and 1   2,230   87           3       2,229 cycles
+2 to 4    2,230   86           3       2,229 cycles
+5 to 7    2,229   86           3       2,228 cycles
+========= ======= ============ ======= ==============
+
+In ``full-05c033f`` the scan outputs on ``panel_data`` arrive up to
+12.11 ns later than the half-period budget of 20 ns at the slow corner, and
+they hold for at least 2.87 ns after the next rising edge at every corner.
+Strobe them just before the next rising edge of ``clk_core``.
+
+Memory BIST
+~~~~~~~~~~~
+
+#. Bring the chip out of reset as in `Reset`_, with ``test_mode`` and
+   ``scan_en`` at 0 and ``clk_core`` at 120 MHz.
+#. Raise ``bist_start`` and hold it high. The functional core stays in
+   reset, and a March C- test runs on all nine SRAMs in parallel.
+#. Wait for ``status[0]`` to rise (done). The test takes at least 5,120
+   ``clk_core`` cycles (43 us), and the testbench's ``bist`` run saw done
+   after 42.9 us (``full-05c033f``).
+#. Read ``status[1]``: 0 is a pass and 1 a failure in some SRAM.
+#. Lower ``bist_start`` and pulse ``rst_n`` for at least 100 ns before
+   functional use, because the test overwrites every SRAM.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the final database into
+``build/hydrangea/handoff`` and reads each one back with the tool that
+loads it. ``make BUILD=folder handoff`` works on another build, and
+``HANDOFF_FROM`` and ``HANDOFF`` name another input folder and output
+folder. The corners and modes are those of the sign-off configuration.
+``make pinout`` copies the hand-off's pinout into the *Pinout* document,
+and ``HANDOFF_RUN`` names the run in its header.
+
+============================== =========================================================== ===========
+File                           Contents                                                    Read with
+============================== =========================================================== ===========
+``hydrangea.gds``              filled GDS with the seal ring                               KLayout
+``hydrangea.lef``              die outline, the bond pads as pins (every supply pad as a   OpenROAD
+                               shape of its rail), and an obstruction over the die on
+                               every layer from Metal1 to TopMetal2
+``hydrangea.v``                final netlist without fillers, decap, I/O fillers, corners  OpenSTA
+                               and bond pads
+``liberty/hydrangea_*.lib``    timing model of mode ``func`` for each corner               OpenSTA
+``spef/*.spef``                parasitics of the routed wires for each corner              OpenROAD
+``sdc/*.sdc``                  constraints of each mode on the final netlist               OpenSTA
+``pinout.rst``                 the pinout table                                            
+``manifest.txt``               size, time to write and SHA-256 of each file
+============================== =========================================================== ===========
+
+Note the following when you use them:
+
+- The kit gives one extraction model, so the SPEF of every corner holds the
+  same parasitics, extracted with the technology LEF's via resistances.
+- Each timing model is written by OpenSTA in an OpenROAD session of its
+  own, with the constraints of ``func`` and their 5% derates. The forwarded
+  clocks are left out as clocks, so ``host_credit_clk``, ``panel_clk`` and
+  the data beside them have arcs from ``host_clk`` and ``clk_panel``. On
+  the two forwarded clocks, only the rise after a rising edge and the fall
+  after a falling edge of the source clock describe the pin. The model also
+  carries the opposite transitions, and their values have no meaning.
+- The SDC files propagate every clock, since they belong to the routed
+  trees.
+- A SPEF file carries the date it was written, and the order of a model's
+  timing groups can change from run to run, so their checksums identify
+  the files of one run only.
+
+Open items
+----------
+
+Each item stands in the sign-off's pending list. Those that you can see
+from outside the chip are listed here, with their figures from
+``full-05c033f``.
+
+=============================== ===================================================================
+Item                            Figure and effect
+=============================== ===================================================================
+Core clock setup                -3.33 ns between registers at the slow corner (2,957 endpoints),
+                                -0.27 ns at typical, so 120 MHz is not reached at the slow corner
+Recovery                        -1.40 ns at the slow corner on 90 rate-buffer address registers,
+                                after the release of the core memory reset
+Panel output hold               -1.03 ns at the slow corner on 30 panel data outputs (see
+                                `Panel bus`_)
+Status pins                     judged against half a ``clk_core`` period (4.17 ns) in that run and
+                                missed by 4.62 ns at the slow corner, since a 16 mA pad into 10 pF
+                                alone takes 4.49 ns. The specification's budget is 20 ns, which
+                                that run did not judge.
+Shift outputs                   scan outputs up to 12.11 ns over the 20 ns half-period budget
+                                (see `Scan`_)
+Electromigration                1.117 of the technology's DC limit at 1.25 times the workload, on
+                                Metal3 at a ``VSS`` pad pin, and 1.051 on the TopMetal2 ring straps
+Clocks and slew                 port registers spread 1.62 ns in shift, clock slew up to 517 ps at
+                                typical on 19 leaf pins, 99 pins over their slew limit at slow
+Decap spread                    7.35% of the cell area, but the emptiest 150 um tile holds 0.09 of
+                                the mean, along the core's west and south edges
+Capture timing                  not judged, since ``full-05c033f`` had no capture mode
+Decode rate                     179.86 Mpixel/s against the 240 Mpixel/s of four slices, where
+                                three slices give at most 180
+=============================== ===================================================================
