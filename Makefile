@@ -71,18 +71,25 @@ include flow/gds.mk
 # its figures in runs/signoff.csv, which sign-off's record check reads later
 SIGNOFF_JOBS ?= 8
 
-# The scan shift and four-state simulations run beside the sign-off command;
-# the checklist reads its IR results and runs after it.
+# The scan shift, four-state and memory BIST simulations and the hand-off
+# views run beside the sign-off command; the checklist reads its IR results
+# and runs after it.
 signoff: $(BUILD)/final/6_final.gds
 	mkdir -p build; \
 	  python3 scripts/scan_shift/scan_shift.py $(BUILD)/final/6_final.v --out build/scan_shift > build/scan_shift.log 2>&1 & shift_job=$$!; \
 	  python3 scripts/xcheck/xcheck.py --netlist $(BUILD)/final/6_final.v --out build/xcheck > build/xcheck.log 2>&1 & xcheck_job=$$!; \
+	  python3 scripts/bist_sim/bist_sim.py $(BUILD)/final/6_final.v --out build/bist_sim > build/bist_sim.log 2>&1 & bist_job=$$!; \
+	  $(MAKE) --no-print-directory handoff > build/handoff.log 2>&1 & handoff_job=$$!; \
 	  signoff run signoff/hydrangea.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record --out build/signoff/hydrangea; \
 	  status=$$?; \
 	  wait $$shift_job || status=1; \
 	  echo "== scan shift (build/scan_shift.log)"; tail -n 20 build/scan_shift.log; \
 	  wait $$xcheck_job || status=1; \
 	  echo "== four-state check (build/xcheck.log)"; tail -n 20 build/xcheck.log; \
+	  wait $$bist_job || status=1; \
+	  echo "== memory BIST on the final netlist (build/bist_sim.log)"; tail -n 20 build/bist_sim.log; \
+	  wait $$handoff_job || status=1; \
+	  echo "== hand-off views (build/handoff.log)"; tail -n 20 build/handoff.log; \
 	  UTILIZATION_DB=$(BUILD)/scan.odb bash scripts/checklist/run.sh --before-spares $(BUILD)/final/6_final.odb build/signoff/hydrangea || status=1; \
 	  echo "make signoff: exit $$status"; \
 	  exit $$status
