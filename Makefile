@@ -29,7 +29,7 @@ $(BUILD)/synth/1_2_yosys.v: $(DESIGN_SOURCES) design.json flow/config.mk flow/sy
 	$(ORFS) $(CURDIR)/$@
 
 # own stages, each from the one before
-$(BUILD)/floorplan.odb: $(BUILD)/synth/1_2_yosys.v flow/load.tcl flow/floorplan.tcl $(CONSTRAINTS)
+$(BUILD)/floorplan.odb: $(BUILD)/synth/1_2_yosys.v flow/load.tcl flow/parasitics.tcl flow/floorplan.tcl $(CONSTRAINTS)
 	mkdir -p $(BUILD)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan.log
 

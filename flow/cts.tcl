@@ -10,8 +10,8 @@ set dbu [$block getDbUnitsPerMicron]
 # Liberty's fanout limit of 8 binds the tree too, so leaves take at most
 # eight sinks and the trunk gets a buffer every 150 um. The root nets keep
 # the default rule, since a non-default rule stopped later repair with
-# ODB-0445 on this kit.
-set_wire_rc -clock -layer Metal4
+# ODB-0445 on this kit. The clock wire estimate is the fitted one of the
+# stage's parasitics.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 150 \

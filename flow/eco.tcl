@@ -31,13 +31,23 @@ foreach layer [[$lef_db getTech] getLayers] {
 }
 odb::dbDatabase_destroy $lef_db
 
+# Read the nominal extraction at each corner
+# Sign-off extracts at nominal and scales capacitance by 1.12 at the slow
+# corner and 0.88 at the fast one; reading the nominal file at both left
+# this stage 1.1 ns optimistic on the routed database.
+proc scaled_spef {base} {
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $base.spef > ${base}_$corner.spef
+    read_spef -corner $corner ${base}_$corner.spef
+  }
+}
+
 # Extract the routed wires
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 write_spef $build/eco_before.spef
-read_spef -corner slow $build/eco_before.spef
-read_spef -corner fast $build/eco_before.spef
+scaled_spef $build/eco_before
 log_step "extraction"
 report_stage_timing "routed, extracted"
 report_checks -path_delay max -corner slow -group_path_count 2 -fields {slew cap fanout input_pins} -digits 3
@@ -204,6 +214,5 @@ write_db $build/eco.odb
 # Judge the result on its own extraction
 extract_parasitics -ext_model_file $rules
 write_spef $build/eco.spef
-read_spef -corner slow $build/eco.spef
-read_spef -corner fast $build/eco.spef
+scaled_spef $build/eco
 report_stage_timing "after ECO, extracted"

@@ -13,7 +13,7 @@ foreach macro $macros {
 read_verilog $build/synth/1_2_yosys.v
 link_design hydrangea
 read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
+source flow/parasitics.tcl
 
 # Count cells by unit, with and without buffers and ties.
 proc report_units {title} {

@@ -109,14 +109,18 @@ foreach layer [[$lef_db getTech] getLayers] {
 odb::dbDatabase_destroy $lef_db
 
 # Extract the routed wires with the kit's rules
-# The kit gives one extraction model, so every corner's SPEF holds the same
-# parasitics.
+# The kit gives one extraction model at nominal. Sign-off scales its
+# capacitance by 1.12 at the slow corner and 0.88 at the fast one, and each
+# corner's SPEF carries the same scale in its capacitance unit.
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 puts [format "extraction took %d s" [expr {[clock seconds] - $::step_start}]]
 file mkdir $out/spef
+write_spef $out/spef/nominal.spef
 foreach corner $corners {
-  write_spef $out/spef/$corner.spef
+  set scale [expr {[string match slow* $corner] ? 1.12 : [string match fast* $corner] ? 0.88 : 1}]
+  exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $out/spef/nominal.spef > $out/spef/$corner.spef
   report_written $out/spef/$corner.spef
 }
+file delete $out/spef/nominal.spef

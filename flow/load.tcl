@@ -25,7 +25,7 @@ proc plain_name {inst} {
 proc load_stage {odb} {
   read_db $odb
   read_sdc constraints/func.sdc
-  source $::platform_dir/setRC.tcl
+  source flow/parasitics.tcl
   set_dont_use [concat [get_lib_cells sg13g2_IOPad*] [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]]
 }
 

@@ -221,9 +221,11 @@ the synthesized netlist of full-05c033f, 2 threads) then
 gave SIGNOFF PARTIAL with ``lock``, ``exceptions``, ``constrained`` and
 ``sdc`` passing in all four modes.
 
-Not checked
------------
+Crossings and gaps
+------------------
 
+``signoff run --only crossings`` on the same database passed in ``func``,
+``bist`` and ``capture`` (no unlisted crossing, no unclocked register).
 The DDR case analysis waits for a netlist with the new DDR stage. The
-``crossings`` check in ``capture``, the status assertion and the typical
-and fast figures of the single pins were not run here.
+status assertion and the typical and fast figures of the single pins were
+not run here.
