@@ -460,16 +460,27 @@ Modes
      - ``clk_scan`` on every register
      - scan chains from ``host_data[7:0]`` to ``panel_data[7:0]``, test
        pins
+   * - ``capture``
+     - ``test_mode`` 1, ``rst_n`` 1, ``bist_start`` 0, ``scan_en`` free
+     - ``clk_scan`` on every register
+     - every functional path, including those between the host, core and
+       panel trees, and ``scan_en`` into every scan enable and clock-gate
+       test enable
    * - ``bist``
      - ``test_mode`` 0, ``scan_en`` 0, ``bist_start`` 1
      - as ``func``
      - BIST paths into the SRAMs' BIST ports at 120 MHz, ``status``
 
 Each mode has its own constraint file (``constraints/func.sdc``,
-``shift.sdc``, ``bist.sdc``), and the three share the clocks, crossings and
-pin budgets of ``functional.sdc``. Port budgets are taken against the pins.
-The budget of the reset, test and status pins is derived in `Reset, test
-and status pins`_, and it is an open item.
+``shift.sdc``, ``capture.sdc``, ``bist.sdc``). ``func`` and ``bist`` share
+the clocks, crossings and pin budgets of ``functional.sdc``, and ``shift``
+and ``capture`` share ``test.sdc``. In ``capture`` the three trees carry one
+clock, so the functional crossings are synchronous paths there and take
+none of the asynchronous exceptions of ``func``. ``scan_en`` is left free in
+``capture`` alone, since its fall after the last shift edge must reach every
+scan enable before the capture edge. Port budgets are taken against the
+pins. The reset, test and status pins are described in `Reset, test and
+status pins`_.
 
 Test
 ----
@@ -483,8 +494,9 @@ one clock tree to another it takes a lockup latch. The falling-edge flops of
 the SRAM wrappers stand at the heads of their chains, because a falling-edge
 flop behind a rising-edge flop takes its bit in the same cycle and the chain
 loses a stage. No chain ends on a synchronizer's first stage. The scan
-outputs are selected by ``test_mode`` after the DDR stage, since the DDR mux
-is switched by the clock. Clock gates are the ``clk_gate`` wrapper around
+outputs are selected by ``test_mode`` after the DDR stage. While
+``test_mode`` is high the DDR select holds the rising-edge flop of every bit,
+so no pin changes at the falling edge in ``shift`` or ``capture``. Clock gates are the ``clk_gate`` wrapper around
 ``sg13g2_slgcp_1`` with ``scan_en`` on its test enable, so every gated clock
 runs while shifting.
 
@@ -498,10 +510,15 @@ of tree in a chain take ``sg13g2_dllrq_1`` lockup latches (24 in all), each
 open while its launching tree's clock is low and reset tied high. The spare
 groups' 392 flops are plain flops with their inputs tied low.
 
-Capture timing is not checked. In capture (``test_mode`` 1, ``scan_en`` 0)
-the crossings become paths on one clock between different trees, and the
-mode list has no capture mode to time them. This is open in the *Design
-review*.
+In capture the crossings become paths on one clock between different
+trees. The flow repairs hold between registers in ``capture`` after it has
+repaired ``func``, and then resizes for ``func`` setup again. ``scan_en``
+reaches every sink through a buffered tree behind seven delay cells, which
+hold it past the clock's arrival at the scan enables at the fast corner.
+The 690 falling-edge flops sample ``scan_en`` at the falling edge, which the
+20 ns pin budget reaches exactly, so their shift-to-capture change has no
+margin in ``capture``. This needs a test-program rule (``scan_en`` changes
+while the scan clock is stopped) and is an open item.
 
 A rising ``bist_start`` holds the functional core in reset and starts a
 March C- test on all 9 SRAMs in parallel at 120 MHz: up (w0), up (r0, w1),
@@ -862,7 +879,14 @@ Each beat must be valid at the pins from 10 - 4.5 = 5.5 ns after the
 ``panel_clk`` edge that starts its bit time until the edge that samples it.
 Rise and fall data come from two flops per bit and are selected by
 ``clk_panel`` in a mux next to the pad, so a beat starts at the mux when the
-clock changes. Data and ``panel_clk`` leave through ``sg13g2_IOPadOut30mA``
+clock changes. Each select passes through an ``sg13g2_or2_1`` with
+``test_mode``, and ``panel_clk`` is made by the same ``sg13g2_or2_1``, with
+its second input tied low, and ``sg13g2_mux2_2``, so from the panel tree to
+the pins the data selects and the clock differ only in their pads. While
+``test_mode`` is high the select is held high, every bit shows its
+rising-edge flop, and case analysis removes the falling-edge path in
+``shift`` and ``capture``. ``panel_clk`` still follows the clock there and
+stays a generated clock with no output delay. Data and ``panel_clk`` leave through ``sg13g2_IOPadOut30mA``
 pads into 10 pF, about 4.1 ns at the slow corner and 1.8 ns at the fast,
 which cancel except for their 5% derates (0.41 ns together at the slow
 corner). Setup allows the data path up to 5.5 - 0.60 - 0.41 = 4.5 ns more
@@ -874,15 +898,24 @@ setup margin.
 Reset, test and status pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The requirements give the reset, test and status pins 50% of the shift
-period, 20 ns of ``clk_scan``. The specification's limits apply 50% of each
-mode's clock instead, which in ``func`` and ``bist`` is the 8.333 ns
-``clk_core``, an output delay of 4.17 ns. That leaves 8.333 - 4.17 - 0.25
-(uncertainty) = 3.9 ns for the whole path from the ``clk_core`` pin through
-the clock tree, the launch flop and the ``sg13g2_IOPadOut16mA`` pad of
-``status``, and the pad alone takes about 4.5 ns into 10 pF at the slow
-corner. The limit therefore cannot be met on ``status`` in those modes. The
-difference between the two budgets is an open item.
+The reset, test and status pins have 20 ns in every mode, 50% of the 40 ns
+shift period. In ``shift`` and ``capture`` that is half of ``clk_scan``. In
+``func`` and ``bist`` the ``sg13g2_IOPadOut16mA`` pad of ``status`` alone
+takes about 4.5 ns into 10 pF at the slow corner, so a 20 ns output delay
+cannot be met in one 8.333 ns cycle. ``status`` changes at most once in many
+core cycles, so it is timed as a multicycle path of 4 ``clk_core`` cycles
+(setup 4, hold 3), which leaves 33.33 - 20 - 0.25 = 13.1 ns for the clock
+tree, the launch flop and the pad. The chip testbench asserts in every run
+that, while ``test_mode`` is low, neither status bit changes again within 4
+``clk_core`` cycles of a change, and that a change comes only at a rising
+``clk_core`` edge.
+
+``rst_n`` ends only at the reset synchronizers in ``func`` and ``bist``. It
+asserts asynchronously and each domain releases it through its own
+synchronizer, so its paths are bounded to the pin budget plus one core
+period (28.333 ns) without clock latency, and removal is not checked.
+``test_mode`` and ``scan_en`` are held by case analysis in ``func`` and
+``bist``, and ``bist_start`` enters its own synchronizer.
 
 Reconstruction loop
 ~~~~~~~~~~~~~~~~~~~
