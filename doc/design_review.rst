@@ -143,10 +143,11 @@ are open.
      - In capture (``test_mode`` 1, ``scan_en`` 0) the clock crossings
        become paths on one clock between different trees, and no mode
        times them.
-     - minor, not fixed
-     - Open. The mode list has no capture mode, which would come with
-       pattern generation. Capture timing is listed as not checked.
-     - None yet.
+     - minor
+     - Fixed after the second full pass. The mode ``capture`` times every
+       functional path on ``clk_scan``, with no asynchronous exception,
+       and the flow repairs hold between registers in that mode.
+     - Sign-off in ``capture`` at every corner.
    * - S1
      - After a restart of the panel domain alone the host would wait for a
        link ready that only a core reset sends, and the link would stop for
@@ -195,10 +196,9 @@ are open.
        for code 4.
    * - S5
      - Scan capture across the three clock trees is not timed in any mode.
-     - minor, not fixed
-     - Open with R12. It needs a capture mode, which the specification's
-       mode list does not have.
-     - None yet.
+     - minor
+     - Fixed with R12.
+     - Sign-off in ``capture`` at every corner.
    * - F1
      - After a panel timing change that brings ``H_SYNC`` from 8 to 4, the
        panel-domain copy was loaded about five clocks into line 0 of the
