@@ -18,10 +18,9 @@ asynchronous and not part of the multicycle path, so it starts the count
 afresh. A run in which no change is checked fails, and the run summary
 gives the number of changes that held.
 
-By default a change must fall in the same time step as its clock edge,
-which is what a model without delays gives. A netlist with cell delays
-passes ``+status_skew_ns`` with the latest time after the edge that a
-change may come.
+A change must fall in the same time step as its clock edge, within 1 ps,
+which is what the RTL and a netlist without delays give. The check
+therefore does not suit a simulation with cell delays.
 
 Runs
 ----
@@ -53,8 +52,9 @@ passed (``BENCH PASS``). The changes checked in each run:
      - 6
 
 Sign-off's ``design``, ``bench`` and ``coverage`` checks then passed on the
-same tree, with the 10 runs taking 29.1 s together, 99.2% of lines and
-99.3% of branches covered, and a workload rate of 179.86 Mpixel/s.
+same working tree with the final bench. The 10 runs took 25.7 s together,
+they covered 99.2% of lines and 99.3% of branches, and the workload rate
+was 179.86 Mpixel/s.
 
 Failing once
 ------------

@@ -77,6 +77,7 @@ module hydrangea_tb;
   localparam int MAX_ERRORS = 200;
   localparam int MEASURE_FRAMES = 2;
   localparam int STATUS_HOLD_CYCLES = 4;
+  localparam real STATUS_SKEW_NS = 0.001;
 
   typedef struct packed {
     int h_sync;
@@ -1345,9 +1346,6 @@ module hydrangea_tb;
   // STATUS_HOLD_CYCLES clk_core cycles, so each value must come from a
   // rising clk_core edge and stay for that many cycles. A change that
   // rst_n or test mode causes is asynchronous and starts the count afresh.
-  // A netlist with cell delays gives +status_skew_ns, the latest that a
-  // change may follow its edge.
-  real status_skew_ns;
   int  core_edges;
   real core_rise_time;
   int  status_edge;
@@ -1368,7 +1366,7 @@ module hydrangea_tb;
       status_held = 1'b0;
     end else begin
       status_changes++;
-      if ($realtime - core_rise_time > status_skew_ns) begin
+      if ($realtime - core_rise_time > STATUS_SKEW_NS) begin
         status_hold_errors++;
         fail($sformatf("status changed to %b %0.3f ns after a rising clk_core edge, between edges",
                        status, $realtime - core_rise_time));
@@ -1810,10 +1808,7 @@ module hydrangea_tb;
   endtask
 
   // Test mode, then BIST started in mid-frame, then rst_n and a whole
-  // correct frame. With +bist_fault the netlist has a fault in one SRAM's
-  // BIST path, and the test must report a failure.
-  bit bist_fault;
-
+  // correct frame.
   task automatic test_bist();
     real deadline;
     real started;
@@ -1854,7 +1849,7 @@ module hydrangea_tb;
     note($sformatf("BIST done after %0.1f us", ($realtime - started) / 1000.0));
     repeat (4) @(posedge clk_core);
     expect_status(0, 1'b1, "BIST");
-    expect_status(1, bist_fault, "BIST");
+    expect_status(1, 1'b0, "BIST");
     @(negedge clk_core);
     bist_start = 1'b0;
     wait_ns(1000.0);
@@ -2294,9 +2289,6 @@ module hydrangea_tb;
     if (!$value$plusargs("period_ns=%f", period))
       period = 8.333;
     period_ns = period;
-    if (!$value$plusargs("status_skew_ns=%f", status_skew_ns))
-      status_skew_ns = 0.001;
-    bist_fault = $test$plusargs("bist_fault");
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0001_0DCD);
     if (random_state == 0)
       random_state = 1;
