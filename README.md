@@ -97,6 +97,9 @@ script now keeps.
 | `make signoff` | all of the above, the sign-off command and the project's own checks |
 | `make ci-flow` | the CI flow through scan stitching, with the checks above |
 | `make picture` | `doc/images/layout.png` from the final GDS |
+| `make handoff` | hand-off views in `build/hydrangea/handoff`: GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode and the pinout, each read back (`HANDOFF_FROM`, `HANDOFF` for other folders) |
+| `make pinout` | `doc/pinout.rst` from the hand-off's pinout (`HANDOFF_RUN` names the run) |
+| `make full-height` | one full-height frame at the workload's 427-clock panel line, checked for lane underflow |
 
 The project's own checks, each shown failing once on a bad input:
 
@@ -105,6 +108,10 @@ The project's own checks, each shown failing once on a bad input:
 | Floorplan and scan | pads, SRAM places and orientations, halos, utilization, grid, routing layers, and every chain traced from `host_data[k]` to `panel_data[k]` | `ODB=... openroad -exit scripts/check_floorplan.tcl` |
 | Scan shift | all ones, all zeros and alternating bits through every chain of a netlist, in Icarus | `python3 scripts/scan_shift/scan_shift.py NETLIST --out DIR` |
 | Four-state reset | no control output unknown from 1 us after reset to 20 us, in Icarus | `python3 scripts/xcheck/xcheck.py --netlist NETLIST --out DIR` |
+| Memory BIST | BIST started in mid-frame on a netlist shows done and pass, and fail on a copy with one SRAM BIST data bit stuck, in Icarus | `python3 scripts/bist_sim/bist_sim.py NETLIST --out DIR` |
+| Full height | no lane underflow over a 1,536-line frame at the 427-clock panel line, in Verilator | `python3 tests/full_height/run.py --out DIR` |
+| Pinout | pads of the final database in the floorplan's order, with their cells, drive and load | `openroad -python -exit scripts/pinout/pinout.py --odb ODB --out FILE` |
+| Hand-off views | every view present and read back by the tool that loads it | `make handoff` |
 | Checklist figures | utilization as the specification defines it, decap share and spread, spare distance, electromigration and static drop at 1.25 times the workload | `bash scripts/checklist/run.sh ODB SIGNOFF_FOLDER` |
 
 Tools: the machine's `signoff` command (the project's sign-off),
@@ -117,11 +124,11 @@ IHP SG13G2 PDK in `$PDK_ROOT`. Build results go to `build/`.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | chip testbench, unit benches, generated test cases |
 | `model/` | reference model: DSC decoder and encoder, renderer, lanes, host link |
-| `constraints/` | SDC for the modes `func`, `shift` and `bist` |
+| `constraints/` | SDC for the modes `func`, `shift`, `capture` and `bist` |
 | `flow/` | ORFS settings and the own stages, GDS and picture scripts |
 | `scripts/` | floorplan and scan check, scan shift and four-state simulations, checklist figures |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, decoder, design review |
+| `doc/` | specification, interface, decoder, design review, integration notes, pinout (generated), release |
 | `runs/` | run table and run records |
 
 No VESA conformance stream was run, because none is available here: the
