@@ -7,12 +7,14 @@ and configuration rules, all before design work. F1 to F5 were found later,
 in the RTL, the testbench runs and the first synthesis, F6 in the
 three-slice lane budget, F7 in the four-state netlist check and F8 after
 the clock tree. R13 to R17 were found in the revised plan after the
-second full pass. Each fix is part of the *Specification* and, where
+second full pass, and F9 to F12 in the redrawn floorplan of the trial
+``floorplan-570b302``, which is kept on its own branch and not built on
+main. Each fix is part of the *Specification* and, where
 it shows at the pins, of the *Interface* document. The last column names
 the testbench run, unit bench, flow run or sign-off check that covers the
 case. The chip testbench runs are ``workload``, ``resets``, ``restarts``,
-``bist``, ``malformed``, ``commit``, ``underflow`` and ``skew``. F6 and R13
-are open.
+``bist``, ``malformed``, ``commit``, ``underflow`` and ``skew``. F6, R13 and
+F9 to F12 are open.
 
 .. list-table::
    :header-rows: 1
@@ -338,3 +340,40 @@ are open.
        against ``clk_scan`` with the 20 ns budget, and its net is built as
        a buffered tree.
      - Sign-off in ``capture``.
+   * - F9
+     - In the redrawn floorplan the east region of the panel formatter holds
+       655 cells at 63.4 um2 each, the size of a scan flop, so it holds lane
+       2's 544 FIFO storage flops and almost none of their read logic, whose
+       synthesized names do not carry the lane. At least 544 nets then cross
+       from the east band into the north band through the 140 um corner,
+       about 580 tracks on Metal2 and Metal4, with lane 1's pad wiring.
+     - serious
+     - Open. Cells must join a lane's region by connectivity, with the read
+       side and output stage beside the lane's pads.
+     - Global route of the redrawn floorplan without overflow in the
+       north-east corner.
+   * - F10
+     - Engines 0 and 1 are fenced at 68.6% (432,134 um2 in 630,010), and
+       the placer's padding of two sites a cell makes that 81% against a
+       target density of 0.82, while 1.06 mm2 of the core lies in no region.
+       Placement of the trial read -4.14 ns between registers against -0.77
+       ns on the earlier floorplan.
+     - serious
+     - Open. Every engine region must hold at most 65%, or act as a guide
+       rather than a fence.
+     - Placement of the redrawn floorplan, worst slack through each engine.
+   * - F11
+     - The host receiver's region ends at x 490, but five host pads stand
+       on the south side, so the credit flop lies at least 361 um from its
+       pad and the clock forward 464 um from its own.
+     - minor
+     - Open. The host tail needs a region of its own in the south band.
+     - Port budgets of ``host_data``, ``host_credit`` and
+       ``host_credit_clk``.
+   * - F12
+     - Halos and register strips are drawn from the requested macro
+       positions, but placement moves macros by up to 3.36 um, so one pin
+       halo is 26.64 um instead of 30.
+     - minor
+     - Open. The halos must be drawn from each macro's placed box.
+     - The floorplan check's keep-out measure.
