@@ -13,7 +13,22 @@ log_step "grid trim"
 
 # Fill the rows
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Connect every supply pin
+# global_connect leaves the pins of a don't-touch instance alone, so the
+# hold on such cells is lifted while it runs.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+puts "Supplies connected, [llength $held] don't-touch cells among them"
 check_placement -verbose
 log_step "fill"
 

@@ -34,6 +34,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "SRAM outputs buffered: [llength $sram_buffers]"
+
+# Connect the buffers' supplies before they are held, since global_connect
+# leaves the pins of a don't-touch instance alone.
+global_connect
 set_dont_touch $sram_buffers
 estimate_parasitics -placement
 log_step "SRAM output buffers"

@@ -67,10 +67,10 @@ foreach inst [$block getInsts] {
       }
       continue
     }
-    if {[regexp {^(antenna_sram_|decap_|FILLER|scan_lockup|clkbuf|clkload|hold|ANTENNA)} $leaf]
+    if {[regexp {^(antenna_sram_|decap_|FILLER|scan_lockup|clkbuf|clkload|hold|ANTENNA|tree_)} $leaf]
         || [regexp {^sg13g2_(fill|decap|antenna)} [$master getName]]} {
       set added_area [expr {$added_area + $area}]
-    } elseif {[regexp {^(place|rebuffer|split|clone|wire|max_cap|max_length|load_slew|gate_clone|fanout)[0-9]+$} [lindex [split [plain_name $inst] /] end]]} {
+    } elseif {[regexp {^(place|rebuffer|split|clone|wire|max_cap|max_length|load_slew|gate_clone|fanout|sram_out)[0-9]+$} [lindex [split [plain_name $inst] /] end]]} {
       set added_area [expr {$added_area + $area}]
     } else {
       set cell_area [expr {$cell_area + $area}]
@@ -317,9 +317,9 @@ foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm SCE] getNet]
   while {$net ne "NULL" && $net ne $scan_en} {
-    # follow buffers back to the pad
+    # follow buffers and delay cells back to the pad
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
       set net NULL
       break
     }
