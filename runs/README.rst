@@ -195,6 +195,42 @@ Runs before ``route-trial`` did not reach detailed routing.
      - 0 router markers, DRC and LVS pass
      - 2,390 / 3,230 um
      - 2.46 mm2 placed
+   * - ``floorplan-570b302``
+     - 1fe1d75 (netlist of ``full-05c033f``)
+     - 3
+     - placement (redrawn floorplan, first trial); global route stopped
+     - 89,114
+     - -4.14 ns placed
+     - -5,500 ns placed
+     - 
+     - not finished
+     - not run
+     - 2,390 / 3,230 um
+     - not kept
+   * - ``floorplan-2``
+     - 1fe1d75 (netlist of ``full-05c033f``)
+     - 3
+     - global route (redrawn floorplan, second trial)
+     - 89,114
+     - -0.24 ns placed, -2.48 ns routed (fitted wire model)
+     - -105 ns placed, -492 ns routed
+     - 
+     - 0
+     - not run
+     - 2,390 / 3,230 um
+     - not kept
+   * - ``full-c15ae77``
+     - de70e15
+     - 3
+     - clock trees; global route failed (``make signoff``)
+     - 89,187
+     - -0.39 ns placed, -0.52 ns after the trees (fitted wire model)
+     - -102 ns placed, -72 ns after the trees
+     - met after repair in func and capture (flow's estimate)
+     - 9,198
+     - not run
+     - 2,390 / 3,230 um
+     - not kept
 
 Up to ``place-990f8a6``, timing is OpenROAD's with ideal clocks. From
 ``route-trial`` on, WNS and TNS are sign-off's, with propagated clocks and
@@ -205,7 +241,13 @@ fill, decap and taps. The routed TNS of the global-route runs is mostly
 ``synth-abc.rst``, ``grt-789bdd0.rst``, ``place-990f8a6.rst``,
 ``xcheck-credit.rst``, ``route-trial.rst``, ``full-1fe1d75.rst``,
 ``route-192b9ba.rst`` and ``full-05c033f.rst`` (with ``full-d848d6e`` and
-the ECO build ``eco-dc8e8ba``). ``signoff.csv`` holds the figures that
+the ECO build ``eco-dc8e8ba``), then ``correlation.rst``,
+``constraints-modes.rst``, ``floorplan-570b302.rst``, ``floorplan-2.rst``
+and ``full-c15ae77.rst``, with the RTL records ``rtl-*.rst``, the bench
+records ``bench-*.rst`` and ``bist-final.rst``, and the flow records
+``repair-05c033f.rst``, ``clocks-05c033f.rst`` and ``power-em-decap.rst``.
+From ``floorplan-2`` on, the flow's figures use the wire model of
+``flow/parasitics.tcl``, which is fitted to sign-off's extraction. ``signoff.csv`` holds the figures that
 ``make signoff`` recorded (``signoff run --record``) in ``full-05c033f``;
 sign-off's record check compares later runs with it.
 ``make picture`` draws ``doc/images/layout.png`` from the final GDS.
