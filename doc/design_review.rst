@@ -8,8 +8,8 @@ in the RTL, the testbench runs and the first synthesis, F6 in the
 three-slice lane budget, F7 in the four-state netlist check and F8 after
 the clock tree. R13 to R17 were found in the revised plan after the
 second full pass, and F9 to F12 in the redrawn floorplan of the trial
-``floorplan-570b302``, which is kept on its own branch and not built on
-main. Each fix is part of the *Specification* and, where
+``floorplan-570b302``, which ``make`` does not build (its scripts are kept
+as a patch in ``runs/``). Each fix is part of the *Specification* and, where
 it shows at the pins, of the *Interface* document. The last column names
 the testbench run, unit bench, flow run or sign-off check that covers the
 case. The chip testbench runs are ``workload``, ``resets``, ``restarts``,

@@ -3,7 +3,9 @@ Three-slice floorplan, second attempt
 
 Run ``floorplan-2`` took the synthesized netlist of ``full-05c033f`` through
 floorplan, scan replacement, grid, placement and global route with the
-scripts of the branch ``floorplan-redraw`` on top of commit 9aa925d, every stage on 4 threads.
+redrawn floorplan's scripts, which ``runs/floorplan-2.patch`` holds as a
+difference to the project's scripts (written by ``git diff`` of the two
+trees), every stage on 4 threads.
 Run ``floorplan-2a`` is the same but for placement, which kept the regions
 through a timing-driven global placement. ``full-05c033f (current)`` is that
 run's placement, with its global route run again here on the current wire

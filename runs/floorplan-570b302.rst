@@ -20,9 +20,9 @@ interface registers have a strip at its pin edge.
 
 The trial reads worse than the floorplan it replaces at placement and did
 not finish global route, so it is not the project's floorplan. Its scripts,
-the extended floorplan check and its section of the *Specification* are kept
-on the branch ``floorplan-redraw``, and main builds the floorplan of
-``full-05c033f``.
+the extended floorplan check and its section of the *Specification*, as the
+second trial left them, are kept as ``runs/floorplan-2.patch`` (``git apply``
+on this commit), and ``make`` builds the floorplan of ``full-05c033f``.
 
 Cause and fix
 -------------

@@ -54,7 +54,7 @@ and a record of each run. Timing is sign-off's, on extracted parasitics with
 | Spare cells | a group within 150 um of every logic cell | worst 129.9 um | `full-05c033f` |
 | Antennas, grid, placement, power | sign-off checks | pass | `full-05c033f` |
 | DRC, LVS | clean, no waiver | pass (the kit's extra decks left out, as at a release) | `full-05c033f` |
-| Floorplan redraw | the revised floorplan rules | second trial beats the current floorplan at global route (-2.48 ns against -3.57 ns, no overflow) but drops the unit regions before timing-driven placement; kept on the branch `floorplan-redraw` | `floorplan-570b302`, `floorplan-2` |
+| Floorplan redraw | the revised floorplan rules | second trial beats the current floorplan at global route (-2.48 ns against -3.57 ns, no overflow) but drops the unit regions before timing-driven placement; kept as `runs/floorplan-2.patch` | `floorplan-570b302`, `floorplan-2` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all written and read back | `make handoff` on `full-05c033f` |
 
 Closed: the specification, interface, model, RTL and testbench; the
