@@ -86,12 +86,19 @@ stage on 4 threads:
      - 11.40 m
    * - v4
      - all 480 SRAM output buffers removed, decap of ``full-05c033f``
-     - see below
-     -
+     - 2,774
+     - 11.38 m
 
-The output buffers at the rate buffers' pins stand in the 80 um between the
-pin-edge halos, with their diodes and the engine's read registers, and
-remove most of the overflow when taken out. Their purpose, an SRAM output
+The decap step changes nothing in global route (v1 gives the same demand
+to the track). The output buffers at the rate buffers' pins stand in the
+80 um between the pin-edge halos, with their diodes and the engine's read
+registers, and taking them out removes two thirds of the overflow; the
+other SRAMs' buffers add nothing (v4). The 2,750 tracks left come from the
+rest of the pass's additions in the same channel, which were not
+separated: the capture hold buffers (1,612), the reset and ``scan_en``
+trees and the split clock leaves. The second floorplan trial, whose rate
+buffers face open logic instead of a shared channel, reached global route
+with no overflow on the placement stage's own scripts. Their purpose, an SRAM output
 load under 64 fF, needs another form there: the read registers themselves
 at the pin edge, as the revised floorplan places them.
 
