@@ -697,87 +697,328 @@ speed script, slow corner) gives 88,744 cells without buffers and ties and
 1.70 mm2 of cells once the ABC buffers are removed. With 0.26 mm2 more for
 the scan flops, about 0.02 mm2 of spare groups and 0.97 mm2 of SRAM, 52%
 utilization needs a 2,390 um square core on a 10 um step (51.7%), centred
-in a 3,230 um die. Later RTL changes need a reason from a report, a review
-or a failing test, and are recorded with their run. The one change so far
-clears the credit sender from the host reset, after the four-state netlist
-check found ``host_credit`` unknown (F7 in the *Design review*). It adds
-four flops, and the synthesized count is 89,114 cells. Utilization is the area
-of the synthesized cells (scan flops and spare cells included) plus the
-SRAMs, over the core area. Tree, repair, hold and decap cells come on top
-and are reported apart. The ring takes 420 um on each side: 70 um of seal
-ring, the 70 um bond pads, the 180 um I/O cells with 180 um corner cells,
-and 100 um for the core supply ring on TopMetal1 and TopMetal2 and the pad
-connections. Signals route on Metal1 to Metal5.
+in a 3,230 um die. This outline is frozen and is set in the floorplan
+script, not derived from each synthesis. Later RTL changes need a reason
+from a report, a review or a failing test, and are recorded with their run.
+The one change so far clears the credit sender from the host reset, after
+the four-state netlist check found ``host_credit`` unknown (F7 in the
+*Design review*). It adds four flops, and the synthesized count is 89,114
+cells. Utilization is the area of the synthesized cells (scan flops and
+spare cells included) plus the SRAMs, over the core area. Tree, repair,
+hold and decap cells come on top and are reported apart. The ring takes 420
+um on each side: 70 um of seal ring, the 70 um bond pads, the 180 um I/O
+cells with 180 um corner cells, and 100 um for the core supply ring on
+TopMetal1 and TopMetal2 and the pad connections. Signals route on Metal1 to
+Metal5.
 
-A 140 um band along every core edge holds no macro. It holds the I/O
-registers next to their pads (host capture on the west, panel launch on the
-north and east), the clock roots on the south, and spare cells. Each lane
-FIFO sits next to its lane's pads. The macros stand against the outer
-bands, so two channels cross the core at the midlines: a vertical one of
-531 um between the west and east macros, and a horizontal one of 140 um
-between the rate buffers, which leaves 80 um between their 30 um pin halos
-for the port arbiters. The channels carry the rate-buffer write buses, the
-16-bit configuration bus and the edge-pixel exchange. Since each slice keeps
-its own working copy of the configuration, no wide configuration bus
-crosses the core. Global route of the trial placement showed no overflow in
-either channel.
+A 140 um band along every core edge holds no macro. It holds the units
+that serve the pads: the host receiver in the outer 70 um of the west side,
+the panel formatter's lanes, each beside its own ten data pads (lanes 0 and
+1 on the north side, lane 2 on the east side), the formatter's shared part
+at the east end of the north side by the panel clock, enable and sync pads,
+and the clock and reset unit in the middle of the south side by the clock
+pads. The rest of the band is left to
+repair and tree cells and to spare groups.
 
-Slices 0, 1 and 2 take the north-west, north-east and south-east quadrants,
-in picture order, so that slices 0 and 1 touch across the vertical midline
-and slices 1 and 2 across the horizontal one. The south-west quadrant holds
-no SRAM and is left to the shared logic and to cells that spread out of the
-slices next to it. Lane 2's pads lie on the east side next to slice 2, and
-lane 3's pads, at the south end of the east side and the east end of the
-south side, are driven low. Each slice's cells start global placement at the
-centre of its quadrant and are then free to spread. Soft placement regions
-were tried first, but the global placer treated a region as a fence and
-misjudged its free area around the SRAMs (GPL-0302, GPL-0305).
+SRAM placement
+~~~~~~~~~~~~~~
 
-A macro's pins lie on its bottom edge in R0 and on its top edge in MX. In
-each slice quadrant the three macros lie in rows across it, and every
-macro's pins face the quadrant's logic or, for the rate buffer, the channel:
+Slices 0, 1 and 2 lie in picture order in the north-west, north-east and
+south-east of the core. The nine SRAMs stand in four rows, and every macro
+stands against the band or beside another macro, 20 um away between their
+edge halos. No macro is rotated, so its pins face south (R0) or north (MX),
+and every macro's pin edge faces its own slice's logic. The north row holds
+``lb_mem`` 0 and ``spr_mem`` 0 from the west and ``spr_mem`` 1 at the east.
+A spine of two rows back to back, 175 um below the horizontal midline,
+holds ``rb_mem`` 0 against the west band, ``rb_mem`` 1 and ``lb_mem`` 1 at
+the east (pins north), and below them ``lb_mem`` 2 and ``rb_mem`` 2 (pins
+south). The south row holds ``spr_mem`` 2 in the south-east corner. The
+north holds two slices beside six macros, which is why the spine lies below
+the midline: at 175 um each north engine's region comes to 65%, where at
+140 um it stood at 68.6%.
 
-.. list-table::
+A macro therefore has logic of its own slice on its pin edge only. Behind
+a macro lies the band, another macro, or another slice's or a shared unit's
+logic. Where two macros stand less than 200 um apart, the gap is blocked for
+cells and carries wires only, so no strip of logic is reached round its
+ends. The two such gaps are 104 um wide, between ``spr_mem`` 0 and
+``spr_mem`` 1 and between ``rb_mem`` 0 and ``rb_mem`` 1, and they lead from
+the north band to the renderers and from the demultiplexer to the rate
+buffers. Halos are set by edge, 30 um on the pin edge and 10 um elsewhere.
+
+The line buffers face the engines' regions: ``lb_mem`` 0 from the north-west
+corner, ``lb_mem`` 1 from the east end of the spine, and ``lb_mem`` 2 from
+the spine above engine 2. ``rb_mem`` 0 and ``rb_mem`` 1 lie at the spine
+towards the demultiplexer, which sits in the south-west at the spine.
+``rb_mem`` 2 takes the spine's east end, so that ``lb_mem`` 2 can face
+engine 2. An engine reads
+one rate-buffer word every 16 cycles, so that read path is registered and
+may be long. The renderer memories lie along the bands by their lanes:
+``spr_mem`` 0 and 1 under lanes 0 and 1 on the north side, and ``spr_mem`` 2
+in the south-east corner, with its pins facing north. Lane 2's pads are on
+the east side, and its wires run along ``spr_mem`` 2's pin edge to the east
+band. The south-west holds no SRAM. The demultiplexer and the BIST
+controller sit there at the spine, and engine 2 reaches into it from the
+south-east.
+
+.. list-table:: SRAM positions (lower-left corner, run ``floorplan-2``)
    :header-rows: 1
-   :widths: 12 34 18 18 18
 
    * - Macro
-     - Place in its quadrant
-     - North quadrants
-     - South quadrants
-     - Halo (pin edge, others)
-   * - ``spr_mem``
-     - along the outer core band, pins toward the quadrant's logic
-     - R0
-     - MX
-     - 30 um, 10 um
-   * - ``lb_mem``
-     - middle row, at the east end of the quadrant's macros, beside the
-       engine's reconstruction logic
-     - R0
-     - MX
-     - 30 um, 10 um
+     - Slice
+     - x (um)
+     - y (um)
+     - Orientation
+     - Pin edge
+     - Stands against
    * - ``rb_mem``
-     - along the horizontal channel, pins toward it, with its port arbiter
-       in the channel
-     - R0
+     - 0
+     - 560.00
+     - 1450.95
      - MX
-     - 30 um, 10 um
-
-An engine reads one rate-buffer word every 16 cycles, so that read path is
-registered and may be long.
+     - north
+     - west band
+   * - ``lb_mem``
+     - 0
+     - 560.00
+     - 2477.20
+     - R0
+     - south
+     - west band, north band, ``spr_mem`` 0
+   * - ``spr_mem``
+     - 0
+     - 996.64
+     - 2477.20
+     - R0
+     - south
+     - north band, ``lb_mem`` 0
+   * - ``rb_mem``
+     - 1
+     - 1448.80
+     - 1450.95
+     - MX
+     - north
+     - ``lb_mem`` 1, ``rb_mem`` 2, ``lb_mem`` 2
+   * - ``lb_mem``
+     - 1
+     - 2253.28
+     - 1450.95
+     - MX
+     - north
+     - east band, ``rb_mem`` 1, ``rb_mem`` 2
+   * - ``spr_mem``
+     - 1
+     - 1885.44
+     - 2477.20
+     - R0
+     - south
+     - east band, north band
+   * - ``rb_mem``
+     - 2
+     - 1885.44
+     - 1312.17
+     - R0
+     - south
+     - east band, ``lb_mem`` 1, ``rb_mem`` 1, ``lb_mem`` 2
+   * - ``lb_mem``
+     - 2
+     - 1448.80
+     - 1239.61
+     - R0
+     - south
+     - ``rb_mem`` 1, ``rb_mem`` 2
+   * - ``spr_mem``
+     - 2
+     - 1885.44
+     - 563.36
+     - MX
+     - north
+     - east band, south band
 
 ::
 
-   +-------------------- north: lane 0, lane 1 ----------------------+
-   | band  [ spr_mem 0 (R0)  ]           [ spr_mem 1 (R0)  ]         |
-   |        engine 0 [lb_mem 0]           engine 1 [lb_mem 1]        | east:
-   | west: [ rb_mem 0 (R0)   ]  vertical [ rb_mem 1 (R0)   ]         | panel
-   | host  ================ horizontal channel ====================== | clock,
-   |                            channel  [ rb_mem 2 (MX)   ]         | lanes
-   |        shared logic                  engine 2 [lb_mem 2]        | 1, 2
-   |                                     [ spr_mem 2 (MX)  ]         |
-   +---- south: host tail, clocks, reset, test, status, lane 3 ------+
+   +------------------ north: lanes 0 and 1, panel formatter ----------------+
+   | band [lb_mem 0][ spr_mem 0 (R0)   ]gap[ spr_mem 1 (R0)    ]             |
+   |  host          renderer 0              renderer 1                       |
+   |  receiver                                                               | east:
+   |       engine 0               |             engine 1                     | panel
+   |                              |                                          | clock,
+   |      [ rb_mem 0 (MX) ]gap[ rb_mem 1 (MX)       ][lb_mem 1 (MX)]         | lanes
+   | - - - - - - - - - - - - - - - - spine - - - - - - - - - - - - - - - - - | 1, 2
+   |  demultiplexer, BIST      [lb_mem 2 (R0)][ rb_mem 2 (R0)       ]         |
+   |                                           rate buffer 2                 |
+   |                   engine 2                                              |
+   |                                          renderer 2                     |
+   |                                         [ spr_mem 2 (MX)      ]         |
+   +------- south: host tail, clocks, reset, test, status, lane 3 -----------+
+
+Unit regions
+~~~~~~~~~~~~
+
+Every unit has a placement region, drawn around the macros and their halos
+and never over them, and sized for 65% of its area with scan flops on whole
+rows. Each SRAM's interface registers are found in the netlist as the flops
+that drive its inputs, through buffers at most, and the hold mux and flop
+behind ``A_DOUT``. They take a strip of the macro's width at its pin edge,
+so that each ``A_DOUT`` net stays short enough for its 64 fF. The strip is
+filled to 50% only, because placement repair adds a buffer at every SRAM
+output pin, which the legalizer puts in the strip. The renderer
+takes the next strip beyond its renderer memory's, and the rate buffer the
+next strip beyond its rate buffer memory's. Each engine fills one rectangle
+between its slice's strips. The boundary between engines 0 and 1 gives both
+the same density, and engine 2 stands below ``lb_mem`` 2, west of
+``spr_mem`` 2 and its strips, with its west edge set for 65%.
+
+.. list-table:: Unit regions (run ``floorplan-570b302``)
+   :header-rows: 1
+
+   * - Region
+     - Cells
+     - Cell area (um2)
+     - Region area (um2)
+     - Density
+   * - ``slice_engine_0``
+     - 21,934
+     - 432,134
+     - 630,010
+     - 68.6%
+   * - ``slice_engine_1``
+     - 21,386
+     - 426,012
+     - 621,382
+     - 68.6%
+   * - ``slice_engine_2``
+     - 21,596
+     - 431,355
+     - 663,666
+     - 65.0%
+   * - ``spr_render_0``
+     - 3,122
+     - 58,231
+     - 91,925
+     - 63.3%
+   * - ``rate_buffer_0``
+     - 544
+     - 19,826
+     - 32,619
+     - 60.8%
+   * - ``sram_rb_0``
+     - 216
+     - 10,814
+     - 23,723
+     - 45.6%
+   * - ``sram_lb_0``
+     - 116
+     - 5,915
+     - 12,599
+     - 46.9%
+   * - ``sram_spr_0``
+     - 218
+     - 10,941
+     - 23,723
+     - 46.1%
+   * - ``spr_render_1``
+     - 3,338
+     - 65,119
+     - 100,821
+     - 64.6%
+   * - ``rate_buffer_1``
+     - 540
+     - 19,766
+     - 32,619
+     - 60.6%
+   * - ``sram_rb_1``
+     - 216
+     - 10,814
+     - 23,723
+     - 45.6%
+   * - ``sram_lb_1``
+     - 116
+     - 5,915
+     - 12,599
+     - 46.9%
+   * - ``sram_spr_1``
+     - 218
+     - 10,941
+     - 23,723
+     - 46.1%
+   * - ``spr_render_2``
+     - 3,206
+     - 58,086
+     - 91,925
+     - 63.2%
+   * - ``rate_buffer_2``
+     - 540
+     - 19,766
+     - 32,619
+     - 60.6%
+   * - ``sram_rb_2``
+     - 216
+     - 10,814
+     - 23,723
+     - 45.6%
+   * - ``sram_lb_2``
+     - 116
+     - 5,915
+     - 12,599
+     - 46.9%
+   * - ``sram_spr_2``
+     - 218
+     - 10,941
+     - 23,723
+     - 46.1%
+   * - ``pkt_demux``
+     - 2,559
+     - 78,422
+     - 121,111
+     - 64.8%
+   * - ``mbist``
+     - 233
+     - 4,358
+     - 6,804
+     - 64.1%
+   * - ``clk_rst``
+     - 108
+     - 2,771
+     - 21,000
+     - 13.2%
+   * - ``host_rx``
+     - 1,643
+     - 41,934
+     - 157,863
+     - 26.6%
+   * - ``panel_fmt``
+     - 6,070
+     - 178,639
+     - 310,690
+     - 57.5%
+   * - ``panel_fmt_east``
+     - 655
+     - 41,530
+     - 274,973
+     - 15.1%
+
+The global placer holds the cells of a region of several boxes only to
+their bounding box, so every region is one rectangle. The panel formatter
+has one region per lane, a stretch of band centred on the lane's ten data
+pads (lanes 0 and 1 on the north band, lane 2 on the east band), and one for
+its shared part at the east end of the north band. Cells that synthesis
+flattened into the formatter's top level join the lane whose cells reach
+them in the fewest steps over nets of up to 16 pins. The regions hold their cells as
+fences through global placement without timing, to 20% overflow. They are
+then dropped, and timing-driven global placement continues from there at
+a target density of 0.70, so that the buffers of its rounds are placed with
+the logic. Repair, spare groups, clock trees and decap then add cells of no
+region, which the legalizer would keep out of every region, so the regions
+are dropped after global placement. The lower density leaves room for the
+tree and hold cells beside the flops: at 0.82, legalizing them moved engine
+logic by up to 287 um. Each cell keeps its region's name and the region
+boxes stay on the block, and the floorplan check holds the placed cells to
+them. It finds them outside their regions (an open item), since nothing
+holds them there during the timing-driven rounds.
+The global placer counts every placement blockage in the core against each
+region, so the macro halos are lifted while it runs and restored before
+repair.
 
 Decap cells, at least 6% of the core cell area, go in evenly before detailed
 routing. Spare groups (two inverters, two NAND2, two NOR2, a mux and two
@@ -1003,14 +1244,13 @@ the pads alone, at their 80 um width, would be 2,640 um, so the die is set
 by the core. The plan's four-slice core of 2,100 um assumed about 1.0 mm2
 of cells.
 
-A slice quadrant, between the bands and the horizontal channel, is 1,050
-um wide and 980 um tall (1.03 mm2). Its three macros with their halos take
-0.41 mm2, which leaves about 0.61 mm2. A slice's engine, renderer and rate
-buffer are about 32,700 cells, or about 0.56 mm2 at the trial netlist's
-average of 17 um2 a cell with scan, so a slice alone would fill its
-quadrant to about 90%. The slices therefore spread into the bands and into
-the south-west quadrant, which both slice 0 and slice 2 touch. These
-figures follow the trial netlist and will change as the count is reduced.
+The unit regions are sized from the measured cell areas, with scan flops,
+at 65%. Each engine has about 0.43 mm2 of cells and a region of about
+0.63 to 0.66 mm2, each renderer about 0.06 mm2 in 0.09 to 0.10 mm2, and
+each SRAM's interface registers a strip about 30 um deep. The regions take
+3.37 mm2 in all, the nine SRAMs with their halos and the two blocked gaps
+1.28 mm2, and the remaining 1.05 mm2 of the 5.70 mm2 core is band and free
+rows for repair, tree, spare and decap cells.
 
 IR budget
 ~~~~~~~~~

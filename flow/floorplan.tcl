@@ -1,4 +1,4 @@
-# Floorplan: die, pad ring, SRAMs and slice regions
+# Floorplan: die, pad ring, SRAMs and unit regions
 
 source flow/load.tcl
 
@@ -93,14 +93,10 @@ puts [format "Cells %.0f um2, %d flops, scan %.0f um2, spares %.0f um2, SRAMs %.
   $cell_area $flops [expr {$flops * $scan_growth}] $spare_area $macro_area]
 
 # Core and die
-# The first floorplan holds 1.29 mm2 of SRAM and about 1.0 mm2 of cells at
-# 52%, 4.41 mm2 or a 2,100 um square core. Around the core lie 100 um for the
-# core ring and pad connections, the 180 um I/O cells, the 70 um bond pads and
-# 70 um to the seal ring, 420 um a side, so the die is 2,940 um. The core side
-# follows the synthesized area at 52%, on a 10 um step, and never falls below
-# 1,980 um, the least that holds the SRAM quadrants, band and channels.
-set utilization 0.52
-set core_side [expr {max(1980, 10 * ceil(sqrt($utilization_area / $utilization) / 10))}]
+# The outline is frozen: a 2,390 um core in a 3,230 um die. Around the core
+# lie 100 um for the core ring and pad connections, the 180 um I/O cells, the
+# 70 um bond pads and 70 um to the seal ring, 420 um a side.
+set core_side 2390
 set ring_space 420
 set die_side [expr {$core_side + 2 * $ring_space}]
 puts [format "Core %.0f um square, die %.0f um, utilization %.1f%%" \
@@ -196,18 +192,20 @@ connect_by_abutment
 place_bondpad -bond bondpad_70x70 u_pad_* -offset {5.0 -70.0}
 remove_io_rows
 
-# SRAM quadrants
-# A 140 um band along each core edge holds no macro. Slices go clockwise from
-# the north-west. In each quadrant the renderer memory lies along the outer
-# band, the line buffer sits in the middle row towards the east, beside the
-# engine, and the rate buffer lies along the horizontal channel. Every macro
-# faces its pins towards the midline (R0 in the north quadrants, MX in the
-# south), which is the quadrant's logic or, for the rate buffer, the channel.
-# The macros sit against the outer bands, which leaves the vertical channel
-# wider than 80 um. The horizontal channel is 140 um between the rate buffers,
-# so that 80 um remain for their arbiters between the 30 um pin-edge halos.
+# SRAM rows
+# A 140 um band along each core edge holds no macro. The nine SRAMs stand in
+# four rows, each macro against a band or beside another macro, so that a
+# slice's logic lies on one side of each of its macros, the pin edge. The
+# north row holds lb_mem 0 and spr_mem 0 from the west and spr_mem 1 at the
+# east, all R0. A spine of two rows back to back holds rb_mem 0 at the west,
+# rb_mem 1 and lb_mem 1 at the east (MX), and below them lb_mem 2 and
+# rb_mem 2 (R0). The south row holds spr_mem 2 at the east (MX). The north
+# holds two slices beside six macros, so the spine lies 175 um below the
+# horizontal midline, which leaves each north engine about 65% as well. At
+# 140 um the north engines stood at 68.6%.
 set band 140.0
-set channel 140.0
+set pin_halo 30.0
+set edge_halo 10.0
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set core_west [expr {[$core xMin] / double($dbu)}]
@@ -216,8 +214,6 @@ set core_south [expr {[$core yMin] / double($dbu)}]
 set core_north [expr {[$core yMax] / double($dbu)}]
 set middle_x [expr {($core_west + $core_east) / 2}]
 set middle_y [expr {($core_south + $core_north) / 2}]
-set pin_halo 30.0
-set edge_halo 10.0
 
 proc find_macro {pattern} {
   set found {}
@@ -232,10 +228,13 @@ proc find_macro {pattern} {
   return [lindex $found 0]
 }
 
-# Place a macro with its lower-left corner at (x, y) um, fixed, and keep cells
-# off its halo: pin_halo on the pin edge (south in R0, north in MX).
-proc place_sram {inst x y orient} {
-  global pin_halo edge_halo
+# Place an SRAM with its lower-left corner at (x, y) um, fixed, and keep
+# cells off its halo: pin_halo on the pin edge (south in R0, north in MX).
+# Its box and orientation are kept under its kind and slice.
+set macro_boxes {}
+proc place_sram {kind slice x y orient} {
+  global pin_halo edge_halo macro_boxes
+  set inst [find_macro "*g_slice?$slice?*u_${kind}_mem*"]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [$inst getMaster]
@@ -248,79 +247,415 @@ proc place_sram {inst x y orient} {
   odb::dbBlockage_create $block \
     [expr {round(($x - $edge_halo) * $dbu)}] [expr {round(($y - $south) * $dbu)}] \
     [expr {round(($x + $width + $edge_halo) * $dbu)}] [expr {round(($y + $height + $north) * $dbu)}] $inst
+  dict set macro_boxes "$kind $slice" [list $x $y [expr {$x + $width}] [expr {$y + $height}] $orient]
   puts [format "Placed %s at (%.2f, %.2f) %s" [$inst getName] $x $y $orient]
 }
 
 set sizes {}
-foreach pattern {*u_rb_mem* *u_lb_mem* *u_spr_mem*} {
-  set master [[find_macro "*g_slice?0?*$pattern"] getMaster]
-  dict set sizes $pattern [list [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}]]
+foreach kind {rb lb spr} {
+  set master [[find_macro "*g_slice?0?*u_${kind}_mem*"] getMaster]
+  dict set sizes $kind [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
-lassign [dict get $sizes *u_spr_mem*] wide_width spr_height
-lassign [dict get $sizes *u_rb_mem*] - rb_height
-lassign [dict get $sizes *u_lb_mem*] lb_width lb_height
+lassign [dict get $sizes spr] spr_width spr_height
+lassign [dict get $sizes rb] rb_width rb_height
+lassign [dict get $sizes lb] lb_width lb_height
+set macro_gap [expr {2 * $edge_halo}]
+set inner_west [expr {$core_west + $band}]
+set inner_east [expr {$core_east - $band}]
+set spine_y [expr {$middle_y - 175}]
 
-# Slice k takes quadrant k clockwise from the north-west. At three slices the
-# south-west quadrant holds no SRAM and is left to the top-level units.
-set quadrants {}
-foreach {slice where} {0 {west north} 1 {east north} 2 {east south} 3 {west south}} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match "*g_slice?$slice?*" [plain_name $inst]]} {
-      dict set quadrants $slice $where
-      break
+# north row
+set north_y [expr {$core_north - $band - $spr_height}]
+place_sram lb 0 $inner_west $north_y R0
+place_sram spr 0 [expr {$inner_west + $lb_width + $macro_gap}] $north_y R0
+place_sram spr 1 [expr {$inner_east - $spr_width}] $north_y R0
+
+# spine, north side
+set spine_north [expr {$spine_y + $edge_halo}]
+place_sram rb 0 $inner_west $spine_north MX
+place_sram lb 1 [expr {$inner_east - $lb_width}] $spine_north MX
+place_sram rb 1 [expr {$inner_east - $lb_width - $macro_gap - $rb_width}] $spine_north MX
+
+# spine, south side
+set spine_south [expr {$spine_y - $edge_halo}]
+place_sram rb 2 [expr {$inner_east - $rb_width}] [expr {$spine_south - $rb_height}] R0
+place_sram lb 2 [expr {$inner_east - $rb_width - $macro_gap - $lb_width}] [expr {$spine_south - $lb_height}] R0
+
+# south row
+place_sram spr 2 [expr {$inner_east - $spr_width}] [expr {$core_south + $band}] MX
+
+# Block narrow gaps between macros
+# A gap of less than 200 um between two macros would hold a strip of logic
+# reached only round its ends, so it is kept free of cells and carries wires
+# alone.
+set narrow 200.0
+set halo_boxes {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend halo_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+set gaps 0
+for {set i 0} {$i < [llength $halo_boxes]} {incr i} {
+  lassign [lindex $halo_boxes $i] ax0 ay0 ax1 ay1
+  for {set j 0} {$j < [llength $halo_boxes]} {incr j} {
+    lassign [lindex $halo_boxes $j] bx0 by0 bx1 by1
+    if {$ay0 < $by1 && $by0 < $ay1 && $bx0 > $ax1 + 0.01 && $bx0 - $ax1 < $narrow} {
+      set gap_box [list $ax1 [expr {min($ay0, $by0)}] $bx0 [expr {max($ay1, $by1)}]]
+    } elseif {$ax0 < $bx1 && $bx0 < $ax1 && $by0 > $ay1 + 0.01 && $by0 - $ay1 < $narrow} {
+      set gap_box [list [expr {min($ax0, $bx0)}] $ay1 [expr {max($ax1, $bx1)}] $by0]
+    } else {
+      continue
     }
+    lassign $gap_box x0 y0 x1 y1
+    odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    lappend halo_boxes $gap_box
+    puts [format "Blocked the gap (%.2f, %.2f) to (%.2f, %.2f)" $x0 $y0 $x1 $y1]
+    incr gaps
   }
 }
-puts "Slices: [dict size $quadrants]"
-dict for {slice where} $quadrants {
-  lassign $where side half
-  set x [expr {$side eq "west" ? $core_west + $band : $core_east - $band - $wide_width}]
-  set lb_x [expr {$x + $wide_width - $lb_width}]
-  if {$half eq "north"} {
-    set rb_y [expr {$middle_y + $channel / 2}]
-    set spr_y [expr {$core_north - $band - $spr_height}]
-    set orient R0
-  } else {
-    set rb_y [expr {$middle_y - $channel / 2 - $rb_height}]
-    set spr_y [expr {$core_south + $band}]
-    set orient MX
-  }
-  set lb_y [expr {$half eq "north" ? ($rb_y + $rb_height + $spr_y - $lb_height) / 2 : ($spr_y + $spr_height + $rb_y - $lb_height) / 2}]
-  place_sram [find_macro "*g_slice?$slice?*u_rb_mem*"] $x $rb_y $orient
-  place_sram [find_macro "*g_slice?$slice?*u_lb_mem*"] $lb_x $lb_y $orient
-  place_sram [find_macro "*g_slice?$slice?*u_spr_mem*"] $x $spr_y $orient
-}
+puts "Blocked gaps: $gaps"
 
 # Cut the rows around the SRAMs
 # Rows that ran on under a macro carried the grid's Metal1 rails into it,
-# where they touched the macro's own Metal1 at its edges.
-cut_rows -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width 10.0
+# where they touched the macro's own Metal1 at its edges. The 20 um between
+# two macros side by side lies wholly in their halos, and its rails would
+# reach no strap, so row pieces shorter than 30 um go as well.
+cut_rows -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width 30.0
 
-# Slice regions
-# Each slice's cells get a region over its quadrant. It leaves the outer half
-# of the band and 30 um either side of the midlines to the top-level units.
-# Placement starts inside the regions and then drops them, so that a slice
-# may still spill into the bands and channels.
-set outer_margin [expr {$band / 2}]
-set inner_margin 30.0
-dict for {slice where} $quadrants {
-  lassign $where side half
-  set x0 [expr {$side eq "west" ? $core_west + $outer_margin : $middle_x + $inner_margin}]
-  set x1 [expr {$side eq "west" ? $middle_x - $inner_margin : $core_east - $outer_margin}]
-  set y0 [expr {$half eq "south" ? $core_south + $outer_margin : $middle_y + $inner_margin}]
-  set y1 [expr {$half eq "south" ? $middle_y - $inner_margin : $core_north - $outer_margin}]
-  set region [odb::dbRegion_create $block slice_$slice]
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  set group [odb::dbGroup_create $region slice_$slice]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [string match "*g_slice?$slice?*" [plain_name $inst]]} {
-      $group addInst $inst
-      incr members
+# SRAM interface registers
+# The flops that drive an SRAM's inputs, through buffers at most, and the
+# read-data flops behind the hold mux on A_DOUT go to a strip at the macro's
+# pin edge. A_DOUT allows 64 fF, about 300 um of wire.
+set interface {}
+set interface_cells {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  regexp {g_slice\[(\d)\]\..*u_(\w+)_mem} [plain_name $inst] -> slice kind
+  set cells {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {$cell eq $inst} continue
+        lappend cells $cell
+        if {[regexp {^sg13g2_s?df} [[$cell getMaster] getName]]} continue
+        foreach output [$cell getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+          foreach next [[$output getNet] getITerms] {
+            if {[regexp {^sg13g2_s?df} [[[$next getInst] getMaster] getName]]} {
+              lappend cells [$next getInst]
+            }
+          }
+        }
+      }
+    } else {
+      set driver [$net getFirstOutput]
+      while {$driver ne "NULL" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+      }
+      if {$driver ne "NULL" && [regexp {^sg13g2_s?df} [[[$driver getInst] getMaster] getName]]} {
+        lappend cells [$driver getInst]
+      }
     }
   }
-  puts "Region slice_$slice holds $members cells"
+  set cells [lsort -unique $cells]
+  dict set interface "$kind $slice" $cells
+  foreach cell $cells {
+    dict set interface_cells $cell 1
+  }
+  puts "SRAM $kind $slice: [llength $cells] interface cells"
 }
+
+# Units by instance name
+set units {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore] || [dict exists $interface_cells $inst]} continue
+  set name [plain_name $inst]
+  if {[regexp {^u_core/g_slice\[(\d)\]\.u_(\w+)/} $name -> slice unit]} {
+    dict lappend units "${unit}_$slice" $inst
+  } elseif {[regexp {^u_core/u_panel_fmt/g_(fifo|lane)\[(\d)\]\.} $name -> - lane]} {
+    dict lappend units panel_lane_$lane $inst
+  } elseif {[regexp {^u_core/u_(\w+)/} $name -> unit]} {
+    dict lappend units $unit $inst
+  }
+}
+
+# Panel formatter lanes by connection
+# Synthesis flattened each lane's FIFO read mux and unpacking into the
+# formatter's top level, so only a lane's flops carry its name. Each other
+# formatter cell joins the lane whose cells reach it in the fewest steps over
+# nets of up to 16 pins; cells that two lanes reach in the same step, the
+# configuration and the line timing stay shared.
+set lane_of {}
+set frontier {}
+dict for {unit cells} $units {
+  if {![regexp {^panel_lane_(\d)$} $unit -> lane]} continue
+  foreach inst $cells {
+    dict set lane_of $inst $lane
+    lappend frontier $inst
+  }
+}
+set loose {}
+set shared {}
+foreach inst [dict get $units panel_fmt] {
+  if {[regexp {u_panel_(config|timing)} [plain_name $inst]]} {
+    dict set lane_of $inst shared
+    lappend frontier $inst
+    lappend shared $inst
+  } else {
+    dict set loose $inst 1
+  }
+}
+while {[llength $frontier]} {
+  set reached {}
+  foreach inst $frontier {
+    set lane [dict get $lane_of $inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} continue
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {[dict exists $loose $cell] && ![dict exists $lane_of $cell]} {
+          dict lappend reached $cell $lane
+        }
+      }
+    }
+  }
+  set frontier {}
+  dict for {cell lanes} $reached {
+    set lanes [lsort -unique $lanes]
+    dict set lane_of $cell [expr {[llength $lanes] == 1 ? [lindex $lanes 0] : "shared"}]
+    lappend frontier $cell
+  }
+}
+foreach inst [dict keys $loose] {
+  set lane [expr {[dict exists $lane_of $inst] ? [dict get $lane_of $inst] : "shared"}]
+  if {$lane eq "shared"} {
+    lappend shared $inst
+  } else {
+    dict lappend units panel_lane_$lane $inst
+  }
+}
+dict set units panel_fmt $shared
+foreach unit [lsort [dict keys $units panel_*]] {
+  puts "Panel formatter $unit: [llength [dict get $units $unit]] cells"
+}
+
+# Area of a list of cells in um2, flops at their scan twin's size
+proc cells_area {cells} {
+  global scan_growth
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+    if {[string match sg13g2_dfrbp* [$master getName]]} {
+      set area [expr {$area + $scan_growth}]
+    }
+  }
+  return $area
+}
+
+# Unit regions
+# Every unit gets a region drawn around the macros and their halos, never
+# over them, sized for 65% of its area on whole rows. The global placer
+# counts a fixed macro inside a region as free sites, so a region that
+# covered one would misjudge its room. It also holds the cells of a region
+# of several boxes only to their bounding box, so every region is one
+# rectangle, and the panel formatter has two: lanes 2 and 3 along the east
+# band and the rest along the north band.
+set density 0.65
+set row_height 3.78
+set region_boxes {}
+
+proc strip_depth {area width} {
+  global density row_height
+  return [expr {$row_height * max(3, ceil($area / $density / $width / $row_height))}]
+}
+
+# A strip of the given depth beyond a macro's pin halo, offset um further out
+proc pin_strip {kind slice offset depth} {
+  global macro_boxes pin_halo
+  lassign [dict get $macro_boxes "$kind $slice"] x0 y0 x1 y1 orient
+  if {$orient eq "R0"} {
+    return [list $x0 [expr {$y0 - $pin_halo - $offset - $depth}] $x1 [expr {$y0 - $pin_halo - $offset}]]
+  }
+  return [list $x0 [expr {$y1 + $pin_halo + $offset}] $x1 [expr {$y1 + $pin_halo + $offset + $depth}]]
+}
+
+proc make_region {name boxes cells} {
+  global halo_boxes region_boxes
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if {[llength $boxes] != 1} {
+    error "region $name has [llength $boxes] boxes, and the placer would hold it to their bounding box"
+  }
+  set box_area 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x1 <= $x0 || $y1 <= $y0} {
+      error "region $name has an empty box $box"
+    }
+    foreach other [concat $halo_boxes $region_boxes] {
+      lassign $other ox0 oy0 ox1 oy1
+      if {$x0 < $ox1 - 0.01 && $ox0 < $x1 - 0.01 && $y0 < $oy1 - 0.01 && $oy0 < $y1 - 0.01} {
+        error "region $name box $box overlaps $other"
+      }
+    }
+    set box_area [expr {$box_area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  set region [odb::dbRegion_create $block $name]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    lappend region_boxes $box
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  foreach inst $cells {
+    odb::dbStringProperty_create $inst region $name
+  }
+  odb::dbStringProperty_create $block "region $name" [join $boxes]
+  puts [format "Region %-16s %6d cells, %8.0f um2 in %8.0f um2, %4.1f%%" $name [llength $cells] \
+    [cells_area $cells] $box_area [expr {100 * [cells_area $cells] / $box_area}]]
+}
+
+# SRAM and unit strips of each slice
+# The SRAM strips are filled to 50% only, since repair adds a buffer at
+# every SRAM output pin, which the legalizer puts in the strip.
+set strip {}
+dict for {key cells} $interface {
+  lassign [dict get $macro_boxes $key] x0 - x1
+  set depth [strip_depth [expr {[cells_area $cells] * $density / 0.5}] [expr {$x1 - $x0}]]
+  dict set strip $key [pin_strip {*}$key 0 $depth]
+  dict set strip "$key depth" $depth
+}
+foreach slice {0 1 2} {
+  lassign [dict get $macro_boxes "spr $slice"] x0 - x1
+  dict set strip "render $slice" [pin_strip spr $slice [dict get $strip "spr $slice depth"] \
+    [strip_depth [cells_area [dict get $units spr_render_$slice]] [expr {$x1 - $x0}]]]
+  lassign [dict get $macro_boxes "rb $slice"] x0 - x1
+  dict set strip "rate $slice" [pin_strip rb $slice [dict get $strip "rb $slice depth"] \
+    [strip_depth [cells_area [dict get $units rate_buffer_$slice]] [expr {$x1 - $x0}]]]
+}
+
+# Engine regions
+# Each engine fills one rectangle between its slice's strips. The boundary
+# between engines 0 and 1 gives both the same density. Engine 2 stands west
+# of spr_mem 2 and its strips, below lb_mem 2, and its west edge is set for
+# 65%.
+set io_west [expr {$core_west + $band / 2}]
+set band_inner_east [expr {$core_east - $band + $edge_halo}]
+set io_south [expr {$core_south + $band / 2}]
+lassign [dict get $strip "render 0"] - render_0_bottom
+lassign [dict get $strip "render 1"] - render_1_bottom
+lassign [dict get $strip "rate 0"] - - - rate_0_top
+lassign [dict get $strip "rate 1"] - - - rate_1_top
+lassign [dict get $strip "lb 1"] - - - lb_1_top
+
+set engine_0_need [expr {[cells_area [dict get $units slice_engine_0]] / $density}]
+set engine_1_need [expr {[cells_area [dict get $units slice_engine_1]] / $density}]
+set engine_0_bottom [expr {max($rate_0_top, $rate_1_top)}]
+set engine_1_bottom [expr {max($rate_1_top, $lb_1_top)}]
+set engine_1_top [expr {min($render_0_bottom, $render_1_bottom)}]
+set height_0 [expr {$render_0_bottom - $engine_0_bottom}]
+set height_1 [expr {$engine_1_top - $engine_1_bottom}]
+set share_0 [expr {$engine_0_need / ($engine_0_need + $engine_1_need)}]
+set boundary [expr {round(($share_0 * $height_1 * $band_inner_east + (1 - $share_0) * $height_0 * $io_west) \
+  / ($share_0 * $height_1 + (1 - $share_0) * $height_0))}]
+make_region slice_engine_0 [list [list $io_west $engine_0_bottom $boundary $render_0_bottom]] \
+  [dict get $units slice_engine_0]
+make_region slice_engine_1 [list [list $boundary $engine_1_bottom $band_inner_east $engine_1_top]] \
+  [dict get $units slice_engine_1]
+
+lassign [dict get $strip "lb 2"] - lb_2_bottom
+lassign [dict get $macro_boxes "spr 2"] spr_2_west
+set south_inner [expr {$core_south + $band}]
+set engine_2_east [expr {$spr_2_west - $edge_halo}]
+set engine_2_need [expr {[cells_area [dict get $units slice_engine_2]] / $density}]
+set west_2 [expr {round($engine_2_east - $engine_2_need / ($lb_2_bottom - $south_inner))}]
+make_region slice_engine_2 [list [list $west_2 $south_inner $engine_2_east $lb_2_bottom]] \
+  [dict get $units slice_engine_2]
+
+# renderer, rate buffer and SRAM strips
+foreach slice {0 1 2} {
+  make_region spr_render_$slice [list [dict get $strip "render $slice"]] [dict get $units spr_render_$slice]
+  make_region rate_buffer_$slice [list [dict get $strip "rate $slice"]] [dict get $units rate_buffer_$slice]
+  foreach kind {rb lb spr} {
+    make_region sram_${kind}_$slice [list [dict get $strip "$kind $slice"]] [dict get $interface "$kind $slice"]
+  }
+}
+
+# Shared units
+# The demultiplexer and the BIST controller sit in the south-west at the
+# spine, between the host receiver and engine 2. The host receiver takes the
+# outer half of the west band beside its pads, and the clock and reset unit
+# the middle of the south band by the clock pads.
+set spine_bottom [expr {$spine_y - $edge_halo}]
+set shared_width [expr {$west_2 - $io_west}]
+set demux_depth [strip_depth [cells_area [dict get $units pkt_demux]] $shared_width]
+set demux_box [list $io_west [expr {$spine_bottom - $demux_depth}] $west_2 $spine_bottom]
+make_region pkt_demux [list $demux_box] [dict get $units pkt_demux]
+set mbist_depth [strip_depth [cells_area [dict get $units mbist]] $shared_width]
+make_region mbist [list [list $io_west [expr {[lindex $demux_box 1] - $mbist_depth}] $west_2 [lindex $demux_box 1]]] \
+  [dict get $units mbist]
+set clock_width 300.0
+make_region clk_rst [list [list [expr {$middle_x - $clock_width / 2}] $core_south [expr {$middle_x + $clock_width / 2}] $io_south]] \
+  [dict get $units clk_rst]
+set band_inner_north [expr {$core_north - $band + $edge_halo}]
+make_region host_rx [list [list $core_west $core_south $io_west $band_inner_north]] [dict get $units host_rx]
+
+# Panel formatter
+# Each lane takes a stretch of band centred on its ten data pads and sized
+# for 65%: lanes 0 and 1 on the north band, lane 2 on the east band. The
+# shared part, which drives the clock, enable and sync pads at the top of
+# the east side, takes the east end of the north band. In one region along
+# the north band the formatter packed itself into the north-east, over the
+# pad wiring of lanes 0 and 1.
+proc pad_centre {lane} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set bit [expr {10 * $lane}]} {$bit < 10 * $lane + 10} {incr bit} {
+    set box [[$block findInst u_pad_panel_data_$bit] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  return [list [expr {$sum_x / 10}] [expr {$sum_y / 10}]]
+}
+set north_depth [expr {$core_north - $band_inner_north}]
+set east_depth [expr {$core_east - $band_inner_east}]
+set shared_length [strip_depth [cells_area [dict get $units panel_fmt]] $north_depth]
+set shared_west [expr {$core_east - $shared_length}]
+make_region panel_fmt [list [list $shared_west $band_inner_north $core_east $core_north]] [dict get $units panel_fmt]
+
+set lane_1_length [strip_depth [cells_area [dict get $units panel_lane_1]] $north_depth]
+set lane_1_east [expr {min([lindex [pad_centre 1] 0] + $lane_1_length / 2, $shared_west)}]
+set lane_1_west [expr {$lane_1_east - $lane_1_length}]
+make_region panel_lane_1 [list [list $lane_1_west $band_inner_north $lane_1_east $core_north]] \
+  [dict get $units panel_lane_1]
+
+set lane_0_length [strip_depth [cells_area [dict get $units panel_lane_0]] $north_depth]
+set lane_0_west [expr {max($core_west, min([lindex [pad_centre 0] 0] + $lane_0_length / 2, $lane_1_west) - $lane_0_length)}]
+make_region panel_lane_0 [list [list $lane_0_west $band_inner_north [expr {$lane_0_west + $lane_0_length}] $core_north]] \
+  [dict get $units panel_lane_0]
+
+set lane_2_length [strip_depth [cells_area [dict get $units panel_lane_2]] $east_depth]
+set lane_2_top [expr {min([lindex [pad_centre 2] 1] + $lane_2_length / 2, $band_inner_north)}]
+make_region panel_lane_2 [list [list $band_inner_east [expr {$lane_2_top - $lane_2_length}] $core_east $lane_2_top]] \
+  [dict get $units panel_lane_2]
+
+set grouped 0
+foreach group [$block getGroups] {
+  incr grouped [llength [$group getInsts]]
+}
+puts "Regions: [llength [$block getGroups]], $grouped cells in them"
 
 write_db $build/floorplan.odb

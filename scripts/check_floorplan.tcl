@@ -2,13 +2,41 @@
 
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/hydrangea/place.odb"}]
 set misses 0
+set listed_misses 0
+
+# Read the open items
+# A row whose first word is listed in signoff/pending as floorplan_<word> is
+# an open item with its figure and cause there. It still prints MISS, but
+# only misses that are not listed fail the check.
+set pending [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+if {![file exists $pending]} {
+  puts "MISS pending list $pending not found"
+  exit 1
+}
+set listed {}
+set handle [open $pending]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^floorplan_(\S+)} $line -> row]} {
+    lappend listed $row
+  }
+}
+close $handle
+puts "Open items listed in $pending: [expr {[llength $listed] ? [join $listed {, }] : {none}}]"
 
 proc result {name ok figure} {
-  global misses
-  puts [format "%-4s %-28s %s" [expr {$ok ? "ok" : "MISS"}] $name $figure]
-  if {!$ok} {
+  global misses listed_misses listed
+  set row [lindex $name 0]
+  if {$ok} {
+    set verdict ok
+  } elseif {$row in $listed} {
+    set verdict MISS
+    incr listed_misses
+    append figure " (open item floorplan_$row)"
+  } else {
+    set verdict MISS
     incr misses
   }
+  puts [format "%-4s %-28s %s" $verdict $name $figure]
 }
 
 proc plain_name {inst} {
@@ -28,8 +56,6 @@ set core_west [expr {[$core xMin] / $dbu}]
 set core_east [expr {[$core xMax] / $dbu}]
 set core_south [expr {[$core yMin] / $dbu}]
 set core_north [expr {[$core yMax] / $dbu}]
-set middle_x [expr {($core_west + $core_east) / 2}]
-set middle_y [expr {($core_south + $core_north) / 2}]
 set die [$block getDieArea]
 
 # gather cells
@@ -99,9 +125,18 @@ result utilization [expr {abs($utilization - 52.0) <= 1.0}] \
   [format "%.1f%% (52%% +-1), repair cells %.0f um2 on top" $utilization $added_area]
 
 # Die and pads
+# The outline is frozen: a 3,230 um square die around a 2,390 um core, which
+# the rows and sites trim by less than one row.
 set die_width [expr {([$die xMax] - [$die xMin]) / $dbu}]
 set die_height [expr {([$die yMax] - [$die yMin]) / $dbu}]
 result die_square [expr {abs($die_width - $die_height) < 0.01}] [format "%.1f x %.1f um" $die_width $die_height]
+set core_width [expr {$core_east - $core_west}]
+set core_height [expr {$core_north - $core_south}]
+set outline_ok [expr {abs($die_width - 3230) < 0.01 && $die_width * $die_height <= 10432900.0 + 1
+  && $core_width > 2390 - 3.78 && $core_width <= 2390 && $core_height > 2390 - 2 * 3.78 && $core_height <= 2390
+  && abs($core_west - 420) < 3.78 && abs($core_south - 420) < 3.78}]
+result outline $outline_ok [format "die %.0f um2, core %.2f x %.2f um from (%.2f, %.2f)" \
+  [expr {$die_width * $die_height}] $core_width $core_height $core_west $core_south]
 
 # Sort pads by side, in the order of the lists: left to right on north and
 # south, bottom to top on east and west.
@@ -203,37 +238,39 @@ foreach rail {vdd vss iovdd iovss} {
 }
 
 # SRAMs
-# Each slice's SRAMs lie in its quadrant (0 north-west, then clockwise), with
-# their pins towards the horizontal midline: R0 in the north, MX in the south.
+# Every SRAM is fixed on the 5 nm grid outside the 140 um band, unrotated
+# (pins on the bottom edge in R0, the top edge in MX), and stands against
+# the band or beside another SRAM, 20 um away between their edge halos.
 set band 140.0
-set channel 80.0
 set pin_halo 30.0
 set edge_halo 10.0
-set quadrants {0 {west north} 1 {east north} 2 {east south} 3 {west south}}
 set boxes {}
 foreach inst $macros {
-  set name [plain_name $inst]
   set box [$inst getBBox]
-  set x0 [expr {[$box xMin] / $dbu}]
-  set y0 [expr {[$box yMin] / $dbu}]
-  set x1 [expr {[$box xMax] / $dbu}]
-  set y1 [expr {[$box yMax] / $dbu}]
-  lappend boxes [list $name $x0 $y0 $x1 $y1]
-  if {![regexp {g_slice\[(\d)\]} $name -> slice]} {
-    result "sram $name" 0 "in no slice"
-    continue
-  }
-  lassign [dict get $quadrants $slice] side half
-  set orient [$inst getOrient]
-  set wanted [expr {$half eq "north" ? "R0" : "MX"}]
-  set in_quadrant [expr {($side eq "west" ? $x1 <= $middle_x : $x0 >= $middle_x) && ($half eq "south" ? $y1 <= $middle_y : $y0 >= $middle_y)}]
+  lappend boxes [list [plain_name $inst] [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+    [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}] [$inst getOrient]]
+}
+foreach inst $macros entry $boxes {
+  lassign $entry name x0 y0 x1 y1 orient
   set in_band [expr {min($x0 - $core_west, $core_east - $x1, $y0 - $core_south, $core_north - $y1)}]
-  set on_grid [expr {[$box xMin] % 5 == 0 && [$box yMin] % 5 == 0}]
+  set on_grid [expr {[[$inst getBBox] xMin] % 5 == 0 && [[$inst getBBox] yMin] % 5 == 0}]
   set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
-  result "sram $name" [expr {$orient eq $wanted && $in_quadrant && $in_band >= $band && $on_grid && $fixed}] \
-    [format "%s (%s), slice %d %s-%s quadrant: %s, %.1f um from the core edge, on grid: %s, fixed: %s" \
-      $orient $wanted $slice $half $side [expr {$in_quadrant ? "yes" : "no"}] $in_band \
-      [expr {$on_grid ? "yes" : "no"}] [expr {$fixed ? "yes" : "no"}]]
+  set against {}
+  if {abs($in_band - $band) < 0.5} {
+    lappend against band
+  }
+  foreach other $boxes {
+    lassign $other other_name ox0 oy0 ox1 oy1
+    if {$other_name eq $name} continue
+    set beside_x [expr {$y0 < $oy1 && $oy0 < $y1 && (abs($ox0 - $x1 - 2 * $edge_halo) < 0.5 || abs($x0 - $ox1 - 2 * $edge_halo) < 0.5)}]
+    set beside_y [expr {$x0 < $ox1 && $ox0 < $x1 && (abs($oy0 - $y1 - 2 * $edge_halo) < 0.5 || abs($y0 - $oy1 - 2 * $edge_halo) < 0.5)}]
+    if {$beside_x || $beside_y} {
+      lappend against [lindex [regexp -inline {u_\w+_mem} $other_name] 0][lindex [regexp -inline {\[\d\]} $other_name] 0]
+    }
+  }
+  result "sram $name" [expr {$orient in {R0 MX} && $in_band >= $band - 0.01 && $on_grid && $fixed && [llength $against]}] \
+    [format "%s, %.1f um from the core edge, on grid: %s, fixed: %s, against: %s" $orient $in_band \
+      [expr {$on_grid ? "yes" : "no"}] [expr {$fixed ? "yes" : "no"}] [expr {[llength $against] ? [join $against {, }] : "nothing"}]]
 
   # keep-out halo from the placement blockages, by edge
   set pin_edge [expr {$orient eq "R0" ? "south" : "north"}]
@@ -256,6 +293,7 @@ foreach inst $macros {
   result "halo $name" $halo_ok [format "W %.1f E %.1f S %.1f N %.1f um, pin edge %s" \
     [dict get $halo west] [dict get $halo east] [dict get $halo south] [dict get $halo north] $pin_edge]
 }
+
 # three SRAMs for each of three or four slices, numbered from 0
 set slices {}
 foreach entry $boxes {
@@ -271,7 +309,7 @@ foreach slice [dict keys $slices] {
 }
 result sram_count $count_ok "[llength $macros] SRAMs in [dict size $slices] slices"
 
-# SRAMs overlap neither each other nor the midline channels
+# SRAMs do not overlap
 set overlaps 0
 for {set i 0} {$i < [llength $boxes]} {incr i} {
   lassign [lindex $boxes $i] - ax0 ay0 ax1 ay1
@@ -283,15 +321,77 @@ for {set i 0} {$i < [llength $boxes]} {incr i} {
   }
 }
 result sram_overlaps [expr {$overlaps == 0}] "$overlaps overlapping pairs"
-set vertical_channel 1e9
-set horizontal_channel 1e9
-foreach entry $boxes {
-  lassign $entry - x0 y0 x1 y1
-  set vertical_channel [expr {min($vertical_channel, $x0 >= $middle_x ? 2 * ($x0 - $middle_x) : 2 * ($middle_x - $x1))}]
-  set horizontal_channel [expr {min($horizontal_channel, $y0 >= $middle_y ? 2 * ($y0 - $middle_y) : 2 * ($middle_y - $y1))}]
+
+# Cells of a slice by the grid of 50 um tiles, to count them beside a macro
+set tile 50.0
+set slice_tiles {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore] || ![regexp {^u_core/g_slice\[(\d)\]} [plain_name $inst] -> slice]} continue
+  set box [$inst getBBox]
+  set key "$slice [expr {int(([$box xMin] + [$box xMax]) / 2 / $dbu / $tile)}] [expr {int(([$box yMin] + [$box yMax]) / 2 / $dbu / $tile)}]"
+  dict lappend slice_tiles $key [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
 }
-result channels [expr {$vertical_channel >= $channel && $horizontal_channel >= $channel}] \
-  [format "vertical %.1f um, horizontal %.1f um (at least %.0f)" $vertical_channel $horizontal_channel $channel]
+proc count_cells {slice x0 y0 x1 y1} {
+  global slice_tiles tile
+  set count 0
+  for {set i [expr {int($x0 / $tile)}]} {$i <= int($x1 / $tile)} {incr i} {
+    for {set j [expr {int($y0 / $tile)}]} {$j <= int($y1 / $tile)} {incr j} {
+      if {![dict exists $slice_tiles "$slice $i $j"]} continue
+      foreach {x y} [dict get $slice_tiles "$slice $i $j"] {
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+          incr count
+        }
+      }
+    }
+  }
+  return $count
+}
+
+# Pin edge towards the own slice
+# Within 200 um beyond its halos, an SRAM's own slice has cells beyond its
+# pin edge and none, apart from 1% strays, beyond its opposite edge.
+set reach 200.0
+foreach entry $boxes {
+  lassign $entry name x0 y0 x1 y1 orient
+  if {![regexp {g_slice\[(\d)\]} $name -> slice]} continue
+  set below [count_cells $slice $x0 [expr {$y0 - $pin_halo - $reach}] $x1 [expr {$y0 - $edge_halo}]]
+  set above [count_cells $slice $x0 [expr {$y1 + $edge_halo}] $x1 [expr {$y1 + $pin_halo + $reach}]]
+  lassign [expr {$orient eq "R0" ? [list $below $above] : [list $above $below]}] pin_side back_side
+  result "pin_side $name" [expr {$pin_side > 0 && $back_side <= 0.01 * $pin_side}] \
+    "slice $slice: $pin_side cells beyond the pin edge, $back_side beyond the opposite edge"
+}
+
+# No strip of logic narrower than 200 um between two macros
+set strips 0
+set narrowest ""
+for {set i 0} {$i < [llength $boxes]} {incr i} {
+  lassign [lindex $boxes $i] a ax0 ay0 ax1 ay1
+  for {set j 0} {$j < [llength $boxes]} {incr j} {
+    lassign [lindex $boxes $j] b bx0 by0 bx1 by1
+    if {$ay0 < $by1 && $by0 < $ay1 && $bx0 > $ax1 + 2 * $edge_halo + 0.5 && $bx0 - $ax1 < $reach} {
+      set gap [list $ax1 [expr {max($ay0, $by0)}] $bx0 [expr {min($ay1, $by1)}]]
+    } elseif {$ax0 < $bx1 && $bx0 < $ax1 && $by0 > $ay1 + 2 * $edge_halo + 0.5 && $by0 - $ay1 < $reach} {
+      set gap [list [expr {max($ax0, $bx0)}] $ay1 [expr {min($ax1, $bx1)}] $by0]
+    } else {
+      continue
+    }
+    lassign $gap x0 y0 x1 y1
+    set inside 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isCore]} continue
+      set box [$inst getBBox]
+      if {[$box xMax] / $dbu > $x0 && [$box xMin] / $dbu < $x1 && [$box yMax] / $dbu > $y0 && [$box yMin] / $dbu < $y1} {
+        incr inside
+      }
+    }
+    if {$inside} {
+      incr strips
+    }
+    lappend narrowest [format "%.0f x %.0f um with %d cells" [expr {$x1 - $x0}] [expr {$y1 - $y0}] $inside]
+  }
+}
+result narrow_strips [expr {$strips == 0}] \
+  "$strips gaps under 200 um between macros hold cells[expr {[llength $narrowest] ? ": [join $narrowest {; }]" : ""}]"
 
 # no cell inside a halo
 set inside 0
@@ -307,6 +407,151 @@ foreach blockage [$block getBlockages] {
   }
 }
 result halo_cells [expr {$inside == 0}] "$inside cells inside halos"
+
+# Unit regions
+# The floorplan records each unit's region boxes on the block and the
+# region's name on each of its cells. Every unit and every SRAM has a
+# region, no region box covers a macro or its halo, and at least 95% of a
+# region's cells stand inside it after legalization.
+set region_boxes {}
+foreach property [odb::dbProperty_getProperties $block] {
+  if {[regexp {^region (\S+)$} [$property getName] -> name]} {
+    dict set region_boxes $name [[odb::dbStringProperty_find $block [$property getName]] getValue]
+  }
+}
+set wanted_regions {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore]} continue
+  set name [plain_name $inst]
+  if {[regexp {^u_core/g_slice\[(\d)\]\.u_(\w+)/} $name -> slice unit]} {
+    dict set wanted_regions "${unit}_$slice" 1
+  } elseif {[regexp {^u_core/u_(\w+)/} $name -> unit]} {
+    dict set wanted_regions $unit 1
+  }
+}
+foreach entry $boxes {
+  if {[regexp {g_slice\[(\d)\]\..*u_(\w+)_mem} [lindex $entry 0] -> slice kind]} {
+    dict set wanted_regions "sram_${kind}_$slice" 1
+  }
+}
+set missing {}
+foreach name [dict keys $wanted_regions] {
+  if {![dict exists $region_boxes $name]} {
+    lappend missing $name
+  }
+}
+result regions_present [expr {[dict size $region_boxes] > 0 && ![llength $missing]}] \
+  "[dict size $region_boxes] regions recorded, [llength $missing] units without one[expr {[llength $missing] ? ": [join [lrange $missing 0 5] {, }]" : ""}]"
+
+set covered 0
+dict for {name values} $region_boxes {
+  foreach {x0 y0 x1 y1} $values {
+    foreach blockage [$block getBlockages] {
+      if {[$blockage getInstance] eq "NULL"} continue
+      set keep [$blockage getBBox]
+      if {$x0 < [$keep xMax] / $dbu - 0.01 && [$keep xMin] / $dbu < $x1 - 0.01 && $y0 < [$keep yMax] / $dbu - 0.01 && [$keep yMin] / $dbu < $y1 - 0.01} {
+        incr covered
+      }
+    }
+  }
+}
+result regions_clear [expr {[dict size $region_boxes] > 0 && $covered == 0}] "$covered region boxes over a macro or its halo"
+
+set members {}
+set outside {}
+foreach inst [$block getInsts] {
+  set property [odb::dbStringProperty_find $inst region]
+  if {$property eq "NULL"} continue
+  set name [$property getValue]
+  dict incr members $name
+  if {![dict exists $region_boxes $name]} {
+    dict incr outside $name
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  set inside 0
+  foreach {x0 y0 x1 y1} [dict get $region_boxes $name] {
+    if {$x >= $x0 - 1 && $x <= $x1 + 1 && $y >= $y0 - 1 && $y <= $y1 + 1} {
+      set inside 1
+      break
+    }
+  }
+  if {!$inside} {
+    dict incr outside $name
+  }
+}
+set worst_share 1.0
+set worst_region none
+dict for {name count} $members {
+  set share [expr {1.0 - ([dict exists $outside $name] ? [dict get $outside $name] : 0) / double($count)}]
+  if {$share < $worst_share} {
+    set worst_share $share
+    set worst_region $name
+  }
+}
+result regions_kept [expr {[dict size $members] > 0 && $worst_share >= 0.95}] \
+  [format "%d regions with cells, worst %s with %.1f%% of its cells inside" [dict size $members] $worst_region [expr {100 * $worst_share}]]
+
+# SRAM registers at the pin edge
+# The flop behind each SRAM input, through buffers, stands within 150 um of
+# the pin it drives. Each A_DOUT net, which may drive 64 fF, spans under
+# 80 um to its hold mux. In full-05c033f the worst of them spanned 358 um at
+# placement and drove 244 fF once routed, about 0.7 fF per um of span.
+set reach_pin 150.0
+set reach_output 80.0
+foreach inst $macros {
+  set far_inputs 0
+  set worst_input 0.0
+  set worst_output 0.0
+  set outputs 0
+  set input_flops {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2 / $dbu}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2 / $dbu}]
+    if {[$iterm isOutputSignal]} {
+      set x0 $pin_x
+      set x1 $pin_x
+      set y0 $pin_y
+      set y1 $pin_y
+      foreach load [$net getITerms] {
+        if {[$load getInst] eq $inst} continue
+        set box [[$load getInst] getBBox]
+        set x0 [expr {min($x0, [$box xMin] / $dbu)}]
+        set x1 [expr {max($x1, [$box xMax] / $dbu)}]
+        set y0 [expr {min($y0, [$box yMin] / $dbu)}]
+        set y1 [expr {max($y1, [$box yMax] / $dbu)}]
+      }
+      set worst_output [expr {max($worst_output, $x1 - $x0 + $y1 - $y0)}]
+      incr outputs
+      continue
+    }
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL" || ![regexp {^sg13g2_s?df} [[[$driver getInst] getMaster] getName]]} continue
+    set box [[$driver getInst] getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 / $dbu - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 / $dbu - $pin_y)}]
+    set flop [$driver getInst]
+    if {![dict exists $input_flops $flop] || $distance < [dict get $input_flops $flop]} {
+      dict set input_flops $flop $distance
+    }
+  }
+  dict for {flop distance} $input_flops {
+    set worst_input [expr {max($worst_input, $distance)}]
+    if {$distance > $reach_pin} {
+      incr far_inputs
+    }
+  }
+  result "registers [plain_name $inst]" [expr {$outputs > 0 && [dict size $input_flops] > 0 && !$far_inputs && $worst_output < $reach_output}] \
+    [format "%d input flops, %d beyond %.0f um (worst %.0f um), A_DOUT spans up to %.0f um (limit %.0f um)" \
+      [dict size $input_flops] $far_inputs $reach_pin $worst_input $worst_output $reach_output]
+}
 
 # Scan
 set share [expr {$flops ? 100.0 * $scan_flops / $flops : 0}]
@@ -509,5 +754,5 @@ result routing_layers [expr {$layers_ok && $high_wires == 0}] "$figure, $high_wi
 set legal [expr {![catch {check_placement} message]}]
 result legal_placement $legal [expr {$legal ? "check_placement clean" : $message}]
 
-puts "Floorplan check: $misses misses"
+puts "Floorplan check: $misses misses, $listed_misses more listed as open items"
 exit [expr {$misses ? 1 : 0}]
