@@ -218,8 +218,17 @@ bits are then taken from the refilled words. Each residual is sized in the
 cycle after it is parsed, so the last chroma residual of a group is sized
 in phase 0 and chroma takes its predicted sizes in phase 1. The size that
 rate control compares with its targets is summed in phase 1 from the
-largest required size of each unit. None of this changes the window: a
-row of 512 pixels still takes 1,026 cycles.
+largest required size of each unit.
+
+The entropy decoder and rate control, not the reconstruction loop, set
+the window. Each substream's size prediction is a loop of six registers
+from the sizing of one group's last residual to the sizing of the next
+group's, and the QP that rate control sets for the group after the next
+passes through the group's bits and size, targets, QP and flatness
+adjustment in the window after the group is parsed. Each of them takes a
+whole window for every group, whatever its pixel count, so a row of 512
+pixels takes 171 windows, 1,026 cycles, although its two-pixel group needs
+only four cycles of reconstruction.
 
 The previous row lives in ``u_lb_mem`` (512 words of 32 bits, Y in
 [25:18], Co in [17:9], Cg in [8:0]). Writes take the even phases and reads

@@ -294,11 +294,15 @@ F9 to F12 are open.
        Mpixel/s, because the figure is the programmed panel line until a
        lane underflows.
      - serious
-     - Open. The engine line must take at most 1,024 cycles. A 512-pixel
-       row is 171 six-cycle windows, 1,026 cycles, with no turnaround
-       between rows, and the entropy decoder, rate control and predictor
-       use all six phases of every window. Meeting 1,024 needs a
-       four-cycle window once a row in those three units.
+     - Open after two attempts. The engine line must take at most 1,024
+       cycles. A 512-pixel row is 171 six-cycle windows, 1,026 cycles. A
+       four-cycle window once a row needs the entropy decoder's
+       size-prediction loops and rate control's QP and range loops to
+       close in four cycles in the window that reconstructs the two-pixel
+       group, which takes a new entropy decoder and rate control (run
+       record ``rtl-engine-line-2``). The engines stall only while a frame
+       starts, and a run with the panel line 0.8 cycles longer than the
+       engine line shows the frame whole, so 1,024 cycles would be enough.
      - The full-height run at the 427-clock line (``make full-height``),
        which fails on lane underflow while the engine line is too long.
    * - R14
