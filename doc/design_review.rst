@@ -7,14 +7,15 @@ and configuration rules, all before design work. F1 to F5 were found later,
 in the RTL, the testbench runs and the first synthesis, F6 in the
 three-slice lane budget, F7 in the four-state netlist check and F8 after
 the clock tree. R13 to R17 were found in the revised plan after the
-second full pass, and F9 to F12 in the redrawn floorplan of the trial
-``floorplan-570b302``, which ``make`` does not build (its scripts are kept
-as a patch in ``runs/``). Each fix is part of the *Specification* and, where
-it shows at the pins, of the *Interface* document. The last column names
-the testbench run, unit bench, flow run or sign-off check that covers the
-case. The chip testbench runs are ``workload``, ``resets``, ``restarts``,
-``bist``, ``malformed``, ``commit``, ``underflow`` and ``skew``. F6, R13 and
-F9 to F12 are open.
+second full pass, F9 to F12 in the first drawing of the redrawn floorplan
+(trial ``floorplan-570b302``), and F13 and F14 in the first full pass on
+its second drawing, which ``make`` builds since ``full-40d5c46``. Each fix
+is part of the *Specification* and, where it shows at the pins, of the
+*Interface* document. The last column names the testbench run, unit bench,
+flow run or sign-off check that covers the case. The chip testbench runs
+are ``workload``, ``resets``, ``restarts``, ``bist``, ``malformed``,
+``commit``, ``underflow`` and ``skew``. F6, R13, F11, F12 and F14 are
+open.
 
 .. list-table::
    :header-rows: 1
@@ -352,8 +353,8 @@ F9 to F12 are open.
        from the east band into the north band through the 140 um corner,
        about 580 tracks on Metal2 and Metal4, with lane 1's pad wiring.
      - serious
-     - Open. Cells must join a lane's region by connectivity, with the read
-       side and output stage beside the lane's pads.
+     - Cells join a lane's region by connectivity, so each lane's read
+       side and output stage stand beside its pads (second drawing).
      - Global route of the redrawn floorplan without overflow in the
        north-east corner.
    * - F10
@@ -363,8 +364,8 @@ F9 to F12 are open.
        Placement of the trial read -4.14 ns between registers against -0.77
        ns on the earlier floorplan.
      - serious
-     - Open. Every engine region must hold at most 65%, or act as a guide
-       rather than a fence.
+     - The spine moves to 175 um below the midline, which brings engines 0
+       and 1 to 64.6% (second drawing).
      - Placement of the redrawn floorplan, worst slack through each engine.
    * - F11
      - The host receiver's region ends at x 490, but five host pads stand
@@ -381,3 +382,26 @@ F9 to F12 are open.
      - minor
      - Open. The halos must be drawn from each macro's placed box.
      - The floorplan check's keep-out measure.
+   * - F13
+     - Timing-driven placement at a target density of 0.82 left 349 tiles
+       of 50 um over 75% cell area, and the scan, tree and hold stages add
+       about 9,000 cells beside the flops. Legalizing 2,367 hold buffers
+       then moved engine 0's logic by up to 287 um, and the worst register
+       path went from -1.26 to -5.35 ns at the clock-tree stage.
+     - serious
+     - Timing-driven placement runs at 0.70, which ended the clock-tree
+       stage at -0.47 ns with moves of 2.6 um on average.
+     - The clock-tree stage of ``full-40d5c46`` against ``floorplan-3a``.
+   * - F14
+     - The spine of macros (``rb_mem`` 0, ``rb_mem`` 1 and ``lb_mem`` 1)
+       spans the core from the west band to the east band with one gap of
+       84 um between halos, and nets from the south-west quadrant reach
+       ``rb_mem`` 0 and 1 only through it or round the ends. With the
+       scan chains, trees and hold buffers, global route left 43 tracks of
+       overflow after 50 rounds there, and 438 with the gap's adjustment
+       lowered.
+     - serious
+     - Open. Global route passes up to 100 tracks of overflow to detailed
+       routing. The gap must widen, or a second gap open, at the next
+       floorplan change.
+     - Global route and detailed routing of ``full-40d5c46``.
