@@ -175,7 +175,9 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [dict size $dirty] nets changed"
 global_connect
-global_route -end_incremental -allow_congestion
+# The router stops after 5 rounds against the spine's overflow, as in the
+# route stage, since every net is routed again in detail below.
+global_route -end_incremental -allow_congestion -congestion_iterations 5
 log_step "incremental global route"
 
 # Route every signal net again from the guides

@@ -13,6 +13,14 @@ detailed_route -output_drc $build/route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 log_step "detailed route"
 
+# Bound the incremental global routes
+# Each antenna round routes the changed nets again in the global router,
+# which carries the 43 tracks of overflow round the spine and would run its
+# 50 rounds against them every time. Detailed routing follows each round,
+# so the router accepts the overflow and stops after 5 rounds.
+grt::set_allow_congestion 1
+grt::set_congestion_iterations 5
+
 # Repair antennas on the routed nets
 # Diodes go in beside the gates of each net that still breaks a ratio, and
 # the router then reconnects the nets it has to, up to three rounds.

@@ -252,10 +252,10 @@ if {$overflow > 100} {
 }
 log_step "global route"
 
-# Repair antennas on the global routes
-repair_antennas -iterations 5 -ratio_margin 20
+# Antennas are repaired after detailed routing only. On the global routes
+# each repair round routes the changed nets again, and with the spine's
+# overflow the first round had not ended after 30 minutes.
 check_placement -verbose
-log_step "antenna repair"
 
 estimate_parasitics -global_routing
 report_stage_timing "global route"
