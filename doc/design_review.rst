@@ -9,7 +9,7 @@ three-slice lane budget, F7 in the four-state netlist check and F8 after
 the clock tree. R13 to R17 were found in the revised plan after the
 second full pass, F9 to F12 in the first drawing of the redrawn floorplan
 (trial ``floorplan-570b302``), and F13 and F14 in the first full pass on
-its second drawing, which ``make`` builds since ``full-40d5c46``. Each fix
+its second drawing, which ``make`` builds since commit 40d5c46. Each fix
 is part of the *Specification* and, where it shows at the pins, of the
 *Interface* document. The last column names the testbench run, unit bench,
 flow run or sign-off check that covers the case. The chip testbench runs
@@ -391,7 +391,7 @@ open.
      - serious
      - Timing-driven placement runs at 0.70, which ended the clock-tree
        stage at -0.47 ns with moves of 2.6 um on average.
-     - The clock-tree stage of ``full-40d5c46`` against ``floorplan-3a``.
+     - The clock-tree stage of ``full-7bb1df1`` against ``floorplan-3a``.
    * - F14
      - The spine of macros (``rb_mem`` 0, ``rb_mem`` 1 and ``lb_mem`` 1)
        spans the core from the west band to the east band with one gap of
@@ -404,4 +404,4 @@ open.
      - Open. Global route passes up to 100 tracks of overflow to detailed
        routing. The gap must widen, or a second gap open, at the next
        floorplan change.
-     - Global route and detailed routing of ``full-40d5c46``.
+     - Global route and detailed routing of ``full-7bb1df1``.

@@ -231,6 +231,30 @@ Runs before ``route-trial`` did not reach detailed routing.
      - not run
      - 2,390 / 3,230 um
      - not kept
+   * - ``floorplan-3a``
+     - de70e15 (netlist of ``full-c15ae77``)
+     - 3
+     - clock trees; global route stopped (placement at a density of 0.82)
+     - 89,187
+     - +0.14 ns placed, -5.35 ns after the trees (fitted wire model)
+     - -99 ns placed, -329 ns after the trees
+     - met after repair in func and capture (flow's estimate)
+     - stopped
+     - not run
+     - 2,390 / 3,230 um
+     - not kept
+   * - ``full-7bb1df1``
+     - de70e15 (netlist of ``full-c15ae77``)
+     - 3
+     - detailed routing (8 violations), antenna repair stopped (GRT-0232); ECO and sign-off not run
+     - 89,187
+     - -0.07 ns placed, -0.47 ns after the trees, -7.90 ns at global route, -8.32 ns routed and extracted without the ECO
+     - -99 ns placed, -56 ns after the trees, -1,936 ns at global route, -1,772 ns routed
+     - met after repair in func and capture (flow's estimate)
+     - 43
+     - 8 router violations, 206 nets over the antenna ratio
+     - 2,390 / 3,230 um
+     - not kept
 
 Up to ``place-990f8a6``, timing is OpenROAD's with ideal clocks. From
 ``route-trial`` on, WNS and TNS are sign-off's, with propagated clocks and
@@ -242,12 +266,13 @@ fill, decap and taps. The routed TNS of the global-route runs is mostly
 ``xcheck-credit.rst``, ``route-trial.rst``, ``full-1fe1d75.rst``,
 ``route-192b9ba.rst`` and ``full-05c033f.rst`` (with ``full-d848d6e`` and
 the ECO build ``eco-dc8e8ba``), then ``correlation.rst``,
-``constraints-modes.rst``, ``floorplan-570b302.rst``, ``floorplan-2.rst``
-and ``full-c15ae77.rst``, with the RTL records ``rtl-*.rst``, the bench
-records ``bench-*.rst`` and ``bist-final.rst``, and the flow records
-``repair-05c033f.rst``, ``clocks-05c033f.rst`` and ``power-em-decap.rst``.
-From ``floorplan-2`` on, the flow's figures use the wire model of
-``flow/parasitics.tcl``, which is fitted to sign-off's extraction. ``signoff.csv`` holds the figures that
+``constraints-modes.rst``, ``floorplan-570b302.rst``, ``floorplan-2.rst``,
+``full-c15ae77.rst`` and ``full-7bb1df1.rst`` (with ``floorplan-3a``), with
+the RTL records ``rtl-*.rst``, the bench records ``bench-*.rst`` and
+``bist-final.rst``, and the flow records ``repair-05c033f.rst``,
+``clocks-05c033f.rst`` and ``power-em-decap.rst``. From ``floorplan-2`` on,
+the flow's figures use the wire model of ``flow/parasitics.tcl``, which is
+fitted to sign-off's extraction. ``signoff.csv`` holds the figures that
 ``make signoff`` recorded (``signoff run --record``) in ``full-05c033f``;
 sign-off's record check compares later runs with it.
 ``make picture`` draws ``doc/images/layout.png`` from the final GDS.

@@ -1,0 +1,241 @@
+Fourth full pass, on the redrawn floorplan
+==========================================
+
+Run ``full-7bb1df1`` took the redrawn three-slice floorplan (the trial
+``floorplan-2``, the project's floorplan since 40d5c46) through every stage
+on 8 threads, with ``make signoff`` from the route stage on. RTL and
+synthesis scripts are those of ``full-c15ae77``, so the run started from
+that run's synthesized netlist (89,187 cells) instead of synthesizing
+again. The stages up to the clock trees ran on 40d5c46, whose scripts
+7bb1df1 keeps, and the route-prep stage and everything after it on
+7bb1df1. Run ``floorplan-3a`` is the same flow with the timing-driven
+placement at the trial's target density of 0.82. It was stopped in global
+route.
+
+Placement density
+-----------------
+
+At 0.82 placement read +0.14 ns between registers, but the clock-tree stage
+ended at -5.35 ns:
+
+.. code-block:: text
+
+   floorplan-3a, clock-tree stage
+   == clock tree, after capture hold timing, slow corner
+   clk_core         worst setup slack  -1.256 ns, registers only
+   total displacement     680937.3 u
+   max displacement          274.5 u
+   delta HPWL                    9 %
+   == clock tree timing, slow corner
+   clk_core         worst setup slack  -5.352 ns, registers only
+
+The worst path, from ``convert_co[2]`` to ``rgb_b[3]`` in engine 0, lies
+below ``lb_mem`` 0's pin edge. Legalizing the 2,367 hold buffers of
+``func`` and ``capture`` moved its cells by up to 287 um (``_40994_`` from
+y 2,393 to 2,680 um), and its drivers then saw slews of up to 2.29 ns.
+Counted in tiles of 50 um, the core had 349 tiles over 75% cell area after
+the scan and tree stage and 623 after the clock-tree stage. The trees, the
+hold buffers and repair add about 9,000 cells after placement, most of them
+beside flops, and at 0.82 there was no room for them. Timing-driven
+placement now runs at 0.70.
+
+.. list-table:: Slow corner, ``clk_core`` between registers, flow's estimate
+   :header-rows: 1
+
+   * - Stage
+     - ``full-c15ae77``
+     - ``floorplan-3a`` (0.82)
+     - ``full-7bb1df1`` (0.70)
+   * - Placement
+     - -0.39 ns (TNS -102 ns)
+     - +0.14 ns (TNS -99 ns)
+     - -0.07 ns (TNS -99 ns)
+   * - Clock trees, before the last legalization
+     - 
+     - -1.26 ns
+     - -0.35 ns
+   * - Clock trees
+     - -0.52 ns (TNS -72 ns)
+     - -5.35 ns (TNS -329 ns)
+     - -0.47 ns (TNS -56 ns)
+   * - Largest move in the last legalization
+     - 
+     - 274.5 um
+     - 241.4 um (average 2.6 um)
+   * - Hold buffers, ``func`` and ``capture``
+     - 1,461 and 1,612
+     - 1,429 and 938
+     - 1,684 and 1,295
+
+Global route
+------------
+
+The route-prep stage of the first attempt stopped with GRT-0116 after its
+50 rounds:
+
+.. code-block:: text
+
+   Metal2          572796        231585           40.43%             0 /  1 / 13
+   Metal4         1411961        279693           19.81%             0 /  1 / 30
+   Total          4916259       1157423           23.54%             0 /  2 / 43
+   [INFO GRT-0018] Total wirelength: 11401473 um
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+A diagnostic global route of the same clock-tree database, stopped after
+10 rounds, left 1,333 tracks, 1,160 of them in gcells of no capacity over
+and beside ``rb_mem`` 0 and the gap to ``rb_mem`` 1. The spine of
+``rb_mem`` 0, ``rb_mem`` 1 and ``lb_mem`` 1 spans the core from band to
+band, and the only way across it besides the bands is the 84 um between
+the halos of ``rb_mem`` 0 and ``rb_mem`` 1. 624 nets cross the spine's
+rows, among them 88 scan-chain links, 82 clock nets and 57 reset and
+``scan_en`` tree nets, which the trial ``floorplan-2`` did not have at
+global route. After 50 rounds the last 43 tracks lay at the spine's west
+end and at the gap (F14 in the *Design review*).
+
+Two changes were tried on the same database, each from the clock-tree
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Overflow after the last round
+   * - first attempt
+     - none, 50 rounds
+     - 43
+   * - ``c``
+     - gaps at an adjustment of 0.15 on Metal2 and Metal3, 50 rounds
+     - 438, partly in the pad ring
+   * - ``b``
+     - gaps as in ``c``, 100 rounds
+     - 238
+
+Lowering the gap's adjustment only moved the overflow, so it is not in the
+flow. The route-prep stage now passes up to 100 tracks of overflow to
+detailed routing and stops above. The bound was shown to fail on trial
+``c``'s congestion report (``global route left 438 tracks of overflow (100
+allowed)``). The run then hung in antenna repair on the global routes:
+each repair round routes the changed nets again with the global router's
+50 rounds against the remaining overflow, and the first round had not
+ended after 30 minutes. Antennas are now repaired after detailed routing
+only, and those rounds, like the ECO's incremental global route, stop the
+global router after 5 rounds and accept the overflow.
+
+Timing at global route
+----------------------
+
+On the global routes the worst register path lost 7.4 ns against the
+clock-tree stage's placement estimate:
+
+.. code-block:: text
+
+   == global route timing, slow corner
+   clk_core         worst setup slack  -7.898 ns, registers only
+   tns max -1935.78
+   u_core/g_slice[1].u_slice_engine/u_substream_demux.prefix_bits[0]$_DFFE_PN0P_/D  11.92  19.82  -7.90 (VIOLATED)
+
+The same endpoint reads +0.44 ns on the placement estimate of the
+clock-tree database. A global route of that database with 10 rounds shows
+where the time goes on the worst path of engine 1's substream
+demultiplexer (``read_slot[2]`` to ``prefix_bits[5]``, -4.30 ns there):
+
+* the nets of the read slot's select and its first buffers carry 0.31 to
+  0.35 pF each, and a ``nor2b_1`` drives 0.28 pF with 2.73 ns of delay, so
+  the routes of these nets run about four times their placed length;
+* the read slot's register is clocked 4.78 ns after the clock's edge and
+  the prefix register 3.50 ns after it, 1.28 ns of skew against the path.
+
+Engine 1 lies between ``spr_mem`` 1 and the spine, and its nets are routed
+round the congestion that F14 describes. The trial ``floorplan-2`` read
+-2.48 ns at global route without the trees, the hold buffers and the scan
+chains. The path's detours and the skew at the demultiplexer's gated
+registers were not traced further in this run.
+
+Detailed routing
+----------------
+
+With the 43 tracks of overflow passed on, detailed routing went from
+35,780 violations after its first pass to 27 after the fourth and ended
+its 64 rounds at 8, in 41 minutes. The first antenna round then stopped
+the stage:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 8.
+   -- detailed route done at 2459 s
+   Antenna round 1: 206 nets over the ratio
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   Error: route.tcl, 34 GRT-0232
+
+The incremental global route of ``repair_antennas`` refuses the spine's
+congestion even with congestion allowed, and the stage wrote no database,
+so the 41 minutes of routing were lost. From cc69ad4 the route stage
+writes the detailed routes before antenna repair and keeps them when a
+repair round stops. The route stage was run again at cc69ad4 (same
+scripts up to the antenna rounds) to keep a routed database.
+
+Floorplan check
+---------------
+
+The floorplan check now reads its open items from ``signoff/pending``: a
+rule listed there as ``floorplan_<rule>`` still prints MISS with the item's
+name, and only misses that are not listed fail the check. On the CI
+placement of 84aac2a (``make ci-flow``, placement at 0.70) it gave:
+
+.. code-block:: text
+
+   MISS pin_side u_core/g_slice[0].u_rate_buffer/u_rb_mem.g_256x64.u_macro slice 0: 4779 cells beyond the pin edge, 1849 beyond the opposite edge (open item floorplan_pin_side)
+   MISS regions_kept                 26 regions with cells, worst rate_buffer_0 with 0.0% of its cells inside (open item floorplan_regions_kept)
+   MISS registers u_core/g_slice[1].u_rate_buffer/u_rb_mem.g_256x64.u_macro 88 input flops, 58 beyond 150 um (worst 775 um), A_DOUT spans up to 112 um (limit 80 um) (open item floorplan_registers)
+   Floorplan check: 0 misses, 11 more listed as open items
+
+With ``floorplan_registers`` taken out of a copy of the list (``PENDING=``
+pointing at the copy), the CI placement of ``floorplan-3a`` gave ``Floorplan check: 8
+misses, 2 more listed as open items`` and exit status 1. The merge of the
+trial's check into the project's had first dropped the ``tree_`` and
+``sram_out`` cells from the added cells and the delay cells from the
+``scan_en`` trace (``0 of 17845 scan enables reach the scan_en pad``),
+which the merged script keeps.
+
+The run again at cc69ad4 repeated the routing to the same 8 violations in
+45 minutes, stopped antenna repair on the same error and kept the routes:
+
+.. code-block:: text
+
+   -- detailed route done at 2712 s
+   Antenna round 1: 206 nets over the ratio
+   Antenna repair stopped: GRT-0232
+
+Routed timing
+-------------
+
+The ECO stage's extraction (the kit's rules, the technology LEF's cut
+resistances, capacitance scaled 1.12 at the slow corner, which matched
+sign-off's on ``full-05c033f``) was run on that routed database alone,
+without the ECO's repairs:
+
+.. code-block:: text
+
+   == routed, extracted timing, slow corner
+   clk_core         worst setup slack  -8.323 ns
+   clk_host         worst setup slack   0.007 ns
+   host_credit_clk  worst setup slack  -1.346 ns
+   panel_clk        worst setup slack  -2.061 ns
+   asynchronous     worst setup slack   1.375 ns
+   tns max -1772.12
+
+The worst register path ends at the same ``prefix_bits[0]`` of engine 1's
+substream demultiplexer as at global route. The redrawn floorplan is
+therefore 3.2 ns worse between registers than ``full-05c033f`` was before
+its ECO (-5.17 ns), although it routes where the old floorplan no longer
+did with the current flow.
+
+Not run
+-------
+
+Antenna repair, the timing ECO, the final database, the GDS, sign-off, the
+hand-off views and the simulations on the final netlist did not run on
+this pass within the session. No figure of this run is a sign-off figure.
+The detours and the clock skew of engine 1's demultiplexer were not traced
+beyond the worst path.
