@@ -54,10 +54,10 @@ $(BUILD)/cts.odb: $(BUILD)/dft.odb flow/cts.tcl
 $(BUILD)/route_prep.odb: $(BUILD)/cts.odb flow/route_prep.tcl
 	$(OPENROAD) flow/route_prep.tcl 2>&1 | tee $(BUILD)/route_prep.log
 
-$(BUILD)/route.odb: $(BUILD)/route_prep.odb flow/route.tcl
+$(BUILD)/route.odb: $(BUILD)/route_prep.odb flow/route.tcl flow/antenna.tcl
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log
 
-$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl
+$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/antenna.tcl
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log
 
 $(BUILD)/final/6_final.odb: $(BUILD)/eco.odb flow/final.tcl flow/grid_trim.tcl

@@ -15,7 +15,7 @@ is part of the *Specification* and, where it shows at the pins, of the
 flow run or sign-off check that covers the case. The chip testbench runs
 are ``workload``, ``resets``, ``restarts``, ``bist``, ``malformed``,
 ``commit``, ``underflow`` and ``skew``. F6, R13, F11, F12 and F14 are
-open.
+open; F15 is fixed in the flow and waits for a build.
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +402,26 @@ open.
        lowered.
      - serious
      - Open. Global route passes up to 100 tracks of overflow to detailed
-       routing. The gap must widen, or a second gap open, at the next
-       floorplan change.
-     - Global route and detailed routing of ``full-7bb1df1``.
+       routing. Counted by unit, the crossing nets are mostly those of
+       units that the free timing-driven placement moved across the
+       spine: 2,278 cells of engine 0 and 526 of rate buffer 0's 544
+       behind rb_mem 0. Trials floorplan-4 to floorplan-6 lowered the
+       spine, kept the rate buffers' strips, cleared the bands beside the
+       spine's ends and kept every region; each moved the overflow or the
+       loss elsewhere (255 tracks in the bands, engine 1 under the spine
+       at -6.29 ns, or -4.67 ns without timing weights), and none is
+       adopted.
+     - Global route and detailed routing of ``full-7bb1df1``; trials
+       ``floorplan-4`` to ``floorplan-6``.
+   * - F15
+     - The scan stage named each reset and scan enable tree net after its
+       buffer, and the clock-tree stage each split net after its buffer.
+       A net and an instance of one name stop sign-off's netlist reader
+       ("Cannot add cell ... a signal with the same name"), so the
+       structure, crossings, equivalence, gate simulation and power
+       checks of ``full-7bb1df1`` could not run: 5,603 such names in its
+       final netlist.
+     - serious
+     - Tree and split nets carry ``_net`` after their buffer's name.
+     - Sign-off of ``full-7bb1df1``, and of a copy of its final database
+       with the 5,603 nets renamed.

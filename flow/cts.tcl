@@ -73,7 +73,9 @@ foreach inst [$block getInsts] {
     $buffer setLocation [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
       [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
     $buffer setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block $name]
+    # The net takes _net after the buffer's name, since a net and an instance
+    # of one name stop sign-off's netlist reader ("Cannot add cell").
+    set leaf [odb::dbNet_create $block ${name}_net]
     $leaf setSigType CLOCK
     [$buffer findITerm X] connect $leaf
     foreach item $group {

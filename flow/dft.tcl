@@ -414,7 +414,9 @@ log_step "scan chains"
 # extend it. Each is rebuilt here, before the clock trees, as a tree of
 # clusters of at most eight pins, cut across the longer side of their box
 # into halves of whole clusters, with a buffer at the middle of each one.
-# Buffers and nets are named tree_*, so that later stages can find them.
+# Buffers and nets are named tree_*, so that later stages can find them,
+# and each net carries _net after its buffer's name: a net and an instance
+# of one name stopped sign-off's netlist reader ("Cannot add cell").
 proc tree_loads {net} {
   set loads {}
   set buffers {}
@@ -476,7 +478,7 @@ proc build_tree {net name} {
       lassign [clear_point [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0 / $::dbu}] \
         [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0 / $::dbu}]] x y
       set buffer [make_inst $master tree_${name}_${level}_[llength $next] $x $y]
-      set output [make_net tree_${name}_${level}_[llength $next]]
+      set output [make_net tree_${name}_${level}_[llength $next]_net]
       [$buffer findITerm X] connect $output
       foreach item $cluster {
         connect_input [lindex $item 0] $output
@@ -494,7 +496,7 @@ proc build_tree {net name} {
   set y [expr {min(max($y, [$::core yMin] + [um 10]), [$::core yMax] - [um 10]) / double($::dbu)}]
   lassign [clear_point $x $y] x y
   set root [make_inst sg13g2_buf_16 tree_${name}_root $x $y]
-  set output [make_net tree_${name}_root]
+  set output [make_net tree_${name}_root_net]
   [$root findITerm X] connect $output
   foreach item $items {
     connect_input [lindex $item 0] $output
@@ -541,7 +543,7 @@ set previous $pad_net
 for {set stage 0} {$stage < 7} {incr stage} {
   lassign [clear_point [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] cell_x cell_y
   set delay [make_inst sg13g2_dlygate4sd3_1 tree_scan_en_delay_$stage $cell_x $cell_y]
-  set output [make_net tree_scan_en_delay_$stage]
+  set output [make_net tree_scan_en_delay_${stage}_net]
   [$delay findITerm A] connect $previous
   [$delay findITerm X] connect $output
   set previous $output

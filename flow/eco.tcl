@@ -15,6 +15,7 @@
 # -1.00 ns.
 
 source flow/load.tcl
+source flow/antenna.tcl
 load_stage $build/route.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -89,6 +90,16 @@ report_checks -path_delay max -corner slow -path_group asynchronous -group_path_
 repair_design
 log_step "design repair"
 
+# The trees are held only while repair_design buffers. In the ECO of
+# full-7bb1df1 setup repair's pin swaps stopped on a gate fed by a held
+# reset net (ODB-0373 on tree_rst_panel_lane_n_0_18), and hold repair on a
+# buffer whose loads were held tree buffers (RSZ-3009, "no loads
+# specified"). Swapping the inputs of a tree's load leaves the tree as it
+# is, and resizing a tree buffer only strengthens it; recovery is timed in
+# every repair below.
+unset_dont_touch $tree_nets
+unset_dont_touch $tree_cells
+
 # Resize on setup, then repair hold in the functional and shift senses
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -sequence "sizeup,swap"
 log_step "setup repair"
@@ -133,8 +144,6 @@ load_mode constraints/func.sdc
 set_false_path -hold -to [all_outputs]
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -sequence "sizeup,swap"
 log_step "func setup repair"
-unset_dont_touch $tree_nets
-unset_dont_touch $tree_cells
 report_checks -path_delay max -corner slow -path_group asynchronous -group_path_count 3 -format end
 
 # Legalise the changed and new cells with every other cell locked
@@ -198,20 +207,34 @@ foreach net [$block getNets] {
 puts "ECO: wires of $dropped nets dropped"
 detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
 log_step "detailed route"
-for {set round 1} {$round <= 3} {incr round} {
-  set violations [check_antennas -report_file $build/eco_antenna_$round.rpt]
-  puts "Antenna round $round: $violations nets over the ratio"
-  if {$violations == 0} break
-  repair_antennas -ratio_margin 10
-  detailed_route -output_drc $build/eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
-  log_step "antenna round $round"
-}
-check_antennas -report_file $build/eco_antenna.rpt
 
-# Write the database before the extraction, which drops the router's
-# patches: written after it, the first ECO build lost 28,104 minimum-area
-# patches on Metal2 to Metal4, which the sign-off routing check found.
+# Write the database before antenna repair, as the route stage does, and
+# before the extraction, which drops the router's patches: written after
+# it, the first ECO build lost 28,104 minimum-area patches on Metal2 to
+# Metal4, which the sign-off routing check found.
 write_db $build/eco.odb
+
+# Repair antennas as the route stage does. When a round stops, eco.odb
+# keeps the routes without it, and sign-off's antenna check reports what is
+# left.
+set repaired [catch {
+  for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas -report_file $build/eco_antenna_$round.rpt]
+    puts "Antenna round $round: $violations nets over the ratio"
+    if {$violations == 0} break
+    repair_antennas_routed $build/eco_antenna_$round.rpt antenna_eco_$round
+    detailed_route -output_drc $build/eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
+    log_step "antenna round $round"
+  }
+} message]
+if {$repaired} {
+  puts "Antenna repair stopped: $message"
+  puts "eco.odb keeps the detailed routes without antenna repair"
+  puts "The extraction below reads the session's layout, with the stopped round's diodes"
+} else {
+  check_antennas -report_file $build/eco_antenna.rpt
+  write_db $build/eco.odb
+}
 
 # Judge the result on its own extraction
 extract_parasitics -ext_model_file $rules

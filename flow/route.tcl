@@ -1,6 +1,7 @@
 # Detailed route
 
 source flow/load.tcl
+source flow/antenna.tcl
 load_stage $build/route_prep.odb
 set_propagated_clock [all_clocks]
 
@@ -38,7 +39,7 @@ set repaired [catch {
     set violations [check_antennas -report_file $build/route_antenna_$round.rpt]
     puts "Antenna round $round: $violations nets over the ratio"
     if {$violations == 0} break
-    repair_antennas -ratio_margin 10
+    repair_antennas_routed $build/route_antenna_$round.rpt antenna_route_$round
     detailed_route -output_drc $build/route_drc_$round.rpt -droute_end_iter 64 -verbose 1
     log_step "antenna round $round"
   }
