@@ -244,15 +244,51 @@ Runs before ``route-trial`` did not reach detailed routing.
      - 2,390 / 3,230 um
      - not kept
    * - ``full-7bb1df1``
+     - de70e15 (netlist of ``full-c15ae77``); ECO and sign-off at d546697
+     - 3
+     - sealed GDS and ``make signoff`` (SIGNOFF FAIL: 5,603 net names shared with instances stopped the netlist checks, F15); sign-off's timing from a copy with the nets renamed
+     - 89,195 (sign-off's count)
+     - -0.07 ns placed, -0.47 ns after the trees, -7.90 ns at global route, -8.32 ns routed without the ECO, -3.12 ns after the ECO (flow); sign-off -3.63 ns slow, -0.45 ns typical
+     - -99 ns placed, -56 ns after the trees, -1,936 ns at global route, -1,772 ns routed, -704 ns after the ECO (flow)
+     - -0.26 ns slow, -0.51 ns fast between registers in func; capture -3.65 ns
+     - 43
+     - 3 routing shorts, 1 LVS short, M2 fill in 5 windows, 259 nets over the antenna ratio
+     - 2,390 / 3,230 um
+     - 2.58 mm2 placed
+   * - ``floorplan-4``
      - de70e15 (netlist of ``full-c15ae77``)
      - 3
-     - detailed routing (8 violations), antenna repair stopped (GRT-0232); ECO and sign-off not run
+     - route-prep global route (stopped at 255 tracks of overflow)
      - 89,187
-     - -0.07 ns placed, -0.47 ns after the trees, -7.90 ns at global route, -8.32 ns routed and extracted without the ECO
-     - -99 ns placed, -56 ns after the trees, -1,936 ns at global route, -1,772 ns routed
+     - -0.81 ns placed, -1.02 ns after the trees, -4.95 ns at global route (flow)
+     - -112 ns placed, -114 ns after the trees, -2,545 ns at global route
      - met after repair in func and capture (flow's estimate)
-     - 43
-     - 8 router violations, 206 nets over the antenna ratio
+     - 255
+     - not run
+     - 2,390 / 3,230 um
+     - not kept
+   * - ``floorplan-5``
+     - de70e15 (netlist of ``full-c15ae77``)
+     - 3
+     - placement
+     - 89,187
+     - -6.29 ns placed (flow)
+     - -403 ns placed
+     - not run
+     - not run
+     - not run
+     - 2,390 / 3,230 um
+     - not kept
+   * - ``floorplan-6``
+     - de70e15 (netlist of ``full-c15ae77``)
+     - 3
+     - placement (every region kept, no timing-driven rounds)
+     - 89,187
+     - -4.67 ns placed (flow)
+     - -6,819 ns placed
+     - not run
+     - not run
+     - not run
      - 2,390 / 3,230 um
      - not kept
 
@@ -267,12 +303,14 @@ fill, decap and taps. The routed TNS of the global-route runs is mostly
 ``route-192b9ba.rst`` and ``full-05c033f.rst`` (with ``full-d848d6e`` and
 the ECO build ``eco-dc8e8ba``), then ``correlation.rst``,
 ``constraints-modes.rst``, ``floorplan-570b302.rst``, ``floorplan-2.rst``,
-``full-c15ae77.rst`` and ``full-7bb1df1.rst`` (with ``floorplan-3a``), with
+``full-c15ae77.rst``, ``full-7bb1df1.rst`` (with ``floorplan-3a``) and
+``floorplan-4.rst`` (with ``floorplan-5`` and ``floorplan-6``), with
 the RTL records ``rtl-*.rst``, the bench records ``bench-*.rst`` and
 ``bist-final.rst``, and the flow records ``repair-05c033f.rst``,
 ``clocks-05c033f.rst`` and ``power-em-decap.rst``. From ``floorplan-2`` on,
 the flow's figures use the wire model of ``flow/parasitics.tcl``, which is
 fitted to sign-off's extraction. ``signoff.csv`` holds the figures that
-``make signoff`` recorded (``signoff run --record``) in ``full-05c033f``;
+``make signoff`` recorded (``signoff run --record``) in ``full-7bb1df1``,
+with its netlist checks stopped (F15);
 sign-off's record check compares later runs with it.
 ``make picture`` draws ``doc/images/layout.png`` from the final GDS.

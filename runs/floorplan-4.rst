@@ -188,8 +188,17 @@ and the phi coefficient) against them. What the trials showed:
   the global routes in the incremental router was too slow to use (see
   above).
 
+A last trial (``floorplan-6b``) took ``full-7bb1df1``'s own placement and
+moved every cell that stood more than 30 um outside its region to the
+nearest point inside it, then legalized. Timing-driven placement had
+spread the units well past their regions, not only across the spine:
+33,100 cells moved (6,878 of engine 0, 4,961 of engine 1, 4,708 of engine
+2, 1,723 of the demultiplexer), the legalizer moved cells by up to 534
+um, and the placement read -17.10 ns (TNS -18,311 ns). It was not taken
+further.
+
 The next attempt should keep every unit in its region with timing weights
-that the placer accepts: for instance the timing-driven placement of
-full-7bb1df1 followed by a legalization pass that returns each cell on
-the wrong side of a macro to its region (detailed placement inside the
-regions), judged at the route-prep global route.
+that the placer accepts, for instance regions sized for the timing-driven
+placement's own density (0.70 with padding), so that the placement in the
+regions and the timing-driven placement agree, judged at the route-prep
+global route.

@@ -231,11 +231,122 @@ therefore 3.2 ns worse between registers than ``full-05c033f`` was before
 its ECO (-5.17 ns), although it routes where the old floorplan no longer
 did with the current flow.
 
+ECO, GDS and sign-off
+---------------------
+
+The ECO, the final database, the GDS and ``make signoff`` then ran on
+this routed database with the flow of d546697 (ECO on 8 threads, sign-off
+with ``SIGNOFF_JOBS=8``). The ECO first stopped twice: setup repair's pin
+swaps on a gate fed by a held reset tree net (ODB-0373) and hold repair
+on a buffer whose loads were held tree buffers (RSZ-3009, "no loads
+specified"). It now holds the trees only while repair_design runs.
+
+.. code-block:: text
+
+   full-7bb1df1, ECO
+   repair_timing setup: WNS -4.878 -> -4.688 ns (911 resized, 269 pin swaps)
+   ECO: 3881 cells resized or added, 6855 nets changed
+   -- detailed route done at 3913 s      (6 violations at the end)
+   Antenna round 1: 259 nets over the ratio
+   Antenna repair stopped: GRT-0232
+   == after ECO, extracted timing, slow corner
+   clk_core         worst setup slack  -3.122 ns, registers only
+   tns max -1772.12 before the ECO, -703.73 after
+
+Sign-off ended SIGNOFF FAIL. Five checks could not read the final netlist:
+
+.. code-block:: text
+
+   layout/final.v:137918: ERROR: Cannot add cell `\clksplit_0' because a
+   signal with the same name was already created at layout/final.v:4271
+
+The scan stage had named each tree net after its buffer and the clock-tree
+stage each split net after its buffer: 5,603 nets shared a name with an
+instance (F15 in the design review). That stopped structure, crossings,
+equivalence, the RTL-against-netlist check, gate simulation and power and
+IR, and the scan shift, four-state and memory BIST simulations of
+``make signoff``; the parasitics check also found 5,553 of those nets
+without parasitics, so its timing left them unloaded. The hand-off views
+did not build in this run: ``make handoff`` ran as a sub-make without the
+command line's ``-o`` options and started to rebuild the placement.
+
+A script then renamed the 5,603 nets of a copy of the final database
+(``_net`` after the name, as the flow now does), wrote its netlist, and
+sign-off ran on that copy for the checks that had stopped and for timing
+(``--only rtl,structure,crossings,equiv,gatesim,power,ir`` and
+``--only parasitics,slack,clocks,electrical``, each with its own
+``--out``), with the project's simulations and checklist on it. The GDS
+is the run's own. These figures are therefore of a repaired copy, not of
+``make signoff``:
+
+.. list-table:: full-7bb1df1 after the ECO, nets renamed, sign-off's figures
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - structure, equivalence, crossings, RTL against netlist
+     - pass (7, 6, 9 and 6 items)
+   * - gate simulation
+     - 20 of 20 runs pass
+   * - power, IR
+     - 271.6 mW on ``workload``; drop 0.74% (VDD) and 0.69% (VSS)
+   * - parasitics
+     - pass at all three corners
+   * - setup, func, slow / typical / fast
+     - -3.63 / -0.45 / 0.00 ns (worst: engine 1's ``prefix_bits[1]``)
+   * - hold, func, slow / typical / fast
+     - -0.26 / -0.34 / -0.51 ns between registers (3 endpoints at the
+       slow corner, engine 1's rate buffer and demultiplexer)
+   * - output hold against ``panel_clk``
+     - -0.93 / -0.80 / -0.68 ns, 30 of 36 DDR outputs
+   * - recovery, slow
+     - -2.97 ns, core reset release into engine 2's line-buffer write
+       registers (-1.41 ns while the tree nets had no parasitics)
+   * - shift
+     - setup met; hold -0.03 ns at the fast corner (9 scan inputs in the
+       demultiplexer)
+   * - capture, slow
+     - setup -6.89 ns from ``scan_en`` into the 690 falling-edge scan
+       enables; hold -3.65 ns from ``host_data`` into the link capture flops
+   * - output setup in shift and capture
+     - met: the DDR select change of R15 holds (sign-off asks to remove
+       the pending row)
+   * - clocks
+     - clock pin slew 1,076 ps at typical (252 of 17,869 pins over
+       150 ps); port skew 1.60 ns in shift, 4.37 ns in capture
+   * - electrical, slow
+     - 247 slew pins over (worst 6.43 ns in rate buffer 1), 33 capacitance
+       pins over (worst 880 fF)
+   * - routing
+     - 0 opens; 3 shorts (supply to ``spr_mem`` 0's ``addr_n[0]`` on
+       Metal3, supply to a clock net on Metal5 over rb_mem 1), 76 nets
+       above Metal5 (the tool row)
+   * - DRC
+     - Metal2 fill ratio under 25% in 5 windows of 800 um (M2Fil.h)
+   * - LVS
+     - one short, VDD with VSS and ``clknet_8_103_0_clk_core_in_regs``
+       at a clock buffer at (2,139.6, 1,166.1) um, the clock net that the
+       router's Metal5 shorts touch
+   * - antennas
+     - 259 nets over the ratio (repair stopped)
+   * - scan shift, four-state check
+     - pass: 53,928 bits through 8 chains; 8 outputs known in all samples
+   * - checklist
+     - utilization 51.79%, decap 7.26% with worst tile 0.48 of the mean
+       (0.5 wanted), spare distance 125.3 um, EM 0.861 of the limit, drop
+       at 1.25 times 0.93% (VDD) and 0.87% (VSS)
+
+The own antenna repair (``flow/antenna.tcl``) was tried on the ECO's
+database in a session of its own: one round put 287 diodes on 287 pins of
+259 nets, routed them again in 21.5 minutes, and left 17 nets over the
+ratio and one router violation.
+
 Not run
 -------
 
-Antenna repair, the timing ECO, the final database, the GDS, sign-off, the
-hand-off views and the simulations on the final netlist did not run on
-this pass within the session. No figure of this run is a sign-off figure.
-The detours and the clock skew of engine 1's demultiplexer were not traced
-beyond the worst path.
+
+The hand-off views were not built on this run. The memory BIST
+simulation on the renamed netlist is listed in runs/README.rst with its
+result. No figure of this run is of a passing sign-off. The detours and
+the clock skew of engine 1's demultiplexer were not traced beyond the
+worst path.

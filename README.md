@@ -10,21 +10,16 @@ pads. It is built with three slice engines (`SLICES` = 3, 512-column slices,
 9 SRAMs, 67.5 Hz at full height), which the specification's slice-count rule
 chose after the first synthesis.
 
-The design is not signed off. The last sealed GDS with sign-off in every
-mode is run `full-05c033f`. Since then the RTL has taken two changes with
-failing checks as their reason (the DDR select in test mode and the colour
-history's insert strobes), the constraints have the `capture` mode and the
-20 ns reset, test and status budgets, and the flow has a wire model fitted
-to sign-off's extraction, reset and `scan_en` trees, capture-mode hold
-repair, SRAM output buffers and the redrawn floorplan. The build of those
-changes, `full-7bb1df1`, reached detailed routing on the redrawn floorplan
-(8 router violations, antenna repair stopped by the global router) at
--8.32 ns between registers on its own extraction, and its ECO, GDS and
-sign-off did not run yet. So the rows below mix
-its figures with `full-05c033f`'s sign-off. Every miss stands in
-`signoff/pending`.
+The design is not signed off. The build of the current flow on the
+redrawn floorplan, `full-7bb1df1`, went through the timing ECO, the sealed
+GDS and `make signoff` (SIGNOFF FAIL). Its tree and clock-split nets shared
+names with their buffers, which stopped sign-off's netlist checks (F15 in
+the design review, fixed in the flow since), so its timing, power and
+netlist figures below come from sign-off on a copy of its final database
+with those 5,603 nets renamed. The layout checks (routing, DRC, LVS,
+antennas) are of the run itself. Every miss stands in `signoff/pending`.
 
-![Final layout of full-05c033f: pad ring and seal ring, the nine SRAMs of three slices, the grid and routing](doc/images/layout.png)
+![Final layout of full-7bb1df1: pad ring and seal ring, the redrawn floorplan with the nine SRAMs of three slices, the grid and routing](doc/images/layout.png)
 
 ## Targets and results
 
@@ -34,42 +29,44 @@ and a record of each run. Timing is sign-off's, on extracted parasitics with
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 120 MHz at the slow corner with 5% OCV | not met: -3.33 ns setup at sign-off after the timing ECO; on the redrawn floorplan -0.47 ns after the clock trees, -7.90 ns at global route and -8.32 ns routed and extracted before any ECO, from detoured nets and clock skew in engine 1's substream demultiplexer | `full-05c033f`, `full-7bb1df1` |
+| Core clock | 120 MHz at the slow corner with 5% OCV | not met: -3.63 ns setup at the slow corner and -0.45 ns at typical after the timing ECO, at engine 1's substream demultiplexer, whose nets detour round the spine of SRAMs (-8.32 ns routed before the ECO); -3.33 ns on the old floorplan | `full-7bb1df1` (renamed copy), `full-05c033f` |
 | Flow against sign-off | flow's estimate within about 0.2 ns | global-route estimate -5.13 ns against sign-off's -5.17 ns on the same layout (-3.55 ns with the platform's wire model) | `correlation` on `full-05c033f` |
-| Host and panel clocks | 100 MHz, 50 MHz, budgets at the pins | setup met in func; DDR outputs miss hold against `panel_clk` by 1.03 ns | `full-05c033f` |
-| Hold, every mode and corner | no miss | met between registers in func after the ECO; capture misses by 1.71 ns on the old netlist, which had no capture repair | `full-05c033f`, `constraints-modes` |
-| Recovery | no miss | not met: -1.40 ns after the ECO | `full-05c033f` |
-| Reset, test and status pins | 20 ns in every mode | status +4.55 ns over its 4-cycle multicycle path in func; `scan_en` into the 690 falling-edge flops -8.38 ns in capture | `constraints-modes` on `full-05c033f` |
-| Size | about 90,000 cells; sign-off bar 135,000 | 89,187 cells without buffers and ties | `full-c15ae77` |
+| Host and panel clocks | 100 MHz, 50 MHz, budgets at the pins | setup met in func; DDR outputs miss hold against `panel_clk` by 0.93 ns (slow) | `full-7bb1df1` (renamed copy) |
+| Hold, every mode and corner | no miss | not met: func -0.26 ns (slow), -0.34 (typical), -0.51 (fast) between registers on a few endpoints of engine 1; shift -0.03 ns (fast); capture -3.65 ns from `host_data` into the link capture flops | `full-7bb1df1` (renamed copy) |
+| Recovery | no miss | not met: -2.97 ns after the ECO, core reset release into engine 2 | `full-7bb1df1` (renamed copy) |
+| Reset, test and status pins | 20 ns in every mode | `scan_en` into the 690 falling-edge flops -6.89 ns in capture; DDR outputs now meet their budget in shift and capture (R15) | `full-7bb1df1` (renamed copy) |
+| Size | about 90,000 cells; sign-off bar 135,000 | 89,195 logic cells by sign-off's count (89,187 without buffers and ties at synthesis) | `full-7bb1df1` |
 | Decode rate | 179.8 Mpixel/s at the panel pins | 179.86 Mpixel/s | testbench run `workload`, e241669 |
 | Full-height frame at the 427-clock line | no lane underflow | not met after two attempts: underflow at row 13, since an engine line takes 1,026 cycles against 1,024; a four-cycle window needs a new entropy decoder and rate control | `make full-height`, e241669; `rtl-engine-line-2` |
 | Core utilization | 52% at RTL freeze | 51.7% at the floorplan (52.7% by the floorplan check on the CI placement), core 2,390 um in a 3,230 um die | `full-7bb1df1`, CI flow at 84aac2a |
-| Testbench, gate-level | every run passes on RTL and netlists | 10 of 10 runs on RTL, coverage 99.2% of lines and 99.3% of branches; gate level on `full-05c033f` | e241669, `full-05c033f` |
+| Testbench, gate-level | every run passes on RTL and netlists | 10 of 10 runs on RTL, coverage 99.2% of lines and 99.3% of branches; gate level 20 of 20 on the final netlist | e241669, `full-7bb1df1` (renamed copy) |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | e241669 |
-| Equivalence | final netlist equal to synthesis and RTL | pass | `full-05c033f` |
-| Scan | 8 chains balanced to one flop, shifted on the final netlist | all ones, zeros and alternating bits pass (53,904 bits) | `full-05c033f` |
+| Equivalence | final netlist equal to synthesis and RTL | pass; structure and crossings pass | `full-7bb1df1` (renamed copy) |
+| Scan | 8 chains balanced to one flop, shifted on the final netlist | all ones, zeros and alternating bits pass (53,928 bits) | `full-7bb1df1` (renamed copy) |
 | Memory BIST on the final netlist | done and pass, fail with a stuck bit | BIST PASS from mid-frame; fail shown on the stuck copy | `bist-final` on `full-05c033f` |
-| Four-state reset | no control output unknown after reset | pass on RTL and final netlist | `full-05c033f` |
-| Static IR drop | 2% at 1.25 times the workload | 0.85% restated at 1.25 times (266.0 mW) | `full-05c033f` |
-| Electromigration | straps and pad connections under the DC limit at 1.25 times | 0.967 of the limit on a Metal1 cell pin, after the script measured pad connections across the current's path (1.117 before) | `power-em-decap` on `full-05c033f` |
-| Decap | at least 6% of cell area, spread evenly | 7.40%, worst 150 um tile 0.75 of the mean on a route-prep trial (0.09 in `full-05c033f`) | `power-em-decap` |
-| Spare cells | a group within 150 um of every logic cell | worst 129.9 um | `full-05c033f` |
-| Antennas, grid, placement, power | sign-off checks | pass | `full-05c033f` |
-| DRC, LVS | clean, no waiver | pass (the kit's extra decks left out, as at a release) | `full-05c033f` |
-| Floorplan redraw | the revised floorplan rules | drawn and built: every SRAM against a band or another SRAM with its pin edge to its own slice; the floorplan check misses three rules (units leave their regions in timing-driven placement, 1,849 slice 0 cells behind `rb_mem` 0, SRAM interface flops up to 775 um from their pins), each listed in `signoff/pending`; global route leaves 43 tracks of overflow at the spine of macros | `full-7bb1df1`, CI flow |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all written and read back | `make handoff` on `full-05c033f` |
+| Four-state reset | no control output unknown after reset | pass on RTL and final netlist | `full-7bb1df1` (renamed copy) |
+| Static IR drop | 2% at 1.25 times the workload | 0.93% (VDD) and 0.87% (VSS) at 1.25 times (271.6 mW at the workload) | `full-7bb1df1` (renamed copy) |
+| Electromigration | straps and pad connections under the DC limit at 1.25 times | 0.861 of the limit on the Metal1 core grid | `full-7bb1df1` (renamed copy) |
+| Decap | at least 6% of cell area, spread evenly | 7.26%, worst 150 um tile 0.48 of the mean (0.5 wanted) | `full-7bb1df1` |
+| Spare cells | a group within 150 um of every logic cell | worst 125.3 um | `full-7bb1df1` |
+| Antennas, grid, placement, power | sign-off checks | grid, placement and power pass; 259 nets over the antenna ratio (repair stopped; the flow's own repair took them to 17 in a trial round) | `full-7bb1df1` |
+| DRC, LVS | clean, no waiver | not met: Metal2 fill under 25% in 5 windows; 3 supply shorts left by the ECO's router, one also an LVS short (the kit's extra decks left out, as at a release) | `full-7bb1df1` |
+| Floorplan redraw | the revised floorplan rules | drawn and built: every SRAM against a band or another SRAM with its pin edge to its own slice; the floorplan check misses three rules (units leave their regions in timing-driven placement, 1,849 slice 0 cells behind `rb_mem` 0, SRAM interface flops up to 775 um from their pins), each listed in `signoff/pending`; global route leaves 43 tracks of overflow at the spine of macros; trials with a lower spine, kept strips, routing channels and fenced placement (floorplan-4 to floorplan-6) were not adopted | `full-7bb1df1`, CI flow, `floorplan-4` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all written and read back on `full-05c033f`; not built on `full-7bb1df1` | `make handoff` on `full-05c033f` |
 
 Closed: the specification, interface, model, RTL and testbench; the
-capture mode and the pin budgets in the constraints; the hand-off views,
-pinout and integration notes; equivalence, gate-level simulation, mutants,
-crossings, register hold in func, IR, antennas and spare cells on
-`full-05c033f`. Open: core-clock setup, a signed-off build of the current
-flow (global route overflow at the spine of macros, antenna repair after
-routing, the ECO and sign-off not yet run on it), recovery, the DDR output
-hold, `scan_en` into the falling-edge flops in capture, capture hold on a
-repaired build, clock slew and port skew, slew and capacitance, the
-full-height line, and three rules of the redrawn floorplan. Each miss
-stands in `signoff/pending`.
+capture mode and the pin budgets in the constraints; the DDR outputs'
+budgets in shift and capture; equivalence, structure, crossings,
+gate-level simulation, scan shift, the four-state check, IR,
+electromigration and spare cells on `full-7bb1df1`'s renamed copy; the
+hand-off views, pinout and integration notes on `full-05c033f`. Open:
+core-clock setup (the spine's detours), hold in func and capture,
+recovery, the DDR output hold, `scan_en` into the falling-edge flops in
+capture, clock slew and port skew, slew and capacitance, the routed
+layout's three supply shorts, Metal2 fill and antennas, a `make signoff`
+of the current flow from a clean checkout, decap spread, the full-height
+line, and three rules of the redrawn floorplan. Each miss stands in
+`signoff/pending`.
 
 ## Using the repository
 
@@ -83,9 +80,9 @@ then the floorplan and scan check and early sign-off on that database.
 `make signoff` rebuilds every stage from a clean checkout to the sealed
 GDS, runs the sign-off command in full with the scan shift, four-state and
 memory BIST simulations and the hand-off views beside it, and then the
-checklist figures. At the current commit its build `full-7bb1df1` reached
-detailed routing, and the ECO, GDS and sign-off did not run on it yet. The
-run writes its
+checklist figures. Its scripts at d546697 took `full-7bb1df1` from the
+routed database through the ECO, the GDS and sign-off; a clean-checkout run
+of the current commit has not been made. The run writes its
 figures to `runs/signoff.csv` (`--record`), which sign-off's record check
 compares later runs with. It takes about two hours to the GDS on 8
 threads and about one and a half for sign-off, so it runs outside CI.
