@@ -108,6 +108,13 @@ log_step "setup repair"
 # generated-clock latency, against about 1 ns at sign-off, and a delay cell
 # on a pad's input would not mend a skew between tree leaves.
 set_false_path -hold -to [all_outputs]
+# Removal checks are left out of hold repair too. With the trees no longer
+# held, hold repair put six delay cells into the core reset tree of
+# full-7bb1df1 (hold49716 to hold49720, 0.85 to 1.42 ns each), which took
+# recovery into engine 2 from +1.38 ns before the ECO to -2.97 ns at
+# sign-off, where removal passed with margin.
+set reset_pins [get_pins -hierarchical */RESET_B]
+set_false_path -hold -to $reset_pins
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -repair_tns 100
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -repair_tns 100
@@ -138,6 +145,7 @@ load_mode constraints/capture.sdc
 set_false_path -hold -from [all_inputs]
 set_false_path -hold -to [all_outputs]
 set_false_path -hold -to [get_pins -hierarchical */SCD]
+set_false_path -hold -to $reset_pins
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -repair_tns 100
 log_step "capture hold repair"
 load_mode constraints/func.sdc

@@ -329,12 +329,24 @@ is the run's own. These figures are therefore of a repaired copy, not of
        router's Metal5 shorts touch
    * - antennas
      - 259 nets over the ratio (repair stopped)
-   * - scan shift, four-state check
-     - pass: 53,928 bits through 8 chains; 8 outputs known in all samples
+   * - scan shift, four-state check, memory BIST
+     - pass: 53,928 bits through 8 chains; 8 outputs known in all
+       samples; BIST from mid-frame done and pass, and the copy with
+       ``rb_mem`` 0's ``A_BIST_DIN[0]`` tied low done with fail (5,155
+       cycles)
    * - checklist
      - utilization 51.79%, decap 7.26% with worst tile 0.48 of the mean
        (0.5 wanted), spare distance 125.3 um, EM 0.861 of the limit, drop
        at 1.25 times 0.93% (VDD) and 0.87% (VSS)
+
+The recovery miss comes from the ECO: with the trees no longer held
+during its repairs, hold repair put six delay cells (``hold49716`` to
+``hold49720``, 0.85 to 1.42 ns each at sign-off) into the core reset tree
+for removal checks, which sign-off passes with margin. The ECO now leaves
+the flops' reset pins out of hold repair. Run up to its repairs on the
+same routed database, the ECO's own recovery report went from +0.62 ns
+(worst, ``lb_wdata[8]`` of engine 2) to +1.37 ns, with no delay cell in a
+reset tree.
 
 The own antenna repair (``flow/antenna.tcl``) was tried on the ECO's
 database in a session of its own: one round put 287 diodes on 287 pins of
@@ -345,8 +357,6 @@ Not run
 -------
 
 
-The hand-off views were not built on this run. The memory BIST
-simulation on the renamed netlist is listed in runs/README.rst with its
-result. No figure of this run is of a passing sign-off. The detours and
+The hand-off views were not built on this run. No figure of this run is of a passing sign-off. The detours and
 the clock skew of engine 1's demultiplexer were not traced beyond the
 worst path.

@@ -33,7 +33,7 @@ and a record of each run. Timing is sign-off's, on extracted parasitics with
 | Flow against sign-off | flow's estimate within about 0.2 ns | global-route estimate -5.13 ns against sign-off's -5.17 ns on the same layout (-3.55 ns with the platform's wire model) | `correlation` on `full-05c033f` |
 | Host and panel clocks | 100 MHz, 50 MHz, budgets at the pins | setup met in func; DDR outputs miss hold against `panel_clk` by 0.93 ns (slow) | `full-7bb1df1` (renamed copy) |
 | Hold, every mode and corner | no miss | not met: func -0.26 ns (slow), -0.34 (typical), -0.51 (fast) between registers on a few endpoints of engine 1; shift -0.03 ns (fast); capture -3.65 ns from `host_data` into the link capture flops | `full-7bb1df1` (renamed copy) |
-| Recovery | no miss | not met: -2.97 ns after the ECO, core reset release into engine 2 | `full-7bb1df1` (renamed copy) |
+| Recovery | no miss | not met: -2.97 ns after the ECO, core reset release into engine 2, through six delay cells that the ECO's hold repair put into the reset tree; the ECO now leaves reset pins out of hold repair (+1.37 ns in its own report on the same database) | `full-7bb1df1` (renamed copy) |
 | Reset, test and status pins | 20 ns in every mode | `scan_en` into the 690 falling-edge flops -6.89 ns in capture; DDR outputs now meet their budget in shift and capture (R15) | `full-7bb1df1` (renamed copy) |
 | Size | about 90,000 cells; sign-off bar 135,000 | 89,195 logic cells by sign-off's count (89,187 without buffers and ties at synthesis) | `full-7bb1df1` |
 | Decode rate | 179.8 Mpixel/s at the panel pins | 179.86 Mpixel/s | testbench run `workload`, e241669 |
@@ -43,7 +43,7 @@ and a record of each run. Timing is sign-off's, on extracted parasitics with
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | e241669 |
 | Equivalence | final netlist equal to synthesis and RTL | pass; structure and crossings pass | `full-7bb1df1` (renamed copy) |
 | Scan | 8 chains balanced to one flop, shifted on the final netlist | all ones, zeros and alternating bits pass (53,928 bits) | `full-7bb1df1` (renamed copy) |
-| Memory BIST on the final netlist | done and pass, fail with a stuck bit | BIST PASS from mid-frame; fail shown on the stuck copy | `bist-final` on `full-05c033f` |
+| Memory BIST on the final netlist | done and pass, fail with a stuck bit | BIST PASS from mid-frame; fail shown on the stuck copy | `full-7bb1df1` (renamed copy) |
 | Four-state reset | no control output unknown after reset | pass on RTL and final netlist | `full-7bb1df1` (renamed copy) |
 | Static IR drop | 2% at 1.25 times the workload | 0.93% (VDD) and 0.87% (VSS) at 1.25 times (271.6 mW at the workload) | `full-7bb1df1` (renamed copy) |
 | Electromigration | straps and pad connections under the DC limit at 1.25 times | 0.861 of the limit on the Metal1 core grid | `full-7bb1df1` (renamed copy) |
@@ -57,7 +57,7 @@ and a record of each run. Timing is sign-off's, on extracted parasitics with
 Closed: the specification, interface, model, RTL and testbench; the
 capture mode and the pin budgets in the constraints; the DDR outputs'
 budgets in shift and capture; equivalence, structure, crossings,
-gate-level simulation, scan shift, the four-state check, IR,
+gate-level simulation, scan shift, the four-state check, memory BIST, IR,
 electromigration and spare cells on `full-7bb1df1`'s renamed copy; the
 hand-off views, pinout and integration notes on `full-05c033f`. Open:
 core-clock setup (the spine's detours), hold in func and capture,
