@@ -229,12 +229,16 @@ row_tiles = [(4.0, 4.0, 5.0, 5.0, "grid"), (4.6, 2.0, 5.2, 2.6, "grid")] + metal
 # tiles above the first full pass read Metal2 at 32.4% of the die (35% is the
 # kit's global minimum) and both layers at 23.8 to 24.9% in four windows of
 # 800 um (25% minimum). Their tiles are denser: 4 um on a 4.8 um pitch (69%,
-# under the kit's 75% in a window), 2 um on 2.5 and 1 um on 1.45, all at
-# least 0.45 um apart (each size 0.45 um from the larger ones), and they keep 0.45 um from drawn metal (0.42 um in the
+# under the kit's 75% in a window), 2 um on 2.42 and 1 um on 1.42 (see
+# below; each size 0.45 um from the larger ones), and they keep 0.45 um from drawn metal (0.42 um in the
 # kit's rules). With 2 um on 2.6 and 1 um on 1.6 the corrected flow's layout
 # still read 23.9% and 24.9% of Metal2 and 25.0% of Metal3 in windows over
-# the SRAMs of the west column.
-dense_tiles = [(4.0, 4.0, 4.8, 4.8, "grid"), (2.0, 2.0, 2.5, 2.5, "grid"), (1.0, 1.0, 1.45, 1.45, "grid")]
+# the SRAMs of the west column. On the redrawn floorplan (full-7bb1df1)
+# Metal2 read 22.39 to 24.97% in five windows over the north engines, where
+# routing leaves small gaps, so the 2 and 1 um tiles stand on 2.42 and
+# 1.42 um, the kit's 0.42 um apart. On the same GDS that raised each window
+# by 0.16 to 0.2 points and passed one; the worst still reads 22.55%.
+dense_tiles = [(4.0, 4.0, 4.8, 4.8, "grid"), (2.0, 2.0, 2.42, 2.42, "grid"), (1.0, 1.0, 1.42, 1.42, "grid")]
 for name, layer in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
     keep_out = (hard_outlines(layer).sized(um(0.5)) + pads.sized(um(3.0)) + transistors.sized(um(1.0))
                 + no_metal_fill + shapes(layer, 23) + shapes(layer, 24))

@@ -348,6 +348,15 @@ same routed database, the ECO's own recovery report went from +0.62 ns
 (worst, ``lb_wdata[8]`` of engine 2) to +1.37 ns, with no delay cell in a
 reset tree.
 
+Metal2 fill: the five failing windows of 800 um over the north engines
+read 22.39 to 24.97% (25% wanted). With the 2 and 1 um fill tiles of
+Metal2 and Metal3 at the kit's 0.42 um spacing, ``flow/fill.py`` was run
+again on the run's sealed GDS and sign-off's DRC on the result (``--only
+drc``, its own ``--out``): each window rose by 0.16 to 0.2 points, one
+passed, and four still miss, the worst at 22.55% over x 800 to 1,600 um.
+Fill alone cannot close them; the router puts little Metal2 there (its
+global-route capacity on Metal2 is cut by 65%).
+
 The own antenna repair (``flow/antenna.tcl``) was tried on the ECO's
 database in a session of its own: one round put 287 diodes on 287 pins of
 259 nets, routed them again in 21.5 minutes, and left 17 nets over the

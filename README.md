@@ -49,8 +49,8 @@ and a record of each run. Timing is sign-off's, on extracted parasitics with
 | Electromigration | straps and pad connections under the DC limit at 1.25 times | 0.861 of the limit on the Metal1 core grid | `full-7bb1df1` (renamed copy) |
 | Decap | at least 6% of cell area, spread evenly | 7.26%, worst 150 um tile 0.48 of the mean (0.5 wanted) | `full-7bb1df1` |
 | Spare cells | a group within 150 um of every logic cell | worst 125.3 um | `full-7bb1df1` |
-| Antennas, grid, placement, power | sign-off checks | grid, placement and power pass; 259 nets over the antenna ratio (repair stopped; the flow's own repair took them to 17 in a trial round) | `full-7bb1df1` |
-| DRC, LVS | clean, no waiver | not met: Metal2 fill under 25% in 5 windows; 3 supply shorts left by the ECO's router, one also an LVS short (the kit's extra decks left out, as at a release) | `full-7bb1df1` |
+| Antennas, grid, placement, power | sign-off checks | grid and placement pass, power passes on the renamed copy; 259 nets over the antenna ratio (repair stopped; the flow's own repair took them to 17 in a trial round) | `full-7bb1df1` |
+| DRC, LVS | clean, no waiver | not met: Metal2 fill under 25% in 5 windows over the north engines (22.4% worst; denser fill tiles pass one, worst 22.55%); 3 supply shorts left by the ECO's router, one also an LVS short (the kit's extra decks left out, as at a release) | `full-7bb1df1` |
 | Floorplan redraw | the revised floorplan rules | drawn and built: every SRAM against a band or another SRAM with its pin edge to its own slice; the floorplan check misses three rules (units leave their regions in timing-driven placement, 1,849 slice 0 cells behind `rb_mem` 0, SRAM interface flops up to 775 um from their pins), each listed in `signoff/pending`; global route leaves 43 tracks of overflow at the spine of macros; trials with a lower spine, kept strips, routing channels and fenced placement (floorplan-4 to floorplan-6) were not adopted | `full-7bb1df1`, CI flow, `floorplan-4` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all written and read back on `full-05c033f`; not built on `full-7bb1df1` | `make handoff` on `full-05c033f` |
 
