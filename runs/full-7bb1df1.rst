@@ -362,6 +362,32 @@ database in a session of its own: one round put 287 diodes on 287 pins of
 259 nets, routed them again in 21.5 minutes, and left 17 nets over the
 ratio and one router violation.
 
+Route stage with the own antenna repair (build full-d546697)
+--------------------------------------------------------------
+
+The stages from the scan stage on ran again at d546697 from this run's
+placement (placement scripts unchanged since 40d5c46), on 8 threads, to
+test the net names and the antenna repair in the route stage. The clock
+trees gave the same -0.47 ns (TNS -56 ns) and the same 1,684 and 1,295 hold
+buffers; global route left 31 tracks of overflow and read -11.51 ns
+between registers (-7.90 ns in the first run: the spine's detours vary
+between runs of the router). Detailed routing ended at 1 violation after
+48 minutes, and the antenna rounds went:
+
+.. code-block:: text
+
+   Antenna round 1: 203 nets over the ratio
+   Antenna diodes placed: 220 on 220 pins of 203 nets
+   -- antenna round 1 done at 4157 s
+   Antenna round 2: 14 nets over the ratio
+   Antenna diodes placed: 15 on 15 pins of 14 nets
+   -- antenna round 2 done at 5326 s
+   Antenna round 3: 2 nets over the ratio
+
+Each round's detailed routing took about 20 minutes. The third round's
+routing, the ECO and the later stages did not run before the session's
+end.
+
 Not run
 -------
 
