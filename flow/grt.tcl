@@ -9,8 +9,9 @@ load_stage $build/place.odb
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Metal4 and Metal5 keep all their tracks, as in route preparation.
+set_global_routing_layer_adjustment Metal4 0.0
+set_global_routing_layer_adjustment Metal5 0.0
 
 file delete $build/grt_congestion.rpt
 tee -variable route_log {

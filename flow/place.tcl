@@ -44,14 +44,30 @@ puts "Restored [llength $keepouts] keep-outs"
 # name, and the region boxes stay on the block for the floorplan check. The
 # names are written again here, since scan replacement made new flops,
 # which kept their groups but lost the floorplan's names.
+#
+# The rate buffers and the SRAM interface strips stay where the regions put
+# them through the timing-driven rounds below, held fixed, and are freed for
+# repair and legalization after. Freed with the rest, 525 of rate buffer 0's
+# 542 cells and 181 of its 216 interface cells went to the far side of
+# rb_mem 0 from its pins, towards pkt_demux, in full-e07484a, so the SRAM's
+# address, data in and data out crossed the spine rather than the rate
+# buffer's 68-bit write port. Kept as regions instead, the strips made the
+# placer diverge at its first step (GPL-0304) in a trial.
+set held {}
 foreach group [$block getGroups] {
+  set hold [regexp {^(rate_buffer|sram)_} [$group getName]]
   foreach inst [$group getInsts] {
     if {[odb::dbStringProperty_find $inst region] eq "NULL"} {
       odb::dbStringProperty_create $inst region [$group getName]
     }
+    if {$hold} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
   }
   odb::dbGroup_destroy $group
 }
+puts "Cells held through the timing-driven rounds: [llength $held]"
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
@@ -82,9 +98,45 @@ set_false_path -through $resets
 # over 75% before the trees and 623 after them, and legalizing the hold
 # buffers moved logic up to 287 um, which took the worst register path from
 # -1.26 to -5.35 ns at the clock-tree stage.
+#
+# Two parts of the south-west quadrant that no region owns are blocked while
+# the rounds run: the strip between pkt_demux and lb_mem 2's strip, below
+# rb_mem 0, and the corner below mbist. The rounds spread each engine from
+# its region, and with the rate buffers held, 3,645 of engine 0's cells (its
+# substream demultiplexer among them) stood south of the spine, most of them
+# in and around those spaces, away from their rate buffer and the rest of
+# the engine (trial place-held in the record grt-e07484a): on the clock-tree
+# database 514 nets crossed the spine away from its gap and bands, and
+# clk_core read -6.82 ns at global route. With the spaces blocked, 1,544
+# stayed south, 345 nets crossed away from the gap and bands, and clk_core
+# read -1.25 ns (trial place-voids). Repair, the scan and clock-tree stages
+# and decap may use the spaces after.
+set region_box {}
+foreach name {slice_engine_2 pkt_demux mbist sram_lb_2} {
+  dict set region_box $name [odb::dbStringProperty_find $block "region $name"]
+  dict set region_box $name [[dict get $region_box $name] getValue]
+}
+lassign [dict get $region_box slice_engine_2] e2x0 e2y0 e2x1 e2y1
+lassign [dict get $region_box pkt_demux] dx0 dy0 dx1 dy1
+lassign [dict get $region_box mbist] mx0 my0 mx1 my1
+lassign [dict get $region_box sram_lb_2] lx0 ly0 lx1 ly1
+set dbu [$block getDbUnitsPerMicron]
+set voids {}
+foreach box [list [list $dx1 $e2y1 $lx0 $dy1] [list $mx0 $e2y0 $mx1 $my0]] {
+  lassign $box x0 y0 x1 y1
+  lappend voids [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  puts [format "Void held free in the timing-driven rounds: (%.1f, %.1f) to (%.1f, %.1f)" $x0 $y0 $x1 $y1]
+}
 global_placement -skip_initial_place -timing_driven -density 0.70 -pad_left 1 -pad_right 1
+foreach void $voids {
+  odb::dbBlockage_destroy $void
+}
 unset_path_exceptions -through $resets
 unset_dont_touch $resets
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 log_step "timing-driven global placement"
 
 # repair slew, capacitance, fanout and setup

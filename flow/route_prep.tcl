@@ -330,12 +330,20 @@ log_step "decap"
 
 # Global route
 # Crowding Metal2 slows detailed routing, so it keeps more of its capacity
-# free than the layers above.
+# free than the layers above. Metal4 and Metal5 keep all of theirs. Nets
+# cross the spine vertically over an SRAM only in Metal4, between the
+# macro's own Metal4 straps (a 3.3 um gap every 11.2 um), so only a few
+# tracks of a 7.2 um routing tile are free there, and the adjustment takes
+# its share of those too. With 0.15 on Metal4 and Metal5 the placement of
+# full-e07484a left 4,193 tracks of overflow, 3,493 of the 3,824 congested
+# tiles with no capacity at all (nets driven over the SRAMs and through the
+# pad ring); with 0 on both the same placement left none (trial
+# grt-e07484a-m45).
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal4 0.0
+set_global_routing_layer_adjustment Metal5 0.0
 
 # Accept a small overflow
 # Every net that crosses the spine of macros goes through the gap between
