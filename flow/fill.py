@@ -132,7 +132,7 @@ def hard_outlines(layer):
 # before each size, and clear_spacing takes out a tile of each pair still
 # too close. A lattice common to the die cost 10% of the Metal2 tiles and a
 # quarter of TopMetal2's.
-def fill(cell, region, tiles, space):
+def fill(cell, region, tiles, space, keep_unfilled=False):
     for width, height, pitch_x, pitch_y, pattern in tiles:
         if region.is_empty():
             break
@@ -145,10 +145,49 @@ def fill(cell, region, tiles, space):
         tile = tile_cells[(cell, width, height)]
         container = layout.cell(cell)
         margin = db.Vector(um(max(space, (pitch_x - width) / 2)), um(max(space, (pitch_y - height) / 2)))
-        container.fill_region(region, tile, box, row_step, column_step, None, remaining, margin, None)
+        unfilled = db.Region()
+        container.fill_region(region, tile, box, row_step, column_step, None, remaining, margin, unfilled)
         count = sum(instance.size() for instance in container.each_inst() if instance.cell_index == tile)
         log(f"  {cell}: {count} tiles of {width:g} x {height:g} um")
+        if keep_unfilled:
+            remaining += unfilled
         region = remaining.merged()
+    return region
+
+
+# Fill a remainder with pieces of its own shape
+# The remainder, at least the spacing from drawn metal and from the tiles,
+# with the areas too small for any tile, is cut by a lattice of lanes into
+# cells of at most size x size um, and each piece is opened by half the
+# kit's minimum filler width, which drops what is narrower than that width.
+# A piece that still has a width, space or notch under the kit's values, or
+# stands closer than the space to a tile, is left out. The lattice is common
+# to the die, so pieces of two cells keep the lane between them.
+def fill_pieces(cell, layer, region, size, lane, width, space):
+    if region.is_empty():
+        return
+    box = region.bbox()
+    pitch = um(size + lane)
+    lanes = db.Region()
+    start_x = box.left // pitch * pitch
+    start_y = box.bottom // pitch * pitch
+    for x in range(start_x, box.right + pitch, pitch):
+        lanes.insert(db.Box(x - um(lane), box.bottom - pitch, x, box.top + pitch))
+    for y in range(start_y, box.top + pitch, pitch):
+        lanes.insert(db.Box(box.left - pitch, y - um(lane), box.right + pitch, y))
+    cells = region - lanes
+    pieces = (cells.sized(-um(width / 2)).sized(um(width / 2)) & cells).merged()
+    container = layout.cell(cell)
+    tiles = db.Region(container.begin_shapes_rec(layout.layer(layer, 22)))
+    markers = db.Region()
+    for check in (pieces.width_check(um(width)), pieces.space_check(um(space)), pieces.notch_check(um(space)),
+                  pieces.separation_check(tiles, um(space))):
+        markers += check.polygons(1)
+    bad = pieces.interacting(markers)
+    pieces -= bad
+    container.shapes(layout.layer(layer, 22)).insert(pieces)
+    log(f"  {cell}: {pieces.count()} pieces of up to {size:g} x {size:g} um, "
+        f"{pieces.area() * layout.dbu ** 2 / 1e6:.3f} mm2, {bad.count()} left out")
 
 
 # Take out one tile of each pair of fill shapes closer than the kit's fill
@@ -228,17 +267,17 @@ row_tiles = [(4.0, 4.0, 5.0, 5.0, "grid"), (4.6, 2.0, 5.2, 2.6, "grid")] + metal
 # Metal2 and Metal3 carry less routing over the open areas, and with the
 # tiles above the first full pass read Metal2 at 32.4% of the die (35% is the
 # kit's global minimum) and both layers at 23.8 to 24.9% in four windows of
-# 800 um (25% minimum). Their tiles are denser: 4 um on a 4.8 um pitch (69%,
-# under the kit's 75% in a window), 2 um on 2.42 and 1 um on 1.42 (see
-# below; each size 0.45 um from the larger ones), and they keep 0.45 um from drawn metal (0.42 um in the
-# kit's rules). With 2 um on 2.6 and 1 um on 1.6 the corrected flow's layout
-# still read 23.9% and 24.9% of Metal2 and 25.0% of Metal3 in windows over
-# the SRAMs of the west column. On the redrawn floorplan (full-7bb1df1)
-# Metal2 read 22.39 to 24.97% in five windows over the north engines, where
-# routing leaves small gaps, so the 2 and 1 um tiles stand on 2.42 and
-# 1.42 um, the kit's 0.42 um apart. On the same GDS that raised each window
-# by 0.16 to 0.2 points and passed one; the worst still reads 22.55%.
-dense_tiles = [(4.0, 4.0, 4.8, 4.8, "grid"), (2.0, 2.0, 2.42, 2.42, "grid"), (1.0, 1.0, 1.42, 1.42, "grid")]
+# 800 um (25% minimum). They take 4 um tiles on a 4.8 um pitch (69%, under
+# the kit's 75% in a window), 0.45 um from drawn metal (0.42 um in the kit's
+# rules), and then pieces of the remainder's own shape (fill_pieces). With
+# 2 um and 1 um tiles after the 4 um ones instead, Metal2 read 22.55 to
+# 24.97% in four windows over the north engines of full-d546697, where the
+# routes leave gaps too narrow or too short for a tile on its lattice, and
+# each size filled only the parts of the polygons in which the larger size
+# had found room. On the same sealed GDS the pieces read 35.60% in the worst
+# Metal2 window and 33.80% in the worst Metal3 one, 44.1% and 53.2% of the
+# die (60% at most).
+dense_tiles = [(4.0, 4.0, 4.8, 4.8, "grid")]
 for name, layer in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
     keep_out = (hard_outlines(layer).sized(um(0.5)) + pads.sized(um(3.0)) + transistors.sized(um(1.0))
                 + no_metal_fill + shapes(layer, 23) + shapes(layer, 24))
@@ -247,7 +286,9 @@ for name, layer in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50
     add_container(f"FILL_{name.upper()}")
     for width, height, *rest in tiles:
         make_tile(f"FILL_{name.upper()}", width, height, [((layer, 22), (0.0, 0.0, width, height))])
-    fill(f"FILL_{name.upper()}", area, tiles, 0.45 if layer in (10, 30) else 0.6)
+    remainder = fill(f"FILL_{name.upper()}", area, tiles, 0.45 if layer in (10, 30) else 0.6, layer in (10, 30))
+    if layer in (10, 30):
+        fill_pieces(f"FILL_{name.upper()}", layer, remainder, 4.5, 0.45, 1.0, 0.42)
     clear_spacing(f"FILL_{name.upper()}", layer, 0.42)
 
 # fill TopMetal1 and TopMetal2
