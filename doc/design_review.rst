@@ -14,8 +14,8 @@ is part of the *Specification* and, where it shows at the pins, of the
 *Interface* document. The last column names the testbench run, unit bench,
 flow run or sign-off check that covers the case. The chip testbench runs
 are ``workload``, ``resets``, ``restarts``, ``bist``, ``malformed``,
-``commit``, ``underflow`` and ``skew``. F6, R13, F11, F12 and F14 are
-open; F15 is fixed in the flow and waits for a build. F16 to F18 were
+``commit``, ``underflow`` and ``skew``. F6, R13, F11 and F12 are
+open, and F14 is fixed at global route; F15 is fixed in the flow and waits for a build. F16 to F18 were
 found in the sign-off of ``full-7bb1df1`` and are fixed in the RTL or the
 flow, and they too wait for a full build. F19 follows F14 and is open,
 and F20 was found in ``full-d546697``.
@@ -404,18 +404,24 @@ and F20 was found in ``full-d546697``.
        overflow after 50 rounds there, and 438 with the gap's adjustment
        lowered.
      - serious
-     - Open. Global route passes up to 100 tracks of overflow to detailed
-       routing. Counted by unit, the crossing nets are mostly those of
-       units that the free timing-driven placement moved across the
-       spine: 2,278 cells of engine 0 and 526 of rate buffer 0's 544
-       behind rb_mem 0. Trials floorplan-4 to floorplan-6 lowered the
-       spine, kept the rate buffers' strips, cleared the bands beside the
-       spine's ends and kept every region; each moved the overflow or the
-       loss elsewhere (255 tracks in the bands, engine 1 under the spine
-       at -6.29 ns, or -4.67 ns without timing weights), and none is
-       adopted.
+     - Fixed at global route by three changes. Counted by unit, the
+       crossing nets were mostly those of units that the free
+       timing-driven placement moved across the spine: 2,278 cells of
+       engine 0 and 526 of rate buffer 0's 544 behind rb_mem 0. Trials
+       floorplan-4 to floorplan-6 lowered the spine, kept the rate
+       buffers' strips, cleared the bands beside the spine's ends and kept
+       every region; each moved the overflow or the loss elsewhere, and
+       none is adopted. In ``full-e07484a`` the overflow reached 4,193
+       tracks. Now the rate buffers and the SRAM interface strips are held
+       where their regions put them through the timing-driven rounds, two
+       unowned spaces of the south-west quadrant are blocked while the
+       rounds run, and global route gives Metal4 (the one layer that
+       crosses an SRAM, between its straps) and Metal5 all their tracks.
+       On ``full-e07484a``'s floorplan the nets crossing away from the gap
+       and bands went from 584 to 345, the overflow to none and clk_core
+       at global route to -1.25 ns (-5.60 ns with the layer values alone).
      - Global route and detailed routing of ``full-7bb1df1``; trials
-       ``floorplan-4`` to ``floorplan-6``.
+       ``floorplan-4`` to ``floorplan-6``; record ``grt-e07484a``.
    * - F15
      - The scan stage named each reset and scan enable tree net after its
        buffer, and the clock-tree stage each split net after its buffer.
@@ -521,3 +527,20 @@ and F20 was found in ``full-d546697``.
        changed nets routed again, is the next step.
      - The ECO's report after its routes against sign-off of
        ``full-d546697``.
+   * - F21
+     - The ECO's output delay chains (F18) read each output's hold at the
+       slow corner, but the repairs before them leave the outputs out of
+       hold with a false path, so no output had a hold path and no chain
+       went in: the ECO of ``full-c47c7b5`` printed an empty list, and
+       skipped each port without a word. On the same routed database the
+       30 data bits of the three lanes read -0.27 to -0.80 ns and
+       ``host_credit`` -0.59 ns at the slow corner once the false path is
+       lifted.
+     - serious
+     - The ECO lifts the false path before the choice, and stops on an
+       output without a hold path unless its data mux has both inputs tied
+       off (the ten bits of the lane that three slices leave unused). Shown
+       on ``full-c47c7b5``'s routed database: 31 ports read, and with the
+       tie test made to fail, the stage stops at ``panel_data[39]``. No
+       build has the chains yet.
+     - Sign-off's output hold in ``func``; the ECO's list of chains.

@@ -168,6 +168,12 @@ report_checks -path_delay max -corner slow -path_group asynchronous -group_path_
 # corner's hold is read here: with both corners loaded the fast one takes
 # the slow latency of the forwarded clocks, and setup reads about 4 ns low
 # for the same reason.
+# The repairs above leave the outputs out of hold with a false path, which
+# hid every output's hold path from this choice in full-c47c7b5, so that no
+# chain went in; it is lifted here. The bits of the lanes held constant at
+# the chip's slice count, whose data mux has both inputs tied off, have no
+# path and need no chain; any other output without one stops the stage.
+unset_path_exceptions -hold -to [all_outputs]
 set short sg13g2_dlygate4sd1_1
 set middle sg13g2_dlygate4sd2_1
 set long sg13g2_dlygate4sd3_1
@@ -175,7 +181,24 @@ set output_delays {}
 foreach port [get_ports {panel_data[*] host_credit}] {
   set name [get_full_name $port]
   set paths [find_timing_paths -path_delay min -corner slow -to $port]
-  if {![llength $paths]} continue
+  set pin_name [string map {[ _ ] {}} $name]
+  if {![llength $paths]} {
+    set driver [[[[$block findInst u_pad_$pin_name] findITerm c2p] getNet] getFirstOutput]
+    set tied 0
+    if {$driver ne "NULL" && [string match sg13g2_mux2* [[[$driver getInst] getMaster] getName]]} {
+      set tied 1
+      foreach input {A0 A1} {
+        set source [[[[$driver getInst] findITerm $input] getNet] getFirstOutput]
+        if {$source eq "NULL" || ![string match sg13g2_tie* [[[$source getInst] getMaster] getName]]} {
+          set tied 0
+        }
+      }
+    }
+    if {!$tied} {
+      error "no hold path to $name, whose data mux is not tied off"
+    }
+    continue
+  }
   set slack [get_property [lindex $paths 0] slack]
   if {$name eq "host_credit"} {
     set masters [expr {$slack < 0.5 ? $long : {}}]
@@ -188,7 +211,6 @@ foreach port [get_ports {panel_data[*] host_credit}] {
   } else {
     set masters [list $long $long $long $short]
   }
-  set pin_name [string map {[ _ ] {}} $name]
   set sink [[$block findInst u_pad_$pin_name] findITerm c2p]
   lassign [[[[$sink getNet] getFirstOutput] getInst] getLocation] x y
   insert_delays $sink $masters output_delay_$pin_name $x $y
