@@ -51,5 +51,15 @@ Run on ``full-d546697``'s sealed GDS, 2 threads, with a density scan of
      - 53.22% (49.01% before)
 
 The scan is the project's own measure (drawn and filler shapes merged per
-window); the sign-off DRC of a build with this fill is the check. Not run
-on this trial: the sign-off DRC itself.
+window); the sign-off DRC is the check. ``signoff run --only drc`` on
+``full-d546697``'s final database with this GDS (1 job, 5,635 s) found no
+rule violation; its one failed item was the pending row of M2Fil.h, which
+nothing failed under any more, and the row is removed:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 5635 s
+           fail pending/rule/M2Fil.h: nothing fails under the pending row hydrangea:drc:rule/M2Fil.h: remove the row
+
+The density deck alone reported no window and the die figures Metal2
+44.14%, Metal3 53.22%, Metal4 47.72% and Metal5 50.26% (35% to 60%).

@@ -54,7 +54,7 @@ and a record of each run. Timing is sign-off's, on extracted parasitics with
 | Spare cells | a group within 150 um of every logic cell | worst 125.3 um, 196 of 196 groups complete | `full-d546697` |
 | Antennas, grid, placement, power | sign-off checks | grid, placement and power pass; 6 nets over the antenna ratio after the ECO's three repair rounds (259 in `full-7bb1df1`) | `full-d546697` |
 | DRC, LVS | clean, no waiver | LVS clean and no router violation; Metal2 fill under 25% in 4 windows over the north engines (22.55% worst in `full-7bb1df1`) (the kit's extra decks left out, as at a release) | `full-d546697` |
-| Floorplan redraw | the revised floorplan rules | drawn and built: every SRAM against a band or another SRAM with its pin edge to its own slice; the floorplan check misses three rules (units leave their regions in timing-driven placement, 1,849 slice 0 cells behind `rb_mem` 0, SRAM interface flops up to 775 um from their pins), each listed in `signoff/pending`; global route leaves 31 to 43 tracks of overflow at the spine of macros in the builds that routed, and the first build of the current commit stopped at 4,193 (`grt-e07484a`); trials with a lower spine, kept strips, routing channels and fenced placement (floorplan-4 to floorplan-6) were not adopted | `full-7bb1df1`, CI flow, `floorplan-4` |
+| Floorplan redraw | the revised floorplan rules | drawn and built: every SRAM against a band or another SRAM with its pin edge to its own slice; the rate buffers and SRAM interface strips are held at their pin edges through timing-driven placement, two unowned spaces of the south-west quadrant are blocked while it runs, and Metal4 and Metal5 keep all their global-route tracks, which took the first build of the current RTL from 4,193 tracks of overflow to none and clk_core at global route to -1.25 ns (F14, `grt-e07484a`); the floorplan check still misses three rules (engine cells behind `rb_mem` 0, `mbist` outside its strip, SRAM interface flops up to 296 um from their pins on the CI placement), each listed in `signoff/pending` | `full-c47c7b5`, CI flow, `grt-e07484a` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all written and read back in `make signoff` | `full-d546697` |
 
 Closed: the specification, interface, model, RTL and testbench; the
