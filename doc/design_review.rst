@@ -544,3 +544,17 @@ and F20 was found in ``full-d546697``.
        tie test made to fail, the stage stops at ``panel_data[39]``. No
        build has the chains yet.
      - Sign-off's output hold in ``func``; the ECO's list of chains.
+   * - F22
+     - The scan stage orders each chain's run by place and only keeps a
+       synchronizer's first stage off a run's end, so a chain can pass
+       from a first stage to any flop. In shift, the one mode that leaves
+       ``bist_start`` free, the BIST request synchronizer's first stage
+       then drives the scan input of an engine 2 register besides its
+       second stage, and sign-off's crossing check fails (in
+       ``full-c47c7b5`` first as an unlisted crossing, then, with the
+       synchronizer entry in ``signoff/hydrangea.toml``, as a first stage
+       with a second load).
+     - minor
+     - Open. The scan stage should stitch each first stage's second stage
+       right after it. Listed in ``signoff/pending``.
+     - Sign-off's crossing check in ``shift``.

@@ -90,6 +90,11 @@ from = ["rst_n", "u_core.u_clk_rst.lane_hold", "u_core.u_clk_rst.panel_hold", "u
 reason = "the reset pin, the restart holds and the core reset that starts the link reset, each released through the reset synchronizer of the domain it enters"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+reason = "the BIST request pin, which shift leaves free and bounds only by a maximum delay, enters through its own two-flop synchronizer u_bist_sync on the core clock (clk_scan in the test modes)"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_core.u_host_rx.u_word_fifo.storage", "u_core.u_host_rx.u_code_fifo.storage", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.u_async_fifo.storage"]
 reason = "FIFO words, read only at addresses that the synchronized write pointer has passed"
