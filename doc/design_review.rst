@@ -15,10 +15,11 @@ is part of the *Specification* and, where it shows at the pins, of the
 flow run or sign-off check that covers the case. The chip testbench runs
 are ``workload``, ``resets``, ``restarts``, ``bist``, ``malformed``,
 ``commit``, ``underflow`` and ``skew``. F6, R13, F11 and F12 are
-open, and F14 is fixed at global route; F15 is fixed in the flow and waits for a build. F16 to F18 were
-found in the sign-off of ``full-7bb1df1`` and are fixed in the RTL or the
-flow, and they too wait for a full build. F19 follows F14 and is open,
-and F20 was found in ``full-d546697``.
+open. F14 is fixed at global route, and F15 to F17 and F19's clock-gate
+buffers were built in ``full-c47c7b5``, whose sign-off no longer shows
+their misses. F18 waits for F21's fix to be built. F20 to F23 were found in
+``full-d546697`` and ``full-c47c7b5`` and are open, apart from F21, which
+is fixed in the flow.
 
 .. list-table::
    :header-rows: 1
@@ -473,7 +474,9 @@ and F20 was found in ``full-d546697``.
        On the clock-tree stage of ``full-d546697`` (trial ``cts-host-delay``)
        capture hold on the host inputs went from -0.51 to +2.66 ns (slow)
        and -0.32 to +1.06 ns (fast), one corner at a time on placement
-       estimates. No routed build has it yet.
+       estimates. In ``full-c47c7b5`` capture hold on the host inputs is
+       met at every corner, while func hold on 6 to 10 host capture flops
+       misses by 0.17 to 0.20 ns (open, in ``signoff/pending``).
      - Sign-off in ``capture`` and ``func`` at every corner.
    * - F18
      - Each DDR data bit changes with the edge that ``panel_clk`` leaves
@@ -490,7 +493,8 @@ and F20 was found in ``full-d546697``.
        sign-off does, and one on ``host_credit``. On ``full-7bb1df1``'s
        final database, one corner at a time, the chains predict fast hold
        of +0.11 ns or more and slow setup of +0.24 ns or more (trial
-       ``eco-output-delay``). No routed build has it yet.
+       ``eco-output-delay``). The ECO of ``full-c47c7b5`` put in no chain
+       (F21), so no routed build has it yet.
      - Sign-off's output budgets in ``func`` at every corner.
    * - F19
      - Clock nets that cross the spine are routed round it like the data
@@ -523,8 +527,12 @@ and F20 was found in ``full-d546697``.
        seen within its limit came out at 860 fF (600 allowed), the worst
        setup path at -4.73 ns.
      - serious
-     - Open. A second repair round on the new routes, with only the
-       changed nets routed again, is the next step.
+     - Open. In ``full-c47c7b5`` the ECO took clk_core from -1.56 ns on
+       the routed database to -2.28 ns after its routes. A second round on
+       those routes in the same session, with only the 165 changed nets
+       routed again, gave -1.33 ns and TNS -77 ns against -264 ns (trial
+       ``eco-second-round``, 4 routing violations and 2 antenna nets left);
+       it is not yet in the flow.
      - The ECO's report after its routes against sign-off of
        ``full-d546697``.
    * - F21
@@ -558,3 +566,17 @@ and F20 was found in ``full-d546697``.
      - Open. The scan stage should stitch each first stage's second stage
        right after it. Listed in ``signoff/pending``.
      - Sign-off's crossing check in ``shift``.
+   * - F23
+     - The core grid joins every Metal1 rail to each TopMetal1 strap with a
+       via stack through Metal2 to Metal5, also on the rails of the rows in
+       an SRAM's 30 um pin halo, where no cell stands. In ``full-c47c7b5``
+       a strap at x 1,382.5 to 1,387.5 um crosses the rail 1.1 um below
+       ``spr_mem`` 0's pin edge, under its ``addr_n[0]``, ``addr_n[1]`` and
+       ``wen_n`` pins, and the router left VDD shorted to ``addr_n[0]`` on
+       Metal3 there (four short markers after the route stage, three after
+       the ECO, one at sign-off).
+     - serious
+     - Open. The grid should leave out the stacks (or the rows) in the pin
+       halos, so that no supply metal stands between an SRAM pin and the
+       cells.
+     - Sign-off's routing check (shorts) of ``full-c47c7b5``.

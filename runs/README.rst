@@ -315,6 +315,30 @@ Runs before ``route-trial`` did not reach detailed routing.
      - not run
      - 2,390 / 3,230 um
      - not kept
+   * - ``place-held``
+     - e07484a (netlist of ``full-e07484a``)
+     - 3
+     - global route (rate buffers held)
+     - not counted
+     - -0.26 ns after the trees, -6.82 ns at global route (flow)
+     - -1,008 ns at global route
+     - not run
+     - 0
+     - not run
+     - 2,390 / 3,230 um
+     - not kept
+   * - ``full-c47c7b5``
+     - e07484a (netlist of ``full-e07484a``); placement to the final stage at 1704d51, GDS and sign-off at c47c7b5
+     - 3
+     - sealed GDS and ``make signoff`` (SIGNOFF FAIL: crossings, routing, lvs, slack, a stale antenna row; open clocks, electrical)
+     - 89,758 (sign-off's count)
+     - -0.53 ns after the trees, -1.25 ns at global route, -1.56 ns routed, -2.28 ns after the ECO (flow); sign-off -2.28 ns slow, -0.16 ns typical, met fast
+     - -61 ns after the trees, -148 ns at global route, -264 ns after the ECO (flow); sign-off -216 ns (slow, func setup)
+     - -0.17 / -0.20 ns slow / fast in func (host inputs); outputs -0.81 ns; capture -0.05 ns
+     - 0
+     - DRC clean, 1 short (LVS), no antenna
+     - 2,390 / 3,230 um
+     - 2.55 mm2 placed
 
 Up to ``place-990f8a6``, timing is OpenROAD's with ideal clocks. From
 ``route-trial`` on, WNS and TNS are sign-off's, with propagated clocks and
@@ -330,13 +354,15 @@ the ECO build ``eco-dc8e8ba``), then ``correlation.rst``,
 ``full-c15ae77.rst``, ``full-7bb1df1.rst`` (with ``floorplan-3a``) and
 ``floorplan-4.rst`` (with ``floorplan-5`` and ``floorplan-6``),
 ``full-d546697.rst``, ``ports-decap.rst`` (with ``cts-host-delay``,
-``eco-output-delay`` and ``decap-topup``), ``shift-heads.rst`` and
-``grt-e07484a.rst``, with
+``eco-output-delay`` and ``decap-topup``), ``shift-heads.rst``,
+``grt-e07484a.rst`` (with ``grt-e07484a-low``, ``grt-e07484a-m45``,
+``place-held`` and ``place-voids``), ``fill-pieces.rst`` and
+``full-c47c7b5.rst`` (with ``eco-second-round``), with
 the RTL records ``rtl-*.rst``, the bench records ``bench-*.rst`` and
 ``bist-final.rst``, and the flow records ``repair-05c033f.rst``,
 ``clocks-05c033f.rst`` and ``power-em-decap.rst``. From ``floorplan-2`` on,
 the flow's figures use the wire model of ``flow/parasitics.tcl``, which is
 fitted to sign-off's extraction. ``signoff.csv`` holds the figures that
-``make signoff`` recorded (``signoff run --record``) in ``full-d546697``;
+``make signoff`` recorded (``signoff run --record``) in ``full-c47c7b5``;
 sign-off's record check compares later runs with it.
 ``make picture`` draws ``doc/images/layout.png`` from the final GDS.
