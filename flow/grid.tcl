@@ -41,6 +41,44 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Remove the rail stacks from the SRAM halos
+# pdngen joins every Metal1 rail to each TopMetal1 strap with a stack through
+# Metal2 to Metal5, also on the rails of the rows in a halo, where no cell
+# stands. Such a stack 1.1 um below spr_mem 0's pin edge stood between the
+# pins and their registers, and the router shorted VDD to an address pin
+# beside it. The rails there keep the stacks outside the halo.
+set block [ord::get_db_block]
+set halo_boxes {}
+foreach blockage [$block getBlockages] {
+  set macro [$blockage getInstance]
+  if {$macro eq "NULL"} continue
+  set halo [$blockage getBBox]
+  set box [$macro getBBox]
+  lappend halo_boxes [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set removed_shapes 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] ni {Metal2 Metal3 Metal4 Metal5}} continue
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      foreach boxes $halo_boxes {
+        lassign $boxes hx0 hy0 hx1 hy1 mx0 my0 mx1 my1
+        set in_halo [expr {$x > $hx0 && $x < $hx1 && $y > $hy0 && $y < $hy1}]
+        set in_macro [expr {$x >= $mx0 && $x <= $mx1 && $y >= $my0 && $y <= $my1}]
+        if {$in_halo && !$in_macro} {
+          odb::dbSBox_destroy $sbox
+          incr removed_shapes
+          break
+        }
+      }
+    }
+  }
+}
+puts "Supply shapes removed from the SRAM halos: $removed_shapes"
+
 # check every supply
 foreach net {VDD VSS} {
   check_power_grid -net $net

@@ -408,6 +408,30 @@ foreach blockage [$block getBlockages] {
 }
 result halo_cells [expr {$inside == 0}] "$inside cells inside halos"
 
+# no supply via inside a halo, beside the macro
+# A rail stack there stands between an SRAM's pins and their registers.
+set halo_vias 0
+foreach blockage [$block getBlockages] {
+  set macro [$blockage getInstance]
+  if {$macro eq "NULL"} continue
+  set keep [$blockage getBBox]
+  set macro_box [$macro getBBox]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} continue
+        set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+        set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+        if {$x > [$keep xMin] && $x < [$keep xMax] && $y > [$keep yMin] && $y < [$keep yMax] &&
+            !($x >= [$macro_box xMin] && $x <= [$macro_box xMax] && $y >= [$macro_box yMin] && $y <= [$macro_box yMax])} {
+          incr halo_vias
+        }
+      }
+    }
+  }
+}
+result halo_vias [expr {$halo_vias == 0}] "$halo_vias supply vias inside halos, beside the macros"
+
 # Unit regions
 # The floorplan records each unit's region boxes on the block and the
 # region's name on each of its cells. Every unit and every SRAM has a
@@ -627,8 +651,8 @@ result scan_enable [expr {$enabled == $enables && $gated && $register_input eq $
 # Scan chains
 # Each chain runs from host_data[k] to u_scan_out_k through scan inputs,
 # lockup latches and the buffers that repair may add. Falling-edge flops
-# lead, a lockup latch stands at each change of clock tree, and no chain ends
-# on a synchronizer's first stage.
+# lead, a lockup latch stands at each change of clock tree, and a
+# synchronizer's first stage passes the chain to its own second stage alone.
 proc clock_tree {inst} {
   set net [[$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "GATE_N"}]] getNet]
   set inverted 0
@@ -723,6 +747,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
       set after_lockup 1
       set net [[$cell findITerm Q] getNet]
       continue
+    }
+    if {$last ne "" && [string match *stage1* [plain_name $last]] && \
+        [[$cell findITerm D] getNet] ne [[$last findITerm Q] getNet]} {
+      lappend chain_faults "chain $chain: the synchronizer stage [plain_name $last] feeds [plain_name $cell]"
     }
     lassign [clock_tree $cell] tree inverted
     if {$inverted} {
