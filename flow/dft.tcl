@@ -251,6 +251,97 @@ foreach segment {falling host core panel} {
   set offset [expr {($offset + $extra) % $chains}]
 }
 
+# Put each synchronizer's second stage right behind its first
+# A first stage whose scan output ran to another flop fed two flops in
+# shift, which sign-off's crossing check reads as a broken synchronizer (the
+# BIST request's first stage into an engine 2 register in full-c47c7b5).
+# The second stage moves behind its first stage. Where it leaves another
+# strip, that strip takes the free flop of the first stage's strip nearest
+# to the place it left, so chain lengths stay as they were.
+set strips [dict create]
+set strip_segment [dict create]
+set strip_of [dict create]
+dict for {chain runs} $chain_flops {
+  set run_index 0
+  foreach run $runs {
+    lassign $run segment flops
+    dict set strips "$chain $run_index" $flops
+    dict set strip_segment "$chain $run_index" $segment
+    foreach entry $flops {
+      dict set strip_of [lindex $entry 0] "$chain $run_index"
+    }
+    incr run_index
+  }
+}
+proc entry_index {flops inst} {
+  return [lsearch -exact -index 0 $flops $inst]
+}
+set paired [dict create]
+set pairs 0
+foreach first [dict keys $strip_of] {
+  if {![string match *stage1* [plain_name $first]]} continue
+  set second ""
+  set first_q [[$first findITerm Q] getNet]
+  if {$first_q eq "NULL"} {
+    error "[plain_name $first]: output not connected"
+  }
+  foreach iterm [$first_q getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      set second [$iterm getInst]
+    }
+  }
+  if {$second eq "" || ![dict exists $strip_of $second]} {
+    error "[plain_name $first]: no scan flop takes its output"
+  }
+  set first_key [dict get $strip_of $first]
+  set second_key [dict get $strip_of $second]
+  if {[dict get $strip_segment $first_key] ne [dict get $strip_segment $second_key]} {
+    error "[plain_name $first] and [plain_name $second] lie in different segments"
+  }
+  set second_flops [dict get $strips $second_key]
+  set second_index [entry_index $second_flops $second]
+  set second_entry [lindex $second_flops $second_index]
+  dict set strips $second_key [lreplace $second_flops $second_index $second_index]
+  set first_flops [dict get $strips $first_key]
+  set first_flops [linsert $first_flops [expr {[entry_index $first_flops $first] + 1}] $second_entry]
+  dict set paired $first 1
+  dict set paired $second 1
+  if {$first_key ne $second_key} {
+    lassign $second_entry - sx sy
+    set best -1
+    set best_distance 0
+    for {set index 0} {$index < [llength $first_flops]} {incr index} {
+      lassign [lindex $first_flops $index] inst x y
+      if {[dict exists $paired $inst] || [string match *stage1* [plain_name $inst]]} continue
+      set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    if {$best < 0} {
+      error "[plain_name $first]: its strip has no free flop to give back"
+    }
+    set moved [lindex $first_flops $best]
+    set first_flops [lreplace $first_flops $best $best]
+    dict set strips $second_key [linsert [dict get $strips $second_key] $second_index $moved]
+    dict set strip_of [lindex $moved 0] $second_key
+  }
+  dict set strips $first_key $first_flops
+  dict set strip_of $second $first_key
+  incr pairs
+}
+dict for {chain runs} $chain_flops {
+  set updated {}
+  set run_index 0
+  foreach run $runs {
+    lappend updated [list [lindex $run 0] [dict get $strips "$chain $run_index"]]
+    incr run_index
+  }
+  dict set chain_flops $chain $updated
+}
+puts "Synchronizer stages put together: $pairs"
+
 # Stitch
 # Chain k enters at host_data[k] and leaves through u_scan_out_k to
 # panel_data[k]. A lockup latch, open while its launching tree's clock is
