@@ -39,7 +39,7 @@ $(BUILD)/scan.odb: $(BUILD)/floorplan.odb flow/scan.tcl
 $(BUILD)/grid.odb: $(BUILD)/scan.odb flow/grid.tcl
 	$(OPENROAD) flow/grid.tcl 2>&1 | tee $(BUILD)/grid.log
 
-$(BUILD)/place.odb: $(BUILD)/grid.odb flow/place.tcl flow/place_repair.tcl
+$(BUILD)/place.odb: $(BUILD)/grid.odb flow/place.tcl flow/place_repair.tcl flow/groups.tcl
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/place.log
 
 $(BUILD)/grt.odb: $(BUILD)/place.odb flow/grt.tcl
@@ -48,7 +48,7 @@ $(BUILD)/grt.odb: $(BUILD)/place.odb flow/grt.tcl
 $(BUILD)/dft.odb: $(BUILD)/place.odb flow/dft.tcl
 	$(OPENROAD) flow/dft.tcl 2>&1 | tee $(BUILD)/dft.log
 
-$(BUILD)/cts.odb: $(BUILD)/dft.odb flow/cts.tcl
+$(BUILD)/cts.odb: $(BUILD)/dft.odb flow/cts.tcl flow/groups.tcl
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts.log
 
 $(BUILD)/route_prep.odb: $(BUILD)/cts.odb flow/route_prep.tcl
@@ -57,7 +57,7 @@ $(BUILD)/route_prep.odb: $(BUILD)/cts.odb flow/route_prep.tcl
 $(BUILD)/route.odb: $(BUILD)/route_prep.odb flow/route.tcl flow/antenna.tcl
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log
 
-$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/antenna.tcl
+$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/antenna.tcl flow/extraction.tcl flow/eco_extract.tcl
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log
 
 $(BUILD)/final/6_final.odb: $(BUILD)/eco.odb flow/final.tcl flow/grid_trim.tcl
@@ -104,7 +104,7 @@ doc/images/layout.png: $(BUILD)/final/6_final.gds flow/picture_gds.py
 # CI part: placement without setup repair, spares and scan chains, floorplan
 # and scan check, and early sign-off
 # Its placement has a file of its own, so that make grt never starts from it.
-$(BUILD)/place_ci.odb: $(BUILD)/grid.odb flow/place.tcl flow/place_repair.tcl
+$(BUILD)/place_ci.odb: $(BUILD)/grid.odb flow/place.tcl flow/place_repair.tcl flow/groups.tcl
 	SETUP_REPAIR=0 $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/place_ci.log
 
 $(BUILD)/dft_ci.odb: $(BUILD)/place_ci.odb flow/dft.tcl

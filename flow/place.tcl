@@ -72,6 +72,78 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Buffer the wide SRAM input nets
+# Each SRAM's BIST data register drives all of its A_BIST_DIN pins, 32 or
+# 64 along a 784 um pin edge. The timing-driven rounds and design repair
+# strung that net into a chain of eight buffers, 4.4 ns from the register
+# to spr_mem 1's last pins in full-c47c7b5, the worst setup path at
+# sign-off (-2.28 ns at the slow corner). Such a net now gets a tree
+# instead: a buffer at the middle of each group of at most eight pins
+# within 150 um, and one large buffer at the middle of the groups, all kept
+# from later repair.
+source flow/groups.tcl
+set dbu [$block getDbUnitsPerMicron]
+set span [expr {150 * $dbu}]
+set wide_nets [dict create]
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+    dict set wide_nets [$net getName] $net
+  }
+}
+set sram_tree_cells {}
+set sram_tree_nets {}
+dict for {name net} $wide_nets {
+  set items {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+      lassign [$load getAvgXY] found x y
+      lappend items [list $load $x $y]
+    }
+  }
+  if {[llength $items] <= 8} continue
+  set index [llength $sram_tree_cells]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] sram_in_$index]
+  set root_net [odb::dbNet_create $block sram_in_${index}_net]
+  [$root findITerm A] connect $net
+  [$root findITerm X] connect $root_net
+  lappend sram_tree_cells $root
+  lappend sram_tree_nets $root_net
+  set xs {}
+  set ys {}
+  foreach group [load_groups $items $span] {
+    set gx [expr {([tcl::mathfunc::max {*}[lmap item $group {lindex $item 1}]] + [tcl::mathfunc::min {*}[lmap item $group {lindex $item 1}]]) / 2}]
+    set gy [expr {([tcl::mathfunc::max {*}[lmap item $group {lindex $item 2}]] + [tcl::mathfunc::min {*}[lmap item $group {lindex $item 2}]]) / 2}]
+    set buffer_name sram_in_[llength $sram_tree_cells]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $buffer_name]
+    $buffer setLocation $gx $gy
+    $buffer setPlacementStatus PLACED
+    set group_net [odb::dbNet_create $block ${buffer_name}_net]
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm X] connect $group_net
+    foreach item $group {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $group_net
+    }
+    lappend sram_tree_cells $buffer
+    lappend sram_tree_nets $group_net
+    lappend xs $gx
+    lappend ys $gy
+  }
+  $root setLocation [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+  $root setPlacementStatus PLACED
+  puts [format "SRAM input net %s: %d pins in %d groups" $name [llength $items] [expr {[llength $sram_tree_cells] - $index - 1}]]
+}
+global_connect
+set_dont_touch [lmap inst $sram_tree_cells {get_cells [$inst getName]}]
+set_dont_touch [lmap net $sram_tree_nets {get_nets [$net getName]}]
+puts "SRAM input trees: [llength $sram_tree_cells] buffers"
+
 # Hold the resets
 # The rebuffering in the timing-driven rounds stops on the reset nets at
 # their roots in u_clk_rst (RSZ-2008, wire step options empty), first on
