@@ -20,32 +20,9 @@ load_stage $build/route.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Restore the technology LEF's cut resistances
-# The platform's RC script sets the vias in the database to a tenth of the
-# technology LEF's values, and extraction reads them from there.
-set lef_db [odb::dbDatabase_create]
-odb::read_lef $lef_db $platform_dir/lef/sg13g2_tech.lef
-foreach layer [[$lef_db getTech] getLayers] {
-  if {[$layer getType] eq "CUT"} {
-    [[ord::get_db_tech] findLayer [$layer getName]] setResistance [$layer getResistance]
-  }
-}
-odb::dbDatabase_destroy $lef_db
-
-# Read the nominal extraction at each corner
-# Sign-off extracts at nominal and scales capacitance by 1.12 at the slow
-# corner and 0.88 at the fast one; reading the nominal file at both left
-# this stage 1.1 ns optimistic on the routed database.
-proc scaled_spef {base} {
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $base.spef > ${base}_$corner.spef
-    read_spef -corner $corner ${base}_$corner.spef
-  }
-}
+source flow/extraction.tcl
 
 # Extract the routed wires
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 write_spef $build/eco_before.spef
 scaled_spef $build/eco_before
@@ -53,11 +30,80 @@ log_step "extraction"
 report_stage_timing "routed, extracted"
 report_checks -path_delay max -corner slow -group_path_count 2 -fields {slew cap fanout input_pins} -digits 3
 
-# Keep each instance's master and place
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+# Keep each instance's master and place, to find what the repairs change
+proc cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
 }
+
+# Legalise the cells that were resized or added, with every other cell
+# locked, and return the nets of every cell that changed or moved. The
+# locked cells are freed again.
+proc legalize_changed {before} {
+  set block [ord::get_db_block]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      incr changed
+    } elseif {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  puts "ECO: $changed cells resized or added"
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  check_placement -verbose
+
+  set dirty [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set moved 1
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master x y
+      lassign [$inst getLocation] nx ny
+      set moved [expr {$master ne [[$inst getMaster] getName] || $x != $nx || $y != $ny}]
+    }
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    if {!$moved} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0} {
+        dict set dirty [$net getName] $net
+      }
+    }
+  }
+  puts "ECO: [dict size $dirty] nets changed"
+  return $dirty
+}
+
+# Repair antennas as the route stage does, up to three rounds. Returns 1
+# when a round stopped, after which the database keeps the routes without
+# it.
+proc repair_antennas_rounds {prefix} {
+  global build
+  set stopped [catch {
+    for {set round 1} {$round <= 3} {incr round} {
+      set violations [check_antennas -report_file $build/${prefix}_antenna_$round.rpt]
+      puts "Antenna round $round: $violations nets over the ratio"
+      if {$violations == 0} break
+      repair_antennas_routed $build/${prefix}_antenna_$round.rpt antenna_${prefix}_$round
+      detailed_route -output_drc $build/${prefix}_drc_$round.rpt -droute_end_iter 64 -verbose 1
+      log_step "antenna round $round"
+    }
+  } message]
+  if {$stopped} {
+    puts "Antenna repair stopped: $message"
+  } else {
+    check_antennas -report_file $build/${prefix}_antenna.rpt
+  }
+  return $stopped
+}
+
+set before [cell_snapshot]
 
 # Global route of every net, so that changed nets can be routed again
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -218,43 +264,8 @@ foreach port [get_ports {panel_data[*] host_credit}] {
 }
 puts "ECO: output delay cells (port, slow hold slack, cells): [join $output_delays {; }]"
 
-# Legalise the changed and new cells with every other cell locked
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    lappend changed $inst
-  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-puts "ECO: [llength $changed] cells resized or added"
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-check_placement -verbose
-
-# Count the nets of every cell that changed or moved
-set dirty [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set moved 1
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master x y
-    lassign [$inst getLocation] nx ny
-    set moved [expr {$master ne [[$inst getMaster] getName] || $x != $nx || $y != $ny}]
-  }
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-  if {!$moved} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0} {
-      dict set dirty [$net getName] $net
-    }
-  }
-}
-puts "ECO: [dict size $dirty] nets changed"
+# Legalise the changed and new cells
+set dirty [legalize_changed $before]
 global_connect
 # The router stops after 5 rounds against the spine's overflow, as in the
 # route stage, since every net is routed again in detail below.
@@ -286,25 +297,66 @@ log_step "detailed route"
 # Metal4, which the sign-off routing check found.
 write_db $build/eco.odb
 
-# Repair antennas as the route stage does. When a round stops, eco.odb
-# keeps the routes without it, and sign-off's antenna check reports what is
-# left.
-set repaired [catch {
-  for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas -report_file $build/eco_antenna_$round.rpt]
-    puts "Antenna round $round: $violations nets over the ratio"
-    if {$violations == 0} break
-    repair_antennas_routed $build/eco_antenna_$round.rpt antenna_eco_$round
-    detailed_route -output_drc $build/eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
-    log_step "antenna round $round"
+# Repair antennas. When a round stops, eco.odb keeps the routes without it,
+# and sign-off's antenna check reports what is left; the extraction below
+# reads the session's layout, with the stopped round's diodes.
+if {![repair_antennas_rounds eco]} {
+  write_db $build/eco.odb
+}
+
+# Extract the new routes
+# A session of its own reads eco.odb and extracts it, since extraction in
+# this one would drop the router's patches from the routes that the second
+# round keeps.
+exec openroad -exit -no_init -threads [thread_count] flow/eco_extract.tcl >@ stdout 2>@ stderr
+scaled_spef $build/eco_first
+report_stage_timing "after the first ECO round, extracted"
+
+# Repair hold and setup again on the new routes
+# The new routes take other detours than those that the repairs above read:
+# in full-c47c7b5 the ECO took clk_core from -1.56 ns on the route stage's
+# wires to -2.28 ns on its own (sign-off also read 29 slew and 32
+# capacitance misses). This round repairs slew and capacitance with the
+# trees held, hold, then setup by sizing and pin swaps, on the new
+# extraction, and routes only the nets
+# that it changed again, around the routes that every other net keeps. In
+# a trial on full-c47c7b5's ECO database, 165 nets were routed again and
+# clk_core went to -1.33 ns, with total negative slack from -264 to -77 ns.
+# The outputs and the reset pins stay out of hold repair, as above.
+set before [cell_snapshot]
+global_route -start_incremental -allow_congestion
+set_dont_touch $tree_nets
+set_dont_touch $tree_cells
+# A net whose only load may not be touched stops repair_design (RSZ-3006);
+# the round then goes on with what it has done, and says so.
+if {[catch {repair_design} message]} {
+  puts "ECO: second design repair stopped: $message"
+}
+log_step "second design repair"
+unset_dont_touch $tree_nets
+unset_dont_touch $tree_cells
+set_false_path -hold -to [all_outputs]
+set_false_path -hold -to $reset_pins
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -repair_tns 100
+log_step "second hold repair"
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -sequence "sizeup,swap"
+log_step "second setup repair"
+set dirty [legalize_changed $before]
+global_connect
+global_route -end_incremental -allow_congestion -congestion_iterations 5
+set dropped 0
+dict for {name net} $dirty {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr dropped
   }
-} message]
-if {$repaired} {
-  puts "Antenna repair stopped: $message"
-  puts "eco.odb keeps the detailed routes without antenna repair"
-  puts "The extraction below reads the session's layout, with the stopped round's diodes"
-} else {
-  check_antennas -report_file $build/eco_antenna.rpt
+}
+puts "ECO: changed nets that kept their wires, dropped: $dropped"
+detailed_route -output_drc $build/eco_second_drc.rpt -droute_end_iter 64 -verbose 1
+log_step "second detailed route"
+write_db $build/eco.odb
+if {![repair_antennas_rounds eco_second]} {
   write_db $build/eco.odb
 }
 
@@ -313,3 +365,6 @@ extract_parasitics -ext_model_file $rules
 write_spef $build/eco.spef
 scaled_spef $build/eco
 report_stage_timing "after ECO, extracted"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+unset_path_exceptions -hold -to [all_outputs]
+report_checks -path_delay min -corner slow -to [get_ports {panel_data[*] host_credit}] -group_path_count 5 -format end
