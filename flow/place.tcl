@@ -79,8 +79,8 @@ foreach region [$block getRegions] {
 # to spr_mem 1's last pins in full-c47c7b5, the worst setup path at
 # sign-off (-2.28 ns at the slow corner). Such a net now gets a tree
 # instead: a buffer at the middle of each group of at most eight pins
-# within 150 um, and one large buffer at the middle of the groups, all kept
-# from later repair.
+# within 150 um, and one large buffer at the middle of the groups, held
+# with the register's own net through this stage's rounds and repairs.
 source flow/groups.tcl
 set dbu [$block getDbUnitsPerMicron]
 set span [expr {150 * $dbu}]
@@ -112,7 +112,7 @@ dict for {name net} $wide_nets {
   [$root findITerm A] connect $net
   [$root findITerm X] connect $root_net
   lappend sram_tree_cells $root
-  lappend sram_tree_nets $root_net
+  lappend sram_tree_nets $net $root_net
   set xs {}
   set ys {}
   foreach group [load_groups $items $span] {
@@ -225,4 +225,11 @@ log_step "detailed placement"
 
 estimate_parasitics -placement
 report_stage_timing placement
+# Free the SRAM input trees
+# The scan stage connects a chain to each register's net, and a later
+# repair_design stopped on that net while its one load, the tree's root,
+# was held (RSZ-3006).
+unset_dont_touch [lmap inst $sram_tree_cells {get_cells [$inst getName]}]
+unset_dont_touch [lmap net $sram_tree_nets {get_nets [$net getName]}]
+
 write_db $build/[expr {$setup_repair ? "place" : "place_ci"}].odb
