@@ -7,23 +7,68 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # Delay the host link's functional clock
-# In capture the link's capture flops take clk_scan from a core tree leaf,
-# 5.83 ns after the clk_core pin at the slow corner in full-7bb1df1, where
-# host_clk reached them 1.6 ns after its own pin in func. The host inputs
-# may change at the clock edge in both modes, so their path to the flops
-# must outlast the capture latency for hold (3.65 ns short at sign-off) and
-# stay within the func latency plus the 3.2 ns that their budget leaves for
-# setup (0.93 ns to spare). Seven delay cells on the functional input of the
-# host clock mux (about 4.2 ns at the slow corner and 2 ns at the fast one)
-# move the func window over the capture need with about 1 ns to spare. The
-# credit clock and data leave from the same tree, so they keep their
-# relation, and every crossing into the core is bounded without latency.
+# The host inputs may change at the clock edge in func and in capture, so
+# their path to the capture flops must outlast the capture latency of those
+# flops for hold and stay within the func latency plus the 3.2 ns that
+# their budget leaves for setup. In full-c47c7b5 the test clock reached the
+# host mux from a core tree leaf, 5.83 ns after the clk_core pin at the slow
+# corner, and seven delay cells on the mux's functional input (about 4.2 ns
+# slow and 2 ns fast) moved the func window over that need. The long data
+# and clock paths then lost about 0.6 ns to the 5% derates, and the inputs
+# missed setup by 0.25 ns (slow) and hold by 0.20 ns (fast) at sign-off. The
+# test clock now comes from the pad buffer on a line of its own (below),
+# which puts the capture need about 3.4 ns (slow) earlier, so two delay
+# cells remain.
 set host_mux [$block findInst u_core/u_clk_rst/u_host_clk_mux.u_cell]
 if {$host_mux eq "NULL"} {
   error "host clock mux not found"
 }
 lassign [$host_mux getLocation] x y
-insert_delays [$host_mux findITerm A0] [lrepeat 7 sg13g2_dlygate4sd3_1] host_clk_delay $x $y
+insert_delays [$host_mux findITerm A0] [lrepeat 2 sg13g2_dlygate4sd3_1] host_clk_delay $x $y
+
+# Move the panel clock mux to the core clock's pad
+# In capture clk_scan reaches the panel flops through this mux, which
+# placement had put beside the panel logic, 1,900 um from the core clock's
+# pad, where its test input hung on a core tree leaf. In full-c47c7b5 the
+# panel flops took clk_scan 1.2 ns after the core flops at the fast corner,
+# capture hold repair put up to 4.4 ns of delay cells (slow corner) into
+# the core to panel crossings, and the lane FIFO's 8.333 ns bound in func
+# missed by 1.59 ns at sign-off. Beside the pad, with its test input on the
+# pad buffer after the trees are built (below), the panel tree starts where
+# the core tree does. The functional input comes from the clk_panel pad,
+# which stands 200 um away, directly: the buffers that placement repair put
+# on the long wire to the old place go.
+proc remove_unloaded_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} break
+    set buffer [$driver getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+set panel_mux [$block findInst u_core/u_clk_rst/u_panel_clk_mux.u_cell]
+if {$panel_mux eq "NULL"} {
+  error "panel clock mux not found"
+}
+set core_area [$block getCoreArea]
+lassign [[[$block findInst u_pad_clk_core] findITerm p2c] getAvgXY] found x y
+$panel_mux setLocation [expr {$x + 40 * $dbu}] [expr {[$core_area yMin] + 10 * $dbu}]
+set functional_input [$panel_mux findITerm A0]
+set old_net [$functional_input getNet]
+set pad_net [[[$block findInst u_pad_clk_panel] findITerm p2c] getNet]
+$functional_input disconnect
+$functional_input connect $pad_net
+remove_unloaded_buffers $old_net
+
+# The tree builder moves a mux that drives a tree to the middle of its
+# sinks, 1,800 um away, so the mux is legalized and held while it runs.
+detailed_placement
+$panel_mux setPlacementStatus FIRM
+lassign [$panel_mux getLocation] x y
+puts "Panel clock mux moved to ([expr {$x / $dbu}], [expr {$y / $dbu}]) um"
 
 # Build the trees
 # Liberty's fanout limit of 8 binds the tree too, so leaves take at most
@@ -36,6 +81,7 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
   -macro_clustering_size 8 -macro_clustering_max_diameter 150 \
   -distance_between_buffers 150 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none
+$panel_mux setPlacementStatus PLACED
 log_step "clock tree"
 
 # Split wide and crowded clock nets
@@ -46,19 +92,7 @@ log_step "clock tree"
 # clock wire model a 150 um wire adds about 9 ps of its own RC), and each
 # group gets a buffer at its middle. Trunk nets, which drive only tree
 # buffers, keep the builder's spacing.
-proc load_groups {items span} {
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $items] <= 8 && $width + $height <= $span} {
-    return [list $items]
-  }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
-    [load_groups [lrange $sorted $half end] $span]]
-}
+source flow/groups.tcl
 
 set span [expr {150 * $dbu}]
 set split_nets 0
@@ -133,6 +167,47 @@ foreach iterm [$pad_net getITerms] {
 [$pad_buffer findITerm A] connect $pad_net
 [$pad_buffer findITerm X] connect $root_net
 puts "Core clock pad buffer at [expr {$x / $dbu}] [expr {$y / $dbu}] um, driving [llength [$root_net getITerms]] pins"
+
+# Feed the test clock muxes from the pad buffer
+# Each mux's test input leaves its core tree leaf for a line of its own from
+# the pad buffer, with a buffer every 300 um, so that in capture and shift
+# the host and panel trees start about when the core tree does. The line
+# runs along the core's south edge, then north.
+proc feed_from_root {sink root_net prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[$root_net getFirstOutput] getAvgXY] found x0 y0
+  lassign [$sink getAvgXY] found x1 y1
+  set across [expr {abs($x1 - $x0)}]
+  set length [expr {$across + abs($y1 - $y0)}]
+  set stages [expr {int($length / (300.0 * $dbu))}]
+  set old_net [$sink getNet]
+  $sink disconnect
+  set previous $root_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set distance [expr {$length * $stage / ($stages + 1.0)}]
+    if {$distance <= $across} {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $distance}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $across)}]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${prefix}_$stage]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${prefix}_${stage}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $net
+    set previous $net
+  }
+  $sink connect $previous
+  remove_unloaded_buffers $old_net
+  puts [format "%s: %.0f um from the pad buffer, %d buffers" [plain_name [$sink getInst]] [expr {$length / $dbu}] $stages]
+}
+feed_from_root [$panel_mux findITerm A1] $root_net clkbuf_panel_test
+feed_from_root [$host_mux findITerm A1] $root_net clkbuf_host_test
 
 # Buffer the clock gates that drive far
 # sg13g2_slgcp_1, the kit's only clock gate with a test enable, is weak, and
