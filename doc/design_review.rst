@@ -17,9 +17,10 @@ are ``workload``, ``resets``, ``restarts``, ``bist``, ``malformed``,
 ``commit``, ``underflow`` and ``skew``. F6, R13, F11 and F12 are
 open. F14 is fixed at global route, and F15 to F17 and F19's clock-gate
 buffers were built in ``full-c47c7b5``, whose sign-off no longer shows
-their misses. F18 waits for F21's fix to be built. F20 to F23 were found in
-``full-d546697`` and ``full-c47c7b5`` and are open, apart from F21, which
-is fixed in the flow.
+their misses. F20 to F23 were found in ``full-d546697`` and
+``full-c47c7b5``, and F24 and F25 in the sign-off of ``full-c47c7b5``. The
+fixes of F18 and F20 to F25 were first built in ``full-8742eb2``, whose
+sign-off found F26.
 
 .. list-table::
    :header-rows: 1
@@ -476,7 +477,8 @@ is fixed in the flow.
        and -0.32 to +1.06 ns (fast), one corner at a time on placement
        estimates. In ``full-c47c7b5`` capture hold on the host inputs is
        met at every corner, while func hold on 6 to 10 host capture flops
-       misses by 0.17 to 0.20 ns (open, in ``signoff/pending``).
+       misses by 0.17 to 0.20 ns. F24 then moved the test clock's source
+       to the pad buffer and cut the line to two cells.
      - Sign-off in ``capture`` and ``func`` at every corner.
    * - F18
      - Each DDR data bit changes with the edge that ``panel_clk`` leaves
@@ -494,7 +496,9 @@ is fixed in the flow.
        final database, one corner at a time, the chains predict fast hold
        of +0.11 ns or more and slow setup of +0.24 ns or more (trial
        ``eco-output-delay``). The ECO of ``full-c47c7b5`` put in no chain
-       (F21), so no routed build has it yet.
+       (F21). In ``full-8742eb2`` the chains went in on 31 outputs and
+       output hold is met at every corner, but 16 outputs miss setup at
+       the slow corner (F26).
      - Sign-off's output budgets in ``func`` at every corner.
    * - F19
      - Clock nets that cross the spine are routed round it like the data
@@ -527,14 +531,21 @@ is fixed in the flow.
        seen within its limit came out at 860 fF (600 allowed), the worst
        setup path at -4.73 ns.
      - serious
-     - Open. In ``full-c47c7b5`` the ECO took clk_core from -1.56 ns on
-       the routed database to -2.28 ns after its routes. A second round on
-       those routes in the same session, with only the 165 changed nets
-       routed again, gave -1.33 ns and TNS -77 ns against -264 ns (trial
-       ``eco-second-round``, 4 routing violations and 2 antenna nets left);
-       it is not yet in the flow.
-     - The ECO's report after its routes against sign-off of
-       ``full-d546697``.
+     - In ``full-c47c7b5`` the ECO took clk_core from -1.56 ns on the
+       routed database to -2.28 ns after its routes. The ECO now runs a
+       second round on its own routes: a session of its own extracts them
+       (extraction in the ECO's session drops the router's patches), and
+       slew, capacitance, hold and setup sizing are repaired again, with
+       only the changed nets routed again and antenna rounds after. On
+       ``full-c47c7b5``'s ECO database the first round read -2.276 ns, as
+       sign-off did, and the second -1.351 ns, TNS -70 ns against -264 ns,
+       with 133 nets routed again and no antenna net (record
+       ``full-8742eb2``). In ``full-8742eb2`` itself the full re-route cost
+       0.17 ns (-1.162 to -1.327 ns), and the second round fixed 49 slew,
+       fanout and capacitance misses but no setup (-1.330 ns), since its
+       worst paths need more than sizing.
+     - The ECO's report after each round against sign-off of
+       ``full-d546697``, ``full-c47c7b5`` and ``full-8742eb2``.
    * - F21
      - The ECO's output delay chains (F18) read each output's hold at the
        slow corner, but the repairs before them leave the outputs out of
@@ -549,8 +560,8 @@ is fixed in the flow.
        output without a hold path unless its data mux has both inputs tied
        off (the ten bits of the lane that three slices leave unused). Shown
        on ``full-c47c7b5``'s routed database: 31 ports read, and with the
-       tie test made to fail, the stage stops at ``panel_data[39]``. No
-       build has the chains yet.
+       tie test made to fail, the stage stops at ``panel_data[39]``.
+       Built in ``full-8742eb2``: 31 chains.
      - Sign-off's output hold in ``func``; the ECO's list of chains.
    * - F22
      - The scan stage orders each chain's run by place and only keeps a
@@ -563,9 +574,14 @@ is fixed in the flow.
        synchronizer entry in ``signoff/hydrangea.toml``, as a first stage
        with a second load).
      - minor
-     - Open. The scan stage should stitch each first stage's second stage
-       right after it. Listed in ``signoff/pending``.
-     - Sign-off's crossing check in ``shift``.
+     - The scan stage puts each second stage right behind its first stage.
+       Where the second stage stood in another strip, that strip takes the
+       first stage's strip's free flop nearest to the place it left, so
+       chain lengths stay 2,231 and 2,230 (73 pairs). The floorplan check
+       fails a chain on which a first stage feeds any other flop, shown on
+       ``full-c47c7b5``'s database.
+     - Sign-off's crossing check in ``shift``; the floorplan check
+       (``scan_chains``).
    * - F23
      - The core grid joins every Metal1 rail to each TopMetal1 strap with a
        via stack through Metal2 to Metal5, also on the rails of the rows in
@@ -576,7 +592,63 @@ is fixed in the flow.
        Metal3 there (four short markers after the route stage, three after
        the ECO, one at sign-off).
      - serious
-     - Open. The grid should leave out the stacks (or the rows) in the pin
-       halos, so that no supply metal stands between an SRAM pin and the
-       cells.
-     - Sign-off's routing check (shorts) of ``full-c47c7b5``.
+     - The grid stage removes every supply via, and the Metal2 to Metal5
+       shapes of the stacks, whose centre lies in an SRAM's halo beside the
+       macro (6,294 shapes). The rails there keep their stacks outside the
+       halo, and both supplies stay connected. The floorplan check fails a
+       supply via in a halo, shown on ``full-c47c7b5``'s database (5,268).
+     - Sign-off's routing and LVS checks; the floorplan check
+       (``halo_vias``).
+   * - F24
+     - In ``capture`` and ``shift`` the host and panel trees took
+       ``clk_scan`` from a core tree leaf through their test clock muxes,
+       so their flops were clocked a whole core tree later than the core
+       flops. In ``full-c47c7b5`` the panel flops were 1.2 ns late at the
+       fast corner, and capture hold repair put up to 4.4 ns (slow) of
+       delay cells into the core-to-panel crossings, which then broke the
+       lane FIFO's 8.333 ns bound in ``func`` by 1.59 ns at sign-off. The
+       host side needed seven delay cells on its functional clock (F17),
+       and the long clock and data paths of the host inputs lost about
+       0.6 ns to the 5% derates: setup -0.25 ns (slow) and hold -0.20 ns
+       (fast) at sign-off.
+     - serious
+     - Both muxes take the test clock from the core clock's pad buffer,
+       where the core tree starts: the panel mux stands beside it, held
+       while the trees are built, since the tree builder moved it 1,800 um
+       to the middle of its sinks, and the host mux gets a line of its own
+       with a buffer every 300 um. The host functional delay line drops
+       to two cells. At the clock-tree stage of ``full-8742eb2`` the
+       capture hold repair started from -0.94 ns instead of -3.86 ns and
+       ended met, the lane FIFO's bound read +9.51 ns, and the host inputs
+       +0.07 ns setup and +0.06 ns hold.
+     - Sign-off in ``capture`` and ``func`` (hold, the crossing bounds, the
+       host inputs); port-register skew in ``shift`` and ``capture``.
+   * - F25
+     - Each SRAM's BIST data register drives all 32 or 64 ``A_BIST_DIN``
+       pins along its 784 um pin edge. The timing-driven rounds and design
+       repair made that net a chain of eight buffers, 4.4 ns from the
+       falling-edge register to ``spr_mem`` 1's far pins, the worst setup
+       path of ``full-c47c7b5`` at sign-off (-2.28 ns slow, half a cycle).
+     - serious
+     - Placement gives each such net a tree before the timing-driven
+       rounds: a buffer at the middle of each group of at most eight pins
+       within 150 um, and one large buffer at the middle of the groups,
+       held through placement's rounds and repairs. They are freed after
+       it, since the scan stage connects chains to the registers' nets and
+       a held root made repair_design stop (RSZ-3006). clk_core at
+       placement read +0.107 ns against -0.078 ns on the same floorplan.
+     - Sign-off's setup in ``bist`` and ``func``.
+   * - F26
+     - The ECO's output delay chains end in a small delay cell, which
+       drives the 30 mA pad's input (255 fF) with a slew of 1.6 ns and
+       adds about 1.6 ns to the pad at the slow corner. The chain's length
+       is chosen by slow hold alone, where the window of the beats launched
+       on ``clk_panel``'s falling edge is narrow: that edge leaves the
+       input pad 1.2 ns later than the rising one at the slow corner. In
+       ``full-8742eb2`` output hold is met at every corner (fast +0.10 ns
+       at worst), but 16 of 36 outputs miss setup at the slow corner, by
+       up to 1.17 ns (``panel_data[0]``, whose slow hold reads +1.79 ns).
+     - serious
+     - Open. Each chain should end in a buffer that drives the pad, and be
+       chosen from slow setup and fast hold, one corner at a time.
+     - Sign-off's output budgets in ``func`` at every corner.

@@ -6,8 +6,13 @@ hydrangea is delivered as one flat chip with its own pad ring. The die is
 and carries 100 pads, 25 on each side on a pitch of 103 um. Each I/O cell
 has a 70 um bond pad on TopMetal2 outside it, with its centre 105 um from
 the die edge. You bond to those pads only. Figures below name the run that
-gave them. Run ``full-05c033f`` (commit 880802a) is the latest full pass,
-and it is not signed off (see `Open items`_).
+gave them. Run ``full-05c033f`` (commit 880802a) is the latest full pass
+from a clean checkout, and it is not signed off (see `Open items`_). Later
+builds of the current flow, the latest ``full-8742eb2``, took parts of
+their database from earlier builds, so their figures stand in ``runs/``
+and the README, not here. In ``full-8742eb2`` hold is met at every pin,
+the panel outputs included, and 16 panel data outputs miss setup by up to
+1.17 ns at the slow corner.
 
 Pads
 ----

@@ -1148,17 +1148,20 @@ times as slow at the slow corner, so the skew at the fast corner may not
 exceed about 1.3 ns. The host tree is small and balanced so that every
 capture flop sees the same insertion.
 
-In ``capture`` the same flops take ``clk_scan`` from a core tree leaf
-through the host clock mux, and the inputs may change at the ``clk_core``
-pin's edge. Their data path must then outlast that clock path, about
-5.8 ns at the slow corner where the host tree's own clock path in ``func``
-is about 1.6 ns, which the func window above cannot hold. Seven delay cells
-on the mux's functional input (about 4.2 ns at the slow corner and 2 ns at
-the fast one) lengthen the func clock path instead, so that the data path
-that capture hold needs falls inside the func window, and the flow repairs
-capture hold from the input pins. The credit clock and data leave from the
-same tree and keep their relation, and the crossings into the core are
-bounded without clock latency.
+In ``capture`` the same flops take ``clk_scan`` through the host clock
+mux, and the inputs may change at the ``clk_core`` pin's edge, so their data
+path must outlast that clock path for hold. The mux's test input comes from
+the ``clk_core`` pad buffer, where the core tree starts, on a line of its
+own with a buffer every 300 um, and the panel mux stands beside that buffer.
+The host, core and panel trees therefore start together in the test modes.
+Two delay cells on the host mux's functional input lengthen the func clock
+path (about 3.5 ns at the slow corner at the clock-tree stage) so that the
+data path that capture hold needs falls inside the func window, and the
+flow repairs capture hold from the input pins. A longer delay line would
+move the window further, but every nanosecond of clock and data path costs
+about 0.1 ns of the window to the 5% derates. The credit clock and data
+leave from the same tree and keep their relation, and the crossings into
+the core are bounded without clock latency.
 
 The credit output has the mirror budget. ``host_credit`` must be valid at
 its pin within 10 - 6.5 = 3.5 ns of the ``host_credit_clk`` edge at its pin.

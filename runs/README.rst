@@ -339,6 +339,18 @@ Runs before ``route-trial`` did not reach detailed routing.
      - DRC clean, 1 short (LVS), no antenna
      - 2,390 / 3,230 um
      - 2.55 mm2 placed
+   * - ``full-8742eb2``
+     - e07484a (netlist of ``full-e07484a``); grid to the final stage, GDS and sign-off at 8742eb2
+     - 3
+     - sealed GDS and ``make signoff`` (SIGNOFF FAIL: slack, from two stale pending rows and the unlisted output setup; open routing's tool row, clocks, electrical)
+     - 89,758 (sign-off's count)
+     - -0.47 ns after the trees, -1.10 ns at global route, -1.16 ns routed, -1.33 ns after the ECO (flow); sign-off -1.33 ns slow, +0.11 ns typical, met fast; outputs -1.17 ns slow
+     - -62 ns after the trees, -136 ns at global route, -141 ns after the ECO (flow); sign-off -24.7 ns (slow, func setup)
+     - met in every mode and corner (func +0.15 / +0.09 ns slow / fast, capture +0.05 ns fast); outputs met
+     - 0
+     - DRC and LVS clean, no antenna
+     - 2,390 / 3,230 um
+     - 2.53 mm2 placed
 
 Up to ``place-990f8a6``, timing is OpenROAD's with ideal clocks. From
 ``route-trial`` on, WNS and TNS are sign-off's, with propagated clocks and
@@ -357,12 +369,13 @@ the ECO build ``eco-dc8e8ba``), then ``correlation.rst``,
 ``eco-output-delay`` and ``decap-topup``), ``shift-heads.rst``,
 ``grt-e07484a.rst`` (with ``grt-e07484a-low``, ``grt-e07484a-m45``,
 ``place-held`` and ``place-voids``), ``fill-pieces.rst`` and
-``full-c47c7b5.rst`` (with ``eco-second-round``), with
+``full-c47c7b5.rst`` (with ``eco-second-round``) and ``full-8742eb2.rst``
+(with the trials ``e2`` and ``cts-mux``), with
 the RTL records ``rtl-*.rst``, the bench records ``bench-*.rst`` and
 ``bist-final.rst``, and the flow records ``repair-05c033f.rst``,
 ``clocks-05c033f.rst`` and ``power-em-decap.rst``. From ``floorplan-2`` on,
 the flow's figures use the wire model of ``flow/parasitics.tcl``, which is
 fitted to sign-off's extraction. ``signoff.csv`` holds the figures that
-``make signoff`` recorded (``signoff run --record``) in ``full-c47c7b5``;
+``make signoff`` recorded (``signoff run --record``) in ``full-8742eb2``;
 sign-off's record check compares later runs with it.
 ``make picture`` draws ``doc/images/layout.png`` from the final GDS.
