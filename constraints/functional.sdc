@@ -47,6 +47,12 @@ set host_inputs [get_ports {host_valid host_data[*]}]
 set_input_delay -clock clk_host -max 6.5 $host_inputs
 set_input_delay -clock clk_host -min 0.0 $host_inputs
 
+# host_data[7:0] also drive the chains' first scan inputs, at SRAM input
+# registers across the core, where the clk_host to clk_core bound above
+# took them in. test_mode holds every scan enable low in func and bist, so
+# no flop samples its scan input here; these paths are timed in shift.
+set_false_path -from [get_ports {host_data[*]}] -to [get_pins -hierarchical */SCD]
+
 # credit output against the forwarded clock at its pin
 set_output_delay -clock host_credit_clk -max 6.5 [get_ports host_credit]
 set_output_delay -clock host_credit_clk -min 0.0 [get_ports host_credit]

@@ -474,7 +474,9 @@ Modes
 Each mode has its own constraint file (``constraints/func.sdc``,
 ``shift.sdc``, ``capture.sdc``, ``bist.sdc``). ``func`` and ``bist`` share
 the clocks, crossings and pin budgets of ``functional.sdc``, and ``shift``
-and ``capture`` share ``test.sdc``. In ``capture`` the three trees carry one
+and ``capture`` share ``test.sdc``. In ``func`` and ``bist`` the paths from
+``host_data[7:0]`` to the chains' first scan inputs are false, since
+``test_mode`` holds every scan enable low there. In ``capture`` the three trees carry one
 clock, so the functional crossings are synchronous paths there and take
 none of the asynchronous exceptions of ``func``. ``scan_en`` is left free in
 ``capture`` alone, since the registered enable's fall after the last shift
@@ -494,7 +496,8 @@ the chains shift on the one clock ``clk_scan``. Where a chain passes from
 one clock tree to another it takes a lockup latch. The falling-edge flops of
 the SRAM wrappers stand at the heads of their chains, because a falling-edge
 flop behind a rising-edge flop takes its bit in the same cycle and the chain
-loses a stage. No chain ends on a synchronizer's first stage. The scan
+loses a stage. A synchronizer's first stage passes its chain to its own
+second stage and to no other flop. The scan
 outputs are selected by ``test_mode`` after the DDR stage. While
 ``test_mode`` is high the DDR select holds the rising-edge flop of every bit,
 so no pin changes at the falling edge in ``shift`` or ``capture``. Clock
