@@ -20,7 +20,7 @@ buffers were built in ``full-c47c7b5``, whose sign-off no longer shows
 their misses. F20 to F23 were found in ``full-d546697`` and
 ``full-c47c7b5``, and F24 and F25 in the sign-off of ``full-c47c7b5``. The
 fixes of F18 and F20 to F25 were first built in ``full-8742eb2``, whose
-sign-off found F26.
+sign-off found F26 and F27.
 
 .. list-table::
    :header-rows: 1
@@ -652,3 +652,19 @@ sign-off found F26.
      - Open. Each chain should end in a buffer that drives the pad, and be
        chosen from slow setup and fast hold, one corner at a time.
      - Sign-off's output budgets in ``func`` at every corner.
+   * - F27
+     - ``host_data[7:0]`` drive the chains' first scan inputs, at
+       falling-edge SRAM input registers up to 2,000 um from their pads.
+       In ``func`` the clk_host to clk_core crossing bound of 8.333 ns,
+       which counts the pins' 6.5 ns input delay, took those paths in, and
+       sign-off of ``full-8742eb2`` read them at -0.43 ns (``full-c47c7b5``
+       -0.48 ns), although ``test_mode`` holds every scan enable low in
+       ``func`` and ``bist``.
+     - minor
+     - A false path in ``func`` and ``bist`` from ``host_data`` to the scan
+       inputs, with its reason in the constraints; the paths stay timed in
+       ``shift``. On the clock-tree database of ``full-8742eb2`` no path
+       from ``host_data`` reaches a scan input after it. Not yet built,
+       since synthesis reads that constraint file.
+     - Sign-off's setup in ``func`` and ``bist``; early sign-off's
+       exception checks in CI.
