@@ -648,6 +648,10 @@ sign-off found F26 and F27.
        ``full-8742eb2`` output hold is met at every corner (fast +0.10 ns
        at worst), but 16 of 36 outputs miss setup at the slow corner, by
        up to 1.17 ns (``panel_data[0]``, whose slow hold reads +1.79 ns).
+       Its clock paths are those of ``full-c47c7b5`` to within 0.02 ns,
+       where it had +1.86 ns of setup and -0.24 ns of slow hold: the three
+       cells that the rule gives for that miss add 2.55 ns, and the pad
+       0.84 ns more.
      - serious
      - Open. Each chain should end in a buffer that drives the pad, and be
        chosen from slow setup and fast hold, one corner at a time.
