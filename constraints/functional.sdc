@@ -48,10 +48,11 @@ set_input_delay -clock clk_host -max 6.5 $host_inputs
 set_input_delay -clock clk_host -min 0.0 $host_inputs
 
 # host_data[7:0] also drive the chains' first scan inputs, at SRAM input
-# registers across the core, where the clk_host to clk_core bound above
-# took them in. test_mode holds every scan enable low in func and bist, so
-# no flop samples its scan input here; these paths are timed in shift.
-set_false_path -from [get_ports {host_data[*]}] -to [get_pins -hierarchical */SCD]
+# registers up to 2,000 um from their pads, which the 8.333 ns crossing
+# bound below would take in. test_mode holds every scan enable low in func
+# and bist, so no flop samples its scan input here, and these crossings are
+# bounded by the 20 ns that shift gives a scan input instead.
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports {host_data[*]}] -to [get_pins -hierarchical */SCD]
 
 # credit output against the forwarded clock at its pin
 set_output_delay -clock host_credit_clk -max 6.5 [get_ports host_credit]

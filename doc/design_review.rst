@@ -665,10 +665,12 @@ sign-off found F26 and F27.
        -0.48 ns), although ``test_mode`` holds every scan enable low in
        ``func`` and ``bist``.
      - minor
-     - A false path in ``func`` and ``bist`` from ``host_data`` to the scan
-       inputs, with its reason in the constraints; the paths stay timed in
-       ``shift``. On the clock-tree database of ``full-8742eb2`` no path
-       from ``host_data`` reaches a scan input after it. Not yet built,
-       since synthesis reads that constraint file.
+     - In ``func`` and ``bist`` the paths from ``host_data`` to the scan
+       inputs take the 20 ns bound of a scan input in ``shift``, with its
+       reason in the constraints. A false path was tried first, and early
+       sign-off's ``constrained`` check failed it in CI, since a crossing
+       needs a bound. On the clock-tree database of ``full-8742eb2`` the
+       eight paths read +11 ns against the new bound. Not yet built, since
+       synthesis reads that constraint file.
      - Sign-off's setup in ``func`` and ``bist``; early sign-off's
        exception checks in CI.

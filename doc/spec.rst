@@ -475,8 +475,9 @@ Each mode has its own constraint file (``constraints/func.sdc``,
 ``shift.sdc``, ``capture.sdc``, ``bist.sdc``). ``func`` and ``bist`` share
 the clocks, crossings and pin budgets of ``functional.sdc``, and ``shift``
 and ``capture`` share ``test.sdc``. In ``func`` and ``bist`` the paths from
-``host_data[7:0]`` to the chains' first scan inputs are false, since
-``test_mode`` holds every scan enable low there. In ``capture`` the three trees carry one
+``host_data[7:0]`` to the chains' first scan inputs are bounded by the
+20 ns that ``shift`` gives a scan input rather than by the crossing bound,
+since ``test_mode`` holds every scan enable low there. In ``capture`` the three trees carry one
 clock, so the functional crossings are synchronous paths there and take
 none of the asynchronous exceptions of ``func``. ``scan_en`` is left free in
 ``capture`` alone, since the registered enable's fall after the last shift

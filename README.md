@@ -66,7 +66,7 @@ equivalence, structure, gate-level simulation, scan shift, the four-state
 check, memory BIST, IR, electromigration, decap, spare cells and the
 hand-off views on `full-8742eb2`. Open: core-clock setup (the colour
 history's clock-gate enables, and the chain heads' scan inputs in func,
-now a false path in the constraints, not yet built), output setup on the DDR bus (F26), the
+now bounded as scan inputs in the constraints, not yet built), output setup on the DDR bus (F26), the
 shift inputs' fast-corner setup, clock slew and port skew, slew and
 capacitance, a `make signoff` of the current flow from a clean checkout,
 the full-height line, and three rules of the redrawn floorplan. Each miss
