@@ -30,6 +30,20 @@ proc make_net {name} {
   return $net
 }
 
+# Put fourteen delay cells in front of a scan-clocked input pin
+proc delay_chain {sink prefix x y} {
+  set previous [$sink getNet]
+  for {set stage 0} {$stage < 14} {incr stage} {
+    set delay [make_inst sg13g2_dlygate4sd3_1 ${prefix}_$stage $x $y]
+    set output [make_net ${prefix}_${stage}_net]
+    [$delay findITerm A] connect $previous
+    [$delay findITerm X] connect $output
+    set previous $output
+  }
+  $sink disconnect
+  $sink connect $previous
+}
+
 # Merge buffers on the clock roots
 # Synthesis leaves a single-drive buffer where the core clock leaves the
 # clock and reset unit, and the tree builder then treats everything behind
@@ -187,8 +201,9 @@ proc clock_source {iterm} {
 }
 
 # Sort scan flops into segments
-# Falling-edge flops head every chain. Each clock tree then has a segment of
-# its own, so a chain changes tree only where a lockup latch stands.
+# Falling-edge flops come first in every chain, behind its head. Each clock
+# tree then has a segment of its own, so a chain changes tree only where a
+# lockup latch stands.
 set segments {falling {} host {} core {} panel {}}
 set rising_net {}
 foreach inst [$block getInsts] {
@@ -204,6 +219,58 @@ foreach inst [$block getInsts] {
   set entry [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   dict lappend segments [expr {$inverted ? "falling" : $tree}] $entry
 }
+
+# Take a rising-edge head for each chain
+# A falling-edge flop sees clk_core's falling edge, which leaves the pad's
+# input cell about 1.1 ns after the rising one at the slow corner, so the
+# falling-edge chain heads sat 1.3 to 1.6 ns after the mean clock arrival in
+# shift in full-7bb1df1, against 1.2 ns allowed. Each chain therefore starts
+# at the ungated core flop nearest its host_data pad, taken from the core
+# segment, and a lockup latch stands between it and the falling-edge flops.
+# A synchronizer's stages stay out, since each second stage must follow its
+# own first stage on the chain.
+proc synchronizer_stage {inst} {
+  if {[string match *stage1* [plain_name $inst]]} {
+    return 1
+  }
+  set driver [driver_of [[$inst findITerm D] getNet]]
+  return [expr {$driver ne "" && [string match *stage1* [plain_name [$driver getInst]]]}]
+}
+set core_root [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
+set heads {}
+set head_points {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set pad [$block findInst u_pad_host_data_$chain]
+  if {$pad eq "NULL"} {
+    error "u_pad_host_data_$chain not found"
+  }
+  set box [$pad getBBox]
+  set pad_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pad_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach entry [dict get $segments core] {
+    lassign $entry inst x y
+    set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
+    if {[[$inst findITerm CLK] getNet] eq $core_root && ($best < 0 || $distance < $best_distance)
+        && ![synchronizer_stage $inst]} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  if {$best < 0} {
+    error "chain $chain: no ungated core flop left for its head"
+  }
+  dict set heads $chain [lindex [dict get $segments core] $best]
+  dict set head_points $chain [list [expr {min(max($pad_x / double($dbu), $core_x0 + 10), $core_x1 - 10)}] \
+    [expr {min(max($pad_y / double($dbu), $core_y0 + 10), $core_y1 - 10)}]]
+  dict set segments core [lreplace [dict get $segments core] $best $best]
+  puts [format "Chain %d head: %s, %.0f um from host_data\[%d\]" $chain \
+    [plain_name [lindex [dict get $heads $chain] 0]] [expr {$best_distance / double($dbu)}] $chain]
+}
+
 dict for {segment flops} $segments {
   puts "Segment $segment: [llength $flops] scan flops"
 }
@@ -346,9 +413,11 @@ puts "Synchronizer stages put together: $pairs"
 # Chain k enters at host_data[k] and leaves through u_scan_out_k to
 # panel_data[k]. A lockup latch, open while its launching tree's clock is
 # low, stands at each change of tree, so the receiving flop sees the bit half
-# a cycle later whatever the skew between the trees. A chain never ends on a
-# synchronizer's first stage, since the crossing check reads that as a
-# second load on the stage.
+# a cycle later whatever the skew between the trees. The one behind the head
+# holds the head's old bit through the high phase, so the first falling-edge
+# flop takes that bit and not the one the head has just taken. A chain never
+# ends on a synchronizer's first stage, since the crossing check reads that
+# as a second load on the stage.
 proc find_one {pattern} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -389,10 +458,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set pad [find_one u_pad_host_data_$chain]
   set previous_net [[$pad findITerm p2c] getNet]
   set previous_tree ""
+  set previous_segment ""
   set previous_clock ""
   set previous_inst $pad
   set length 0
-  set runs [dict get $chain_flops $chain]
+  set runs [concat [list [list head [list [dict get $heads $chain]]]] [dict get $chain_flops $chain]]
 
   # keep synchronizer first stages off the end of every run, since a run
   # ends on a lockup latch or on the chain's tail buffer
@@ -415,9 +485,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach run $runs {
     lassign $run segment flops
     if {![llength $flops]} continue
-    set tree [expr {$segment eq "falling" ? "core" : $segment}]
-    if {$previous_tree ne "" && $tree ne $previous_tree} {
-      # lockup between the trees, clocked by the launching tree's true clock
+    set tree [expr {$segment in {head falling} ? "core" : $segment}]
+    set to_falling [expr {$segment eq "falling" && $previous_segment ni {"" falling}}]
+    if {$previous_tree ne "" && ($tree ne $previous_tree || $to_falling)} {
+      # lockup between the trees, or from a rising-edge flop to the falling
+      # ones, clocked by the launching tree's true clock
       set box [$previous_inst getBBox]
       set lockup [make_inst sg13g2_dllrq_1 scan_lockup_$lockups \
         [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
@@ -436,6 +508,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set previous_inst $inst
       incr length
     }
+    if {$segment eq "head"} {
+      # Delay the head's scan input
+      # host_data may change at the scan clock's edge (input delay 0), and
+      # the head takes it on the rising edge through the core tree, like the
+      # scan_en register, so it gets the same fourteen delay cells. They
+      # stand at the pad, so that the link's input net carries no long wire.
+      delay_chain [$previous_inst findITerm SCD] tree_scan_head_${chain}_delay \
+        {*}[clear_point {*}[dict get $head_points $chain]]
+    }
     # the launching tree's true clock: the clock pin's net, or for a
     # falling-edge flop the net before its inverter
     lassign [clock_source [$previous_inst findITerm CLK]] - inverted
@@ -445,6 +526,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set previous_clock $clock_net
     set previous_tree $tree
+    set previous_segment $segment
   }
   set tail_buffer [find_one *u_scan_out_$chain]
   connect_input [$tail_buffer findITerm A] $previous_net
@@ -639,16 +721,7 @@ if {[$register_input getNet] ne $pad_net} {
   error "[plain_name $register]: D is not on the scan_en pad"
 }
 lassign [$register getLocation] x y
-set previous $pad_net
-for {set stage 0} {$stage < 14} {incr stage} {
-  lassign [clear_point [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] cell_x cell_y
-  set delay [make_inst sg13g2_dlygate4sd3_1 tree_scan_en_delay_$stage $cell_x $cell_y]
-  set output [make_net tree_scan_en_delay_${stage}_net]
-  [$delay findITerm A] connect $previous
-  [$delay findITerm X] connect $output
-  set previous $output
-}
-connect_input $register_input $previous
+delay_chain $register_input tree_scan_en_delay {*}[clear_point [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 log_step "reset and scan enable trees"
 
 # Give each tie load a tie cell of its own

@@ -335,6 +335,44 @@ if {[catch {repair_design} message]} {
 log_step "second design repair"
 unset_dont_touch $tree_nets
 unset_dont_touch $tree_cells
+
+# Size up the drivers of slew and capacitance misses
+# In full-8742eb2 both rounds of repair_design left pkt_demux's write data
+# registers (sg13g2_sdfrbpq_1, 300 fF allowed) driving 390 fF across the
+# spine, and the buffer at the far end took a 2.5 ns slew. Each driver still
+# over a limit on this extraction takes the next drive strength of its own
+# cell; 35 of the 37 drivers found on that run's ECO database had one. The
+# legalisation below makes room for the wider cells.
+with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+set drivers [dict create]
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line - pin_name]} continue
+  # the pads' own pins face the board
+  if {[string match u_pad_* $pin_name]} continue
+  set pins [get_pins -quiet $pin_name]
+  if {![llength $pins]} {
+    error "pin $pin_name of the electrical report not found"
+  }
+  set driver [[[sta::sta_to_db_pin $pins] getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    dict set drivers [$driver getInst] 1
+  }
+}
+set resized 0
+foreach inst [dict keys $drivers] {
+  set master [[$inst getMaster] getName]
+  set stronger NULL
+  if {[regexp {^(.*)_([0-9]+)$} $master - family strength]} {
+    set stronger [[ord::get_db] findMaster ${family}_[expr {$strength * 2}]]
+  }
+  if {$stronger eq "NULL" || [$inst isDoNotTouch]} {
+    puts "ECO: [plain_name $inst] ($master) has no stronger size and keeps its miss"
+    continue
+  }
+  $inst swapMaster $stronger
+  incr resized
+}
+puts "ECO: [dict size $drivers] drivers of slew and capacitance misses, $resized sized up"
 set_false_path -hold -to [all_outputs]
 set_false_path -hold -to $reset_pins
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -repair_tns 100

@@ -650,9 +650,10 @@ result scan_enable [expr {$enabled == $enables && $gated && $register_input eq $
 
 # Scan chains
 # Each chain runs from host_data[k] to u_scan_out_k through scan inputs,
-# lockup latches and the buffers that repair may add. Falling-edge flops
-# lead, a lockup latch stands at each change of clock tree, and a
-# synchronizer's first stage passes the chain to its own second stage alone.
+# lockup latches and the buffers that repair may add. A falling-edge flop
+# follows a rising-edge one only behind a lockup latch, a lockup latch stands
+# at each change of clock tree, and a synchronizer's first stage passes the
+# chain to its own second stage alone.
 proc clock_tree {inst} {
   set net [[$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "GATE_N"}]] getNet]
   set inverted 0
@@ -720,7 +721,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set pad [$block findInst u_pad_host_data_$chain]
   set net [expr {$pad eq "NULL" ? "NULL" : [[$pad findITerm p2c] getNet]}]
   set length 0
-  set seen_rising 0
+  set previous_rising 0
   set previous_tree ""
   set after_lockup 0
   set last ""
@@ -753,13 +754,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
       lappend chain_faults "chain $chain: the synchronizer stage [plain_name $last] feeds [plain_name $cell]"
     }
     lassign [clock_tree $cell] tree inverted
-    if {$inverted} {
-      if {$seen_rising} {
-        lappend chain_faults "chain $chain: falling-edge flop [plain_name $cell] after a rising one"
-      }
-    } else {
-      set seen_rising 1
+    if {$inverted && $previous_rising && !$after_lockup} {
+      lappend chain_faults "chain $chain: falling-edge flop [plain_name $cell] after a rising one without a lockup"
     }
+    set previous_rising [expr {!$inverted}]
     if {$previous_tree ne "" && $tree ne $previous_tree && !$after_lockup} {
       lappend chain_faults "chain $chain: no lockup from the $previous_tree tree to the $tree tree at [plain_name $cell]"
     }
