@@ -104,17 +104,37 @@ foreach inst [$block getInsts] {
   set net [$output getNet]
   set items {}
   set sinks 0
+  set branches 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [$iterm getAvgXY] found x y
     lappend items [list $iterm $x $y]
-    if {![string match clk* [[$iterm getInst] getName]]} {
+    set load_name [[$iterm getInst] getName]
+    if {![string match clk* $load_name]} {
       incr sinks
+    } elseif {[string match clkbuf* $load_name]} {
+      incr branches
     }
   }
   if {[llength $items] < 2 || ($sinks == 0 && [llength $items] <= 8)} continue
   set groups [load_groups $items $span]
-  if {[llength $groups] == 1} continue
+  if {[llength $groups] == 1} {
+    # Give registers on a trunk net a buffer of their own
+    # In full-8742eb2 rate buffer 0's prefetch_head register hung on a
+    # level-8 trunk net beside five leaf buffers, 490 um from the net's
+    # driver, and took a 246 ps clock slew at the typical corner (150 ps
+    # allowed), one buffer earlier than its neighbours. The registers of
+    # such a net take one buffer and the tree buffers stay on the net. The
+    # builder's dummy loads (clkload) count with the registers.
+    if {$sinks == 0 || $branches == 0} continue
+    set registers {}
+    foreach item $items {
+      if {![string match clkbuf* [[[lindex $item 0] getInst] getName]]} {
+        lappend registers $item
+      }
+    }
+    set groups [list $registers]
+  }
   if {[llength $groups] > 8} {
     puts "Warning: [$inst getName] keeps a fanout of [llength $groups] after its split"
   }
