@@ -20,7 +20,7 @@ buffers were built in ``full-c47c7b5``, whose sign-off no longer shows
 their misses. F20 to F23 were found in ``full-d546697`` and
 ``full-c47c7b5``, and F24 and F25 in the sign-off of ``full-c47c7b5``. The
 fixes of F18 and F20 to F25 were first built in ``full-8742eb2``, whose
-sign-off found F26 and F27.
+sign-off found F26 to F30.
 
 .. list-table::
    :header-rows: 1
@@ -674,3 +674,53 @@ sign-off found F26 and F27.
        synthesis reads that constraint file.
      - Sign-off's setup in ``func`` and ``bist``; early sign-off's
        exception checks in CI.
+   * - F28
+     - The falling-edge SRAM input registers at the chains' heads see
+       ``clk_core``'s falling edge, which leaves the pad's input cell about
+       1.1 ns after the rising one at the slow corner. In ``shift`` and
+       ``capture`` of ``full-8742eb2`` they stood 1.47 ns from the mean
+       of the port registers at the slow corner (1.2 ns allowed), and a
+       head took ``host_data[3]`` half a scan period after it left the
+       pin, -0.27 ns of setup at the fast corner.
+     - serious
+     - Each chain starts at the ungated rising-edge core flop nearest its
+       ``host_data`` pad, with fourteen delay cells on its scan input for
+       hold (the same line as the ``scan_en`` register's) and a lockup
+       latch ahead of the falling-edge flops. Synchronizer stages are
+       never taken as heads, so that each second stage still follows its
+       first (F22). In ``func`` and ``bist`` the heads' scan inputs stay
+       under F27's 20 ns bound. The floorplan check's chain rule is now
+       that a falling-edge flop follows a rising-edge one only behind a
+       lockup latch, and it fails on a copy with chain 0's latch
+       bypassed. The scan shift simulation passes on the stage's netlist
+       of ``full-8742eb2``'s placement (53,928 bits).
+     - Port-register skew and setup in ``shift`` and ``capture`` at
+       sign-off; the floorplan check in CI; the scan shift simulation on
+       the final netlist.
+   * - F29
+     - Both rounds of the ECO's design repair left 36 capacitance and 4
+       slew misses in ``full-8742eb2``. ``pkt_demux``'s write data
+       registers (``sg13g2_sdfrbpq_1``, 300 fF allowed) drove up to
+       394.5 fF across the spine to the rate buffers, and the buffer at
+       the far end of one such net took a 2.5 ns slew.
+     - minor
+     - The ECO's second round sizes up the driver of every slew or
+       capacitance miss that is left on its own extraction to the next
+       drive strength of the same cell. On ``full-8742eb2``'s ECO database
+       35 of the 37 drivers had one, and two ``sg13g2_nor2_2`` gates of
+       the panel formatter, the largest of their kind, kept misses of 10
+       and 40 fF.
+     - Sign-off's electrical checks.
+   * - F30
+     - Rate buffer 0's ``prefetch_head`` register hung on a level-8 trunk
+       net of the core tree beside five leaf buffers, 490 um from the
+       net's driver, and took a clock slew of 246 ps at the typical corner
+       in ``full-8742eb2`` (150 ps allowed). The clock net split of the
+       clock-tree stage had left that net alone, since its loads formed
+       one group within 150 um.
+     - minor
+     - Where a net's loads form one group and include both tree buffers
+       and registers, the registers take a buffer of their own and the
+       tree buffers stay on the net (12 nets on ``full-8742eb2``'s scan
+       database).
+     - Sign-off's clock slew check.

@@ -39,10 +39,11 @@ pad buffer of ``cts-host-delay`` does not close it.
      - +0.09 to +0.42 ns
      - panel test clock mux, core tree
 
-No falling-edge head can meet 1.2 ns with that pad. The proposed fix, in
-``runs/shift-heads.patch``, starts each chain with the ungated rising-edge
-core flop nearest its ``host_data`` pad, fourteen delay cells on its scan
-input for hold, and a lockup latch ahead of the falling-edge section, and
+No falling-edge head can meet 1.2 ns with that pad. The proposed fix, a
+patch to the scan stage (adopted below), starts each chain with the
+ungated rising-edge core flop nearest its ``host_data`` pad, fourteen
+delay cells on its scan input for hold, and a lockup latch ahead of the
+falling-edge section, and
 changes the floorplan check's chain rule to "a falling-edge flop follows a
 rising-edge one only behind a lockup latch". The scan inputs' paths through
 the delay cells then break the link's 8.333 ns crossing bound in ``func``
@@ -64,4 +65,20 @@ run: the clock tree, routing or sign-off with the patch, the head's hold
 after the tree is built, and early sign-off of the SDC bound. The scan
 shift simulation does not see a rising-to-falling stage without a lockup
 latch, since its latency model predicts the merged stage; only the
-floorplan rule catches it. The patch is not part of the flow.
+floorplan rule catches it. The patch was not part of the flow then.
+
+Adopted
+-------
+
+The scan stage took the change in commit 468a798, with one addition: a
+synchronizer stage is never a head, since a second stage must follow its
+first on the chain (F22), and a flop whose data input comes from a first
+stage is a second stage. The floorplan check took the proposed chain rule.
+The F27 bound of 20 ns on the scan inputs from ``host_data`` in ``func``
+and ``bist`` had landed before it. What was run, with four threads on a
+copy of ``full-8742eb2``'s placement: the scan stage (heads 250 to 740 um
+from their pads, chain lengths 2,231 and 2,230), the floorplan check
+(``scan_chains`` ok with 0 faults; on a copy with chain 0's latch bypassed
+it reports "falling-edge flop ... after a rising one without a lockup" and
+exits 1), and the scan shift simulation on the stage's netlist (SCAN PASS,
+53,928 bits).
