@@ -57,7 +57,8 @@ $(BUILD)/route_prep.odb: $(BUILD)/cts.odb flow/route_prep.tcl
 $(BUILD)/route.odb: $(BUILD)/route_prep.odb flow/route.tcl flow/antenna.tcl
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log
 
-$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/antenna.tcl flow/extraction.tcl flow/eco_extract.tcl
+$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/antenna.tcl flow/extraction.tcl flow/eco_extract.tcl \
+  flow/eco_outputs.tcl flow/eco_ports.tcl
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log
 
 $(BUILD)/final/6_final.odb: $(BUILD)/eco.odb flow/final.tcl flow/grid_trim.tcl

@@ -152,8 +152,8 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -sequence
 log_step "setup repair"
 # Output ports are left out of hold repair: their misses against the
 # forwarded clocks read 3 to 4 ns here, where both corners share one
-# generated-clock latency, against about 1 ns at sign-off. Delay cells by
-# the slow corner's reading mend them after the repairs.
+# generated-clock latency, against about 1 ns at sign-off. Delay cells
+# chosen in the second round from each corner's own timing mend them.
 set_false_path -hold -to [all_outputs]
 # Removal checks are left out of hold repair too. With the trees no longer
 # held, hold repair put six delay cells into the core reset tree of
@@ -200,69 +200,6 @@ set_false_path -hold -to [all_outputs]
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -sequence "sizeup,swap"
 log_step "func setup repair"
 report_checks -path_delay max -corner slow -path_group asynchronous -group_path_count 3 -format end
-
-# Delay the panel data and credit outputs
-# Each DDR data bit changes with the clock edge that panel_clk leaves on,
-# and the data pad's falling edge into 10 pF is about 0.7 ns faster than the
-# clock pad's rising edge. In full-7bb1df1 the 30 data bits missed hold by
-# 0.33 to 0.93 ns at the slow corner and 0.43 to 0.68 ns at the fast one,
-# with 1.85 to 2.66 ns of setup left, and a bit's setup slack exceeded its
-# slow hold miss by 1.46 ns or more. The chain between a data mux and its
-# pad is chosen by the slow hold miss, to leave at least 0.1 ns of fast hold
-# and 0.25 ns of slow setup on those figures. host_credit missed hold by
-# 0.18 ns at the fast corner alone and gets one long cell. Only the slow
-# corner's hold is read here: with both corners loaded the fast one takes
-# the slow latency of the forwarded clocks, and setup reads about 4 ns low
-# for the same reason.
-# The repairs above leave the outputs out of hold with a false path, which
-# hid every output's hold path from this choice in full-c47c7b5, so that no
-# chain went in; it is lifted here. The bits of the lanes held constant at
-# the chip's slice count, whose data mux has both inputs tied off, have no
-# path and need no chain; any other output without one stops the stage.
-unset_path_exceptions -hold -to [all_outputs]
-set short sg13g2_dlygate4sd1_1
-set middle sg13g2_dlygate4sd2_1
-set long sg13g2_dlygate4sd3_1
-set output_delays {}
-foreach port [get_ports {panel_data[*] host_credit}] {
-  set name [get_full_name $port]
-  set paths [find_timing_paths -path_delay min -corner slow -to $port]
-  set pin_name [string map {[ _ ] {}} $name]
-  if {![llength $paths]} {
-    set driver [[[[$block findInst u_pad_$pin_name] findITerm c2p] getNet] getFirstOutput]
-    set tied 0
-    if {$driver ne "NULL" && [string match sg13g2_mux2* [[[$driver getInst] getMaster] getName]]} {
-      set tied 1
-      foreach input {A0 A1} {
-        set source [[[[$driver getInst] findITerm $input] getNet] getFirstOutput]
-        if {$source eq "NULL" || ![string match sg13g2_tie* [[[$source getInst] getMaster] getName]]} {
-          set tied 0
-        }
-      }
-    }
-    if {!$tied} {
-      error "no hold path to $name, whose data mux is not tied off"
-    }
-    continue
-  }
-  set slack [get_property [lindex $paths 0] slack]
-  if {$name eq "host_credit"} {
-    set masters [expr {$slack < 0.5 ? $long : {}}]
-  } elseif {$slack >= 0.3} {
-    set masters {}
-  } elseif {$slack > -0.55} {
-    set masters [list $long $long $middle]
-  } elseif {$slack > -0.75} {
-    set masters [list $long $long $long]
-  } else {
-    set masters [list $long $long $long $short]
-  }
-  set sink [[$block findInst u_pad_$pin_name] findITerm c2p]
-  lassign [[[[$sink getNet] getFirstOutput] getInst] getLocation] x y
-  insert_delays $sink $masters output_delay_$pin_name $x $y
-  lappend output_delays [format "%s %.3f %d" $name $slack [llength $masters]]
-}
-puts "ECO: output delay cells (port, slow hold slack, cells): [join $output_delays {; }]"
 
 # Legalise the changed and new cells
 set dirty [legalize_changed $before]
@@ -325,6 +262,16 @@ report_stage_timing "after the first ECO round, extracted"
 # The outputs and the reset pins stay out of hold repair, as above.
 set before [cell_snapshot]
 global_route -start_incremental -allow_congestion
+
+# Delay the panel data and credit outputs
+# The chains are chosen in this round because it reads the first round's
+# own extraction and routes again only the nets that it changes, so the
+# clock and data routes that the choice measures are those that stay, while
+# the first round's repairs and full routing would move them after it.
+set output_database $build/eco_outputs.odb
+set output_spef $build/eco_first
+source flow/eco_outputs.tcl
+
 set_dont_touch $tree_nets
 set_dont_touch $tree_cells
 # A net whose only load may not be touched stops repair_design (RSZ-3006);

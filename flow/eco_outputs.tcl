@@ -1,0 +1,254 @@
+# Panel data and credit output delays
+
+# Time the output ports at each corner in a process of its own
+# Reads $database with ${spef}_slow.spef and ${spef}_fast.spef, and returns
+# each port's slow setup and fast hold slack, or none for a port without a
+# path.
+proc measure_outputs {database spef stage} {
+  global build
+  set runs {}
+  foreach corner {slow fast} {
+    set table $build/eco_ports_${stage}_$corner.txt
+    set log $build/eco_ports_${stage}_$corner.log
+    file delete $table
+    # The shell writes the log, so that both processes run at once and
+    # the pipe still returns each one's exit status.
+    set command [list sh -c {exec "$@" > "$0" 2>&1} $log env ECO_CORNER=$corner ECO_DATABASE=$database \
+      ECO_SPEF=${spef}_$corner.spef ECO_TABLE=$table openroad -exit -no_init -threads 3 flow/eco_ports.tcl]
+    lappend runs $corner [open |$command r] $table $log
+  }
+  set slack [dict create]
+  foreach {corner channel table log} $runs {
+    if {[catch {close $channel} message]} {
+      error "output timing at the $corner corner failed, see $log: $message"
+    }
+    set file [open $table]
+    foreach line [split [read $file] \n] {
+      if {$line eq "" || [string index $line 0] eq "#"} continue
+      lassign $line port setup hold
+      dict set slack $port $corner [expr {$corner eq "slow" ? $setup : $hold}]
+    }
+    close $file
+  }
+  log_step "output timing, $stage"
+  return $slack
+}
+
+# Write the extraction for a database with chains
+# Each data mux's route ends at its pad's c2p pin, and the chain's first
+# cell stands near the pad, so the route is ended at that cell's input
+# instead. The chains' own nets are left out and estimated.
+proc chain_spef {spef scratch} {
+  global block
+  set edits {}
+  foreach {index name} [exec grep -E {^\*[0-9]+ u_pad_(panel_data_[0-9]+|host_credit)$} ${spef}_slow.spef] {
+    set pin_name [string range $name 6 end]
+    if {[$block findInst output_delay_${pin_name}_0] ne "NULL"} {
+      append edits "s/\\$index:c2p\\b/output_delay_${pin_name}_0:A/g;"
+    }
+  }
+  foreach corner {slow fast} {
+    exec sed -e "/:c2p\\b/{$edits}" ${spef}_$corner.spef > ${scratch}_$corner.spef
+  }
+}
+
+# Choose the first chain that meets both targets, else the one that
+# balances them
+# Each candidate is {index slow_setup fast_hold}, shortest chain first.
+# Returns the index and whether both targets are met.
+proc pick_chain {candidates} {
+  foreach candidate $candidates {
+    lassign $candidate index setup hold
+    if {$hold >= 0.10 && $setup >= 0.25} {
+      return [list $index 1]
+    }
+  }
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate index setup hold
+    set margin [expr {min($hold - 0.10, $setup - 0.25)}]
+    if {$best eq "" || $margin > $best_margin} {
+      set best $index
+      set best_margin $margin
+    }
+  }
+  return [list $best 0]
+}
+
+# Put a chain and its pad buffer between a port's data mux and its pad
+# The cells stand at the point of the core nearest the pad, so that the
+# data mux drives the route to the pad, as it did before, and the buffer
+# drives the pad's input through a short wire.
+proc insert_output_chain {port masters} {
+  global block pad_buffer
+  if {![llength $masters]} return
+  set pin_name [string map {[ _ ] {}} $port]
+  set pad [$block findInst u_pad_$pin_name]
+  set box [$pad getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 20000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 4000)}]
+  insert_delays [$pad findITerm c2p] [concat $masters [list $pad_buffer]] output_delay_$pin_name $x $y
+}
+
+# Take a port's chain out again and reconnect its pad to the data mux
+proc remove_output_chain {port} {
+  global block
+  set pin_name [string map {[ _ ] {}} $port]
+  set first [$block findInst output_delay_${pin_name}_0]
+  if {$first eq "NULL"} return
+  set sink [[$block findInst u_pad_$pin_name] findITerm c2p]
+  set source [[$first findITerm A] getNet]
+  $sink disconnect
+  set nets {}
+  for {set stage 0} {[set cell [$block findInst output_delay_${pin_name}_$stage]] ne "NULL"} {incr stage} {
+    lappend nets [[$cell findITerm X] getNet]
+    $cell setDoNotTouch 0
+    odb::dbInst_destroy $cell
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  $sink connect $source
+}
+
+# Legalise the chains with every other cell locked
+# The chains are measured where they will stand, because the core edge
+# beside a pad can be full and push a chain 100 um or more away from it.
+proc legalize_output_chains {} {
+  global block
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[string match output_delay_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  check_placement -verbose
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# List the chains, shortest first
+set short sg13g2_dlygate4sd1_1
+set middle sg13g2_dlygate4sd2_1
+set long sg13g2_dlygate4sd3_1
+set chains [list {} [list $short] [list $middle] [list $long] [list $long $short] [list $long $middle] \
+  [list $long $long] [list $long $long $short] [list $long $long $middle] [list $long $long $long] \
+  [list $long $long $long $short] [list $long $long $long $middle] [list $long $long $long $long]]
+
+# End every chain with a buffer at the pad
+# The pad's c2p input is 37 fF at slow and 42 fF at fast in the Liberty, and
+# a buf_4 drives that with an edge of about 0.1 ns at slow, where the pad's
+# delay is within 0.03 ns of its delay for an ideal edge (a buf_2 leaves
+# 0.17 ns and a delay cell 0.33 ns).
+set pad_buffer sg13g2_buf_4
+
+# Estimate each chain's delay for the first choice
+# These are the Liberty delays at light load with the 5% derate, and only
+# the first choice uses them: each port's chain is then measured and the
+# estimates scaled to it. The buffer counts as no delay, because the sharp
+# edge that it gives the pad saves about what it adds (0.3 ns at slow).
+set cell_delay [dict create \
+  slow [dict create $short 0.27 $middle 0.36 $long 0.65] \
+  fast [dict create $short 0.11 $middle 0.15 $long 0.27]]
+set chain_delay [dict create]
+foreach corner {slow fast} {
+  set delays {}
+  foreach chain $chains {
+    set total 0.0
+    foreach master $chain {
+      set total [expr {$total + [dict get $cell_delay $corner $master]}]
+    }
+    lappend delays $total
+  }
+  dict set chain_delay $corner $delays
+}
+
+# Measure the ports without chains
+# Each DDR data bit changes with the clock edge that panel_clk leaves on,
+# and the data pad's falling edge into 10 pF is faster than the clock pad's
+# rising edge, so the data bits miss hold at both corners without a chain.
+# A port that needs no delay gets no buffer either. Its data mux drives the
+# pad as before, because most of that load (up to 180 fF at slow on the
+# route stage's wires of full-8742eb2) is the route from the mux, which the
+# mux would still drive with a buffer at the pad.
+write_db $output_database
+set without_chains [measure_outputs $output_database $output_spef before]
+
+# Insert the first choice
+set choice [dict create]
+dict for {port slack} $without_chains {
+  set setup [dict get $slack slow]
+  set hold [dict get $slack fast]
+  if {($setup eq "none") != ($hold eq "none")} {
+    error "$port has a path at one corner only"
+  }
+  if {$setup eq "none"} {
+    puts "ECO: $port has no path and its data mux is tied off, no chain"
+    continue
+  }
+  set candidates {}
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    lappend candidates [list $index [expr {$setup - [lindex [dict get $chain_delay slow] $index]}] \
+      [expr {$hold + [lindex [dict get $chain_delay fast] $index]}]]
+  }
+  lassign [pick_chain $candidates] index met
+  if {!$met} {
+    puts "ECO: $port cannot have both fast hold of 0.10 ns and slow setup of 0.25 ns by estimate, chain $index balances them"
+  }
+  dict set choice $port $index
+  insert_output_chain $port [lindex $chains $index]
+}
+
+# Measure the first choice and choose once more where it misses
+# Every other chain's delay is its estimate scaled by the measured delay of
+# the chain in place. One step is not always enough: at the fast corner a
+# short cell in place of a middle one is only 0.04 ns.
+legalize_output_chains
+write_db $output_database
+chain_spef $output_spef $build/eco_outputs
+set first_choice [measure_outputs $output_database $build/eco_outputs first]
+dict for {port index} $choice {
+  set setup [dict get $first_choice $port slow]
+  set hold [dict get $first_choice $port fast]
+  if {$hold >= 0.10 && $setup >= 0.25} continue
+  set setup_scale 1.0
+  set hold_scale 1.0
+  if {$index > 0} {
+    set setup_scale [expr {([dict get $without_chains $port slow] - $setup) / [lindex [dict get $chain_delay slow] $index]}]
+    set hold_scale [expr {($hold - [dict get $without_chains $port fast]) / [lindex [dict get $chain_delay fast] $index]}]
+  }
+  set candidates {}
+  for {set other 0} {$other < [llength $chains]} {incr other} {
+    lappend candidates [list $other \
+      [expr {[dict get $without_chains $port slow] - $setup_scale * [lindex [dict get $chain_delay slow] $other]}] \
+      [expr {[dict get $without_chains $port fast] + $hold_scale * [lindex [dict get $chain_delay fast] $other]}]]
+  }
+  lassign [pick_chain $candidates] other met
+  puts [format "ECO: %s chain %d reads slow setup %.3f, fast hold %.3f ns, chain %d taken" $port $index $setup $hold $other]
+  if {!$met} {
+    puts "ECO: $port cannot have both fast hold of 0.10 ns and slow setup of 0.25 ns by measurement, chain $other balances them"
+  }
+  if {$other != $index} {
+    remove_output_chain $port
+    insert_output_chain $port [lindex $chains $other]
+    dict set choice $port $other
+  }
+}
+
+# Measure the final chains
+legalize_output_chains
+write_db $output_database
+chain_spef $output_spef $build/eco_outputs
+set final_choice [measure_outputs $output_database $build/eco_outputs final]
+puts "ECO: output chains (port, chain, cells, slow setup and fast hold before and after, ns)"
+dict for {port index} $choice {
+  set setup [dict get $final_choice $port slow]
+  set hold [dict get $final_choice $port fast]
+  puts [format "ECO: %-16s %2d  %-50s %7.3f %7.3f  %7.3f %7.3f%s" $port $index [join [lindex $chains $index] +] \
+    [dict get $without_chains $port slow] [dict get $without_chains $port fast] $setup $hold \
+    [expr {$hold >= 0.10 && $setup >= 0.25 ? "" : "  below target"}]]
+}
