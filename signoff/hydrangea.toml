@@ -98,3 +98,10 @@ reason = "the BIST request pin, which shift leaves free and bounds only by a max
 scheme = "qualified"
 from = ["u_core.u_host_rx.u_word_fifo.storage", "u_core.u_host_rx.u_code_fifo.storage", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.u_async_fifo.storage"]
 reason = "FIFO words, read only at addresses that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "other"
+from = ["host_data"]
+to = ["u_core.u_host_rx.data_capture"]
+modes = ["func", "bist"]
+reason = "host_data is launched on host_clk and captured on clk_host at the pads within its 6.5 ns input delay, a synchronous path; the 20 ns bound on its paths to the scan chain heads in func and bist (a scan input's budget, since the scan enables are low there) is a maximum delay, which makes the check take the pins as asynchronous"
