@@ -653,8 +653,16 @@ sign-off found F26 to F30.
        cells that the rule gives for that miss add 2.55 ns, and the pad
        0.84 ns more.
      - serious
-     - Open. Each chain should end in a buffer that drives the pad, and be
-       chosen from slow setup and fast hold, one corner at a time.
+     - The ECO's second round chooses the chains on the first round's own
+       extraction, from each output's slow setup and fast hold read in a
+       process of its own for each corner, where the forwarded clocks take
+       that corner's latency. It measures the ports without chains, after
+       a first choice from the Liberty's delays and after one correction,
+       and every chain ends in a ``sg13g2_buf_4`` at its pad. In a trial on
+       ``full-8742eb2``'s route database, routed and extracted again, slow
+       setup read +0.34 ns or better on all 31 timed outputs, and fast hold
+       +0.10 ns or better on 29 and +0.082 and +0.086 ns on
+       ``panel_data[16]`` and ``[22]``.
      - Sign-off's output budgets in ``func`` at every corner.
    * - F27
      - ``host_data[7:0]`` drive the chains' first scan inputs, at

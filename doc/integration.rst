@@ -6,13 +6,10 @@ hydrangea is delivered as one flat chip with its own pad ring. The die is
 and carries 100 pads, 25 on each side on a pitch of 103 um. Each I/O cell
 has a 70 um bond pad on TopMetal2 outside it, with its centre 105 um from
 the die edge. You bond to those pads only. Figures below name the run that
-gave them. Run ``full-05c033f`` (commit 880802a) is the latest full pass
-from a clean checkout, and it is not signed off (see `Open items`_). Later
-builds of the current flow, the latest ``full-8742eb2``, took parts of
-their database from earlier builds, so their figures stand in ``runs/``
-and the README, not here. In ``full-8742eb2`` hold is met at every pin,
-the panel outputs included, and 16 panel data outputs miss setup by up to
-1.17 ns at the slow corner.
+gave them. Run ``full-74014a3`` (commit 74014a3) is the latest full
+pass, built by ``make`` in a fresh clone from synthesis to sign-off, and
+it is not signed off (see `Open items`_). Every pin meets its budget in
+that run, in every mode and at every corner.
 
 Pads
 ----
@@ -61,28 +58,29 @@ IOVSS  sg13g2_IOPadIOVss  11, 28, 44, 65, 82, 98   ground
 ====== ================== ======================== ========================
 
 The workload (a sustained full-rate noise image, with every engine and
-renderer busy and the panel bus toggling) takes 266.0 mW at the typical
-corner in ``full-05c033f``. The activity comes from a simulation without
+renderer busy and the panel bus toggling) takes 269.8 mW at the typical
+corner in ``full-74014a3``. The activity comes from a simulation without
 cell delays, so glitch power is left out.
 
 ==================== ========
 Part                 Power
 ==================== ========
 Pads                 97.1 mW
-Clock trees          77.8 mW
-Registers            53.5 mW
-Combinational logic  19.4 mW
+Clock trees          81.9 mW
+Registers            53.6 mW
+Combinational logic  19.1 mW
 SRAMs                18.1 mW
-Total                266.0 mW
+Total                269.8 mW
 ==================== ========
 
 Leakage is 0.05 mW of the total.
 
 Sign-off's static drop analysis feeds each core rail from its six bond pads
-alone. In ``full-05c033f`` it gives 0.68% at the workload's power, which is
-0.85% on ``VDD`` and 0.84% on ``VSS`` at 1.25 times that power, against the
-specification's 2%. The pads' own current and the I/O rails are not part
-of that analysis. Electromigration at the same currents is an open item.
+alone. In ``full-74014a3`` it gives 0.79% at the workload's power, and
+the project's analysis 0.99% on ``VDD`` and 0.89% on ``VSS`` at 1.25 times
+that power, against the specification's 2%. The pads' own current and the
+I/O rails are not part of that analysis. Electromigration at the same
+currents reaches 0.777 of the technology's DC limit.
 
 Clocks
 ------
@@ -186,12 +184,10 @@ section Panel bus.
 At the pins every panel output must be valid from 5.5 ns after the
 ``panel_clk`` edge that starts its 10 ns bit time until the edge that
 samples it (an output delay of 4.5 ns maximum and 0 ns minimum), into
-10 pF. In ``full-05c033f`` the panel outputs meet setup, but 30 of the
-data outputs change up to 1.03 ns before the sampling edge of ``panel_clk``
-at the slow corner (0.87 ns at typical, 0.73 ns at fast). Until this is
-closed in the layout, the panel's hold requirement is met only if the board
-delays ``panel_data`` against ``panel_clk`` by at least that much plus the
-panel's own hold time.
+10 pF. In ``full-74014a3`` the panel outputs meet that window at every
+corner, with at least 0.30 ns of setup (slow corner) and 0.085 ns of hold
+(fast corner) to spare, so the board must add no more skew between
+``panel_data`` and ``panel_clk`` than that.
 
 Test
 ----
@@ -217,24 +213,25 @@ governs (see the *Interface* document, section Scan).
    next pulses shift the result out.
 
 The chain lengths below come from the scan shift simulation on the final
-netlist of ``full-05c033f``, which passed all ones, all zeros and
+netlist of ``full-74014a3``, which passed all ones, all zeros and
 alternating bits through every chain. The latency counts the ``clk_core``
 cycles from a bit on the scan input to the same bit on the scan output.
-Each chain starts with the falling-edge flops of the SRAM wrappers and has
-three lockup latches, where it passes from one clock tree to the next.
+Each chain starts with one rising-edge core flop near its ``host_data``
+pad, then a lockup latch and the falling-edge flops of the SRAM wrappers,
+and has three more lockup latches, where it passes from one clock tree to
+the next.
 
 ========= ======= ============ ======= ==============
 Chains    Flops   Falling-edge Latches Latency
 ========= ======= ============ ======= ==============
-0 and 1   2,230   87           3       2,229 cycles
-2 to 4    2,230   86           3       2,229 cycles
-5 to 7    2,229   86           3       2,228 cycles
+0 and 1   2,231   87           4       2,231 cycles
+2 to 4    2,231   86           4       2,231 cycles
+5 to 7    2,230   86           4       2,230 cycles
 ========= ======= ============ ======= ==============
 
-In ``full-05c033f`` the scan outputs on ``panel_data`` arrive up to
-12.11 ns later than the half-period budget of 20 ns at the slow corner, and
-they hold for at least 2.87 ns after the next rising edge at every corner.
-Strobe them just before the next rising edge of ``clk_core``.
+In ``full-74014a3`` the scan outputs on ``panel_data`` meet the 20 ns
+budget with 7.3 ns to spare at the slow corner, and they hold for at least
+2.6 ns after the next rising edge at every corner.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -244,8 +241,8 @@ Memory BIST
 #. Raise ``bist_start`` and hold it high. The functional core stays in
    reset, and a March C- test runs on all nine SRAMs in parallel.
 #. Wait for ``status[0]`` to rise (done). The test takes at least 5,120
-   ``clk_core`` cycles (43 us), and the testbench's ``bist`` run saw done
-   after 42.9 us (``full-05c033f``).
+   ``clk_core`` cycles (43 us), and the BIST simulation of the final
+   netlist of ``full-74014a3`` saw done after 5,155 cycles.
 #. Read ``status[1]``: 0 is a pass and 1 a failure in some SRAM.
 #. Lower ``bist_start`` and pulse ``rst_n`` for at least 100 ns before
    functional use, because the test overwrites every SRAM.
@@ -299,30 +296,20 @@ Open items
 
 Each item stands in the sign-off's pending list. Those that you can see
 from outside the chip are listed here, with their figures from
-``full-05c033f``.
+``full-74014a3``.
 
 =============================== ===================================================================
 Item                            Figure and effect
 =============================== ===================================================================
-Core clock setup                -3.33 ns between registers at the slow corner (2,957 endpoints),
-                                -0.27 ns at typical, so 120 MHz is not reached at the slow corner
-Recovery                        -1.40 ns at the slow corner on 90 rate-buffer address registers,
-                                after the release of the core memory reset
-Panel output hold               -1.03 ns at the slow corner on 30 panel data outputs (see
-                                `Panel bus`_)
-Status pins                     judged against half a ``clk_core`` period (4.17 ns) in that run and
-                                missed by 4.62 ns at the slow corner, since a 16 mA pad into 10 pF
-                                alone takes 4.49 ns. The specification's budget is 20 ns, which
-                                that run did not judge.
-Shift outputs                   scan outputs up to 12.11 ns over the 20 ns half-period budget
-                                (see `Scan`_)
-Electromigration                1.117 of the technology's DC limit at 1.25 times the workload, on
-                                Metal3 at a ``VSS`` pad pin, and 1.051 on the TopMetal2 ring straps
-Clocks and slew                 port registers spread 1.62 ns in shift, clock slew up to 517 ps at
-                                typical on 19 leaf pins, 99 pins over their slew limit at slow
-Decap spread                    7.35% of the cell area, but the emptiest 150 um tile holds 0.09 of
-                                the mean, along the core's west and south edges
-Capture timing                  not judged, since ``full-05c033f`` had no capture mode
+Core clock setup                -1.08 ns between registers at the slow corner (54 endpoints in the
+                                colour history of slice 2), met at typical and fast, so 120 MHz is
+                                not reached at the slow corner
+Full-height frame               an engine line takes 1,026 cycles against the 1,024 of the 427-clock
+                                panel line, so at that line a lane underflows at row 13
+                                (``make full-height`` on the RTL)
+Antenna                         one net over the ratio, ``panel_data_out[19]`` inside the chip
+Clocks and slew                 clock slew 210 ps at typical on 12 register clock pins, 8 slew and
+                                4 capacitance pins over their limits at the slow corner
 Decode rate                     179.86 Mpixel/s against the 240 Mpixel/s of four slices, where
                                 three slices give at most 180
 =============================== ===================================================================

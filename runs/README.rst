@@ -351,6 +351,18 @@ Runs before ``route-trial`` did not reach detailed routing.
      - DRC and LVS clean, no antenna
      - 2,390 / 3,230 um
      - 2.53 mm2 placed
+   * - ``full-74014a3``
+     - 74014a3, built by make in one fresh clone (synthesis to placement at b225582, scan to routing at 5e73cc8, the rest at 74014a3)
+     - 3
+     - sealed GDS and ``make signoff`` (SIGNOFF FAIL: crossings, from F27's bound, listed since; antenna, one net; slack, core setup and a stale output row; open routing's tool row, clocks, electrical)
+     - 89,758 (sign-off's count)
+     - -0.38 ns after the trees, -1.21 ns at global route, -1.14 ns routed, -0.74 ns after the ECO's first round and -1.03 ns after its second (flow); sign-off -1.08 ns slow, met at typical and fast; outputs +0.30 ns slow
+     - -58 ns after the trees, -136 ns at global route, -109 ns after the ECO (flow); sign-off -15.6 ns (slow, func setup)
+     - met in every mode and corner (func +0.15 / +0.045 ns slow / fast, capture +0.035 ns fast); outputs +0.085 ns fast
+     - 0
+     - DRC and LVS clean; 1 antenna net
+     - 2,390 / 3,230 um
+     - 2.54 mm2 placed
 
 Up to ``place-990f8a6``, timing is OpenROAD's with ideal clocks. From
 ``route-trial`` on, WNS and TNS are sign-off's, with propagated clocks and
@@ -369,8 +381,8 @@ the ECO build ``eco-dc8e8ba``), then ``correlation.rst``,
 ``eco-output-delay`` and ``decap-topup``), ``shift-heads.rst``,
 ``grt-e07484a.rst`` (with ``grt-e07484a-low``, ``grt-e07484a-m45``,
 ``place-held`` and ``place-voids``), ``fill-pieces.rst`` and
-``full-c47c7b5.rst`` (with ``eco-second-round``) and ``full-8742eb2.rst``
-(with the trials ``e2`` and ``cts-mux``), with
+``full-c47c7b5.rst`` (with ``eco-second-round``), ``full-8742eb2.rst``
+(with the trials ``e2`` and ``cts-mux``) and ``full-74014a3.rst``, with
 the RTL records ``rtl-*.rst``, the bench records ``bench-*.rst`` and
 ``bist-final.rst``, and the flow records ``repair-05c033f.rst``,
 ``clocks-05c033f.rst`` and ``power-em-decap.rst``. From ``floorplan-2`` on,
