@@ -20,7 +20,7 @@ buffers were built in ``full-c47c7b5``, whose sign-off no longer shows
 their misses. F20 to F23 were found in ``full-d546697`` and
 ``full-c47c7b5``, and F24 and F25 in the sign-off of ``full-c47c7b5``. The
 fixes of F18 and F20 to F25 were first built in ``full-8742eb2``, whose
-sign-off found F26 to F30.
+sign-off found F26 to F30; F31 was found in ``full-74014a3``.
 
 .. list-table::
    :header-rows: 1
@@ -678,8 +678,12 @@ sign-off found F26 to F30.
        reason in the constraints. A false path was tried first, and early
        sign-off's ``constrained`` check failed it in CI, since a crossing
        needs a bound. On the clock-tree database of ``full-8742eb2`` the
-       eight paths read +11 ns against the new bound. Not yet built, since
-       synthesis reads that constraint file.
+       eight paths read +11 ns against the new bound. ``full-74014a3``
+       built it, and its crossing check then took all 20 ``host_data``
+       pins as asynchronous, since a maximum delay names them, and failed
+       their capture flops on ``clk_host`` as unlisted crossings. They are
+       now listed for ``func`` and ``bist`` with scheme ``other`` and that
+       reason, and the check passes 13 of 13 on that build.
      - Sign-off's setup in ``func`` and ``bist``; early sign-off's
        exception checks in CI.
    * - F28
@@ -732,3 +736,15 @@ sign-off found F26 to F30.
        tree buffers stay on the net (12 nets on ``full-8742eb2``'s scan
        database).
      - Sign-off's clock slew check.
+   * - F31
+     - The output chains of F26 stand at their pads, and a data mux that
+       placement left far from its pad drives the whole route to the
+       chain's first delay cell. In ``full-74014a3`` ``panel_data[19]``'s
+       mux stood about 640 um from its pad, and that net ended at 368.8
+       against 200 on Metal2 at the delay cell's input after three rounds
+       of diodes beside it, the one antenna net of the run.
+     - minor
+     - Open. The chain can stand beside its mux with the pad buffer
+       driving the route, whose pad input carries no gate area, or the
+       muxes can be held at their pads, as the plan places them.
+     - Sign-off's antenna check.
