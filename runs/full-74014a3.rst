@@ -100,7 +100,20 @@ crossings. A ``[[crossing]]`` entry of scheme ``other`` for ``func`` and
 crossings`` on this build passes 13 of 13 with it. The antenna net is new:
 the output chain of ``panel_data[19]`` stands at its pad, 640 um from the
 data mux, and three rounds of diodes at the chain's input left the Metal2
-run at 368.8 against 200. It stands in the pending list.
+run at 368.8 against 200. It stands in the pending list (F31).
+
+With the pending list and the configuration as landed after the run,
+``signoff run --only antenna,slack,clocks,electrical,crossings`` on the
+same build (its own ``--out``) read::
+
+   OPEN  antenna      0 of 1 items passed, 95 s
+   PASS  crossings    13 of 13 items passed, 217 s
+   OPEN  electrical   25 of 37 items passed, 705 s
+   OPEN  slack        70 of 72 items passed, 707 s
+   OPEN  clocks       28 of 32 items passed, 966 s
+
+so every miss of this layout is listed, and with the other checks as in
+the run it stands at SIGNOFF OPEN.
 
 .. list-table:: Worst slack, ns (slow / typical / fast)
    :header-rows: 1

@@ -21,7 +21,9 @@ hold are met, and shift and capture meet setup and port skew. Core setup
 delay chain, clock slew on 12 pins, and slew and capacitance are open. The
 crossings failure came from a constraint's side effect and is listed in
 the sign-off configuration since, and a stale pending row was removed.
-Every miss stands in `signoff/pending`. Release 1.0 (`doc/release.rst`)
+Every miss stands in `signoff/pending`: with both changes, sign-off of the
+same build reads crossings PASS and antenna, slack, clocks and electrical
+OPEN, so the layout stands at SIGNOFF OPEN. Release 1.0 (`doc/release.rst`)
 hands over the layout and views of `full-74014a3`, not signed off.
 
 ![Final layout of full-74014a3: pad ring and seal ring, the redrawn floorplan with the nine SRAMs of three slices, the grid and routing](doc/images/layout.png)
