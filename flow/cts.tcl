@@ -97,6 +97,8 @@ source flow/groups.tcl
 set span [expr {150 * $dbu}]
 set split_nets 0
 set split_buffers 0
+set leaf_reach [expr {100 * $dbu}]
+set moved_leaves 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
   set output [$inst findITerm X]
@@ -118,6 +120,27 @@ foreach inst [$block getInsts] {
   }
   if {[llength $items] < 2 || ($sinks == 0 && [llength $items] <= 8)} continue
   set groups [load_groups $items $span]
+  if {[llength $groups] == 1 && $branches == 0} {
+    # Move a leaf buffer that stands away from its registers
+    # In full-74014a3 the builder left 36 leaf buffers 100 to 320 um from
+    # the box of their loads, most of them in spr_render 0, whose pixel
+    # registers took 210 ps of clock slew at the typical corner (150 ps
+    # allowed) on routes of 3.5 times their half-perimeter. Such a buffer
+    # moves to the middle of its loads, and its input wire takes the
+    # distance.
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    lassign [$output getAvgXY] found x y
+    if {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1) > $leaf_reach} {
+      $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+      incr moved_leaves
+    }
+    continue
+  }
   if {[llength $groups] == 1} {
     # Give registers on a trunk net a buffer of their own
     # In full-8742eb2 rate buffer 0's prefetch_head register hung on a
@@ -160,7 +183,7 @@ foreach inst [$block getInsts] {
   }
   incr split_nets
 }
-puts "Clock nets split: $split_nets, with $split_buffers buffers"
+puts "Clock nets split: $split_nets, with $split_buffers buffers; leaf buffers moved to their loads: $moved_leaves"
 log_step "clock net split"
 
 # Buffer the core clock at its pad

@@ -103,6 +103,42 @@ proc repair_antennas_rounds {prefix} {
   return $stopped
 }
 
+# Give each driver of a slew or capacitance miss the next drive strength of
+# its own cell, and return how many were changed
+proc size_up_electrical {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line - pin_name]} continue
+    # the pads' own pins face the board
+    if {[string match u_pad_* $pin_name]} continue
+    set pins [get_pins -quiet $pin_name]
+    if {![llength $pins]} {
+      error "pin $pin_name of the electrical report not found"
+    }
+    set driver [[[sta::sta_to_db_pin $pins] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [$driver getInst] 1
+    }
+  }
+  set resized 0
+  foreach inst [dict keys $drivers] {
+    set master [[$inst getMaster] getName]
+    set stronger NULL
+    if {[regexp {^(.*)_([0-9]+)$} $master - family strength]} {
+      set stronger [[ord::get_db] findMaster ${family}_[expr {$strength * 2}]]
+    }
+    if {$stronger eq "NULL" || [$inst isDoNotTouch]} {
+      puts "ECO: [plain_name $inst] ($master) has no stronger size and keeps its miss"
+      continue
+    }
+    $inst swapMaster $stronger
+    incr resized
+  }
+  puts "ECO: [dict size $drivers] drivers of slew and capacitance misses, $resized sized up"
+  return $resized
+}
+
 set before [cell_snapshot]
 
 # Global route of every net, so that changed nets can be routed again
@@ -290,36 +326,7 @@ unset_dont_touch $tree_cells
 # over a limit on this extraction takes the next drive strength of its own
 # cell; 35 of the 37 drivers found on that run's ECO database had one. The
 # legalisation below makes room for the wider cells.
-with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
-set drivers [dict create]
-foreach line [split $text "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line - pin_name]} continue
-  # the pads' own pins face the board
-  if {[string match u_pad_* $pin_name]} continue
-  set pins [get_pins -quiet $pin_name]
-  if {![llength $pins]} {
-    error "pin $pin_name of the electrical report not found"
-  }
-  set driver [[[sta::sta_to_db_pin $pins] getNet] getFirstOutput]
-  if {$driver ne "NULL"} {
-    dict set drivers [$driver getInst] 1
-  }
-}
-set resized 0
-foreach inst [dict keys $drivers] {
-  set master [[$inst getMaster] getName]
-  set stronger NULL
-  if {[regexp {^(.*)_([0-9]+)$} $master - family strength]} {
-    set stronger [[ord::get_db] findMaster ${family}_[expr {$strength * 2}]]
-  }
-  if {$stronger eq "NULL" || [$inst isDoNotTouch]} {
-    puts "ECO: [plain_name $inst] ($master) has no stronger size and keeps its miss"
-    continue
-  }
-  $inst swapMaster $stronger
-  incr resized
-}
-puts "ECO: [dict size $drivers] drivers of slew and capacitance misses, $resized sized up"
+size_up_electrical
 set_false_path -hold -to [all_outputs]
 set_false_path -hold -to $reset_pins
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -repair_tns 100
@@ -341,8 +348,48 @@ puts "ECO: changed nets that kept their wires, dropped: $dropped"
 detailed_route -output_drc $build/eco_second_drc.rpt -droute_end_iter 64 -verbose 1
 log_step "second detailed route"
 write_db $build/eco.odb
-if {![repair_antennas_rounds eco_second]} {
+set second_stopped [repair_antennas_rounds eco_second]
+if {!$second_stopped} {
   write_db $build/eco.odb
+}
+
+# Size up what is left over the electrical limits
+# The second round's hold and setup repairs and its new routes come after
+# its sizing, and full-74014a3 ended with 8 slew and 4 capacitance pins at
+# sign-off, driven by two buf_1, an o21ai_1 and an sdfrbpq_1 among others.
+# A third round reads the second round's extraction from a session of its
+# own, sizes up each driver still over a limit, and routes again only the
+# nets of the cells that this changed or moved. It adds no buffer, so hold
+# repair is not run again. After a stopped antenna round the session no
+# longer matches eco.odb, and the round is left out.
+if {$second_stopped} {
+  puts "ECO: third round left out, since the second round's antenna repair stopped"
+} else {
+  exec env ECO_EXTRACT=eco_second openroad -exit -no_init -threads [thread_count] flow/eco_extract.tcl >@ stdout 2>@ stderr
+  scaled_spef $build/eco_second
+  set before [cell_snapshot]
+  global_route -start_incremental -allow_congestion
+  set resized [size_up_electrical]
+  set dirty [legalize_changed $before]
+  global_connect
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
+  if {$resized} {
+    set dropped 0
+    dict for {name net} $dirty {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr dropped
+      }
+    }
+    puts "ECO: third round, changed nets that kept their wires, dropped: $dropped"
+    detailed_route -output_drc $build/eco_third_drc.rpt -droute_end_iter 64 -verbose 1
+    log_step "third detailed route"
+    write_db $build/eco.odb
+    if {![repair_antennas_rounds eco_third]} {
+      write_db $build/eco.odb
+    }
+  }
 }
 
 # Judge the result on its own extraction

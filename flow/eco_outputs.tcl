@@ -75,12 +75,12 @@ proc pick_chain {candidates} {
   return [list $best 0]
 }
 
-# Put a chain and its pad buffer between a port's data mux and its pad
+# Put a chain and its buffers between a port's data mux and its pad
 # The cells stand at the point of the core nearest the pad, so that the
-# data mux drives the route to the pad, as it did before, and the buffer
-# drives the pad's input through a short wire.
+# data mux drives the route to the pad, as it did before, and the pad
+# buffer drives the pad's input through a short wire.
 proc insert_output_chain {port masters} {
-  global block pad_buffer
+  global block entry_buffer pad_buffer
   if {![llength $masters]} return
   set pin_name [string map {[ _ ] {}} $port]
   set pad [$block findInst u_pad_$pin_name]
@@ -88,7 +88,7 @@ proc insert_output_chain {port masters} {
   set core [$block getCoreArea]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 20000)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 4000)}]
-  insert_delays [$pad findITerm c2p] [concat $masters [list $pad_buffer]] output_delay_$pin_name $x $y
+  insert_delays [$pad findITerm c2p] [concat [list $entry_buffer] $masters [list $pad_buffer]] output_delay_$pin_name $x $y
 }
 
 # Take a port's chain out again and reconnect its pad to the data mux
@@ -146,19 +146,31 @@ set chains [list {} [list $short] [list $middle] [list $long] [list $long $short
 # 0.17 ns and a delay cell 0.33 ns).
 set pad_buffer sg13g2_buf_4
 
+# Begin every chain with a buffer too
+# The data mux's route ends at the chain's first input, and the antenna
+# rule weighs that route's metal against the input's gate area. A delay
+# cell's input has 0.109 um2 in the LEF, so the 640 um route to
+# panel_data[19] of full-74014a3 came to 369 times it on Metal2 (200
+# allowed). A buf_4 has 0.315 um2, which takes that route to 128, and
+# diodes beside the input do not help where the router joins them to the
+# route on Metal3 only.
+set entry_buffer sg13g2_buf_4
+
 # Estimate each chain's delay for the first choice
 # These are the Liberty delays at light load with the 5% derate, and only
 # the first choice uses them: each port's chain is then measured and the
-# estimates scaled to it. The buffer counts as no delay, because the sharp
-# edge that it gives the pad saves about what it adds (0.3 ns at slow).
+# estimates scaled to it. The pad buffer counts as no delay, because the
+# sharp edge that it gives the pad saves about what it adds (0.3 ns at
+# slow). The entry buffer is counted at its delay for a 0.3 ns input edge
+# (slow) and 0.15 ns (fast) into a delay cell.
 set cell_delay [dict create \
-  slow [dict create $short 0.27 $middle 0.36 $long 0.65] \
-  fast [dict create $short 0.11 $middle 0.15 $long 0.27]]
+  slow [dict create $short 0.27 $middle 0.36 $long 0.65 $entry_buffer 0.25] \
+  fast [dict create $short 0.11 $middle 0.15 $long 0.27 $entry_buffer 0.10]]
 set chain_delay [dict create]
 foreach corner {slow fast} {
   set delays {}
   foreach chain $chains {
-    set total 0.0
+    set total [expr {[llength $chain] ? [dict get $cell_delay $corner $entry_buffer] : 0.0}]
     foreach master $chain {
       set total [expr {$total + [dict get $cell_delay $corner $master]}]
     }

@@ -4,6 +4,27 @@ source flow/load.tcl
 load_stage $build/grid.odb
 set block [ord::get_db_block]
 
+# Clock the clock gates early
+# Clocks stay ideal until the tree stage, but each clock gate stands a tree
+# branch above its registers. On the tree stage's database of
+# full-74014a3 the worst path into each gate's enable was launched 0.88 to
+# 1.32 ns after the gate's own clock (10th to 90th percentile of the 408
+# gates, median 1.11 ns), so placement saw the colour history's gate
+# enables with 1.0 ns to spare and the tree stage found them at -0.38 ns.
+# The gates' clock pins take an ideal latency of -1.1 ns in this stage, so
+# that the timing-driven rounds and setup repair work on those paths.
+set gate_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gate_clocks [get_pins "[$inst getName]/CLK"]
+  }
+}
+if {![llength $gate_clocks]} {
+  error "no clock gate found"
+}
+set_clock_latency -1.1 $gate_clocks
+puts "Clock gates clocked 1.1 ns early: [llength $gate_clocks]"
+
 # Lift the keep-outs for global placement
 # The placer counts every placement blockage in the core as used area of
 # each region, so the SRAM halos made it judge every region overfull

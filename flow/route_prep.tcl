@@ -374,5 +374,40 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 report_stage_timing "global route"
+
+# Resize on the global routes
+# The tree stage repairs on placement estimates, and the global routes of
+# long nets between units come out longer. In run trial-gates the lane
+# FIFOs' write data, driven by single-drive cells across the core (a mux4_1
+# into 238 fF, a nand2_1 into 190 fF), read -0.88 ns here against -0.22 ns
+# at the tree stage, and 334 lane FIFO endpoints missed. Sizing and pin
+# swaps on these parasitics took that database from -0.88 to -0.57 ns and
+# the total negative slack from -188.5 to -53.7 ns (outputs included),
+# with 88 cells resized. Resized cells are legalised with the others held,
+# and their nets routed again.
+set sizes [dict create]
+foreach inst [$block getInsts] {
+  dict set sizes [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental -allow_congestion
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -sequence "sizeup,swap"
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict get $sizes [$inst getName]] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+global_route -end_incremental -allow_congestion -congestion_iterations 5
+log_step "global route resizing"
+estimate_parasitics -global_routing
+report_stage_timing "global route, resized"
 write_db $build/route_prep.odb
 write_guides $build/route.guide
