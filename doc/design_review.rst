@@ -20,7 +20,8 @@ buffers were built in ``full-c47c7b5``, whose sign-off no longer shows
 their misses. F20 to F23 were found in ``full-d546697`` and
 ``full-c47c7b5``, and F24 and F25 in the sign-off of ``full-c47c7b5``. The
 fixes of F18 and F20 to F25 were first built in ``full-8742eb2``, whose
-sign-off found F26 to F30; F31 was found in ``full-74014a3``.
+sign-off found F26 to F30; F31 was found in ``full-74014a3``, and F32 to
+F37 in it and in the trials that followed (``history-unit.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -744,7 +745,84 @@ sign-off found F26 to F30; F31 was found in ``full-74014a3``.
        against 200 on Metal2 at the delay cell's input after three rounds
        of diodes beside it, the one antenna net of the run.
      - minor
-     - Open. The chain can stand beside its mux with the pad buffer
-       driving the route, whose pad input carries no gate area, or the
-       muxes can be held at their pads, as the plan places them.
+     - Every chain now starts with a ``sg13g2_buf_4``, whose input has
+       0.315 um2 of gate area in the LEF against the delay cell's 0.109,
+       which takes that route to about 128. The diodes could not help,
+       since the router joined them to the route on Metal3 only. On
+       ``full-74014a3``'s routed database (trial ``eco-rounds``) the ECO
+       then chose chains that meet both targets on all 31 ports.
      - Sign-off's antenna check.
+   * - F32
+     - The colour history's loop missed setup in ``full-74014a3`` (-1.08 ns
+       in slice 2, -0.55 ns in slice 0): about twenty single-drive gates
+       from ``history_pixel`` through the compare, the first-match search
+       and the shift enables to the entry clock gates, 7.6 ns of the
+       period. ABC sizes each module against that module's own slowest
+       path, and inside the engine the history was held only to the
+       engine's.
+     - serious
+     - The colour history is kept as a synthesis unit of its own. In
+       ``trial-unit`` its gate enables read +2.45 to +2.60 ns at
+       placement with ideal clocks, against +0.95 to +1.02 ns, with 581
+       fewer instances at the floorplan.
+     - ``trial-unit``, ``trial-gates``; sign-off's setup check.
+   * - F33
+     - Clocks are ideal until the tree stage, but each clock gate stands a
+       tree branch above its registers. On ``full-74014a3``'s tree
+       database the worst path into each of the 408 gate enables was
+       launched 0.88 to 1.32 ns after the gate's clock (10th to 90th
+       percentile, median 1.11 ns), so placement saw the colour history's
+       gate enables with 1.0 ns to spare and the tree stage found them at
+       -0.38 ns.
+     - serious
+     - Placement gives every clock gate's clock pin an ideal latency of
+       -1.1 ns. With F32 and F34, ``trial-gates`` read -0.22 ns after the
+       trees (-0.38 ns in ``full-74014a3``), and the colour history +0.79
+       to +1.25 ns in the three slices.
+     - ``trial-gates``; sign-off's setup check.
+   * - F34
+     - The tree builder left 36 leaf buffers of ``full-74014a3`` 100 to
+       320 um from the box of their loads, most in ``spr_render`` 0, whose
+       pixel registers then took 210 ps of clock slew at the typical
+       corner (150 ps allowed) on routes of 3.5 times their half-perimeter.
+     - minor
+     - A leaf buffer over 100 um from its loads' box moves to their middle
+       after the tree is built (24 and 27 leaves in the trials).
+     - Sign-off's clock slew check.
+   * - F35
+     - Global routes of long nets between units come out longer than the
+       tree stage's placement estimate. In ``trial-gates`` the lane FIFOs'
+       write data, driven by single-drive cells across the core, read
+       -0.88 ns at global route against -0.22 ns after the trees, and 334
+       lane FIFO endpoints missed.
+     - serious
+     - Cells are sized and their pins swapped on the global-route
+       parasitics before detailed routing: -0.88 to -0.57 ns and total
+       negative slack from -188.5 to -53.7 ns on that database, 88 cells
+       resized.
+     - ``trial-gates``; the flow's global-route timing.
+   * - F36
+     - The ECO's second round sizes up the drivers of slew and capacitance
+       misses before its hold and setup repairs and its new routes, which
+       left 8 slew and 4 capacitance pins at sign-off in
+       ``full-74014a3`` (two ``sg13g2_buf_1``, an ``sg13g2_o21ai_1`` and an
+       ``sg13g2_sdfrbpq_1`` among their drivers).
+     - minor
+     - A third ECO round reads the second round's own extraction, sizes up
+       each driver still over a limit and routes its nets again.
+     - ``eco-rounds``; sign-off's electrical checks.
+   * - F37
+     - The clock net split of the tree stage puts each group's buffer at
+       the group's middle, so the wire from the net's driver to it can be
+       long and unbuffered. In ``trial-unit`` such a wire (to
+       ``clksplit_54``) took 1.01 ns at the slow corner and 0.78 ns at the
+       fast one, so slice 2's colour history gates were clocked 0.15 ns
+       before their enables' launch registers at slow and 0.48 ns after
+       them at fast. Hold repair then put delay cells of 0.67 to 0.91 ns
+       into the loop, which read -0.38 ns after the trees.
+     - serious
+     - Open. Holding the tree stage's hold repair 0.5 ns above setup
+       (``trial-hold-margin``) took the loop only to -0.18 ns and left
+       -0.09 ns of hold on the host inputs. The split buffers need
+       repeaters on long input wires, as the test clock feeds have.
+     - ``trial-unit``, ``trial-hold-margin``.

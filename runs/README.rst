@@ -363,6 +363,42 @@ Runs before ``route-trial`` did not reach detailed routing.
      - DRC and LVS clean; 1 antenna net
      - 2,390 / 3,230 um
      - 2.54 mm2 placed
+   * - ``trial-unit``
+     - 275c19a with the colour history as a synthesis unit
+     - 3
+     - clock tree (8 threads to placement, 4 after)
+     - 89,373 instances at the floorplan
+     - -0.010 ns placed, -0.465 ns after the trees (flow)
+     - -124 ns placed, -74.9 ns after the trees (flow)
+     - not run
+     - 
+     - not run
+     - 2,390 / 3,230 um
+     - not kept
+   * - ``trial-hold-margin``
+     - as ``trial-unit``, tree stage with hold repair 0.5 ns above setup
+     - 3
+     - clock tree (4 threads)
+     - as ``trial-unit``
+     - -0.465 ns after the trees (flow)
+     - -73.9 ns after the trees (flow)
+     - -0.093 ns left at the tree stage (host inputs)
+     - 
+     - not run
+     - 2,390 / 3,230 um
+     - not kept
+   * - ``trial-gates``
+     - ``trial-unit``'s netlist; clock gates clocked 1.1 ns early in placement, leaf clock buffers moved to their loads
+     - 3
+     - global route (4 threads, 7 for global route)
+     - as ``trial-unit``
+     - +0.026 ns placed, -0.220 ns after the trees, -0.879 ns at global route, -0.568 ns after resizing there (flow)
+     - -99 ns placed, -56 ns after the trees, -188.5 ns at global route, -53.7 ns after resizing (flow)
+     - not run
+     - 0
+     - not run
+     - 2,390 / 3,230 um
+     - not kept
 
 Up to ``place-990f8a6``, timing is OpenROAD's with ideal clocks. From
 ``route-trial`` on, WNS and TNS are sign-off's, with propagated clocks and
@@ -382,7 +418,9 @@ the ECO build ``eco-dc8e8ba``), then ``correlation.rst``,
 ``grt-e07484a.rst`` (with ``grt-e07484a-low``, ``grt-e07484a-m45``,
 ``place-held`` and ``place-voids``), ``fill-pieces.rst`` and
 ``full-c47c7b5.rst`` (with ``eco-second-round``), ``full-8742eb2.rst``
-(with the trials ``e2`` and ``cts-mux``) and ``full-74014a3.rst``, with
+(with the trials ``e2`` and ``cts-mux``), ``full-74014a3.rst`` and
+``history-unit.rst`` (``trial-unit``, ``trial-hold-margin``,
+``trial-gates`` and the ECO trial ``eco-rounds``), with
 the RTL records ``rtl-*.rst``, the bench records ``bench-*.rst`` and
 ``bist-final.rst``, and the flow records ``repair-05c033f.rst``,
 ``clocks-05c033f.rst`` and ``power-em-decap.rst``. From ``floorplan-2`` on,

@@ -124,11 +124,11 @@ The project's own checks, each shown failing once on a bad input:
 |---|---|---|
 | Floorplan and scan | pads, SRAM places and orientations, halos and no supply via in a halo beside its SRAM, the revised floorplan rules (pin sides, regions, interface registers), utilization, grid, routing layers, and every chain traced from `host_data[k]` to `panel_data[k]` with each synchronizer's first stage passing it to its own second stage; a rule listed as `floorplan_<rule>` in `signoff/pending` still prints MISS but does not fail the check | `ODB=... openroad -exit scripts/check_floorplan.tcl` |
 | Scan shift | all ones, all zeros and alternating bits through every chain of a netlist, in Icarus | `python3 scripts/scan_shift/scan_shift.py NETLIST --out DIR` |
-| Four-state reset | no control output unknown after reset | pass on the final netlist | `full-74014a3` |
+| Four-state reset | no control output unknown after reset, in Icarus | `python3 scripts/xcheck/xcheck.py --netlist NETLIST --out DIR` |
 | Memory BIST | BIST started in mid-frame on a netlist shows done and pass, and fail on a copy with one SRAM BIST data bit stuck, in Icarus | `python3 scripts/bist_sim/bist_sim.py NETLIST --out DIR` |
 | Full height | no lane underflow over a 1,536-line frame at the 427-clock panel line, in Verilator | `python3 tests/full_height/run.py --out DIR` |
 | Pinout | pads of the final database in the floorplan's order, with their cells, drive and load | `openroad -python -exit scripts/pinout/pinout.py --odb ODB --out FILE` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all written and read back in `make signoff` | `full-74014a3` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back by the tool that loads it | `make handoff` |
 | Checklist figures | utilization as the specification defines it, decap share and spread, spare distance, electromigration and static drop at 1.25 times the workload | `bash scripts/checklist/run.sh ODB SIGNOFF_FOLDER` |
 
 Tools: the machine's `signoff` command (the project's sign-off),
