@@ -823,6 +823,7 @@ F37 in it and in the trials that followed (``history-unit.rst``).
      - serious
      - Open. Holding the tree stage's hold repair 0.5 ns above setup
        (``trial-hold-margin``) took the loop only to -0.18 ns and left
-       -0.09 ns of hold on the host inputs. The split buffers need
-       repeaters on long input wires, as the test clock feeds have.
-     - ``trial-unit``, ``trial-hold-margin``.
+       -0.09 ns of hold on the host inputs. Repeaters every 300 um on
+       the split buffers' input wires (``trial-split-feed``) read slightly
+       worse setup and no fewer hold buffers, and were not kept.
+     - ``trial-unit``, ``trial-hold-margin``, ``trial-split-feed``.

@@ -399,6 +399,18 @@ Runs before ``route-trial`` did not reach detailed routing.
      - not run
      - 2,390 / 3,230 um
      - not kept
+   * - ``trial-split-feed``
+     - e485833's tree stage with repeaters on the split buffers' wires, on ``trial-gates``' scan database
+     - 3
+     - global route (7 threads)
+     - as ``trial-unit``
+     - -0.236 ns after the trees, -0.996 ns at global route, -0.638 ns after resizing there (flow)
+     - -57 ns after the trees, -212 ns at global route, -58.6 ns after resizing (flow)
+     - not run
+     - 0
+     - not run
+     - 2,390 / 3,230 um
+     - not kept
 
 Up to ``place-990f8a6``, timing is OpenROAD's with ideal clocks. From
 ``route-trial`` on, WNS and TNS are sign-off's, with propagated clocks and
@@ -420,7 +432,8 @@ the ECO build ``eco-dc8e8ba``), then ``correlation.rst``,
 ``full-c47c7b5.rst`` (with ``eco-second-round``), ``full-8742eb2.rst``
 (with the trials ``e2`` and ``cts-mux``), ``full-74014a3.rst`` and
 ``history-unit.rst`` (``trial-unit``, ``trial-hold-margin``,
-``trial-gates`` and the ECO trial ``eco-rounds``), with
+``trial-gates``, ``trial-split-feed`` and the ECO trial ``eco-rounds``),
+with
 the RTL records ``rtl-*.rst``, the bench records ``bench-*.rst`` and
 ``bist-final.rst``, and the flow records ``repair-05c033f.rst``,
 ``clocks-05c033f.rst`` and ``power-em-decap.rst``. From ``floorplan-2`` on,

@@ -177,6 +177,22 @@ none, and the output chains had none. The third round found 6 drivers::
 The three drivers that have no stronger size in the kit keep their misses
 (10 to 50 ps of slew, 10 to 20 fF), as in ``full-8742eb2``.
 
+Repeaters on the split buffers' wires (trial-split-feed)
+-------------------------------------------------------
+
+On ``full-e485833``'s tree database 55 of the 722 split buffers stand over
+500 um from their net's driver (up to 1,338 um; 52 of 772 in
+``full-74014a3``). ``trial-split-feed`` fed each split buffer through a
+``sg13g2_buf_8`` every 300 um of the line from the driver (162
+repeaters, 2 wires left over 500 um) and ran the tree and route
+preparation stages of e485833 on ``trial-gates``' scan database with 7
+threads. It read -0.236 ns after the trees (-0.220 ns in
+``trial-gates``), -0.996 ns at global route and -0.638 ns after resizing
+there (-0.879 and -0.568 ns), with 1,371 and 283 hold buffers (1,378 and
+263), and the colour history at +1.24, +0.73 and +0.79 ns after the trees.
+Setup came out slightly worse and hold no better, so the change was not
+kept, and F37 stays open.
+
 Adopted and not run
 -------------------
 
