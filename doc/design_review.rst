@@ -21,7 +21,8 @@ their misses. F20 to F23 were found in ``full-d546697`` and
 ``full-c47c7b5``, and F24 and F25 in the sign-off of ``full-c47c7b5``. The
 fixes of F18 and F20 to F25 were first built in ``full-8742eb2``, whose
 sign-off found F26 to F30; F31 was found in ``full-74014a3``, and F32 to
-F37 in it and in the trials that followed (``history-unit.rst``).
+F37 in it and in the trials that followed (``history-unit.rst``). F31 to
+F36 were built in ``full-e485833``, and F37 is open.
 
 .. list-table::
    :header-rows: 1
@@ -750,8 +751,9 @@ F37 in it and in the trials that followed (``history-unit.rst``).
        which takes that route to about 128. The diodes could not help,
        since the router joined them to the route on Metal3 only. On
        ``full-74014a3``'s routed database (trial ``eco-rounds``) the ECO
-       then chose chains that meet both targets on all 31 ports.
-     - Sign-off's antenna check.
+       then chose chains that meet both targets on all 31 ports, and
+       ``full-e485833`` has no antenna net.
+     - Sign-off's antenna check, ``full-e485833``.
    * - F32
      - The colour history's loop missed setup in ``full-74014a3`` (-1.08 ns
        in slice 2, -0.55 ns in slice 0): about twenty single-drive gates
@@ -765,7 +767,8 @@ F37 in it and in the trials that followed (``history-unit.rst``).
        ``trial-unit`` its gate enables read +2.45 to +2.60 ns at
        placement with ideal clocks, against +0.95 to +1.02 ns, with 581
        fewer instances at the floorplan.
-     - ``trial-unit``, ``trial-gates``; sign-off's setup check.
+     - ``trial-unit``, ``trial-gates``; sign-off's setup check, in which
+       the loop meets in ``full-e485833``.
    * - F33
      - Clocks are ideal until the tree stage, but each clock gate stands a
        tree branch above its registers. On ``full-74014a3``'s tree
@@ -779,7 +782,7 @@ F37 in it and in the trials that followed (``history-unit.rst``).
        -1.1 ns. With F32 and F34, ``trial-gates`` read -0.22 ns after the
        trees (-0.38 ns in ``full-74014a3``), and the colour history +0.79
        to +1.25 ns in the three slices.
-     - ``trial-gates``; sign-off's setup check.
+     - ``trial-gates``, ``full-e485833``; sign-off's setup check.
    * - F34
      - The tree builder left 36 leaf buffers of ``full-74014a3`` 100 to
        320 um from the box of their loads, most in ``spr_render`` 0, whose
@@ -788,7 +791,8 @@ F37 in it and in the trials that followed (``history-unit.rst``).
      - minor
      - A leaf buffer over 100 um from its loads' box moves to their middle
        after the tree is built (24 and 27 leaves in the trials).
-     - Sign-off's clock slew check.
+     - Sign-off's clock slew check, in which those registers pass in
+       ``full-e485833``.
    * - F35
      - Global routes of long nets between units come out longer than the
        tree stage's placement estimate. In ``trial-gates`` the lane FIFOs'
@@ -800,7 +804,8 @@ F37 in it and in the trials that followed (``history-unit.rst``).
        parasitics before detailed routing: -0.88 to -0.57 ns and total
        negative slack from -188.5 to -53.7 ns on that database, 88 cells
        resized.
-     - ``trial-gates``; the flow's global-route timing.
+     - ``trial-gates``, ``full-e485833`` (-0.879 to -0.561 ns); the flow's
+       global-route timing.
    * - F36
      - The ECO's second round sizes up the drivers of slew and capacitance
        misses before its hold and setup repairs and its new routes, which
@@ -810,7 +815,9 @@ F37 in it and in the trials that followed (``history-unit.rst``).
      - minor
      - A third ECO round reads the second round's own extraction, sizes up
        each driver still over a limit and routes its nets again.
-     - ``eco-rounds``; sign-off's electrical checks.
+     - ``eco-rounds``, ``full-e485833``; sign-off's electrical checks,
+       which still fail on five enables driven by ``sg13g2_o21ai_1``, a
+       cell with no stronger size.
    * - F37
      - The clock net split of the tree stage puts each group's buffer at
        the group's middle, so the wire from the net's driver to it can be
@@ -819,11 +826,16 @@ F37 in it and in the trials that followed (``history-unit.rst``).
        fast one, so slice 2's colour history gates were clocked 0.15 ns
        before their enables' launch registers at slow and 0.48 ns after
        them at fast. Hold repair then put delay cells of 0.67 to 0.91 ns
-       into the loop, which read -0.38 ns after the trees.
+       into the loop, which read -0.38 ns after the trees. In
+       ``full-e485833`` the worst setup path (-1.07 ns, slice 1's pixel
+       predictor) has its launch register clocked 0.87 ns after its
+       capture register, through a long trunk wire and ``clksplit_238``
+       (0.44 ns); 55 split buffers stand over 500 um from their driver.
      - serious
      - Open. Holding the tree stage's hold repair 0.5 ns above setup
        (``trial-hold-margin``) took the loop only to -0.18 ns and left
        -0.09 ns of hold on the host inputs. Repeaters every 300 um on
        the split buffers' input wires (``trial-split-feed``) read slightly
        worse setup and no fewer hold buffers, and were not kept.
-     - ``trial-unit``, ``trial-hold-margin``, ``trial-split-feed``.
+     - ``trial-unit``, ``trial-hold-margin``, ``trial-split-feed``,
+       ``full-e485833``; sign-off's setup check.

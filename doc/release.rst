@@ -3,24 +3,20 @@ Release 1.0
 
 Release 1.0 hands over the final layout of hydrangea and the views that
 ``make handoff`` writes from it. The figures below are from run
-``full-74014a3``, which ``make`` built in a fresh clone of the repository
-from synthesis to sign-off. It ran in three invocations as the commits of
-that build landed (synthesis to placement at b225582, the scan stage to
-routing at 5e73cc8, ``make signoff`` from the ECO on at 74014a3), and each
-stage ran after the last change to its own inputs. The chip is not signed
-off.
+``full-e485833``, which one ``make signoff`` built from a clean checkout of
+commit e485833, from synthesis to sign-off. The chip is not signed off.
 
 Build
 -----
 
 ================== ==============================================================
-Commit             74014a3
-Run                ``full-74014a3`` (record in ``runs/``)
-Sign-off verdict   ``SIGNOFF FAIL``: 23 checks pass, and the run failed antenna
-                   (one net), slack (core setup at the slow corner, and a stale
-                   pending row) and crossings (20 ``host_data`` capture paths,
-                   listed in the configuration since, with which the check
-                   passes on this build); routing, clocks and electrical open
+Commit             e485833
+Run                ``full-e485833`` (record in ``runs/``)
+Sign-off verdict   ``SIGNOFF FAIL``: 24 checks pass, and the run failed antenna
+                   only on a pending row that no longer fails (no net is over
+                   the ratio); slack (core setup at the slow corner), clocks,
+                   electrical and routing's tool row open. With the pending
+                   list as landed, the same build reads SIGNOFF OPEN
 Own checks         scan shift, four-state reset check and memory BIST pass on the
                    final netlist, and the checklist meets its 5 targets
 ================== ==============================================================
@@ -29,30 +25,30 @@ Checklist
 ---------
 
 =========================== ================================ =====================================
-Item                        Target                           ``full-74014a3``
+Item                        Target                           ``full-e485833``
 =========================== ================================ =====================================
-Utilization                 52% at RTL freeze                51.89%
-Static IR drop              2% per rail at 1.25 times the    0.99% (``VDD``), 0.89% (``VSS``)
+Utilization                 52% at RTL freeze                51.78%
+Static IR drop              2% per rail at 1.25 times the    0.94% (``VDD``), 0.88% (``VSS``)
                             workload
-Electromigration            under the DC limit at 1.25       0.777 of the limit, on the Metal1
+Electromigration            under the DC limit at 1.25       0.813 of the limit, on the Metal1
                             times the workload               core grid
 Decap share                 at least 6% of core cell area    7.37%
-Decap spread                every 150 um tile at least 0.5   0.59 of the mean
+Decap spread                every 150 um tile at least 0.5   0.60 of the mean
                             of the mean
-Spare distance              a group within 150 um of every   196 groups, at most 128.8 um
+Spare distance              a group within 150 um of every   196 groups, at most 124.8 um
                             logic cell
-Antennas                    no violation after repair        1 net (missed), ``panel_data_out[19]``
+Antennas                    no violation after repair        none
 Density                     every layer's rules on the       pass, no marker
                             sealed GDS
 DRC and LVS                 clean                            no marker, LVS 26 of 26
-Workload power              (reported)                       269.8 mW at the typical corner
+Workload power              (reported)                       268.3 mW at the typical corner
 =========================== ================================ =====================================
 
 Views
 -----
 
 The views were written by ``make handoff`` from the final database of
-``full-74014a3`` and read back by OpenROAD, OpenSTA and KLayout. Their
+``full-e485833`` and read back by OpenROAD, OpenSTA and KLayout. Their
 checksums are in ``manifest.txt`` beside them.
 
 =================================== =========
@@ -62,7 +58,7 @@ File                                Size
 ``hydrangea.lef``                   14 kB
 ``hydrangea.v``                     37 MB
 ``liberty/hydrangea_*.lib``         3 x 87 kB
-``spef/*.spef``                     3 x 153 MB
+``spef/*.spef``                     3 x 152 MB
 ``sdc/func.sdc``, ``bist.sdc``      1.8 MB each
 ``sdc/shift.sdc``                   1.8 MB
 ``sdc/capture.sdc``                 20 kB
@@ -72,7 +68,6 @@ File                                Size
 Not run
 -------
 
-- A single ``make signoff`` of one commit from a clean checkout.
 - The kit's extra DRC decks, which the release bars leave out above 10,000
   cells.
 - Antenna checks on the inputs of the I/O cells and bond pads, whose LEF

@@ -411,6 +411,18 @@ Runs before ``route-trial`` did not reach detailed routing.
      - not run
      - 2,390 / 3,230 um
      - not kept
+   * - ``full-e485833``
+     - e485833, one ``make signoff`` from a clean checkout
+     - 3
+     - sealed GDS and ``make signoff`` (SIGNOFF FAIL: antenna, from a pending row that no longer fails; open routing's tool row, slack, clocks, electrical)
+     - 89,228 (sign-off's count)
+     - -0.220 ns after the trees, -0.879 ns at global route and -0.561 ns after resizing there, -0.902 ns routed, -0.842 ns after the ECO's first round and -1.070 ns after its third (flow); sign-off -1.070 ns slow, met at typical and fast; outputs +0.028 ns slow
+     - -56 ns after the trees, -189 ns at global route and -54 ns after resizing, -120 ns after the ECO (flow); sign-off -16.9 ns (slow, func setup)
+     - met in every mode and corner (func +0.203 / +0.080 ns slow / fast, capture +0.032 ns fast); outputs +0.080 ns fast
+     - 0
+     - DRC and LVS clean, no antenna
+     - 2,390 / 3,230 um
+     - 2.53 mm2 placed
 
 Up to ``place-990f8a6``, timing is OpenROAD's with ideal clocks. From
 ``route-trial`` on, WNS and TNS are sign-off's, with propagated clocks and
@@ -432,13 +444,13 @@ the ECO build ``eco-dc8e8ba``), then ``correlation.rst``,
 ``full-c47c7b5.rst`` (with ``eco-second-round``), ``full-8742eb2.rst``
 (with the trials ``e2`` and ``cts-mux``), ``full-74014a3.rst`` and
 ``history-unit.rst`` (``trial-unit``, ``trial-hold-margin``,
-``trial-gates``, ``trial-split-feed`` and the ECO trial ``eco-rounds``),
-with
+``trial-gates``, ``trial-split-feed`` and the ECO trial ``eco-rounds``)
+and ``full-e485833.rst``, with
 the RTL records ``rtl-*.rst``, the bench records ``bench-*.rst`` and
 ``bist-final.rst``, and the flow records ``repair-05c033f.rst``,
 ``clocks-05c033f.rst`` and ``power-em-decap.rst``. From ``floorplan-2`` on,
 the flow's figures use the wire model of ``flow/parasitics.tcl``, which is
 fitted to sign-off's extraction. ``signoff.csv`` holds the figures that
-``make signoff`` recorded (``signoff run --record``) in ``full-8742eb2``;
+``make signoff`` recorded (``signoff run --record``) in ``full-e485833``;
 sign-off's record check compares later runs with it.
 ``make picture`` draws ``doc/images/layout.png`` from the final GDS.

@@ -196,7 +196,10 @@ kept, and F37 stays open.
 Adopted and not run
 -------------------
 
-Commit e485833 took F32 to F36 into the flow. Not run on the trials:
+Commit e485833 took F31 to F36 into the flow, and ``full-e485833`` built
+them from a clean checkout (``full-e485833.rst``): the colour history
+meets there, and the worst path moved to a late branch of the clock tree
+(F37). Not run on the trials:
 detailed routing, the ECO and sign-off of ``trial-gates``, and the scan,
 four-state and BIST simulations of its netlist. ``trial-unit`` and
 ``trial-hold-margin`` were not taken past the trees. The thread counts of

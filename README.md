@@ -10,23 +10,24 @@ pads. It is built with three slice engines (`SLICES` = 3, 512-column slices,
 9 SRAMs, 67.5 Hz at full height), which the specification's slice-count rule
 chose after the first synthesis.
 
-The design is not signed off. The latest build, `full-74014a3`, was made
-by `make` in one fresh clone from synthesis to the sealed GDS and
-sign-off, with the project's own simulations and checklist, in three
-invocations as its commits landed. SIGNOFF FAIL, with 23 checks
-passed, LVS, DRC, IR, equivalence and gate-level simulation among them, and
-the checklist met. Hold is met in every mode and corner, output setup and
-hold are met, and shift and capture meet setup and port skew. Core setup
-(-1.08 ns slow, slice 2's colour history), one antenna net at a new output
-delay chain, clock slew on 12 pins, and slew and capacitance are open. The
-crossings failure came from a constraint's side effect and is listed in
-the sign-off configuration since, and a stale pending row was removed.
-Every miss stands in `signoff/pending`: with both changes, sign-off of the
-same build reads crossings PASS and antenna, slack, clocks and electrical
-OPEN, so the layout stands at SIGNOFF OPEN. Release 1.0 (`doc/release.rst`)
-hands over the layout and views of `full-74014a3`, not signed off.
+The design is not signed off. The latest build, `full-e485833`, was made
+by one `make signoff` from a clean checkout of commit e485833, from
+synthesis to the sealed GDS, sign-off, the project's own simulations and
+the checklist. Sign-off gave SIGNOFF FAIL with 24 checks passed, LVS, DRC,
+IR, equivalence and gate-level simulation among them, and the checklist is
+met. The one failure is a pending row that no longer fails (antenna: no
+net is over the ratio since the output chains start with a buffer), and
+with the pending list as landed, sign-off of the same build reads antenna
+PASS and slack, clocks, electrical and routing's tool row OPEN, so the
+layout stands at SIGNOFF OPEN. Hold is met in every mode and corner,
+outputs meet setup and hold, and shift and capture meet setup and port
+skew. Open: core setup (-1.07 ns slow, slice 1's pixel predictor behind a
+late branch of the clock tree; the colour history of earlier builds now
+meets), clock slew on 5 pins, and slew on five clock-gate enables. Release
+1.0 (`doc/release.rst`) hands over the layout and views of `full-e485833`,
+not signed off.
 
-![Final layout of full-74014a3: pad ring and seal ring, the redrawn floorplan with the nine SRAMs of three slices, the grid and routing](doc/images/layout.png)
+![Final layout of full-e485833: pad ring and seal ring, the redrawn floorplan with the nine SRAMs of three slices, the grid and routing](doc/images/layout.png)
 
 ## Targets and results
 
@@ -36,44 +37,44 @@ and a record of each run. Timing is sign-off's, on extracted parasitics with
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 120 MHz at the slow corner with 5% OCV | not met: -1.08 ns setup at the slow corner (54 endpoints, 15.6 ns in all), slice 2's colour history clock-gate enables and valid flags, 7.6 ns of data with the entry's clock gate clocked 0.76 ns before the launch flop; met at typical and fast (-1.33 ns, 63 endpoints in `full-8742eb2`) | `full-74014a3` |
-| Flow against sign-off | flow's estimate within about 0.2 ns | the ECO's own extraction read clk_core -1.081 ns and sign-off -1.081 ns (slow) on the final layout of `full-74014a3`; global-route estimate -5.13 ns against sign-off's -5.17 ns in `correlation` | `full-74014a3`, `correlation` on `full-05c033f` |
-| Host and panel clocks | 100 MHz, 50 MHz, budgets at the pins | met: host inputs and credit output; DDR outputs setup +0.30 ns (slow) and hold +0.085 ns (fast), with each output chain chosen from each corner's own timing and ended by a buffer at its pad (F26; -1.17 ns setup on 16 outputs in `full-8742eb2`) | `full-74014a3` |
-| Hold, every mode and corner | no miss | met: func +0.15 / +0.11 / +0.045 ns (slow / typical / fast), shift +0.045 ns and capture +0.035 ns at fast, outputs met | `full-74014a3` |
-| Recovery and removal | no miss | met: recovery +1.44 ns (slow), removal +0.28 ns (fast) | `full-74014a3` |
-| Reset, test and status pins | 20 ns in every mode | met in every mode and corner; each scan chain now starts on a rising-edge core flop behind fourteen delay cells (F28; -0.27 ns fast setup into a falling-edge head in `full-8742eb2`) | `full-74014a3` |
-| Size | about 90,000 cells; sign-off bar 135,000 | 89,758 logic cells by sign-off's count | `full-74014a3` |
+| Core clock | 120 MHz at the slow corner with 5% OCV | not met: -1.07 ns setup at the slow corner (61 endpoints, 16.9 ns in all), slice 1's pixel predictor into its blend registers, 8.04 ns of data with the launch register clocked 0.87 ns after the capture register through a long trunk wire and a split buffer's long input wire (F37); met at typical and fast; the colour history's loop (-1.08 ns in `full-74014a3`) now meets, after the history became a synthesis unit and the clock gates were clocked early in placement (F32, F33) | `full-e485833` |
+| Flow against sign-off | flow's estimate within about 0.2 ns | the ECO's own extraction read clk_core -1.070 ns and sign-off -1.070 ns (slow) on the final layout of `full-e485833`; global-route estimate -5.13 ns against sign-off's -5.17 ns in `correlation` | `full-e485833`, `correlation` on `full-05c033f` |
+| Host and panel clocks | 100 MHz, 50 MHz, budgets at the pins | met: host inputs and credit output; DDR outputs setup +0.028 ns (slow) and hold +0.080 ns (fast), with each output chain chosen from each corner's own timing, entered through a buffer and ended by one at its pad (F26, F31) | `full-e485833` |
+| Hold, every mode and corner | no miss | met: func +0.203 / +0.123 / +0.080 ns (slow / typical / fast), shift +0.081 ns and capture +0.032 ns at fast, outputs met | `full-e485833` |
+| Recovery and removal | no miss | met: recovery +1.26 ns (slow), removal +0.25 ns (fast) | `full-e485833` |
+| Reset, test and status pins | 20 ns in every mode | met in every mode and corner; each scan chain starts on a rising-edge core flop behind fourteen delay cells (F28) | `full-e485833` |
+| Size | about 90,000 cells; sign-off bar 135,000 | 89,228 logic cells by sign-off's count | `full-e485833` |
 | Decode rate | 179.8 Mpixel/s at the panel pins | 179.86 Mpixel/s | testbench run `workload`, e241669 |
 | Full-height frame at the 427-clock line | no lane underflow | not met after two attempts: underflow at row 13, since an engine line takes 1,026 cycles against 1,024; a four-cycle window needs a new entropy decoder and rate control | `make full-height`, e241669; `rtl-engine-line-2` |
 | Core utilization | 52% at RTL freeze | 51.7% at the floorplan (52.7% by the floorplan check on the CI placement), core 2,390 um in a 3,230 um die | `full-7bb1df1`, CI flow at 84aac2a |
-| Testbench, gate-level | every run passes on RTL and netlists | 15 of 15 bench items on RTL, coverage 99.2% of lines and 99.3% of branches; gate level 20 of 20 on the synthesized and final netlists | `full-74014a3` |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | `full-74014a3` |
-| Equivalence | final netlist equal to synthesis and RTL | pass; structure passes; crossings failed on 20 `host_data` capture paths that F27's bound made the check read as asynchronous, and pass (13 of 13) with the entry listed since | `full-74014a3` |
-| Scan | 8 chains balanced to one flop, shifted on the final netlist | all ones, zeros and alternating bits pass (53,928 bits) | `full-74014a3` |
-| Memory BIST on the final netlist | done and pass, fail with a stuck bit | BIST PASS | `full-74014a3` |
-| Four-state reset | no control output unknown after reset | pass on the final netlist | `full-74014a3` |
-| Static IR drop | 2% at 1.25 times the workload | 0.99% (VDD) and 0.89% (VSS) at 1.25 times (269.8 mW at the workload) | `full-74014a3` |
-| Electromigration | straps and pad connections under the DC limit at 1.25 times | 0.777 of the limit on the Metal1 core grid | `full-74014a3` |
-| Decap | at least 6% of cell area, spread evenly | 7.37%, worst 150 um tile 0.59 of the mean | `full-74014a3` |
-| Spare cells | a group within 150 um of every logic cell | worst 128.8 um, 196 of 196 groups complete | `full-74014a3` |
-| Antennas, grid, placement, power | sign-off checks | grid, placement and power pass; antenna fails on one net, `panel_data_out[19]`, the data mux's 640 um route to its new output chain at the pad (368.8 against 200 on Metal2 after three rounds of diodes) | `full-74014a3` |
-| DRC, LVS | clean, no waiver | DRC clean, Metal2 fill density included (`fill-pieces`); LVS clean, 26 of 26 (the kit's extra decks left out, as at a release) | `full-74014a3` |
-| Floorplan redraw | the revised floorplan rules | drawn and built: every SRAM against a band or another SRAM with its pin edge to its own slice; the rate buffers and SRAM interface strips are held at their pin edges through timing-driven placement, two unowned spaces of the south-west quadrant are blocked while it runs, and Metal4 and Metal5 keep all their global-route tracks, which took the first build of the current RTL from 4,193 tracks of overflow to none and clk_core at global route to -1.25 ns (F14, `grt-e07484a`); the floorplan check still misses three rules (engine cells behind `rb_mem` 0, `mbist` outside its strip, SRAM interface flops up to 296 um from their pins on the CI placement of 0fe832a), each listed in `signoff/pending`; `full-74014a3` read 0 overflow and clk_core -1.21 ns at global route | `full-74014a3`, CI flow, `grt-e07484a` |
-| Clocks and electrical | clock-pin slew 150 ps at typical, port registers within 1.2 ns, slew and capacitance limits | port skew met (0.95 ns, F28); not met: clock slew 210 ps on 12 of 17,878 pins (spr_render 0's pixel registers); 8 slew and 4 capacitance pins at the slow corner, worst `spr_mem` 1's `A_DIN[58]` at 0.731 ns and a rate buffer 2 buffer at 348.1 fF (4 and 36 in `full-8742eb2`, F29) | `full-74014a3` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all written and read back in `make signoff` | `full-74014a3` |
+| Testbench, gate-level | every run passes on RTL and netlists | 15 of 15 bench items on RTL, coverage 99.2% of lines and 99.3% of branches; gate level 20 of 20 on the synthesized and final netlists | `full-e485833` |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | `full-e485833` |
+| Equivalence | final netlist equal to synthesis and RTL | pass; structure and crossings (13 of 13) pass | `full-e485833` |
+| Scan | 8 chains balanced to one flop, shifted on the final netlist | all ones, zeros and alternating bits pass (53,928 bits) | `full-e485833` |
+| Memory BIST on the final netlist | done and pass, fail with a stuck bit | BIST PASS | `full-e485833` |
+| Four-state reset | no control output unknown after reset | pass on the final netlist | `full-e485833` |
+| Static IR drop | 2% at 1.25 times the workload | 0.94% (VDD) and 0.88% (VSS) at 1.25 times (268.3 mW at the workload) | `full-e485833` |
+| Electromigration | straps and pad connections under the DC limit at 1.25 times | 0.813 of the limit on the Metal1 core grid | `full-e485833` |
+| Decap | at least 6% of cell area, spread evenly | 7.37%, worst 150 um tile 0.60 of the mean | `full-e485833` |
+| Spare cells | a group within 150 um of every logic cell | worst 124.8 um, 196 of 196 groups complete | `full-e485833` |
+| Antennas, grid, placement, power | sign-off checks | antenna, grid, placement and power pass; no net over the ratio since each output chain starts with a buffer (F31; `panel_data_out[19]` at 368.8 against 200 in `full-74014a3`) | `full-e485833` |
+| DRC, LVS | clean, no waiver | DRC clean, Metal2 fill density included (`fill-pieces`); LVS clean, 26 of 26 (the kit's extra decks left out, as at a release) | `full-e485833` |
+| Floorplan redraw | the revised floorplan rules | drawn and built: every SRAM against a band or another SRAM with its pin edge to its own slice; the rate buffers and SRAM interface strips are held at their pin edges through timing-driven placement, two unowned spaces of the south-west quadrant are blocked while it runs, and Metal4 and Metal5 keep all their global-route tracks, which took the first build of the current RTL from 4,193 tracks of overflow to none and clk_core at global route to -1.25 ns (F14, `grt-e07484a`); the floorplan check still misses three rules (engine cells behind `rb_mem` 0, `mbist` outside its strip, SRAM interface flops up to 335 um from their pins on the CI placement of e485833), each listed in `signoff/pending`; `full-e485833` read 0 overflow and clk_core -0.88 ns at global route, -0.56 ns after resizing there (F35) | `full-e485833`, CI flow, `grt-e07484a` |
+| Clocks and electrical | clock-pin slew 150 ps at typical, port registers within 1.2 ns, slew and capacitance limits | port skew met (1.00 ns in capture); capacitance met; not met: clock slew 162 ps on 5 of 17,878 pins (falling-edge SRAM input registers whose own clock inverters stand 99 to 194 um away; 210 ps on 12 pins in `full-74014a3`, fixed there by F34); slew on 10 pins at the slow corner, five clock-gate enables driven by `sg13g2_o21ai_1`, which has no stronger size (4.39 ns at `spr_render` 0's buffer entry gates against 2.507 ns) | `full-e485833` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all written and read back in `make signoff` | `full-e485833` |
 
 Closed: the specification, interface, model, RTL and testbench; the
 capture mode and the pin budgets in the constraints; hold in every mode and
 corner; output setup and hold; the test pins' budgets in shift and capture;
-port-register skew; recovery and removal; DRC with the Metal2 fill density;
-LVS; global-route congestion round the spine; equivalence, structure,
-gate-level simulation, scan shift, the four-state check, memory BIST, IR,
-electromigration, decap, spare cells and the hand-off views on
-`full-74014a3`. Open: core-clock setup (the colour history's clock-gate
-enables), one antenna net, clock slew on 12 pins, slew and capacitance, a
-single `make signoff` of one commit from a clean checkout, the full-height
-line, and three rules of the redrawn floorplan. Each miss stands in
-`signoff/pending`.
+port-register skew; recovery and removal; antennas; capacitance; DRC with
+the Metal2 fill density; LVS; global-route congestion round the spine;
+equivalence, structure, gate-level simulation, scan shift, the four-state
+check, memory BIST, IR, electromigration, decap, spare cells and the
+hand-off views on `full-e485833`, made by a single `make signoff` of one
+commit from a clean checkout. Open: core-clock setup (a late branch of the
+clock tree, F37), clock slew on 5 pins, slew on five clock-gate enables,
+the full-height line, and three rules of the redrawn floorplan. Each miss
+stands in `signoff/pending`.
 
 ## Using the repository
 
@@ -87,14 +88,12 @@ then the floorplan and scan check and early sign-off on that database.
 `make signoff` rebuilds every stage from a clean checkout to the sealed
 GDS, runs the sign-off command in full with the scan shift, four-state and
 memory BIST simulations and the hand-off views beside it, and then the
-checklist figures. `full-74014a3` was built by it in one fresh clone, in
-three invocations as the commits of that build landed (each stage after
-the last change to its own inputs); a single invocation at one commit has
-not been run. The run writes its
-figures to `runs/signoff.csv` (`--record`), which sign-off's record check
-compares later runs with. In `full-74014a3` it took about two and a half
-hours to the GDS on 8 threads and about 70 minutes for sign-off and the
-project's checks, so it runs outside CI.
+checklist figures. `full-e485833` was built by one invocation of it in a
+fresh clone of one commit. The run writes its figures to
+`runs/signoff.csv` (`--record`), which sign-off's record check compares
+later runs with. In `full-e485833` it took 2 hours 13 minutes to the GDS
+on 8 threads and 70 minutes for sign-off and the project's checks, so it
+runs outside CI.
 The kit's extra DRC decks are left out (`[decks] extra_rules = false`), as
 the release bars leave them out for a design of over 10,000 cells. In the
 first full pass one of them ran for over two and a half hours without an
@@ -108,8 +107,8 @@ script now keeps.
 | `make grt` | global route of the placement |
 | `make dft` | spare groups and the eight scan chains with lockup latches |
 | `make cts` | clock trees, setup and hold repair |
-| `make route` | SRAM diodes, decap, global and detailed route, antenna repair |
-| `make eco` | timing ECO on the routed database: extraction, slew, capacitance, setup and hold repair and a new route, then a second round on its own extraction (output delay chains chosen from each corner's timing, the drivers of slew and capacitance misses sized up, repairs) with only the changed nets routed again |
+| `make route` | SRAM diodes, decap, global route and resizing on its parasitics, detailed route, antenna repair |
+| `make eco` | timing ECO on the routed database: extraction, slew, capacitance, setup and hold repair and a new route, then a second round on its own extraction (output delay chains chosen from each corner's timing, the drivers of slew and capacitance misses sized up, repairs) and a third that sizes up the drivers of what is left, each routing only the changed nets again |
 | `make final`, `make gds` | grid trims, fill cells, final database and netlist, GDS with seal ring and density fill |
 | `make signoff` | all of the above, the sign-off command and the project's own checks |
 | `make ci-flow` | the CI flow through scan stitching, with the checks above |
