@@ -84,6 +84,37 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
 $panel_mux setPlacementStatus PLACED
 log_step "clock tree"
 
+# Move each clock inverter to its register
+# The falling-edge registers at the SRAM inputs take their clock through an
+# inverter, which repair_clock_inverters copies once for each register at
+# the first inverter's place. In full-e485833 those copies stood 50 to
+# 190 um from their registers after legalization, and five of the
+# registers took 162 ps of clock slew at the typical corner (150 ps
+# allowed). Each copy now stands at its register before the nets are
+# split below, which then groups it with its neighbours. The builder places
+# the copies itself, so they are moved after it. The registers stand in
+# rows at the SRAM pin edges, where legalization still puts some copies
+# 60 um or more away, so every copy also takes four times the drive.
+set inverter_master [$db findMaster sg13g2_inv_4]
+set moved_inverters 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "CLK"} continue
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  $inst setLocation $x $y
+  $inst swapMaster $inverter_master
+  incr moved_inverters
+}
+puts "Clock inverters moved to their registers: $moved_inverters"
+
 # Split wide and crowded clock nets
 # The builder left branch nets up to 1,500 um wide, where macro sinks were
 # clustered across the core and register taps fell beside an SRAM, and gave
@@ -300,6 +331,17 @@ report_clock_skew -setup -corner slow
 report_clock_skew -hold -corner fast
 report_clock_latency -include_internal_latency
 report_stage_timing "clock tree, before repair"
+
+# Clock late the registers that a late branch launches into
+# The tree leaves up to 2.7 ns between its earliest and latest registers.
+# In full-e485833 slice 1's blend registers took their clock 0.87 ns before
+# the engine's vld_line_end register that launches into them, and missed
+# setup by 1.07 ns at sign-off, while every path out of them kept 2.0 ns
+# (F38). Hold repair below covers their inputs.
+source flow/late_clock.tcl
+clock_late_registers clklate
+estimate_parasitics -placement
+report_stage_timing "clock tree, late registers"
 
 # Repair slew and capacitance on the moved nets, then setup and hold
 # The test pins are free while repair_design buffers their nets, as in

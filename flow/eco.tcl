@@ -122,23 +122,45 @@ proc size_up_electrical {} {
     }
   }
   set resized 0
+  global slew_buffers
   foreach inst [dict keys $drivers] {
     set master [[$inst getMaster] getName]
     set stronger NULL
     if {[regexp {^(.*)_([0-9]+)$} $master - family strength]} {
       set stronger [[ord::get_db] findMaster ${family}_[expr {$strength * 2}]]
     }
-    if {$stronger eq "NULL" || [$inst isDoNotTouch]} {
-      puts "ECO: [plain_name $inst] ($master) has no stronger size and keeps its miss"
+    if {[$inst isDoNotTouch]} {
+      puts "ECO: [plain_name $inst] ($master) may not be touched and keeps its miss"
+      continue
+    }
+    if {$stronger eq "NULL"} {
+      # Buffer a driver that has no stronger size
+      # In full-e485833 five sg13g2_o21ai_1 drove clock-gate enables 300 um
+      # away, up to 4.39 ns of slew at sign-off. The driver keeps a short
+      # net to a buffer beside it, which drives the old loads.
+      set output [$inst getFirstOutput]
+      set net [$output getNet]
+      set name eco_slew_buffer_[incr slew_buffers]
+      set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_4] $name]
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      set new_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+      $output disconnect
+      $output connect $new_net
+      [$buffer findITerm A] connect $new_net
+      [$buffer findITerm X] connect $net
+      puts "ECO: [plain_name $inst] ($master) has no stronger size, $name put after it"
+      incr resized
       continue
     }
     $inst swapMaster $stronger
     incr resized
   }
-  puts "ECO: [dict size $drivers] drivers of slew and capacitance misses, $resized sized up"
+  puts "ECO: [dict size $drivers] drivers of slew and capacitance misses, $resized sized up or buffered"
   return $resized
 }
 
+set slew_buffers 0
 set before [cell_snapshot]
 
 # Global route of every net, so that changed nets can be routed again
@@ -168,6 +190,12 @@ set_dont_touch $tree_nets
 set_dont_touch $tree_cells
 puts "ECO: [llength $tree_nets] tree nets and [llength $tree_cells] tree buffers kept"
 report_checks -path_delay max -corner slow -path_group asynchronous -group_path_count 3 -format end
+
+# Clock late the registers that a late branch launches into, as in the
+# tree stage, on the routed parasitics. Their new clock nets are routed with
+# every other net below, and hold repair covers their inputs.
+source flow/late_clock.tcl
+clock_late_registers ecolate
 
 # Repair slew and capacitance on the routed nets
 repair_design

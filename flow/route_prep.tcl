@@ -383,17 +383,22 @@ report_stage_timing "global route"
 # at the tree stage, and 334 lane FIFO endpoints missed. Sizing and pin
 # swaps on these parasitics took that database from -0.88 to -0.57 ns and
 # the total negative slack from -188.5 to -53.7 ns (outputs included),
-# with 88 cells resized. Resized cells are legalised with the others held,
-# and their nets routed again.
+# with 88 cells resized. Rebuffering joins them, since slice 1's
+# vld_line_end register of full-e485833 drove its loads 500 um away itself
+# (0.21 pF, 0.77 ns from clock to output): in trial-grt-buffer it took
+# clk_core from -0.879 to -0.356 ns here, against -0.561 ns by sizing and
+# swaps alone, with 120 buffers. Changed and new cells are legalised with
+# the others held, and their nets routed again.
 set sizes [dict create]
 foreach inst [$block getInsts] {
   dict set sizes [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental -allow_congestion
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -sequence "sizeup,swap"
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -sequence "sizeup,swap,buffer"
 set held {}
 foreach inst [$block getInsts] {
-  if {[dict get $sizes [$inst getName]] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $sizes $name] && [dict get $sizes $name] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
