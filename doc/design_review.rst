@@ -22,7 +22,8 @@ their misses. F20 to F23 were found in ``full-d546697`` and
 fixes of F18 and F20 to F25 were first built in ``full-8742eb2``, whose
 sign-off found F26 to F30; F31 was found in ``full-74014a3``, and F32 to
 F37 in it and in the trials that followed (``history-unit.rst``). F31 to
-F36 were built in ``full-e485833``, and F37 is open.
+F36 were built in ``full-e485833``, and F38 to F40 were found in its
+sign-off (``tree-skew.rst``). F37 is open.
 
 .. list-table::
    :header-rows: 1
@@ -836,6 +837,48 @@ F36 were built in ``full-e485833``, and F37 is open.
        (``trial-hold-margin``) took the loop only to -0.18 ns and left
        -0.09 ns of hold on the host inputs. Repeaters every 300 um on
        the split buffers' input wires (``trial-split-feed``) read slightly
-       worse setup and no fewer hold buffers, and were not kept.
+       worse setup and no fewer hold buffers, and were not kept. Copies
+       of the net's driver in place of the split buffers
+       (``trial-split-copy``) lost 0.12 ns after the trees and left the
+       worst path as it was. The skew that such branches leave is taken up
+       by F38 instead.
      - ``trial-unit``, ``trial-hold-margin``, ``trial-split-feed``,
-       ``full-e485833``; sign-off's setup check.
+       ``trial-split-copy``, ``full-e485833``; sign-off's setup check.
+   * - F38
+     - A register on an early branch of the tree captures from one on a
+       late branch. In ``full-e485833`` slice 1's blend registers took
+       their clock 0.87 ns before ``vld_line_end``, which also drove two
+       of its four loads 500 um away itself (0.21 pF, 0.77 ns from clock
+       to output), and missed setup by 1.07 ns, while every path out of
+       them kept 2.0 ns. The same paths met in slices 0 and 2.
+     - serious
+     - Registers whose input misses setup with the launch clock over
+       0.3 ns later than their own, and whose outputs keep more than 1 ns,
+       are hung behind two buffers on their clock net, up to three rounds,
+       in the tree stage and again in the ECO's first round; hold repair
+       follows. Rebuffering joins the resizing on the global routes.
+       Together: -0.047 ns at global route against -0.561 ns.
+     - ``trial-grt-buffer``, ``trial-late-registers``, ``trial-late-3``;
+       sign-off's setup and hold checks of the next full build.
+   * - F39
+     - The ECO sizes up the drivers of slew misses, but five
+       ``sg13g2_o21ai_1`` in ``full-e485833`` have no stronger size and
+       drove clock-gate enables 300 um away, 4.39 ns of slew against
+       2.507 ns at sign-off.
+     - minor
+     - Each driver of a miss that has no stronger size keeps a short net
+       to an ``sg13g2_buf_4`` beside it, which drives its old loads.
+     - ``eco-buffer`` (no core pin over a limit on its own extraction);
+       sign-off's electrical checks of the next full build.
+   * - F40
+     - ``repair_clock_inverters`` copies each falling-edge clock inverter
+       once for each register at the first inverter's place, and 212 of
+       the 690 copies stood over 50 um from their registers in
+       ``full-e485833``. Five SRAM input registers took 162 ps of clock
+       slew at the typical corner against 150 ps.
+     - minor
+     - The copies move to their registers after the tree builder and take
+       ``sg13g2_inv_4``: 48 ps worst on the placement estimate at the slow
+       corner, against 173 ps.
+     - ``trial-inverters``; sign-off's clock slew check of the next full
+       build.

@@ -423,6 +423,78 @@ Runs before ``route-trial`` did not reach detailed routing.
      - DRC and LVS clean, no antenna
      - 2,390 / 3,230 um
      - 2.53 mm2 placed
+   * - ``trial-split-copy``
+     - e485833's tree stage with copies of each split net's driver in place of split buffers, on ``full-e485833``'s scan database
+     - 3
+     - global route (8 threads)
+     - as ``trial-unit``
+     - -0.344 ns after the trees, -1.075 ns at global route, -0.569 ns after resizing there (flow)
+     - -50.6 ns after the trees, -196.1 ns at global route, -50.7 ns after resizing (flow)
+     - not run
+     - 0
+     - not run
+     - 2,390 / 3,230 um
+     - not kept
+   * - ``trial-inverters``
+     - e485833's tree stage with the clock inverter copies moved to their registers and sized up, on the same database
+     - 3
+     - clock tree (8 threads)
+     - as ``trial-unit``
+     - -0.222 ns after the trees (flow)
+     - -56.2 ns after the trees (flow)
+     - not run
+     - not run
+     - not run
+     - 2,390 / 3,230 um
+     - kept
+   * - ``trial-grt-buffer``
+     - rebuffering in the resizing on the global routes, on the tree database of ``trial-inverters`` before the size-up
+     - 3
+     - global route (8 threads)
+     - as ``trial-unit``
+     - -0.879 ns at global route, -0.356 ns after resizing there (flow)
+     - -189.5 ns at global route, -47.7 ns after resizing (flow)
+     - not run
+     - 0
+     - not run
+     - 2,390 / 3,230 um
+     - kept
+   * - ``trial-cts-buffer``
+     - ``trial-grt-buffer`` with rebuffering in the tree stage's setup repair too
+     - 3
+     - global route (8 threads)
+     - as ``trial-unit``
+     - -0.641 ns after the trees, -0.997 ns at global route, -0.402 ns after resizing there (flow)
+     - -52.4 ns after the trees, -199.8 ns at global route, -54.6 ns after resizing (flow)
+     - not run
+     - 0
+     - not run
+     - 2,390 / 3,230 um
+     - not kept
+   * - ``trial-late-3``
+     - commit 6e48aad's tree stage and route preparation (late clocks in three rounds, inverters, rebuffering on the global routes)
+     - 3
+     - global route (8 threads)
+     - as ``trial-unit``
+     - -0.221 ns after the trees, -0.954 ns at global route, -0.047 ns after resizing there (flow)
+     - -55.7 ns after the trees, -189.2 ns at global route, -45.3 ns after resizing (flow)
+     - not run
+     - 0
+     - not run
+     - 2,390 / 3,230 um
+     - kept
+   * - ``eco-buffer``
+     - e485833's ECO with rebuffering in its setup repairs and buffers after drivers that have no stronger size, on ``full-e485833``'s routed database
+     - 3
+     - ECO (8 threads)
+     - as ``trial-unit``
+     - -1.034 ns after the third round (flow)
+     - -119.7 ns after the third round (flow)
+     - not run
+     - not run
+     - not run
+     - 2,390 / 3,230 um
+     - buffers after drivers kept
 
 Up to ``place-990f8a6``, timing is OpenROAD's with ideal clocks. From
 ``route-trial`` on, WNS and TNS are sign-off's, with propagated clocks and
@@ -444,8 +516,11 @@ the ECO build ``eco-dc8e8ba``), then ``correlation.rst``,
 ``full-c47c7b5.rst`` (with ``eco-second-round``), ``full-8742eb2.rst``
 (with the trials ``e2`` and ``cts-mux``), ``full-74014a3.rst`` and
 ``history-unit.rst`` (``trial-unit``, ``trial-hold-margin``,
-``trial-gates``, ``trial-split-feed`` and the ECO trial ``eco-rounds``)
-and ``full-e485833.rst``, with
+``trial-gates``, ``trial-split-feed`` and the ECO trial ``eco-rounds``),
+``full-e485833.rst`` and ``tree-skew.rst`` (``trial-split-copy``,
+``trial-balance``, ``trial-inverters``, ``trial-grt-buffer``,
+``trial-cts-buffer``, ``trial-late-registers``, ``trial-late-3`` and the ECO
+trial ``eco-buffer``), with
 the RTL records ``rtl-*.rst``, the bench records ``bench-*.rst`` and
 ``bist-final.rst``, and the flow records ``repair-05c033f.rst``,
 ``clocks-05c033f.rst`` and ``power-em-decap.rst``. From ``floorplan-2`` on,
