@@ -23,7 +23,9 @@ fixes of F18 and F20 to F25 were first built in ``full-8742eb2``, whose
 sign-off found F26 to F30; F31 was found in ``full-74014a3``, and F32 to
 F37 in it and in the trials that followed (``history-unit.rst``). F31 to
 F36 were built in ``full-e485833``, and F38 to F40 were found in its
-sign-off (``tree-skew.rst``). F37 is open.
+sign-off (``tree-skew.rst``). F38 to F40 were built in ``full-6e48aad``,
+whose sign-off meets setup, hold, clock slew and every electrical limit,
+so F37's miss is gone while its split buffers stay.
 
 .. list-table::
    :header-rows: 1
@@ -833,7 +835,9 @@ sign-off (``tree-skew.rst``). F37 is open.
        capture register, through a long trunk wire and ``clksplit_238``
        (0.44 ns); 55 split buffers stand over 500 um from their driver.
      - serious
-     - Open. Holding the tree stage's hold repair 0.5 ns above setup
+     - The split buffers stay, and F38 takes up the skew that they leave:
+       setup is met in ``full-6e48aad``. Holding the tree stage's hold
+       repair 0.5 ns above setup
        (``trial-hold-margin``) took the loop only to -0.18 ns and left
        -0.09 ns of hold on the host inputs. Repeaters every 300 um on
        the split buffers' input wires (``trial-split-feed``) read slightly
@@ -843,7 +847,8 @@ sign-off (``tree-skew.rst``). F37 is open.
        worst path as it was. The skew that such branches leave is taken up
        by F38 instead.
      - ``trial-unit``, ``trial-hold-margin``, ``trial-split-feed``,
-       ``trial-split-copy``, ``full-e485833``; sign-off's setup check.
+       ``trial-split-copy``, ``full-e485833``, ``full-6e48aad``; sign-off's
+       setup check.
    * - F38
      - A register on an early branch of the tree captures from one on a
        late branch. In ``full-e485833`` slice 1's blend registers took
@@ -858,8 +863,9 @@ sign-off (``tree-skew.rst``). F37 is open.
        in the tree stage and again in the ECO's first round; hold repair
        follows. Rebuffering joins the resizing on the global routes.
        Together: -0.047 ns at global route against -0.561 ns.
-     - ``trial-grt-buffer``, ``trial-late-registers``, ``trial-late-3``;
-       sign-off's setup and hold checks of the next full build.
+     - ``trial-grt-buffer``, ``trial-late-registers``, ``trial-late-3``,
+       ``full-6e48aad`` (setup met in every mode and corner, hold at least
+       +0.063 ns); sign-off's setup and hold checks.
    * - F39
      - The ECO sizes up the drivers of slew misses, but five
        ``sg13g2_o21ai_1`` in ``full-e485833`` have no stronger size and
@@ -868,8 +874,8 @@ sign-off (``tree-skew.rst``). F37 is open.
      - minor
      - Each driver of a miss that has no stronger size keeps a short net
        to an ``sg13g2_buf_4`` beside it, which drives its old loads.
-     - ``eco-buffer`` (no core pin over a limit on its own extraction);
-       sign-off's electrical checks of the next full build.
+     - ``eco-buffer``, ``full-6e48aad`` (eight drivers buffered, no pin
+       over a limit); sign-off's electrical checks.
    * - F40
      - ``repair_clock_inverters`` copies each falling-edge clock inverter
        once for each register at the first inverter's place, and 212 of
@@ -880,5 +886,5 @@ sign-off (``tree-skew.rst``). F37 is open.
      - The copies move to their registers after the tree builder and take
        ``sg13g2_inv_4``: 48 ps worst on the placement estimate at the slow
        corner, against 173 ps.
-     - ``trial-inverters``; sign-off's clock slew check of the next full
-       build.
+     - ``trial-inverters``, ``full-6e48aad`` (54.8 ps worst, no pin
+       over); sign-off's clock slew check.

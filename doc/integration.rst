@@ -6,7 +6,7 @@ hydrangea is delivered as one flat chip with its own pad ring. The die is
 and carries 100 pads, 25 on each side on a pitch of 103 um. Each I/O cell
 has a 70 um bond pad on TopMetal2 outside it, with its centre 105 um from
 the die edge. You bond to those pads only. Figures below name the run that
-gave them. Run ``full-e485833`` (commit e485833) is the latest full
+gave them. Run ``full-6e48aad`` (commit 6e48aad) is the latest full
 pass, built by one ``make signoff`` from a clean checkout, from synthesis
 to sign-off, and it is not signed off (see `Open items`_). Every pin meets its budget in
 that run, in every mode and at every corner.
@@ -58,26 +58,28 @@ IOVSS  sg13g2_IOPadIOVss  11, 28, 44, 65, 82, 98   ground
 ====== ================== ======================== ========================
 
 The workload (a sustained full-rate noise image, with every engine and
-renderer busy and the panel bus toggling) takes 268.3 mW at the typical
-corner in ``full-e485833``. The activity comes from a simulation without
-cell delays, so glitch power is left out.
+renderer busy and the panel bus toggling) takes 271.2 mW at the typical
+corner in ``full-6e48aad``. The activity comes from a simulation without
+cell delays, so glitch power is left out. The parts below group sign-off's
+figure of each instance, with the tree buffers, clock gates, clock muxes
+and clock inverters as the clock trees.
 
 ==================== ========
 Part                 Power
 ==================== ========
 Pads                 97.1 mW
-Clock trees          80.8 mW
-Registers            53.5 mW
-Combinational logic  18.8 mW
+Clock trees          83.0 mW
+Registers            53.6 mW
+Combinational logic  19.3 mW
 SRAMs                18.1 mW
-Total                268.3 mW
+Total                271.2 mW
 ==================== ========
 
 Leakage is 0.05 mW of the total.
 
 Sign-off's static drop analysis feeds each core rail from its six bond pads
-alone. In ``full-e485833`` it gives 0.75% at the workload's power, and
-the project's analysis 0.94% on ``VDD`` and 0.88% on ``VSS`` at 1.25 times
+alone. In ``full-6e48aad`` it gives 0.76% at the workload's power, and
+the project's analysis 0.95% on ``VDD`` and 0.90% on ``VSS`` at 1.25 times
 that power, against the specification's 2%. The pads' own current and the
 I/O rails are not part of that analysis. Electromigration at the same
 currents reaches 0.813 of the technology's DC limit.
@@ -184,8 +186,8 @@ section Panel bus.
 At the pins every panel output must be valid from 5.5 ns after the
 ``panel_clk`` edge that starts its 10 ns bit time until the edge that
 samples it (an output delay of 4.5 ns maximum and 0 ns minimum), into
-10 pF. In ``full-e485833`` the panel outputs meet that window at every
-corner, with at least 0.028 ns of setup (slow corner) and 0.080 ns of hold
+10 pF. In ``full-6e48aad`` the panel outputs meet that window at every
+corner, with at least 0.177 ns of setup (slow corner) and 0.093 ns of hold
 (fast corner) to spare, so the board must add no more skew between
 ``panel_data`` and ``panel_clk`` than that.
 
@@ -213,7 +215,7 @@ governs (see the *Interface* document, section Scan).
    next pulses shift the result out.
 
 The chain lengths below come from the scan shift simulation on the final
-netlist of ``full-e485833``, which passed all ones, all zeros and
+netlist of ``full-6e48aad``, which passed all ones, all zeros and
 alternating bits through every chain. The latency counts the ``clk_core``
 cycles from a bit on the scan input to the same bit on the scan output.
 Each chain starts with one rising-edge core flop near its ``host_data``
@@ -229,8 +231,8 @@ Chains    Flops   Falling-edge Latches Latency
 5 to 7    2,230   86           4       2,230 cycles
 ========= ======= ============ ======= ==============
 
-In ``full-e485833`` the scan outputs on ``panel_data`` meet the 20 ns
-budget with 7.4 ns to spare at the slow corner, and they hold for at least
+In ``full-6e48aad`` the scan outputs on ``panel_data`` meet the 20 ns
+budget with 6.1 ns to spare at the slow corner, and they hold for at least
 2.8 ns after the next rising edge at every corner.
 
 Memory BIST
@@ -242,7 +244,7 @@ Memory BIST
    reset, and a March C- test runs on all nine SRAMs in parallel.
 #. Wait for ``status[0]`` to rise (done). The test takes at least 5,120
    ``clk_core`` cycles (43 us), and the BIST simulation of the final
-   netlist of ``full-e485833`` saw done after 5,155 cycles.
+   netlist of ``full-6e48aad`` saw done after 5,155 cycles.
 #. Read ``status[1]``: 0 is a pass and 1 a failure in some SRAM.
 #. Lower ``bist_start`` and pulse ``rst_n`` for at least 100 ns before
    functional use, because the test overwrites every SRAM.
@@ -295,20 +297,16 @@ Open items
 ----------
 
 Each item stands in the sign-off's pending list. Those that you can see
-from outside the chip are listed here, with their figures from
-``full-e485833``.
+from outside the chip are listed here. Core clock setup, clock slew and
+the slew of five clock-gate enables, open in ``full-e485833``, are met in
+``full-6e48aad``, at every corner.
 
 =============================== ===================================================================
 Item                            Figure and effect
 =============================== ===================================================================
-Core clock setup                -1.07 ns between registers at the slow corner (61 endpoints, slice
-                                1's pixel predictor behind a late branch of the clock tree), met at
-                                typical and fast, so 120 MHz is not reached at the slow corner
 Full-height frame               an engine line takes 1,026 cycles against the 1,024 of the 427-clock
                                 panel line, so at that line a lane underflows at row 13
                                 (``make full-height`` on the RTL)
-Clocks and slew                 clock slew 162 ps at typical on 5 register clock pins, and slew
-                                over the limit at five clock-gate enables at the slow corner
 Decode rate                     179.86 Mpixel/s against the 240 Mpixel/s of four slices, where
                                 three slices give at most 180
 =============================== ===================================================================

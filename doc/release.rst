@@ -3,20 +3,23 @@ Release 1.0
 
 Release 1.0 hands over the final layout of hydrangea and the views that
 ``make handoff`` writes from it. The figures below are from run
-``full-e485833``, which one ``make signoff`` built from a clean checkout of
-commit e485833, from synthesis to sign-off. The chip is not signed off.
+``full-6e48aad``, which one ``make signoff`` built from a clean checkout of
+commit 6e48aad, from synthesis to sign-off. The chip is not signed off.
 
 Build
 -----
 
 ================== ==============================================================
-Commit             e485833
-Run                ``full-e485833`` (record in ``runs/``)
-Sign-off verdict   ``SIGNOFF FAIL``: 24 checks pass, and the run failed antenna
-                   only on a pending row that no longer fails (no net is over
-                   the ratio); slack (core setup at the slow corner), clocks,
-                   electrical and routing's tool row open. With the pending
-                   list as landed, the same build reads SIGNOFF OPEN
+Commit             6e48aad
+Run                ``full-6e48aad`` (record in ``runs/``)
+Sign-off verdict   ``SIGNOFF FAIL``: 25 checks pass, and the run failed slack,
+                   clocks and electrical only on pending rows that no longer
+                   fail; routing's tool row open. With those rows removed,
+                   a full sign-off run of the same build passed 28 checks,
+                   left routing's tool row open and failed only the record
+                   check, whose record was still that of ``full-e485833``
+Timing             setup and hold met in every mode and corner, no pin over
+                   a slew, capacitance, fanout or clock-slew limit
 Own checks         scan shift, four-state reset check and memory BIST pass on the
                    final netlist, and the checklist meets its 5 targets
 ================== ==============================================================
@@ -25,15 +28,15 @@ Checklist
 ---------
 
 =========================== ================================ =====================================
-Item                        Target                           ``full-e485833``
+Item                        Target                           ``full-6e48aad``
 =========================== ================================ =====================================
 Utilization                 52% at RTL freeze                51.78%
-Static IR drop              2% per rail at 1.25 times the    0.94% (``VDD``), 0.88% (``VSS``)
+Static IR drop              2% per rail at 1.25 times the    0.95% (``VDD``), 0.90% (``VSS``)
                             workload
 Electromigration            under the DC limit at 1.25       0.813 of the limit, on the Metal1
                             times the workload               core grid
-Decap share                 at least 6% of core cell area    7.37%
-Decap spread                every 150 um tile at least 0.5   0.60 of the mean
+Decap share                 at least 6% of core cell area    7.36%
+Decap spread                every 150 um tile at least 0.5   0.59 of the mean
                             of the mean
 Spare distance              a group within 150 um of every   196 groups, at most 124.8 um
                             logic cell
@@ -41,14 +44,14 @@ Antennas                    no violation after repair        none
 Density                     every layer's rules on the       pass, no marker
                             sealed GDS
 DRC and LVS                 clean                            no marker, LVS 26 of 26
-Workload power              (reported)                       268.3 mW at the typical corner
+Workload power              (reported)                       271.2 mW at the typical corner
 =========================== ================================ =====================================
 
 Views
 -----
 
 The views were written by ``make handoff`` from the final database of
-``full-e485833`` and read back by OpenROAD, OpenSTA and KLayout. Their
+``full-6e48aad`` and read back by OpenROAD, OpenSTA and KLayout. Their
 checksums are in ``manifest.txt`` beside them.
 
 =================================== =========

@@ -495,6 +495,18 @@ Runs before ``route-trial`` did not reach detailed routing.
      - not run
      - 2,390 / 3,230 um
      - buffers after drivers kept
+   * - ``full-6e48aad``
+     - 6e48aad, one ``make signoff`` from a clean checkout
+     - 3
+     - sealed GDS and ``make signoff`` (SIGNOFF FAIL: slack, clocks and electrical, from pending rows that no longer fail; open routing's tool row)
+     - 89,228 (sign-off's count)
+     - -0.221 ns after the trees, -0.954 ns at global route and -0.047 ns after resizing and rebuffering there, -0.293 ns routed, -0.336 ns after the ECO's first round and 0.000 ns (+0.002 ns between flops) after its third (flow); sign-off met at every corner; outputs +0.177 ns slow
+     - -56 ns after the trees, -189 ns at global route and -45 ns after resizing, -115 ns after the ECO, all outputs against the flow's own generated-clock latency (flow); sign-off 0
+     - met in every mode and corner (func +0.225 / +0.091 ns slow / fast, capture +0.063 ns fast); outputs +0.093 ns fast
+     - 0
+     - DRC and LVS clean, no antenna
+     - 2,390 / 3,230 um
+     - 2.54 mm2 placed
 
 Up to ``place-990f8a6``, timing is OpenROAD's with ideal clocks. From
 ``route-trial`` on, WNS and TNS are sign-off's, with propagated clocks and
@@ -520,12 +532,12 @@ the ECO build ``eco-dc8e8ba``), then ``correlation.rst``,
 ``full-e485833.rst`` and ``tree-skew.rst`` (``trial-split-copy``,
 ``trial-balance``, ``trial-inverters``, ``trial-grt-buffer``,
 ``trial-cts-buffer``, ``trial-late-registers``, ``trial-late-3`` and the ECO
-trial ``eco-buffer``), with
+trial ``eco-buffer``) and ``full-6e48aad.rst``, with
 the RTL records ``rtl-*.rst``, the bench records ``bench-*.rst`` and
 ``bist-final.rst``, and the flow records ``repair-05c033f.rst``,
 ``clocks-05c033f.rst`` and ``power-em-decap.rst``. From ``floorplan-2`` on,
 the flow's figures use the wire model of ``flow/parasitics.tcl``, which is
 fitted to sign-off's extraction. ``signoff.csv`` holds the figures that
-``make signoff`` recorded (``signoff run --record``) in ``full-e485833``;
+``make signoff`` recorded (``signoff run --record``) in ``full-6e48aad``;
 sign-off's record check compares later runs with it.
 ``make picture`` draws ``doc/images/layout.png`` from the final GDS.

@@ -10,24 +10,24 @@ pads. It is built with three slice engines (`SLICES` = 3, 512-column slices,
 9 SRAMs, 67.5 Hz at full height), which the specification's slice-count rule
 chose after the first synthesis.
 
-The design is not signed off. The latest build, `full-e485833`, was made
-by one `make signoff` from a clean checkout of commit e485833, from
+The design is not signed off. The latest build, `full-6e48aad`, was made
+by one `make signoff` from a clean checkout of commit 6e48aad, from
 synthesis to the sealed GDS, sign-off, the project's own simulations and
-the checklist. Sign-off gave SIGNOFF FAIL with 24 checks passed, LVS, DRC,
-IR, equivalence and gate-level simulation among them, and the checklist is
-met. The one failure is a pending row that no longer fails (antenna: no
-net is over the ratio since the output chains start with a buffer), and
-with the pending list as landed, sign-off of the same build reads antenna
-PASS and slack, clocks, electrical and routing's tool row OPEN, so the
-layout stands at SIGNOFF OPEN. Hold is met in every mode and corner,
-outputs meet setup and hold, and shift and capture meet setup and port
-skew. Open: core setup (-1.07 ns slow, slice 1's pixel predictor behind a
-late branch of the clock tree; the colour history of earlier builds now
-meets), clock slew on 5 pins, and slew on five clock-gate enables. Release
-1.0 (`doc/release.rst`) hands over the layout and views of `full-e485833`,
-not signed off.
+the checklist. Setup and hold meet in every mode and corner, and no pin is
+over a slew, capacitance, fanout or clock-slew limit. That run gave
+SIGNOFF FAIL with 25 checks passed, because the pending rows of slack,
+clocks and electrical no longer fail. With those rows removed, sign-off of
+the same build reads the three PASS. A full sign-off run of that build
+with those rows removed passed 28 checks and left routing's tool row open,
+and it failed only the record check, because its checkout still held the
+record of `full-e485833` (setup slack -1.07 ns against 0 now), which this
+commit replaces with that of `full-6e48aad`. Open: routing's
+tool row (sign-off counts the 76 bond-pad ports as nets above Metal5), the
+full-height line and three rules of the redrawn floorplan. Release 1.0
+(`doc/release.rst`) hands over the layout and views of `full-6e48aad`, not
+signed off.
 
-![Final layout of full-e485833: pad ring and seal ring, the redrawn floorplan with the nine SRAMs of three slices, the grid and routing](doc/images/layout.png)
+![Final layout of full-6e48aad: pad ring and seal ring, the redrawn floorplan with the nine SRAMs of three slices, the grid and routing](doc/images/layout.png)
 
 ## Targets and results
 
@@ -37,44 +37,43 @@ and a record of each run. Timing is sign-off's, on extracted parasitics with
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 120 MHz at the slow corner with 5% OCV | not met: -1.07 ns setup at the slow corner (61 endpoints, 16.9 ns in all), slice 1's pixel predictor into its blend registers, 8.04 ns of data with the launch register clocked 0.87 ns after the capture register through a long trunk wire and a split buffer's long input wire (F37); met at typical and fast; the colour history's loop (-1.08 ns in `full-74014a3`) now meets, after the history became a synthesis unit and the clock gates were clocked early in placement (F32, F33) | `full-e485833` |
-| Flow against sign-off | flow's estimate within about 0.2 ns | the ECO's own extraction read clk_core -1.070 ns and sign-off -1.070 ns (slow) on the final layout of `full-e485833`; global-route estimate -5.13 ns against sign-off's -5.17 ns in `correlation` | `full-e485833`, `correlation` on `full-05c033f` |
-| Host and panel clocks | 100 MHz, 50 MHz, budgets at the pins | met: host inputs and credit output; DDR outputs setup +0.028 ns (slow) and hold +0.080 ns (fast), with each output chain chosen from each corner's own timing, entered through a buffer and ended by one at its pad (F26, F31) | `full-e485833` |
-| Hold, every mode and corner | no miss | met: func +0.203 / +0.123 / +0.080 ns (slow / typical / fast), shift +0.081 ns and capture +0.032 ns at fast, outputs met | `full-e485833` |
-| Recovery and removal | no miss | met: recovery +1.26 ns (slow), removal +0.25 ns (fast) | `full-e485833` |
-| Reset, test and status pins | 20 ns in every mode | met in every mode and corner; each scan chain starts on a rising-edge core flop behind fourteen delay cells (F28) | `full-e485833` |
-| Size | about 90,000 cells; sign-off bar 135,000 | 89,228 logic cells by sign-off's count | `full-e485833` |
+| Core clock | 120 MHz at the slow corner with 5% OCV | met at slow, typical and fast in every mode: sign-off's worst is 0 ns at a lockup latch's borrowing, and between flops the ECO's own extraction reads +0.002 ns (slow); the -1.07 ns of `full-e485833` (slice 1's pixel predictor behind a late branch of the tree, F37) is taken up by later clocks for registers behind a late branch and rebuffering on the global routes (F38) | `full-6e48aad` |
+| Flow against sign-off | flow's estimate within about 0.2 ns | the ECO's own extraction read clk_core 0.000 ns and sign-off 0 ns (slow) on the final layout of `full-6e48aad` (-1.070 ns against -1.070 ns in `full-e485833`); global-route estimate -5.13 ns against sign-off's -5.17 ns in `correlation` | `full-6e48aad`, `correlation` on `full-05c033f` |
+| Host and panel clocks | 100 MHz, 50 MHz, budgets at the pins | met: host inputs and credit output; DDR outputs setup +0.177 ns (slow) and hold +0.093 ns (fast), with each output chain chosen from each corner's own timing, entered through a buffer and ended by one at its pad (F26, F31) | `full-6e48aad` |
+| Hold, every mode and corner | no miss | met: func +0.225 / +0.148 / +0.091 ns (slow / typical / fast), shift +0.091 ns and capture +0.063 ns at fast, outputs met | `full-6e48aad` |
+| Recovery and removal | no miss | met: recovery +1.30 ns (slow), removal +0.25 ns (fast) | `full-6e48aad` |
+| Reset, test and status pins | 20 ns in every mode | met in every mode and corner; each scan chain starts on a rising-edge core flop behind fourteen delay cells (F28) | `full-6e48aad` |
+| Size | about 90,000 cells; sign-off bar 135,000 | 89,228 logic cells by sign-off's count | `full-6e48aad` |
 | Decode rate | 179.8 Mpixel/s at the panel pins | 179.86 Mpixel/s | testbench run `workload`, e241669 |
 | Full-height frame at the 427-clock line | no lane underflow | not met after two attempts: underflow at row 13, since an engine line takes 1,026 cycles against 1,024; a four-cycle window needs a new entropy decoder and rate control | `make full-height`, e241669; `rtl-engine-line-2` |
 | Core utilization | 52% at RTL freeze | 51.7% at the floorplan (52.7% by the floorplan check on the CI placement), core 2,390 um in a 3,230 um die | `full-7bb1df1`, CI flow at 84aac2a |
-| Testbench, gate-level | every run passes on RTL and netlists | 15 of 15 bench items on RTL, coverage 99.2% of lines and 99.3% of branches; gate level 20 of 20 on the synthesized and final netlists | `full-e485833` |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | `full-e485833` |
-| Equivalence | final netlist equal to synthesis and RTL | pass; structure and crossings (13 of 13) pass | `full-e485833` |
-| Scan | 8 chains balanced to one flop, shifted on the final netlist | all ones, zeros and alternating bits pass (53,928 bits) | `full-e485833` |
-| Memory BIST on the final netlist | done and pass, fail with a stuck bit | BIST PASS | `full-e485833` |
-| Four-state reset | no control output unknown after reset | pass on the final netlist | `full-e485833` |
-| Static IR drop | 2% at 1.25 times the workload | 0.94% (VDD) and 0.88% (VSS) at 1.25 times (268.3 mW at the workload) | `full-e485833` |
-| Electromigration | straps and pad connections under the DC limit at 1.25 times | 0.813 of the limit on the Metal1 core grid | `full-e485833` |
-| Decap | at least 6% of cell area, spread evenly | 7.37%, worst 150 um tile 0.60 of the mean | `full-e485833` |
-| Spare cells | a group within 150 um of every logic cell | worst 124.8 um, 196 of 196 groups complete | `full-e485833` |
-| Antennas, grid, placement, power | sign-off checks | antenna, grid, placement and power pass; no net over the ratio since each output chain starts with a buffer (F31; `panel_data_out[19]` at 368.8 against 200 in `full-74014a3`) | `full-e485833` |
-| DRC, LVS | clean, no waiver | DRC clean, Metal2 fill density included (`fill-pieces`); LVS clean, 26 of 26 (the kit's extra decks left out, as at a release) | `full-e485833` |
-| Floorplan redraw | the revised floorplan rules | drawn and built: every SRAM against a band or another SRAM with its pin edge to its own slice; the rate buffers and SRAM interface strips are held at their pin edges through timing-driven placement, two unowned spaces of the south-west quadrant are blocked while it runs, and Metal4 and Metal5 keep all their global-route tracks, which took the first build of the current RTL from 4,193 tracks of overflow to none and clk_core at global route to -1.25 ns (F14, `grt-e07484a`); the floorplan check still misses three rules (engine cells behind `rb_mem` 0, `mbist` outside its strip, SRAM interface flops up to 335 um from their pins on the CI placement of e485833), each listed in `signoff/pending`; `full-e485833` read 0 overflow and clk_core -0.88 ns at global route, -0.56 ns after resizing there (F35) | `full-e485833`, CI flow, `grt-e07484a` |
-| Clocks and electrical | clock-pin slew 150 ps at typical, port registers within 1.2 ns, slew and capacitance limits | port skew met (1.00 ns in capture); capacitance met; not met: clock slew 162 ps on 5 of 17,878 pins (falling-edge SRAM input registers whose own clock inverters stand 99 to 194 um away; 210 ps on 12 pins in `full-74014a3`, fixed there by F34); slew on 10 pins at the slow corner, five clock-gate enables driven by `sg13g2_o21ai_1`, which has no stronger size (4.39 ns at `spr_render` 0's buffer entry gates against 2.507 ns) | `full-e485833` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all written and read back in `make signoff` | `full-e485833` |
+| Testbench, gate-level | every run passes on RTL and netlists | 15 of 15 bench items on RTL, coverage 99.2% of lines and 99.3% of branches; gate level 20 of 20 on the synthesized and final netlists | `full-6e48aad` |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | `full-6e48aad` |
+| Equivalence | final netlist equal to synthesis and RTL | pass; structure and crossings (13 of 13) pass | `full-6e48aad` |
+| Scan | 8 chains balanced to one flop, shifted on the final netlist | all ones, zeros and alternating bits pass (53,928 bits) | `full-6e48aad` |
+| Memory BIST on the final netlist | done and pass, fail with a stuck bit | BIST PASS | `full-6e48aad` |
+| Four-state reset | no control output unknown after reset | pass on the final netlist | `full-6e48aad` |
+| Static IR drop | 2% at 1.25 times the workload | 0.95% (VDD) and 0.90% (VSS) at 1.25 times (271.2 mW at the workload) | `full-6e48aad` |
+| Electromigration | straps and pad connections under the DC limit at 1.25 times | 0.813 of the limit on the Metal1 core grid | `full-6e48aad` |
+| Decap | at least 6% of cell area, spread evenly | 7.36%, worst 150 um tile 0.59 of the mean | `full-6e48aad` |
+| Spare cells | a group within 150 um of every logic cell | worst 124.8 um, 196 of 196 groups complete | `full-6e48aad` |
+| Antennas, grid, placement, power | sign-off checks | antenna, grid, placement and power pass; no net over the ratio since each output chain starts with a buffer (F31) | `full-6e48aad` |
+| DRC, LVS | clean, no waiver | DRC clean, Metal2 fill density included (`fill-pieces`); LVS clean, 26 of 26 (the kit's extra decks left out, as at a release) | `full-6e48aad` |
+| Floorplan redraw | the revised floorplan rules | drawn and built: every SRAM against a band or another SRAM with its pin edge to its own slice; the rate buffers and SRAM interface strips are held at their pin edges through timing-driven placement, two unowned spaces of the south-west quadrant are blocked while it runs, and Metal4 and Metal5 keep all their global-route tracks, which took the first build of the current RTL from 4,193 tracks of overflow to none and clk_core at global route to -1.25 ns (F14, `grt-e07484a`); the floorplan check still misses three rules (engine cells behind `rb_mem` 0, `mbist` outside its strip, SRAM interface flops up to 335 um from their pins on the CI placement of e485833), each listed in `signoff/pending`; `full-6e48aad` read 0 overflow and clk_core -0.95 ns at global route, -0.05 ns after resizing and rebuffering there (F35, F38) | `full-6e48aad`, CI flow, `grt-e07484a` |
+| Clocks and electrical | clock-pin slew 150 ps at typical, port registers within 1.2 ns, slew and capacitance limits | met: clock-pin slew at most 54.8 ps at typical (0 of 17,878 pins over; 162 ps on 5 pins in `full-e485833`, F40), port skew at most 1.02 ns (capture), no pin over a slew, capacitance or fanout limit in any mode (five enables at up to 4.39 ns in `full-e485833`, F39) | `full-6e48aad` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all written and read back in `make signoff` | `full-6e48aad` |
 
 Closed: the specification, interface, model, RTL and testbench; the
-capture mode and the pin budgets in the constraints; hold in every mode and
-corner; output setup and hold; the test pins' budgets in shift and capture;
-port-register skew; recovery and removal; antennas; capacitance; DRC with
-the Metal2 fill density; LVS; global-route congestion round the spine;
-equivalence, structure, gate-level simulation, scan shift, the four-state
-check, memory BIST, IR, electromigration, decap, spare cells and the
-hand-off views on `full-e485833`, made by a single `make signoff` of one
-commit from a clean checkout. Open: core-clock setup (a late branch of the
-clock tree, F37), clock slew on 5 pins, slew on five clock-gate enables,
-the full-height line, and three rules of the redrawn floorplan. Each miss
-stands in `signoff/pending`.
+capture mode and the pin budgets in the constraints; setup and hold in
+every mode and corner; output setup and hold; the test pins' budgets in
+shift and capture; port-register skew; recovery and removal; clock-pin
+slew; slew, capacitance and fanout; antennas; DRC with the Metal2 fill
+density; LVS; global-route congestion round the spine; equivalence,
+structure, gate-level simulation, scan shift, the four-state check, memory
+BIST, IR, electromigration, decap, spare cells and the hand-off views on
+`full-6e48aad`, made by a single `make signoff` of one commit from a clean
+checkout. Open: routing's tool row, the full-height line, and three rules
+of the redrawn floorplan. Each stands in `signoff/pending`.
 
 ## Using the repository
 
@@ -88,11 +87,11 @@ then the floorplan and scan check and early sign-off on that database.
 `make signoff` rebuilds every stage from a clean checkout to the sealed
 GDS, runs the sign-off command in full with the scan shift, four-state and
 memory BIST simulations and the hand-off views beside it, and then the
-checklist figures. `full-e485833` was built by one invocation of it in a
+checklist figures. `full-6e48aad` was built by one invocation of it in a
 fresh clone of one commit. The run writes its figures to
 `runs/signoff.csv` (`--record`), which sign-off's record check compares
-later runs with. In `full-e485833` it took 2 hours 13 minutes to the GDS
-on 8 threads and 70 minutes for sign-off and the project's checks, so it
+later runs with. In `full-6e48aad` it took 2 hours 27 minutes to the GDS
+on 8 threads and 65 minutes for sign-off and the project's checks, so it
 runs outside CI.
 The kit's extra DRC decks are left out (`[decks] extra_rules = false`), as
 the release bars leave them out for a design of over 10,000 cells. In the
@@ -106,9 +105,9 @@ script now keeps.
 | `make floorplan`, `make place` | floorplan with pads, SRAMs and grid, scan replacement, placement |
 | `make grt` | global route of the placement |
 | `make dft` | spare groups and the eight scan chains with lockup latches |
-| `make cts` | clock trees, setup and hold repair |
-| `make route` | SRAM diodes, decap, global route and resizing on its parasitics, detailed route, antenna repair |
-| `make eco` | timing ECO on the routed database: extraction, slew, capacitance, setup and hold repair and a new route, then a second round on its own extraction (output delay chains chosen from each corner's timing, the drivers of slew and capacitance misses sized up, repairs) and a third that sizes up the drivers of what is left, each routing only the changed nets again |
+| `make cts` | clock trees, later clocks for registers behind a late branch, setup and hold repair |
+| `make route` | SRAM diodes, decap, global route with resizing and rebuffering on its parasitics, detailed route, antenna repair |
+| `make eco` | timing ECO on the routed database: extraction, later clocks for registers behind a late branch, slew, capacitance, setup and hold repair and a new route, then a second round on its own extraction (output delay chains chosen from each corner's timing, the drivers of slew and capacitance misses sized up or buffered, repairs) and a third that does the same for what is left, each routing only the changed nets again |
 | `make final`, `make gds` | grid trims, fill cells, final database and netlist, GDS with seal ring and density fill |
 | `make signoff` | all of the above, the sign-off command and the project's own checks |
 | `make ci-flow` | the CI flow through scan stitching, with the checks above |
