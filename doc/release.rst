@@ -17,7 +17,8 @@ Sign-off verdict   ``SIGNOFF FAIL``: 25 checks pass, and the run failed slack,
                    fail; routing's tool row open. With those rows removed,
                    a full sign-off run of the same build passed 28 checks,
                    left routing's tool row open and failed only the record
-                   check, whose record was still that of ``full-e485833``
+                   check, whose record was still that of ``full-e485833``.
+                   With this release's record the record check passes
 Timing             setup and hold met in every mode and corner, no pin over
                    a slew, capacitance, fanout or clock-slew limit
 Own checks         scan shift, four-state reset check and memory BIST pass on the

@@ -114,11 +114,19 @@ removed (its own ``--out``, 7 jobs, 16:45 to 17:52) gave::
             fail setup_slack_ns: 0, recorded as -1.0696 (within 0.167)
 
 That checkout still held ``full-e485833``'s ``runs/signoff.csv``. The
-record that ``make signoff`` wrote for this run (``--record``) replaces it,
-and the record check alone cannot be run, since it reads the figures of the
-other checks ("the checks that ran gave no figure"). So the layout stands
-at SIGNOFF OPEN on routing's tool row, with every other sign-off check
-passing, but no single run has printed that verdict.
+record that ``make signoff`` wrote for this run (``--record``) replaces it.
+The record check reads the figures of the other checks, so alone it cannot
+run ("the checks that ran gave no figure"). From a checkout of the landing
+commit 16d4e71, ``signoff run --only
+bench,size,placement,routing,power,slack,sdc,record`` on the same build
+(its own ``--out``, 7 jobs) read::
+
+    PASS  record       11 of 11 items passed, 0 s
+    SIGNOFF PARTIAL hydrangea (not signed off): 7 passed; open: routing; ...
+
+So the layout stands at SIGNOFF OPEN on routing's tool row, with every
+other sign-off check passing in one of these runs, but no single run has
+printed that verdict.
 
 .. list-table:: Worst slack, ns (slow / typical / fast)
    :header-rows: 1

@@ -20,8 +20,8 @@ clocks and electrical no longer fail. With those rows removed, sign-off of
 the same build reads the three PASS. A full sign-off run of that build
 with those rows removed passed 28 checks and left routing's tool row open,
 and it failed only the record check, because its checkout still held the
-record of `full-e485833` (setup slack -1.07 ns against 0 now), which this
-commit replaces with that of `full-6e48aad`. Open: routing's
+record of `full-e485833` (setup slack -1.07 ns against 0 now). With this
+commit's record, the record check of the same build passes. Open: routing's
 tool row (sign-off counts the 76 bond-pad ports as nets above Metal5), the
 full-height line and three rules of the redrawn floorplan. Release 1.0
 (`doc/release.rst`) hands over the layout and views of `full-6e48aad`, not
