@@ -93,6 +93,73 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Bring the SRAM interface registers to their pins
+# The strips run the length of each pin edge, and placement in the regions
+# put each register where its logic pulled it along the strip, up to 335 um
+# from its pin (spr_mem 2 in full-e485833). Each input register, with the
+# buffers between it and its pins, moves to the column of its nearest pin
+# when it stands over 100 um away, and each load of an SRAM data output to
+# its pin's column when it stands over 30 um to one side. All of them stay
+# held through the timing-driven rounds.
+set dbu [$block getDbUnitsPerMicron]
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc move_to_column {inst x} {
+  set box [$inst getBBox]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x - ([$box xMax] - [$box xMin]) / 2}] [$box yMin]
+  $inst setPlacementStatus FIRM
+}
+set input_registers {}
+set moved_outputs 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {$inst eq $macro || [[$inst getMaster] isBlock]} continue
+        lassign [centre $inst] x y
+        if {abs($x - $pin_x) > 30 * $dbu} {
+          move_to_column $inst $pin_x
+          lappend held $inst
+          incr moved_outputs
+        }
+      }
+      continue
+    }
+    set chain {}
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+      lappend chain [$driver getInst]
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL" || ![regexp {^sg13g2_s?df} [[[$driver getInst] getMaster] getName]]} continue
+    set flop [$driver getInst]
+    lassign [centre $flop] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {![dict exists $input_registers $flop] || $distance < [lindex [dict get $input_registers $flop] 0]} {
+      dict set input_registers $flop [list $distance $pin_x $chain]
+    }
+  }
+}
+set moved_inputs 0
+dict for {flop entry} $input_registers {
+  lassign $entry distance pin_x chain
+  if {$distance <= 100 * $dbu} continue
+  foreach inst [concat [list $flop] $chain] {
+    move_to_column $inst $pin_x
+    lappend held $inst
+  }
+  incr moved_inputs
+}
+puts "SRAM registers brought to their pins: $moved_inputs input registers, $moved_outputs data output loads"
+
 # Buffer the wide SRAM input nets
 # Each SRAM's BIST data register drives all of its A_BIST_DIN pins, 32 or
 # 64 along a 784 um pin edge. The timing-driven rounds and design repair
@@ -215,7 +282,26 @@ lassign [dict get $region_box mbist] mx0 my0 mx1 my1
 lassign [dict get $region_box sram_lb_2] lx0 ly0 lx1 ly1
 set dbu [$block getDbUnitsPerMicron]
 set voids {}
-foreach box [list [list $dx1 $e2y1 $lx0 $dy1] [list $mx0 $e2y0 $mx1 $my0]] {
+# The back of each SRAM whose own slice spilled behind it in
+# full-6e48aad (lb_mem 0, 348 engine 0 cells, and spr_mem 2, 972 engine 2
+# cells, within 200 um) is blocked as well, from the halo to the core edge.
+set core [$block getCoreArea]
+set backs {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set name [plain_name $macro]
+  if {![string match {*g_slice\[0\].u_slice_engine/u_lb_mem*} $name] && ![string match {*g_slice\[2\].u_spr_render/u_spr_mem*} $name]} continue
+  set box [$macro getBBox]
+  if {[$macro getOrient] eq "R0"} {
+    lappend backs [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 10}] [expr {[$box xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+  } else {
+    lappend backs [list [expr {[$box xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu) - 10}]]
+  }
+}
+if {[llength $backs] != 2} {
+  error "found [llength $backs] of the two SRAM backs to block"
+}
+foreach box [concat [list [list $dx1 $e2y1 $lx0 $dy1] [list $mx0 $e2y0 $mx1 $my0]] $backs] {
   lassign $box x0 y0 x1 y1
   lappend voids [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]

@@ -20,17 +20,63 @@ log_step "design repair"
 # 244 fF, so each output drives a buffer placed at the pin instead. The
 # buffers are kept from later repair, whose buffer removal would undo them
 # on the slowest read paths.
+#
+# Each buffer stands fixed in the first row beyond the 30 um pin-edge halo,
+# on its pin's column, and legalization places the rest round it. Put at
+# the pin and legalized with the rest, buffers of rb_mem 0 landed up to
+# 100 um from their pins in full-6e48aad, since the interface strip fills
+# the rows along the halo.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set first_row [lindex [$block getRows] 0]
+lassign [$first_row getOrigin] row_x row_y
+set site_width [[$first_row getSite] getWidth]
+set row_height [[$first_row getSite] getHeight]
+set halo_depth [expr {30 * $dbu}]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set buffer_width [$buffer_master getWidth]
+proc slot_free {taken row column sites} {
+  if {![dict exists $taken $row]} {
+    return 1
+  }
+  foreach start [dict get $taken $row] {
+    if {abs($start - $column) < $sites} {
+      return 0
+    }
+  }
+  return 1
+}
 set sram_buffers {}
+set taken {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2} continue
     lassign [$iterm getAvgXY] found x y
-    lappend sram_buffers [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [string map {\\ {}} [$net getName]]] \
+    if {$y >= [$box yMax] - 5 * $dbu} {
+      set row [expr {int(ceil(([$box yMax] + $halo_depth - $row_y) / double($row_height)))}]
+      set step 1
+    } elseif {$y <= [$box yMin] + 5 * $dbu} {
+      set row [expr {int(floor(([$box yMin] - $halo_depth - $row_y) / double($row_height))) - 1}]
+      set step -1
+    } else {
+      error "SRAM output [$net getName] is not on a horizontal edge"
+    }
+    set column [expr {round(($x - $buffer_width / 2 - $row_x) / double($site_width))}]
+    set sites [expr {int(ceil($buffer_width / double($site_width)))}]
+    while {![slot_free $taken $row $column $sites]} {
+      incr row $step
+    }
+    dict lappend taken $row $column
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [string map {\\ {}} [$net getName]]] \
       -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name sram_out]
+    set cell [sta::sta_to_db_inst $buffer]
+    $cell setOrient [expr {$row % 2 ? "MX" : "R0"}]
+    $cell setLocation [expr {$row_x + $column * $site_width}] [expr {$row_y + $row * $row_height}]
+    $cell setPlacementStatus FIRM
+    lappend sram_buffers $buffer
   }
 }
 puts "SRAM outputs buffered: [llength $sram_buffers]"
