@@ -181,9 +181,11 @@ Pipeline
 
 The engine works in windows of six cycles. In window ``w`` the entropy
 decoder (``substream_demux``) parses group ``w``, while group ``w - 1`` is
-rate-controlled (``rate_control``) and reconstructed (``pixel_predictor``
-and ``color_history``). A frame starts with one cycle that loads the first
-luma mux word and ends with one window that empties the pipeline.
+reconstructed (``pixel_predictor`` and ``color_history``). A frame starts
+with one cycle that loads the first luma mux word and ends with one window
+that empties the pipeline. At 512 pixels the window that reconstructs a
+row's two-pixel group has phases 0 to 3 only, so a row takes 170 x 6 + 4 =
+1,024 cycles.
 
 ===== ================================ ================================= ==================================
 Phase Entropy decoder (group w)        Reconstruction (group w - 1)      History and line buffer
@@ -193,42 +195,52 @@ Phase Entropy decoder (group w)        Reconstruction (group w - 1)      History
 1     Cg mux word; luma prefix and     reconstruct pixel 0               look up index 0; read ahead
       flatness bits; chroma predicted
       sizes; hold chroma prefix bits
-2     luma residual 0 or index 0;      predict pixel 1                   look up index 1; write pixel 0
+2     luma residuals or index 0;       predict pixel 1                   look up index 1; write pixel 0
       chroma prefixes or indices
-3     residuals                        reconstruct pixel 1               look up index 2; read ahead
-4     residuals                        predict pixel 2; blends c and b   insert pixel 0; write pixel 1
+3     chroma residuals; luma           reconstruct pixel 1               look up index 2; read ahead
+      residuals sized; luma mux word
+      of group w + 1
+4     chroma residuals sized           predict pixel 2; blends c and b   insert pixel 0; write pixel 1
                                        of group w
-5     chroma residual 2; luma mux      reconstruct pixel 2; blends d     insert pixel 1; read ahead
-      word of group w + 1; flatness    and e of group w
-      update and QP of group w + 1
+5                                      reconstruct pixel 2; blends d     insert pixel 1; read ahead
+                                       and e of group w
 ===== ================================ ================================= ==================================
 
 The reconstruction loop is two cycles: the last pixel of a group, its
 history lookup and the above-row pixels reach the prediction of the next
-group's first pixel in the following cycle. Rate control uses phases 0 to
-4 for the group parsed in the previous window. Its range selection is
-multiplied out over phases 4, 5 and 0, with each partial product added in
-the phase after it, and the range is taken in phase 2, before the next
-group's rate control needs it in phase 3.
+group's first pixel in the following cycle. In the four-cycle window the
+blends of the next row's first group are formed in phases 2 and 3, after
+the two-pixel group's last use of the blend registers, and the history is
+cleared as phase 0 of the next window is entered. The chroma residuals of
+the group parsed in that window are sized in phase 0 of the next one.
 
-Every step of the entropy decoder that reads a prefix takes its ten bits
-from a register loaded in the phase before, so the funnel shift is not in
-the prefix and pointer loop. Cg takes its mux word in that phase, and its
-bits are then taken from the refilled words. Each residual is sized in the
-cycle after it is parsed, so the last chroma residual of a group is sized
-in phase 0 and chroma takes its predicted sizes in phase 1. The size that
-rate control compares with its targets is summed in phase 1 from the
-largest required size of each unit.
+Each unit reads its three residuals in one step, from a 27-bit span of its
+funnel, so that a group's parse ends in phase 3. Every step that reads a
+prefix takes its ten bits from a register loaded in the phase before, so
+the funnel shift is not in the prefix and pointer loop. Cg takes its mux
+word in that phase, and its bits are then taken from the refilled words.
+The group being reconstructed reads its third residuals in phase 4, after
+the next group has replaced them, from a copy taken in the phase of the
+new residual step.
 
-The entropy decoder and rate control, not the reconstruction loop, set
-the window. Each substream's size prediction is a loop of six registers
-from the sizing of one group's last residual to the sizing of the next
-group's, and the QP that rate control sets for the group after the next
-passes through the group's bits and size, targets, QP and flatness
-adjustment in the window after the group is parsed. Each of them takes a
-whole window for every group, whatever its pixel count, so a row of 512
-pixels takes 171 windows, 1,026 cycles, although its two-pixel group needs
-only four cycles of reconstruction.
+Rate control does not keep to the window. Its offset steps (scale,
+throttle and transform offset) need nothing from the coded bits, so they
+follow the parse of each group in phases 1 to 3. The group's bit count is
+taken at the advance after its chroma residuals, and its size and activity
+one advance later. The fullness, target, QP and flatness steps then follow
+on consecutive advances: phases 5, 0, 1 and 2 after a six-cycle window, and
+phases 1 to 4 after the four-cycle one. The flatness step adjusts the QP
+by the group being parsed and gives the QP of the group after it, which
+the decoder takes over at the window end. The range multiply forms two
+partial products of three scale bits in the QP step, adds them in the
+flatness step and takes the range one advance later, before the next
+group's target step.
+
+Size prediction is a loop of four registers in each substream (adjusted
+size, size, residuals, predicted size), so it fits in the four-cycle
+window. The QP loop runs from a group's QP through its parse and rate
+control to the QP of the group two after it. It has ten registers, which
+fit in a four-cycle window and the six-cycle window next to it.
 
 The previous row lives in ``u_lb_mem`` (512 words of 32 bits, Y in
 [25:18], Co in [17:9], Cg in [8:0]). Writes take the even phases and reads
@@ -269,9 +281,8 @@ left and the last word has been taken, until the next ``frame_start``.
 The engine stalls as a whole when a mux word is needed and the gearbox is
 empty, and when its two-entry output queue is full. Both conditions come
 from registers. With no stalls at either port it delivers a pixel every two
-cycles with no gap between groups or rows. At 512 pixels the two-pixel
-group at a row end still takes a window, so a row takes 1,026 cycles for
-512 pixels. The stream can ask for up to
+cycles with no gap between groups or rows, also at 512 pixels, where the
+two-pixel group's window takes four cycles. The stream can ask for up to
 three mux words in a group, so a busy region holds this rate only if the
 rate buffer supplies a word about every four cycles.
 

@@ -115,14 +115,18 @@ module pixel_predictor
   logic        read_pending;
   logic [8:0]  read_address;
 
-  // A row of 512 pixels has 171 groups but 512 reads, so the read in
-  // phase 5 of its two-pixel group is left out. The data of the read before
-  // it then enters the window one phase later, and the blends of the next
-  // row's first group, taken in between, find it one entry further on.
+  // A row of 512 pixels ends with a two-pixel group, whose window has
+  // phases 0 to 3 only. It prepares the next group in phases 2 and 3
+  // instead of 4 and 5, where the newest entry is x + 7, which for the next
+  // row's first group is its column 5 as in a six-cycle window.
   logic short_group;
+  logic early_prep;
+  logic late_prep;
 
   assign short_group = SHORT_GROUP & recon_active & recon_line_end;
-  assign read_slot = advance & running & phase[0] & !(short_group & (phase == 3'd5));
+  assign early_prep = short_group ? (phase == 3'd2) : (phase == 3'd4);
+  assign late_prep = short_group ? (phase == 3'd3) : (phase == 3'd5);
+  assign read_slot = advance & running & phase[0];
 
   // keep the older read aside
   // A read leaves at the start of its phase, so after a stall the next
@@ -200,8 +204,8 @@ module pixel_predictor
       history_clear <= 1'b0;
     end else begin
       history_update <= !frame_start & advance & ((recon_active & !recon_line_end & (phase == 3'd3 || phase == 3'd4))
-                                                  | (prep_active & !prep_line_start & (phase == 3'd5)));
-      history_clear <= !frame_start & advance & prep_active & prep_line_start & (phase == 3'd5);
+                                                  | (prep_active & !prep_line_start & late_prep));
+      history_clear <= !frame_start & advance & prep_active & prep_line_start & late_prep;
     end
   end
 
@@ -253,16 +257,13 @@ module pixel_predictor
     end
   end
 
-  // blend inputs for the group being parsed, read at phase 4
+  // blend inputs for the group being parsed
   logic [25:0] row [6];
 
   always_comb begin
     for (int k = 0; k < 6; k++)
       row[k] = above[7 - k];
-    if (prep_line_start && SHORT_GROUP) begin
-      for (int k = 0; k < 6; k++)
-        row[k] = above[(k < 3) ? 6 : 8 - k];
-    end else if (prep_line_start) begin
+    if (prep_line_start) begin
       row[0] = above[5];
       row[1] = above[5];
     end
@@ -364,7 +365,7 @@ module pixel_predictor
     assign sample = (phase == 3'd0) ? 2'd0 : (phase == 3'd2) ? 2'd1 : 2'd2;
     assign residual_shifted = $signed({{3{residual[c][sample][8]}}, residual[c][sample]}) <<< level;
 
-    // blends of the next group, two in phase 4 and two in phase 5
+    // blends of the next group, two in each preparing phase
     assign blend_first = blend(component(blend_row[0]), component(blend_row[1]), component(blend_row[2]), prep_half);
     assign blend_second = blend(component(blend_row[1]), component(blend_row[2]), component(blend_row[3]), prep_half);
 
@@ -374,33 +375,34 @@ module pixel_predictor
         blend_b <= '0;
         blend_d <= '0;
         blend_e <= '0;
-      end else if (advance && prep_active && phase == 3'd4) begin
+      end else if (advance && prep_active && early_prep) begin
         blend_c <= prep_line_start ? MID : blend_first;
         blend_b <= blend_second;
-      end else if (advance && prep_active && phase == 3'd5) begin
+      end else if (advance && prep_active && late_prep) begin
         blend_d <= blend_first;
         blend_e <= blend_second;
       end
     end
 
     // offset added to the left pixel
-    // One sum serves phases 5, 1 and 3: blend b, d or e less blend c, plus
-    // the residuals of the pixels before in the group.
+    // One sum serves the late preparing phase and phases 1 and 3: blend b,
+    // d or e less blend c, plus the residuals of the pixels before in the
+    // group.
     logic signed [11:0] offset_blend;
     logic signed [11:0] offset_gradient;
     logic signed [11:0] offset_residual;
     logic               offset_flat;
 
-    assign offset_blend = (phase == 3'd5) ? blend_b : (phase == 3'd1) ? blend_d : blend_e;
-    assign offset_flat = (phase == 3'd5) ? prep_first_line : recon_first_line;
+    assign offset_blend = late_prep ? blend_b : (phase == 3'd1) ? blend_d : blend_e;
+    assign offset_flat = late_prep ? prep_first_line : recon_first_line;
     assign offset_gradient = offset_flat ? 12'sd0 : offset_blend - blend_c;
-    assign offset_residual = (phase == 3'd5) ? 12'sd0 : (phase == 3'd1) ? dequantized : first_dequantized + dequantized;
+    assign offset_residual = late_prep ? 12'sd0 : (phase == 3'd1) ? dequantized : first_dequantized + dequantized;
     assign offset_next = offset_gradient + offset_residual;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
         offset <= '0;
-      else if (advance && ((phase == 3'd5 && prep_active) || (recon_active && (phase == 3'd1 || phase == 3'd3))))
+      else if (advance && ((late_prep && prep_active) || (recon_active && (phase == 3'd1 || phase == 3'd3))))
         offset <= offset_next;
     end
 
@@ -413,7 +415,7 @@ module pixel_predictor
       if (!rst_n) begin
         low_blend <= '0;
         high_blend <= '0;
-      end else if (advance && prep_active && phase == 3'd5) begin
+      end else if (advance && prep_active && late_prep) begin
         low_blend <= blend_b;
         high_blend <= blend_b;
       end else if (advance && recon_active && (phase == 3'd1 || phase == 3'd3)) begin
@@ -471,8 +473,8 @@ module pixel_predictor
         pixel[0] <= value_now;
       if (at3)
         pixel[1] <= value_now;
-      if (at5)
-        last_pixel <= short_group ? pixel[1] : value_now;
+      if (at5 || (at3 && short_group))
+        last_pixel <= value_now;
     end
   end
 
@@ -497,7 +499,7 @@ module pixel_predictor
     end
   end
 
-  assign pixel_strobe = at1 | at3 | (at5 & !short_group);
+  assign pixel_strobe = at1 | at3 | at5;
 
   // line buffer slots
   // Each access is registered in the cycle before its slot, because sram_sp
@@ -508,8 +510,8 @@ module pixel_predictor
   logic       write_next;
   logic [8:0] write_address;
 
-  assign read_next = !frame_start & advance & running & !phase[0] & !(short_group & (phase == 3'd4));
-  assign write_next = !frame_start & (at1 | at3 | (at5 & prep_active & !short_group));
+  assign read_next = !frame_start & advance & running & !phase[0];
+  assign write_next = !frame_start & (at1 | at3 | (at5 & prep_active));
   assign write_address = recon_x + ((phase == 3'd1) ? 9'd0 : (phase == 3'd3) ? 9'd1 : 9'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin

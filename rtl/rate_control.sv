@@ -8,24 +8,25 @@ module rate_control (
   input  logic              frame_start,
   input  logic              advance,
   input  logic [2:0]        phase,
-  input  logic              rc_active,
+  input  logic              window_end,
   input  logic              vld_active,
 
-  // group being rate-controlled (the one parsed in the previous window)
-  input  logic              rc_first_group,
-  input  logic              rc_line_zero,
-  input  logic [1:0]        rc_pixels,
+  // group being parsed
+  input  logic              vld_first_group,
+  input  logic              vld_line_zero,
+  input  logic [1:0]        vld_pixels,
+  input  logic [1:0]        vld_group_mod4,
+  input  logic              vld_last_in_line,
+  input  logic              flat_strobe,
+  input  logic [2:0]        flat_raw,
+
+  // summary of the group parsed last
+  input  logic              summary_valid,
   input  logic [6:0]        rc_coded_bits,
   input  logic [6:0]        rc_size,
   input  logic              rc_history,
   input  logic [1:0]        rc_midpoint_units,
   input  logic [4:0]        rc_activity,
-
-  // group being parsed
-  input  logic [1:0]        vld_group_mod4,
-  input  logic              vld_last_in_line,
-  input  logic              flat_strobe,
-  input  logic [2:0]        flat_raw,
 
   // working registers
   input  logic [9:0]        initial_xmit_delay,
@@ -60,19 +61,39 @@ module rate_control (
   localparam int FLAT_QP_THRESH = 7;
 
   // step strobes
-  logic step0;
-  logic step1;
-  logic step2;
-  logic step3;
-  logic step4;
-  logic step5;
+  // The offset steps need nothing from the coded bits, so they follow the
+  // parse of each group in phases 1 to 3. The fullness, target, QP and
+  // flatness steps follow the group's summary on consecutive advances and
+  // so do not keep to the window. After a four-cycle window they end in
+  // phase 4 of the next one.
+  logic       step0;
+  logic       step1;
+  logic       step2;
+  logic       fullness_step;
+  logic       target_step;
+  logic       qp_step;
+  logic       flat_step;
+  logic [3:0] rc_stage;
 
-  assign step0 = advance & rc_active & (phase == 3'd0);
-  assign step1 = advance & rc_active & (phase == 3'd1);
-  assign step2 = advance & rc_active & (phase == 3'd2);
-  assign step3 = advance & rc_active & (phase == 3'd3);
-  assign step4 = advance & rc_active & (phase == 3'd4);
-  assign step5 = advance & vld_active & (phase == 3'd5);
+  assign step0 = advance & vld_active & (phase == 3'd1);
+  assign step1 = advance & vld_active & (phase == 3'd2);
+  assign step2 = advance & vld_active & (phase == 3'd3);
+  assign fullness_step = advance & summary_valid;
+  assign target_step = advance & rc_stage[0];
+  assign qp_step = advance & rc_stage[1];
+
+  // The first group of a frame has no group before it to end with a
+  // flatness step, so it takes one of its own in phase 2.
+  assign flat_step = advance & vld_active & (rc_stage[2] | (vld_first_group & (phase == 3'd2)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      rc_stage <= '0;
+    else if (frame_start)
+      rc_stage <= '0;
+    else if (advance)
+      rc_stage <= {rc_stage[2:0], summary_valid};
+  end
 
   // state
   logic signed [17:0] buffer_fullness;
@@ -84,6 +105,7 @@ module rate_control (
   logic               offset_clamp;
   logic [10:0]        pixel_count;
   logic [1:0]         prev_pixels;
+  logic               line_zero_held;
   logic [4:0]         range_min_qp;
   logic [4:0]         range_max_qp;
   logic signed [6:0]  range_bpg_offset;
@@ -114,10 +136,10 @@ module rate_control (
   assign delay_pixels = (pixel_count == 11'd0) ? 2'd3 : prev_pixels;
   assign boost_pixels = (delay_left < {9'd0, delay_pixels}) ? delay_left[1:0] : delay_pixels;
   assign start_increment = !delay_phase & (scale_increment_interval != 16'd0) & !scale_increment_started
-                           & !rc_line_zero & (xform_offset > 18'sd0);
+                           & !vld_line_zero & (xform_offset > 18'sd0);
 
   always_comb begin
-    if (rc_line_zero)
+    if (vld_line_zero)
       increment = -($signed({1'b0, first_line_bpg_offset, 11'd0}));
     else
       increment = $signed({7'd0, nfl_bpg_offset});
@@ -127,7 +149,7 @@ module rate_control (
   end
 
   always_comb begin
-    if (rc_line_zero)
+    if (vld_line_zero)
       bpg_target = $signed({3'd0, first_line_bpg_offset});
     else
       bpg_target = -$signed({3'd0, nfl_bpg_offset[15:11]});
@@ -142,14 +164,14 @@ module rate_control (
   logic [1:0]         removed;
   logic [1:0]         removed_held;
 
-  assign count_after = {1'b0, pixel_count} + {10'd0, rc_pixels};
+  assign count_after = {1'b0, pixel_count} + {10'd0, vld_pixels};
   assign removal_excess = count_after - {2'b00, initial_xmit_delay} + 12'd1;
 
   always_comb begin
     if (count_after < {2'b00, initial_xmit_delay})
       removed = 2'd0;
-    else if (removal_excess > {10'd0, rc_pixels})
-      removed = rc_pixels;
+    else if (removal_excess > {10'd0, vld_pixels})
+      removed = vld_pixels;
     else
       removed = removal_excess[1:0];
   end
@@ -165,6 +187,7 @@ module rate_control (
       increment_held <= '0;
       bpg_target_held <= '0;
       prev_pixels <= '0;
+      line_zero_held <= 1'b0;
       removed_held <= '0;
     end else if (frame_start) begin
       scale <= '0;
@@ -173,20 +196,22 @@ module rate_control (
       increment_held <= '0;
       bpg_target_held <= '0;
       prev_pixels <= '0;
+      line_zero_held <= 1'b0;
       removed_held <= '0;
     end else if (step0) begin
       increment_held <= increment;
       bpg_target_held <= bpg_target;
-      prev_pixels <= rc_pixels;
+      prev_pixels <= vld_pixels;
+      line_zero_held <= vld_line_zero;
       removed_held <= removed;
       if (start_increment) begin
         scale <= 6'd9;
         scale_counter <= '0;
         scale_increment_started <= 1'b1;
-      end else if (rc_first_group) begin
+      end else if (vld_first_group) begin
         scale <= initial_scale_value;
         scale_counter <= 16'd1;
-      end else if (rc_line_zero && scale > 6'd8) begin
+      end else if (vld_line_zero && scale > 6'd8) begin
         scale_counter <= (counter_plus >= {4'd0, scale_decrement_interval}) ? 16'd0 : counter_plus;
         if (counter_plus >= {4'd0, scale_decrement_interval})
           scale <= scale - 6'd1;
@@ -198,7 +223,7 @@ module rate_control (
     end
   end
 
-  // step 1: offset, pixel count and buffer fullness
+  // step 1: offset and pixel count
   logic signed [23:0] fraction_sum;
   logic signed [17:0] offset_sum;
   logic signed [12:0] offset_carry;
@@ -215,19 +240,16 @@ module rate_control (
       offset_carry <= '0;
       offset_clamp <= 1'b0;
       pixel_count <= '0;
-      buffer_fullness <= '0;
     end else if (frame_start) begin
       xform_offset <= $signed({2'b00, initial_offset});
       throttle_fraction <= '0;
       offset_carry <= '0;
       offset_clamp <= 1'b0;
       pixel_count <= '0;
-      buffer_fullness <= '0;
     end else if (step1) begin
       throttle_fraction <= fraction_sum[10:0];
       offset_carry <= fraction_sum[23:11];
       pixel_count <= count_after[11] ? 11'h7ff : count_after[10:0];
-      buffer_fullness <= buffer_fullness + $signed({11'd0, rc_coded_bits}) - $signed({13'd0, removed_held, 3'd0});
     end else if (step2) begin
       offset_clamp <= offset_clamp | offset_below;
       if ((offset_clamp | offset_below) && !offset_below)
@@ -237,7 +259,33 @@ module rate_control (
     end
   end
 
-  // step 3: targets and bit-save state
+  // fullness step
+  // The group's own offset-step results are taken here, because the offset
+  // steps of the next group can start before its target step.
+  logic signed [7:0]  rc_bpg_target;
+  logic [5:0]         rc_scale;
+  logic [1:0]         rc_pixels;
+  logic               rc_line_zero;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_fullness <= '0;
+      rc_bpg_target <= '0;
+      rc_scale <= '0;
+      rc_pixels <= '0;
+      rc_line_zero <= 1'b0;
+    end else if (frame_start) begin
+      buffer_fullness <= '0;
+    end else if (fullness_step) begin
+      buffer_fullness <= buffer_fullness + $signed({11'd0, rc_coded_bits}) - $signed({13'd0, removed_held, 3'd0});
+      rc_bpg_target <= bpg_target_held;
+      rc_scale <= scale;
+      rc_pixels <= prev_pixels;
+      rc_line_zero <= line_zero_held;
+    end
+  end
+
+  // target step: targets and bit-save state
   logic [4:0]         top_max_qp;
   logic signed [19:0] model_sum;
   logic signed [9:0]  target_raw;
@@ -252,7 +300,7 @@ module rate_control (
                      + $signed({xform_offset[17], xform_offset[17], xform_offset})
                      - $signed({4'd0, rc_model_size});
   assign target_raw = $signed({5'd0, rc_pixels, 3'd0}) + $signed({{3{range_bpg_offset[6]}}, range_bpg_offset})
-                      + $signed({{2{bpg_target_held[7]}}, bpg_target_held});
+                      + $signed({{2{rc_bpg_target[7]}}, rc_bpg_target});
   assign target_bits = target_raw[9] ? 9'd0 : target_raw[8:0];
   assign target_low_raw = $signed({1'b0, target_bits}) - $signed({6'd0, rc_tgt_offset_lo});
   assign target_low = target_low_raw[9] ? 9'd0 : target_low_raw[8:0];
@@ -285,7 +333,7 @@ module rate_control (
     end else if (frame_start) begin
       bit_save_mode <= '0;
       mpp_state <= '0;
-    end else if (step3) begin
+    end else if (target_step) begin
       overflow_avoid <= model_sum > -20'sd172;
       fullness_low <= buffer_fullness < 18'sd192;
       fullness_mid <= buffer_fullness >= 18'sd64;
@@ -315,7 +363,7 @@ module rate_control (
     end
   end
 
-  // step 4: quantization parameter
+  // QP step
   logic signed [9:0]  qp_candidate;
   logic signed [9:0]  current_qp;
   logic [4:0]         qp_low;
@@ -361,7 +409,9 @@ module rate_control (
       qp_clamped = qp_candidate[4:0];
   end
 
-  // step 5: flatness adjustment of the parsed group and its successor's QP
+  // flatness step: adjustment by the parsed group and its successor's QP
+  // The QP is taken over at the window end, so the parsed group keeps its
+  // own QP to the end of its window.
   logic               orig_is_flat;
   logic               flat_group;
   logic               flat_type_used;
@@ -378,31 +428,40 @@ module rate_control (
   assign prev_qp_flat = somewhat_flat ? ((prev_qp > 5'(FLAT_QP_DELTA)) ? prev_qp - 5'(FLAT_QP_DELTA) : 5'd0)
                                       : 5'(VERY_FLAT_QP);
 
+  logic [3:0]         next_qp;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       st_qp <= '0;
       prev_qp <= '0;
       rc_size_group <= '0;
+      next_qp <= '0;
       master_qp <= '0;
       prev_master_qp <= '0;
     end else if (frame_start) begin
       st_qp <= '0;
       prev_qp <= '0;
       rc_size_group <= '0;
+      next_qp <= '0;
       master_qp <= '0;
       prev_master_qp <= '0;
-    end else if (step4) begin
-      st_qp <= overflow_avoid ? top_max_qp : qp_clamped;
-      prev_qp <= st_qp;
-      rc_size_group <= rc_size;
-    end else if (step5) begin
-      prev_master_qp <= master_qp;
-      if (flat_group) begin
-        st_qp <= st_qp_flat;
-        prev_qp <= prev_qp_flat;
-        master_qp <= st_qp_flat[3:0];
-      end else begin
-        master_qp <= st_qp[3:0];
+    end else begin
+      if (qp_step) begin
+        st_qp <= overflow_avoid ? top_max_qp : qp_clamped;
+        prev_qp <= st_qp;
+        rc_size_group <= rc_size;
+      end else if (flat_step) begin
+        if (flat_group) begin
+          st_qp <= st_qp_flat;
+          prev_qp <= prev_qp_flat;
+          next_qp <= st_qp_flat[3:0];
+        end else begin
+          next_qp <= st_qp[3:0];
+        end
+      end
+      if (window_end && vld_active) begin
+        prev_master_qp <= master_qp;
+        master_qp <= next_qp;
       end
     end
   end
@@ -444,86 +503,52 @@ module rate_control (
         first_flat <= high_qp ? flat_raw[1:0] : flat_raw[2:1];
       if (flat_strobe && vld_group_mod4 == 2'd0 && prev_first_flat_set)
         flatness_type <= high_qp & flat_raw[2];
-      else if (step5 && vld_last_in_line)
+      else if (flat_step && vld_last_in_line)
         flatness_type <= 1'b1;
-      if (step5)
+      if (flat_step)
         rc_first_flat_set <= first_flat_set;
     end
   end
 
   // multiply the model fullness by the scale
-  // Two scale bits a phase, in phases 4, 5 and 0. Each partial product is
-  // registered and added in the phase after it, so the product is complete
-  // in phase 1 and the range is taken in phase 2. The product starts from
-  // eight times the model size less one, so that its upper bits are the
-  // model level without another adder.
+  // Three scale bits at a time in the QP step, the sum in the flatness
+  // step and the range one advance later, in time for the next group's
+  // target step after a four-cycle window. The product starts from eight
+  // times the model size less one, so that its upper bits are the model
+  // level without another adder.
   logic signed [27:0] product;
-  logic signed [26:0] partial;
-  logic signed [26:0] partial_next;
-  logic [1:0]         scale_bits;
+  logic signed [23:0] partial_low;
+  logic signed [23:0] partial_high;
   logic signed [19:0] model_sum_held;
-  logic               multiply_pending;
-  logic               multiply_last;
-  logic               product_valid;
-
-  // select the scale bits of the next phase
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      scale_bits <= '0;
-    else if (advance)
-      case (phase)
-        3'd3: scale_bits <= scale[1:0];
-        3'd4: scale_bits <= scale[3:2];
-        default: scale_bits <= scale[5:4];
-      endcase
-  end
-
-  assign partial_next = $signed({{7{model_sum_held[19]}}, model_sum_held}) * $signed({1'b0, scale_bits});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
-      partial <= '0;
+      partial_low <= '0;
+      partial_high <= '0;
       model_sum_held <= '0;
-      multiply_pending <= 1'b0;
-      multiply_last <= 1'b0;
-      product_valid <= 1'b0;
     end else if (frame_start) begin
       product <= '0;
-      partial <= '0;
+      partial_low <= '0;
+      partial_high <= '0;
       model_sum_held <= '0;
-      multiply_pending <= 1'b0;
-      multiply_last <= 1'b0;
-      product_valid <= 1'b0;
-    end else if (advance && rc_active && phase == 3'd3) begin
-      model_sum_held <= model_sum;
-    end else if (advance && rc_active && phase == 3'd4) begin
-      partial <= partial_next;
-    end else if (advance && rc_active && phase == 3'd5) begin
-      product <= $signed({partial[26], partial}) + $signed({9'd0, rc_model_size, 3'd0}) - 28'sd8;
-      partial <= partial_next <<< 2;
-      multiply_pending <= 1'b1;
-    end else if (advance && phase == 3'd0) begin
-      if (multiply_pending) begin
-        product <= product + $signed({partial[26], partial});
-        partial <= partial_next <<< 4;
+    end else if (advance) begin
+      if (rc_stage[0])
+        model_sum_held <= model_sum;
+      if (rc_stage[1]) begin
+        partial_low <= $signed({{4{model_sum_held[19]}}, model_sum_held}) * $signed({1'b0, rc_scale[2:0]});
+        partial_high <= $signed({{4{model_sum_held[19]}}, model_sum_held}) * $signed({1'b0, rc_scale[5:3]});
       end
-      multiply_last <= multiply_pending;
-      multiply_pending <= 1'b0;
-    end else if (advance && phase == 3'd1) begin
-      if (multiply_last)
-        product <= product + $signed({partial[26], partial});
-      product_valid <= multiply_last;
-      multiply_last <= 1'b0;
-    end else if (advance && phase == 3'd2) begin
-      product_valid <= 1'b0;
+      if (rc_stage[2])
+        product <= $signed({{4{partial_low[23]}}, partial_low}) + $signed({partial_high[23], partial_high, 3'd0})
+                   + $signed({9'd0, rc_model_size, 3'd0}) - 28'sd8;
     end
   end
 
   // select the range for the next group
   // The thresholds are compared side by side and the highest range that
-  // passes selects its table entry directly. A group with no product before
-  // it, the first of the frame, takes range 0.
+  // passes selects its table entry directly. The first group of a frame
+  // takes range 0, which is loaded at the frame start.
   logic signed [24:0] model_level;
   logic signed [18:0] threshold_level;
   logic [14:0]        range_pass;
@@ -542,8 +567,6 @@ module rate_control (
     range_entry = '0;
     for (int index = 0; index < 15; index++)
       range_entry = range_entry | (range_select[index] ? range_table[index*16 +: 16] : 16'd0);
-    if (!product_valid)
-      range_entry = range_table[15:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -551,7 +574,11 @@ module rate_control (
       range_min_qp <= '0;
       range_max_qp <= '0;
       range_bpg_offset <= '0;
-    end else if (advance && phase == 3'd2) begin
+    end else if (frame_start) begin
+      range_min_qp <= range_table[15:11];
+      range_max_qp <= range_table[10:6];
+      range_bpg_offset <= $signed({range_table[5], range_table[5:0]});
+    end else if (advance && rc_stage[3]) begin
       range_min_qp <= range_entry[15:11];
       range_max_qp <= range_entry[10:6];
       range_bpg_offset <= $signed({range_entry[5], range_entry[5:0]});
@@ -562,8 +589,8 @@ module rate_control (
   logic model_overflow;
   logic underflow;
 
-  assign model_overflow = advance & (phase == 3'd2) & product_valid & (model_level >= $signed({9'd0, rc_model_size}));
-  assign underflow = step3 & buffer_fullness[17];
+  assign model_overflow = advance & rc_stage[3] & (model_level >= $signed({9'd0, rc_model_size}));
+  assign underflow = target_step & buffer_fullness[17];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)

@@ -29,6 +29,7 @@ module slice_engine
 
   localparam int GROUP_STEP = 3;
   localparam int LAST_GROUP_X = ((SLICE_WIDTH - 1) / GROUP_STEP) * GROUP_STEP;
+  localparam bit SHORT_GROUP = SLICE_WIDTH - LAST_GROUP_X != GROUP_STEP;
 
   // working registers
   // Each register is written only during the copy before a frame, so each
@@ -154,13 +155,16 @@ module slice_engine
 
   // frame sequencing
   // A window is six cycles. In window w the entropy decoder parses group w
-  // while group w - 1 is reconstructed and rate-controlled. One more window
-  // after the last group empties the pipeline. A frame starts with a single
-  // priming cycle in phase 5, which loads the first luma mux word.
+  // while group w - 1 is reconstructed. The window that reconstructs a
+  // row's two-pixel group at 512 pixels has phases 0 to 3 only, so a row
+  // takes 1,024 cycles. One more window after the last group empties the
+  // pipeline. A frame starts with a single priming cycle in phase 3, which
+  // loads the first luma mux word.
   logic        frame_active;
   logic        running;
   logic        advance;
   logic [2:0]  phase;
+  logic        short_window;
   logic        window_end;
   logic        demux_stall;
   logic        output_full;
@@ -182,10 +186,10 @@ module slice_engine
   logic        recon_line_start;
   logic        recon_line_end;
   logic        recon_first_line;
-  logic        recon_frame_first;
 
   assign advance = running & !demux_stall & !output_full;
-  assign window_end = advance & (phase == 3'd5);
+  assign short_window = priming | (SHORT_GROUP & recon_valid & recon_line_end);
+  assign window_end = advance & (phase == (short_window ? 3'd3 : 3'd5));
 
   // flag the last row one cycle after the row count moves, to keep the
   // height comparison out of the stall path
@@ -219,9 +223,8 @@ module slice_engine
       recon_line_start <= 1'b1;
       recon_line_end <= 1'b0;
       recon_first_line <= 1'b1;
-      recon_frame_first <= 1'b0;
     end else if (frame_start) begin
-      phase <= 3'd5;
+      phase <= 3'd3;
       priming <= 1'b1;
       running <= 1'b1;
       vld_valid <= 1'b1;
@@ -232,9 +235,8 @@ module slice_engine
       vld_first_line <= 1'b1;
       vld_group_mod4 <= '0;
       recon_valid <= 1'b0;
-      recon_frame_first <= 1'b0;
     end else if (advance) begin
-      phase <= (phase == 3'd5) ? 3'd0 : phase + 3'd1;
+      phase <= window_end ? 3'd0 : phase + 3'd1;
       if (window_end)
         priming <= 1'b0;
       if (window_end && !priming) begin
@@ -243,7 +245,6 @@ module slice_engine
         recon_line_start <= vld_line_start;
         recon_line_end <= vld_line_end;
         recon_first_line <= vld_first_line;
-        recon_frame_first <= vld_valid & vld_line_start & vld_first_line;
         vld_valid <= vld_valid & !vld_last;
         vld_x <= vld_line_end ? 9'd0 : vld_x + 9'(GROUP_STEP);
         vld_line <= vld_line_end ? vld_line + 11'd1 : vld_line;
@@ -274,6 +275,7 @@ module slice_engine
   logic        record_history;
   logic [4:0]  record_index [3];
   logic [2:0]  record_midpoint;
+  logic        summary_valid;
   logic [6:0]  summary_coded_bits;
   logic [6:0]  summary_rc_size;
   logic        summary_history;
@@ -295,6 +297,7 @@ module slice_engine
     .rb_ready               (rb_ready),
     .advance                (advance),
     .phase                  (phase),
+    .window_end             (window_end),
     .vld_active             (vld_active),
     .vld_next               (vld_next),
     .stall                  (demux_stall),
@@ -308,6 +311,7 @@ module slice_engine
     .record_history         (record_history),
     .record_index           (record_index),
     .record_midpoint        (record_midpoint),
+    .summary_valid          (summary_valid),
     .summary_coded_bits     (summary_coded_bits),
     .summary_rc_size        (summary_rc_size),
     .summary_history        (summary_history),
@@ -325,20 +329,21 @@ module slice_engine
     .frame_start              (frame_start),
     .advance                  (advance),
     .phase                    (phase),
-    .rc_active                (recon_valid),
+    .window_end               (window_end),
     .vld_active               (vld_active),
-    .rc_first_group           (recon_frame_first),
-    .rc_line_zero             (recon_first_line),
-    .rc_pixels                (recon_line_end ? 2'(SLICE_WIDTH - LAST_GROUP_X) : 2'd3),
+    .vld_first_group          (vld_line_start & vld_first_line),
+    .vld_line_zero            (vld_first_line),
+    .vld_pixels               (vld_line_end ? 2'(SLICE_WIDTH - LAST_GROUP_X) : 2'd3),
+    .vld_group_mod4           (vld_group_mod4),
+    .vld_last_in_line         (vld_line_end),
+    .flat_strobe              (flat_strobe),
+    .flat_raw                 (flat_raw),
+    .summary_valid            (summary_valid),
     .rc_coded_bits            (summary_coded_bits),
     .rc_size                  (summary_rc_size),
     .rc_history               (summary_history),
     .rc_midpoint_units        (summary_midpoint_units),
     .rc_activity              (summary_activity),
-    .vld_group_mod4           (vld_group_mod4),
-    .vld_last_in_line         (vld_line_end),
-    .flat_strobe              (flat_strobe),
-    .flat_raw                 (flat_raw),
     .initial_xmit_delay       (register_value[1][9:0]),
     .first_line_bpg_offset    (register_value[3][4:0]),
     .nfl_bpg_offset           (register_value[4]),

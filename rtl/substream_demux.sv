@@ -18,6 +18,7 @@ module substream_demux (
   // sequencing
   input  logic        advance,
   input  logic [2:0]  phase,
+  input  logic        window_end,
   input  logic        vld_active,
   input  logic        vld_next,
   output logic        stall,
@@ -39,6 +40,7 @@ module substream_demux (
   output logic [2:0]  record_midpoint,
 
   // summary for rate control
+  output logic        summary_valid,
   output logic [6:0]  summary_coded_bits,
   output logic [6:0]  summary_rc_size,
   output logic        summary_history,
@@ -51,6 +53,7 @@ module substream_demux (
   localparam int MUX_WORD = 48;
   localparam int MAX_SE = 36;
   localparam int WINDOW = 13;
+  localparam int SPAN = 27;
 
   function automatic logic [3:0] qlevel(input logic [3:0] qp, input logic chroma);
     logic [3:0] luma_level;
@@ -206,15 +209,16 @@ module substream_demux (
   // with a bit pointer into the first.
   logic [47:0] word_first [3];
   logic [47:0] word_second [3];
-  logic [5:0]  pointer [3];
+  logic [6:0]  pointer [3];
   logic [6:0]  fill [3];
+  logic [SPAN-1:0] span [3];
   logic [WINDOW-1:0] window [3];
   logic [4:0]  consume [3];
   logic [2:0]  refill;
   logic [2:0]  need;
   logic [2:0]  underrun;
 
-  assign need[0] = (phase == 3'd5) & vld_next & (fill[0] < 7'(MAX_SE));
+  assign need[0] = (phase == 3'd3) & vld_next & (fill[0] < 7'(MAX_SE));
   assign need[1] = (phase == 3'd0) & vld_active & (fill[1] < 7'(MAX_SE));
   assign need[2] = (phase == 3'd1) & vld_active & (fill[2] < 7'(MAX_SE));
   assign stall = (need != 3'd0) & !word_ready;
@@ -222,16 +226,19 @@ module substream_demux (
   assign pop = refill != 3'd0;
 
   for (genvar unit = 0; unit < 3; unit++) begin : g_funnel
-    logic [95:0] pair;
-    logic        spent;
-    logic [5:0]  pointer_base;
+    logic [95:0]      pair;
+    logic             spent;
+    logic [6:0]       pointer_base;
 
     // The first word is dropped one cycle after the pointer leaves it, so
-    // the pointer reaches at most 60 and no data move waits on a prefix.
-    assign spent = pointer[unit] >= 6'(MUX_WORD);
-    assign pointer_base = spent ? pointer[unit] - 6'(MUX_WORD) : pointer[unit];
+    // no data move waits on a prefix. A prefix or index is read with the
+    // pointer at 60 or less and the three residuals of a unit at 60 or less,
+    // after which the pointer can reach 74 for one cycle.
+    assign spent = pointer[unit] >= 7'(MUX_WORD);
+    assign pointer_base = spent ? pointer[unit] - 7'(MUX_WORD) : pointer[unit];
     assign pair = {word_first[unit], word_second[unit]};
-    assign window[unit] = pair[7'd95 - {1'b0, pointer[unit]} -: WINDOW];
+    assign span[unit] = pair[7'd95 - pointer[unit] -: SPAN];
+    assign window[unit] = span[unit][SPAN-1 -: WINDOW];
     assign underrun[unit] = advance & ({2'd0, consume[unit]} > fill[unit]);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -258,7 +265,7 @@ module substream_demux (
       end else if (advance) begin
         if (spent)
           word_first[unit] <= word_second[unit];
-        pointer[unit] <= pointer_base + {1'b0, consume[unit]};
+        pointer[unit] <= pointer_base + {2'd0, consume[unit]};
         fill[unit] <= fill[unit] - {2'd0, consume[unit]};
       end
     end
@@ -273,15 +280,15 @@ module substream_demux (
   logic [2:0]  flat_raw_held;
   logic        cg_spent;
   logic [47:0] cg_base;
-  logic [5:0]  cg_pointer;
+  logic [6:0]  cg_pointer;
   logic [60:0] cg_refilled;
   logic [WINDOW-1:0] cg_window;
 
-  assign cg_spent = pointer[2] >= 6'(MUX_WORD);
+  assign cg_spent = pointer[2] >= 7'(MUX_WORD);
   assign cg_base = (fill[2] == 7'd0) ? mux_word : cg_spent ? word_second[2] : word_first[2];
-  assign cg_pointer = (fill[2] == 7'd0) ? 6'd0 : cg_spent ? pointer[2] - 6'(MUX_WORD) : pointer[2];
+  assign cg_pointer = (fill[2] == 7'd0) ? 7'd0 : cg_spent ? pointer[2] - 7'(MUX_WORD) : pointer[2];
   assign cg_refilled = {cg_base, mux_word[47 -: WINDOW]};
-  assign cg_window = need[2] ? cg_refilled[6'd60 - cg_pointer -: WINDOW] : window[2];
+  assign cg_window = need[2] ? cg_refilled[7'd60 - cg_pointer -: WINDOW] : window[2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -349,9 +356,9 @@ module substream_demux (
   logic [3:0] prefix [3];
   logic       prefix_step [3];
   logic       residual_step [3];
-  logic [1:0] residual_number [3];
-  logic [8:0] residual_value [3];
-  logic [3:0] residual_length [3];
+  logic [8:0] residual_value [3][3];
+  logic [8:0] residual_live [3][3];
+  logic [8:0] residual_third [3];
   logic       history_now;
   logic [3:0] luma_size_now;
 
@@ -382,54 +389,33 @@ module substream_demux (
                                : ({1'b0, adjusted_size[0]} + {1'b0, prefix[0]} >= {1'b0, max_size[0]} + 5'd1);
   assign luma_size_now = adjusted_size[0] + prefix[0] - {3'd0, history};
 
-  always_comb begin
-    for (int unit = 0; unit < 3; unit++) begin
-      residual_step[unit] = 1'b0;
-      residual_number[unit] = 2'd0;
-    end
-    if (vld_active && !history) begin
-      case (phase)
-        3'd2: begin
-          residual_step[0] = 1'b1;
-          residual_number[0] = 2'd0;
-        end
-        3'd3: begin
-          residual_step[0] = 1'b1;
-          residual_number[0] = 2'd1;
-          residual_step[1] = 1'b1;
-          residual_step[2] = 1'b1;
-          residual_number[1] = 2'd0;
-          residual_number[2] = 2'd0;
-        end
-        3'd4: begin
-          residual_step[0] = 1'b1;
-          residual_number[0] = 2'd2;
-          residual_step[1] = 1'b1;
-          residual_step[2] = 1'b1;
-          residual_number[1] = 2'd1;
-          residual_number[2] = 2'd1;
-        end
-        3'd5: begin
-          residual_step[1] = 1'b1;
-          residual_step[2] = 1'b1;
-          residual_number[1] = 2'd2;
-          residual_number[2] = 2'd2;
-        end
-        default: begin
-        end
-      endcase
-    end
-  end
+  // read the three residuals of a unit in one step
+  // Luma reads them in phase 2 and chroma in phase 3, one phase after the
+  // unit's prefix, so that a group's parse ends in phase 3.
+  assign residual_step[0] = vld_active & !history & (phase == 3'd2);
+  assign residual_step[1] = vld_active & !history & (phase == 3'd3);
+  assign residual_step[2] = vld_active & !history & (phase == 3'd3);
 
+  // pick each residual by its size
+  // Residual k of size s takes the s bits after k * s bits of the span,
+  // sign-extended, so every size gives a fixed wiring and the size selects
+  // one of them. Luma sizes stop at 8.
   always_comb begin
     for (int unit = 0; unit < 3; unit++) begin
-      logic signed [8:0] top;
-      top = $signed(window[unit][WINDOW-1 -: 9]);
-      residual_length[unit] = size[unit];
-      if (size[unit] == 4'd0)
-        residual_value[unit] = 9'd0;
-      else
-        residual_value[unit] = 9'(top >>> (4'd9 - size[unit]));
+      for (int k = 0; k < 3; k++) begin
+        logic [8:0] field [10];
+        for (int width = 0; width < 10; width++) begin
+          for (int b = 0; b < 9; b++) begin
+            if (width == 0 || (unit == 0 && width == 9))
+              field[width][b] = 1'b0;
+            else if (b < width)
+              field[width][b] = span[unit][SPAN - (k + 1) * width + b];
+            else
+              field[width][b] = span[unit][SPAN - 1 - k * width];
+          end
+        end
+        residual_value[unit][k] = (size[unit] > 4'd9) ? 9'd0 : field[size[unit]];
+      end
     end
   end
 
@@ -447,7 +433,7 @@ module substream_demux (
     end
     for (int unit = 0; unit < 3; unit++) begin
       if (residual_step[unit])
-        consume[unit] = {1'b0, residual_length[unit]};
+        consume[unit] = {1'b0, size[unit]} + {size[unit], 1'b0};
     end
   end
 
@@ -459,8 +445,9 @@ module substream_demux (
       for (int unit = 0; unit < 3; unit++) begin
         size[unit] <= '0;
         index[unit] <= '0;
+        residual_third[unit] <= '0;
         for (int k = 0; k < 3; k++)
-          residual[unit][k] <= '0;
+          residual_live[unit][k] <= '0;
       end
     end else if (frame_start) begin
       history <= 1'b0;
@@ -481,30 +468,43 @@ module substream_demux (
           index[unit] <= window[unit][WINDOW-1 -: 5];
       end
       for (int unit = 0; unit < 3; unit++) begin
-        if (residual_step[unit])
-          residual[unit][residual_number[unit]] <= residual_value[unit];
+        if (residual_step[unit]) begin
+          for (int k = 0; k < 3; k++)
+            residual_live[unit][k] <= residual_value[unit][k];
+        end
+      end
+
+      // keep the third residual for the group being reconstructed
+      // That group reads it in phase 4, after the new group has replaced
+      // it, so it is copied in the phase of the new residual step, history
+      // group or not.
+      if (phase == 3'd2)
+        residual_third[0] <= residual_live[0][2];
+      if (phase == 3'd3) begin
+        residual_third[1] <= residual_live[1][2];
+        residual_third[2] <= residual_live[2][2];
       end
     end
   end
 
-  // size each residual in the cycle after its step
-  // The last chroma residual of a group is sized in phase 0, before chroma
-  // takes its predicted sizes in phase 1.
+  always_comb begin
+    for (int unit = 0; unit < 3; unit++) begin
+      residual[unit][0] = residual_live[unit][0];
+      residual[unit][1] = residual_live[unit][1];
+      residual[unit][2] = residual_third[unit];
+    end
+  end
+
+  // size the residuals in the cycle after their step
   logic [2:0] sizing;
-  logic [1:0] sizing_number [3];
-  logic [8:0] sizing_value [3];
   logic [3:0] required_max [3];
-  logic [5:0] required_sum [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sizing <= '0;
       for (int unit = 0; unit < 3; unit++) begin
-        sizing_number[unit] <= '0;
-        sizing_value[unit] <= '0;
         predicted_size[unit] <= '0;
         required_max[unit] <= '0;
-        required_sum[unit] <= '0;
       end
     end else if (frame_start) begin
       sizing <= '0;
@@ -513,23 +513,18 @@ module substream_demux (
     end else begin
       for (int unit = 0; unit < 3; unit++) begin
         sizing[unit] <= advance & residual_step[unit];
-        if (advance && residual_step[unit]) begin
-          sizing_number[unit] <= residual_number[unit];
-          sizing_value[unit] <= residual_value[unit];
-        end
         if (sizing[unit]) begin
-          logic [3:0] required;
-          logic [5:0] sum_next;
-          required = midpoint[unit] ? size[unit] : residual_size(sizing_value[unit]);
-          sum_next = required_sum[unit] + {2'd0, required} + ((sizing_number[unit] == 2'd2) ? {2'd0, required} : 6'd0);
-          required_sum[unit] <= sum_next;
-          if (required > required_max[unit])
-            required_max[unit] <= required;
-          if (sizing_number[unit] == 2'd2)
-            predicted_size[unit] <= sum_next[5:2];
-        end else if (advance && ((unit == 0) ? prefix_step[0] : (prefix_step[unit] && !history))) begin
-          required_sum[unit] <= 6'd2;
-          required_max[unit] <= 4'd0;
+          logic [3:0] required [3];
+          logic [5:0] sum;
+          logic [3:0] largest;
+          for (int k = 0; k < 3; k++)
+            required[k] = midpoint[unit] ? size[unit] : residual_size(residual_live[unit][k]);
+          sum = 6'd2 + {2'd0, required[0]} + {2'd0, required[1]} + {1'b0, required[2], 1'b0};
+          largest = (required[0] > required[1]) ? required[0] : required[1];
+          if (required[2] > largest)
+            largest = required[2];
+          predicted_size[unit] <= sum[5:2];
+          required_max[unit] <= largest;
         end
       end
     end
@@ -541,6 +536,7 @@ module substream_demux (
   logic [6:0] consumed;
   logic [4:0] consume_held [3];
   logic [6:0] rc_size_now;
+  logic       parse_done;
 
   // count the coded bits one cycle behind the parse
   always_ff @(posedge clk or negedge rst_n) begin
@@ -559,7 +555,6 @@ module substream_demux (
   assign consumed = {2'd0, consume_held[0]} + {2'd0, consume_held[1]} + {2'd0, consume_held[2]};
   assign coded_final = coded_bits + consumed;
 
-  // take the rate-control size in phase 1, once every residual is sized
   always_comb begin
     rc_size_now = 7'd16;
     if (!history) begin
@@ -569,47 +564,62 @@ module substream_demux (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      summary_rc_size <= '0;
-    else if (advance && phase == 3'd1)
-      summary_rc_size <= rc_size_now;
-  end
-
+  // close the group for rate control
+  // The chroma residuals in phase 3 are the group's last reads. Its bit
+  // count is taken at the next advance, and its size and activity one
+  // advance later, once the chroma residuals are sized. The four-cycle
+  // window moves both into the next window.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      parse_done <= 1'b0;
+      summary_valid <= 1'b0;
       coded_bits <= '0;
       summary_coded_bits <= '0;
       summary_history <= 1'b0;
       summary_midpoint_units <= '0;
+      summary_rc_size <= '0;
+      summary_activity <= '0;
+    end else if (frame_start) begin
+      parse_done <= 1'b0;
+      summary_valid <= 1'b0;
+      coded_bits <= '0;
+    end else if (advance) begin
+      parse_done <= vld_active & (phase == 3'd3);
+      summary_valid <= parse_done;
+      if (parse_done) begin
+        coded_bits <= '0;
+        summary_coded_bits <= coded_final;
+        summary_history <= history;
+        summary_midpoint_units <= 2'({1'b0, midpoint[0]} + {1'b0, midpoint[1]} + {1'b0, midpoint[2]});
+      end else if (vld_active) begin
+        coded_bits <= coded_final;
+      end
+      if (summary_valid) begin
+        summary_rc_size <= rc_size_now;
+        summary_activity <= {1'b0, predicted_size[0]}
+                            + {1'b0, (predicted_size[1] > predicted_size[2]) ? predicted_size[1] : predicted_size[2]};
+      end
+    end
+  end
+
+  // record the parsed group for reconstruction at the window end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       record_level[0] <= '0;
       record_level[1] <= '0;
       record_history <= 1'b0;
       record_midpoint <= '0;
       for (int unit = 0; unit < 3; unit++)
         record_index[unit] <= '0;
-    end else if (frame_start) begin
-      coded_bits <= '0;
-    end else if (advance && phase == 3'd0) begin
-      coded_bits <= '0;
-      summary_coded_bits <= coded_final;
-    end else if (advance && vld_active) begin
-      coded_bits <= coded_final;
-      if (phase == 3'd5) begin
-        summary_history <= history;
-        summary_midpoint_units <= 2'({1'b0, midpoint[0]} + {1'b0, midpoint[1]} + {1'b0, midpoint[2]});
-        record_level[0] <= qlevel(master_qp, 1'b0);
-        record_level[1] <= qlevel(master_qp, 1'b1);
-        record_history <= history;
-        record_midpoint <= midpoint;
-        for (int unit = 0; unit < 3; unit++)
-          record_index[unit] <= index[unit];
-      end
+    end else if (window_end && vld_active) begin
+      record_level[0] <= qlevel(master_qp, 1'b0);
+      record_level[1] <= qlevel(master_qp, 1'b1);
+      record_history <= history;
+      record_midpoint <= midpoint;
+      for (int unit = 0; unit < 3; unit++)
+        record_index[unit] <= index[unit];
     end
   end
-
-  assign summary_activity = {1'b0, predicted_size[0]}
-                            + {1'b0, (predicted_size[1] > predicted_size[2]) ? predicted_size[1] : predicted_size[2]};
 
   // report faults
   always_ff @(posedge clk or negedge rst_n) begin
