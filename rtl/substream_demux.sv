@@ -231,9 +231,10 @@ module substream_demux (
     logic [6:0]       pointer_base;
 
     // The first word is dropped one cycle after the pointer leaves it, so
-    // no data move waits on a prefix. A prefix or index is read with the
-    // pointer at 60 or less and the three residuals of a unit at 60 or less,
-    // after which the pointer can reach 74 for one cycle.
+    // no data move waits on a prefix. The pointer is at 60 or less whenever
+    // a prefix, an index or a unit's residuals are read. After the
+    // residuals it can reach 74 for one cycle, in which the span runs past
+    // the pair and nothing reads it.
     assign spent = pointer[unit] >= 7'(MUX_WORD);
     assign pointer_base = spent ? pointer[unit] - 7'(MUX_WORD) : pointer[unit];
     assign pair = {word_first[unit], word_second[unit]};
