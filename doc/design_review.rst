@@ -25,7 +25,8 @@ F37 in it and in the trials that followed (``history-unit.rst``). F31 to
 F36 were built in ``full-e485833``, and F38 to F40 were found in its
 sign-off (``tree-skew.rst``). F38 to F40 were built in ``full-6e48aad``,
 whose sign-off meets setup, hold, clock slew and every electrical limit,
-so F37's miss is gone while its split buffers stay.
+so F37's miss is gone while its split buffers stay. F41 to F43 come from
+the floorplan check's open rules on ``full-6e48aad`` (``floorplan-rules.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -888,3 +889,44 @@ so F37's miss is gone while its split buffers stay.
        corner, against 173 ps.
      - ``trial-inverters``, ``full-6e48aad`` (54.8 ps worst, no pin
        over); sign-off's clock slew check.
+   * - F41
+     - The SRAM interface strips run the whole pin edge, and placement in
+       the regions put each input register where its logic pulled it along
+       the strip: spr_mem 2's ``din_n[58]`` to ``din_n[61]`` stood 35 to
+       50 um from the edge but up to 336 um from their pins in
+       ``full-6e48aad``, and 60 input registers of six SRAMs were beyond
+       150 um.
+     - minor
+     - Before the timing-driven rounds each input register over 100 um from
+       its nearest pin moves to that pin's column with the buffers between
+       them, and each load of a data output to its pin's column, held
+       through the rounds. No input register beyond 150 um, worst 115 um.
+     - ``trial-snap``, ``trial-buffers``; the floorplan check's
+       ``registers`` rule.
+   * - F42
+     - An SRAM data output buffer inserted at its pin stands on the halo's
+       inner edge, and legalization put it wherever the strip left room,
+       up to 100 um from its pin at rb_mem 0; later legalizations round
+       the tree and hold cells stretched the nets to 216 um by the route
+       preparation.
+     - minor
+     - Each output buffer stands fixed in the first row beyond the 30 um
+       halo on its pin's column, and legalization places the rest round
+       it. Widest A_DOUT net 41 um.
+     - ``trial-buffers``; the floorplan check's ``registers`` rule.
+   * - F43
+     - The timing-driven rounds spread a slice behind its own SRAM: engine 0
+       behind rb_mem 0 (1,060 cells within 200 um) and lb_mem 0 (327),
+       engine 0 and renderer 0 behind spr_mem 0 (358), engine 2 behind
+       spr_mem 2 (938).
+     - minor
+     - The backs of lb_mem 0 and spr_mem 2, where only engine cells stood,
+       are blocked to the core edge while the rounds run, and no slice
+       stands behind them. The backs of rb_mem 0 and spr_mem 0 also hold
+       the demultiplexer, the host receiver and lane 0. Blocked with those
+       cells held, all nine backs stopped the tree stage's legalization in
+       lane 1 (``trial-backs``) and the four that missed stopped the
+       timing-driven rounds at an overflow of 0.103 (``trial-four``), so
+       those two stay open.
+     - ``trial-snap``, ``trial-backs``, ``trial-four``, ``trial-buffers``;
+       the floorplan check's ``pin_side`` rule.
