@@ -346,6 +346,11 @@ folder). The bench also checks the word count of each frame,
 damages four words of a stream and must see ``decode_error`` and
 mismatching pixels. With ``FULL=1`` the runner adds two full-height frames
 at each width, without stalls, which take about ten minutes each. ``tests/engine/synth.sh`` gives the cell count.
+``tests/engine/timing.sh`` maps the engine for speed (ABC at 8.333 ns with
+its buffering and sizing), buffers it with OpenROAD and reports the worst
+register arrival of each unit at the slow corner without wires, with a 5%
+derate. With ``TOP`` set to a unit it maps that unit alone, and it writes
+the worst arrival of every register to a file for comparison.
 
 ============================== ===============================================
 Check                          Result
@@ -359,15 +364,16 @@ Full-height frame, 512 pixels, mixed and noise pictures: all 786,432
                                the noise frame was repeated with the
                                registered line-buffer request (1,575,953
                                cycles, all pixels match).
-Throughput without stalls      2.000 cycles per pixel at 384 pixels, 2.003
-                               at 512, first to last pixel
+Throughput without stalls      2.000 cycles per pixel at 384 and 512
+                               pixels, first to last pixel (2.003 at 512
+                               before the four-cycle window)
 Throughput with 30% stalls     2.12 to 2.15 cycles per pixel
 Corrupted expected pixel       detected, runner exits 1
 Damaged stream                 decode_error raised, pixels mismatch, the
                                next frame decodes correctly
-Cell count (Yosys, SRAM as a   20,416 cells at 512 pixels, 3,655 flops
-black box)                     (19,969 and 3,540 before the paths were
-                               pipelined)
+Cell count (Yosys, SRAM as a   21,955 cells at 512 pixels, 3,678 flops
+black box)                     (20,521 and 3,656 before the four-cycle
+                               window)
 Cell count (flow synthesis,    25,991 cells at 512 pixels without buffers
 engine alone)                  and ties (27,902 before), not repeated since
                                the paths were pipelined
@@ -375,11 +381,13 @@ Setup at slow corner, no wire  worst slack +0.46 ns at 512 pixels after
 load (OpenROAD, 5% derate,     resizing and buffering with a 0.5 ns margin,
 0.25 ns uncertainty)           and +2.69 ns into the line-buffer launch
                                registers, before the paths were pipelined
-Register-to-register arrival,  6.83 ns at most (8.72 ns before the paths
-slow corner, no wire load      were pipelined). By unit: history update
-(Yosys and ABC at 8.333 ns,    6.83, prediction 6.39, entropy decoder 5.82,
-OpenROAD buffering, no         rate control 5.74. 351 endpoints arrive
-resizing, 5% derate)           after 5.0 ns (613 before)
+Register-to-register arrival,  5.40 ns at most, in the prediction blends
+slow corner, no wire load      (6.77 ns before the four-cycle window, in
+(``tests/engine/timing.sh``)   the history insert). Mapped alone, the
+                               entropy decoder reaches 4.31 ns, rate
+                               control 5.72 and the predictor 4.67 (4.43,
+                               5.83 and 5.00 before). 187 endpoints arrive
+                               after 5.0 ns (600 before)
 ============================== ===============================================
 
 Known differences
@@ -392,13 +400,13 @@ remain:
   the flow's synthesis the prediction datapath takes about 8,200 cells, the
   entropy decoder 6,400, the history 4,900, rate control 4,500 and the
   working registers with the colour conversion 1,900.
-* Without wires and without resizing, the longest register-to-register
-  path still arrives at 6.83 ns, longer than the 5.0 ns that leaves room for
-  wires on the chip. It is the history insert of a group's third pixel in
-  phase 0 (compare, first match and shift enables). That pixel is
-  reconstructed only in phase 5 and must be in the history before the next
-  group's first lookup in phase 1, so the insert cannot move to another
-  phase without changing the window. The blends and the offset sum of the
-  prediction arrive at 6.2 to 6.4 ns.
+* Without wires and without resizing, paths still arrive after the 5.0 ns
+  that leaves room for wires on the chip. ABC's mapping of the whole
+  engine moves unchanged paths by up to 1.5 ns from one netlist to the
+  next: the history insert of a group's third pixel in phase 0 read 6.77
+  ns on the RTL before the four-cycle window and 5.23 ns after, with the
+  same logic. That pixel is reconstructed only in phase 5 and must be in
+  the history before the next group's first lookup in phase 1, so the
+  insert cannot move to another phase without changing the window.
 * The 384-pixel build was simulated but not synthesized since the changes.
 * No gate-level simulation was run.

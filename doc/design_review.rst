@@ -14,8 +14,9 @@ is part of the *Specification* and, where it shows at the pins, of the
 *Interface* document. The last column names the testbench run, unit bench,
 flow run or sign-off check that covers the case. The chip testbench runs
 are ``workload``, ``resets``, ``restarts``, ``bist``, ``malformed``,
-``commit``, ``underflow`` and ``skew``. F6, R13, F11 and F12 are
-open. F14 is fixed at global route, and F15 to F17 and F19's clock-gate
+``commit``, ``underflow`` and ``skew``. F6, F11 and F12 are open. R13
+is fixed in the RTL by a third attempt, which has not yet been through the
+flow. F14 is fixed at global route, and F15 to F17 and F19's clock-gate
 buffers were built in ``full-c47c7b5``, whose sign-off no longer shows
 their misses. F20 to F23 were found in ``full-d546697`` and
 ``full-c47c7b5``, and F24 and F25 in the sign-off of ``full-c47c7b5``. The
@@ -306,17 +307,18 @@ the floorplan check's open rules on ``full-6e48aad`` (``floorplan-rules.rst``).
        Mpixel/s, because the figure is the programmed panel line until a
        lane underflows.
      - serious
-     - Open after two attempts. The engine line must take at most 1,024
-       cycles. A 512-pixel row is 171 six-cycle windows, 1,026 cycles. A
-       four-cycle window once a row needs the entropy decoder's
-       size-prediction loops and rate control's QP and range loops to
-       close in four cycles in the window that reconstructs the two-pixel
-       group, which takes a new entropy decoder and rate control (run
-       record ``rtl-engine-line-2``). The engines stall only while a frame
-       starts, and a run with the panel line 0.8 cycles longer than the
-       engine line shows the frame whole, so 1,024 cycles would be enough.
+     - Fixed in the RTL at the third attempt, not yet through the flow.
+       The window that reconstructs a row's two-pixel group has four
+       cycles, so a 512-pixel row takes 1,024 cycles. Each substream reads
+       its three residuals in one step, which makes size prediction a loop
+       of four registers, and rate control's fullness, target, QP and
+       flatness steps follow each group's parse on consecutive cycles
+       instead of fixed phases (run record ``rtl-engine-line-3``). The
+       engine grows by about 7% in its own synthesis.
      - The full-height run at the 427-clock line (``make full-height``),
-       which fails on lane underflow while the engine line is too long.
+       which fails on lane underflow while the engine line is too long,
+       and the engine bench's 512-pixel ``long40`` case at 2.000 cycles a
+       pixel.
    * - R14
      - At freeze a cell takes about 22.5 um2 of the 2.0 mm2 left beside the
        SRAMs at 52%, so a size ceiling of twice 90,000 cells with sign-off's

@@ -304,9 +304,9 @@ the slew of five clock-gate enables, open in ``full-e485833``, are met in
 =============================== ===================================================================
 Item                            Figure and effect
 =============================== ===================================================================
-Full-height frame               an engine line takes 1,026 cycles against the 1,024 of the 427-clock
-                                panel line, so at that line a lane underflows at row 13
-                                (``make full-height`` on the RTL)
+Full-height frame               met on the RTL since the engine line takes 1,024 cycles (1,536 of
+                                1,536 lines at the 427-clock line, ``make full-height``); the
+                                layout runs named here predate that change
 Decode rate                     179.86 Mpixel/s against the 240 Mpixel/s of four slices, where
                                 three slices give at most 180
 =============================== ===================================================================

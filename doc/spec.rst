@@ -1100,8 +1100,8 @@ cycles), and 1,596 lines a frame, which gives 1 / (1,596 x 9.28 us) = 67.5
 Hz. A slice line of 512 pixels takes 1,024 cycles, 8.53 us, so the engines
 finish a line 0.75 us (90 cycles, 8%) ahead of the panel. That margin must
 hold the per-line fixed cost of the engine and renderer and any wait on the
-interlock between renderers. The engine's measured line is about 1,026
-cycles (*Slice decoder*, Verification), which leaves 88.
+interlock between renderers. The engine's measured line is 1,024 cycles
+(*Slice decoder*, Verification), which leaves all 90.
 
 The workload rate is measured at the pins. The workload run of the
 testbench sets ``H_TOTAL`` to the shortest line that lasts the engines' own
@@ -1113,11 +1113,11 @@ therefore lowers it. The ceiling of this method is 1,536 / 8.54 us = 179.86
 Mpixel/s, set by the 20 ns step of the line length, and the workload run
 gave 179.86 Mpixel/s.
 
-The workload run's frames are 12 lines tall. The engine's 1,026 cycles are
-1.2 cycles longer than the 427-clock line, so over a full-height frame a
-lane would fall about 0.6 pixels a line behind, which its FIFO covers for a
-few tens of lines only. A line of 428 clocks covers the measured engine
-line, with a ceiling of 179.4 Mpixel/s.
+The workload run's frames are 12 lines tall, which cannot show a lane
+falling behind by a fraction of a pixel a line. The engine's 1,024 cycles
+are 0.8 cycles shorter than the 427-clock line, and the full-height run at
+that line (``make full-height``) shows all 1,536 lines of a noise frame
+whole, with no lane underflow.
 
 The specification's goal for the workload rate is the engines' rate, 180
 Mpixel/s at three slices. The locked goal of 240 Mpixel/s is the

@@ -22,8 +22,11 @@ with those rows removed passed 28 checks and left routing's tool row open,
 and it failed only the record check, because its checkout still held the
 record of `full-e485833` (setup slack -1.07 ns against 0 now). With this
 commit's record, the record check of the same build passes. Open: routing's
-tool row (sign-off counts the 76 bond-pad ports as nets above Metal5), the
-full-height line and three rules of the redrawn floorplan. Release 1.0
+tool row (sign-off counts the 76 bond-pad ports as nets above Metal5) and
+three rules of the redrawn floorplan. The full-height line is met on the
+RTL since the engine line was brought to 1,024 cycles, a change that has
+not yet been built through the flow, so the layout figures below predate
+it. Release 1.0
 (`doc/release.rst`) hands over the layout and views of `full-6e48aad`, not
 signed off.
 
@@ -43,9 +46,9 @@ and a record of each run. Timing is sign-off's, on extracted parasitics with
 | Hold, every mode and corner | no miss | met: func +0.225 / +0.148 / +0.091 ns (slow / typical / fast), shift +0.091 ns and capture +0.063 ns at fast, outputs met | `full-6e48aad` |
 | Recovery and removal | no miss | met: recovery +1.30 ns (slow), removal +0.25 ns (fast) | `full-6e48aad` |
 | Reset, test and status pins | 20 ns in every mode | met in every mode and corner; each scan chain starts on a rising-edge core flop behind fourteen delay cells (F28) | `full-6e48aad` |
-| Size | about 90,000 cells; sign-off bar 135,000 | 89,228 logic cells by sign-off's count | `full-6e48aad` |
+| Size | about 90,000 cells; sign-off bar 135,000 | 89,228 logic cells by sign-off's count; 94,274 after `make synth` of the RTL with the four-cycle window, 4,274 over the planned size | `full-6e48aad`; `rtl-engine-line-3` |
 | Decode rate | 179.8 Mpixel/s at the panel pins | 179.86 Mpixel/s | testbench run `workload`, e241669 |
-| Full-height frame at the 427-clock line | no lane underflow | not met after two attempts: underflow at row 13, since an engine line takes 1,026 cycles against 1,024; a four-cycle window needs a new entropy decoder and rate control | `make full-height`, e241669; `rtl-engine-line-2` |
+| Full-height frame at the 427-clock line | no lane underflow | met on the RTL: 1,536 of 1,536 lines whole and correct, no underflow, with a 512-pixel engine line of 1,024 cycles (1,026 before); not yet through the flow | `make full-height`, 57d9e1d; `rtl-engine-line-3` |
 | Core utilization | 52% at RTL freeze | 51.7% at the floorplan (52.7% by the floorplan check on the CI placement), core 2,390 um in a 3,230 um die | `full-7bb1df1`, CI flow at 84aac2a |
 | Testbench, gate-level | every run passes on RTL and netlists | 15 of 15 bench items on RTL, coverage 99.2% of lines and 99.3% of branches; gate level 20 of 20 on the synthesized and final netlists | `full-6e48aad` |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | `full-6e48aad` |
@@ -72,8 +75,8 @@ density; LVS; global-route congestion round the spine; equivalence,
 structure, gate-level simulation, scan shift, the four-state check, memory
 BIST, IR, electromigration, decap, spare cells and the hand-off views on
 `full-6e48aad`, made by a single `make signoff` of one commit from a clean
-checkout. Open: routing's tool row, the full-height line, and three rules
-of the redrawn floorplan. Each stands in `signoff/pending`.
+checkout; the full-height line on the RTL. Open: routing's tool row and
+three rules of the redrawn floorplan. Each stands in `signoff/pending`.
 
 ## Using the repository
 
