@@ -360,10 +360,10 @@ Model round trip               57 pictures exact; 3 one-row pictures refused
 Engine, 4 cases x 2 frames,    mixed8, noise6, flat7, long40: every pixel
 384 and 512 pixels             matches, with and without stalls (16 runs)
 Full-height frame, 512 pixels, mixed and noise pictures: all 786,432
-1536 rows, no stalls           pixels match, 1,575,957 cycles a frame. Only
-                               the noise frame was repeated with the
-                               registered line-buffer request (1,575,953
-                               cycles, all pixels match).
+1536 rows, no stalls           pixels match, 1,572,888 and 1,572,881 cycles
+                               a frame (1,575,957 before the four-cycle
+                               window). At 384 pixels both match as well,
+                               1,179,665 cycles a frame.
 Throughput without stalls      2.000 cycles per pixel at 384 and 512
                                pixels, first to last pixel (2.003 at 512
                                before the four-cycle window)

@@ -95,6 +95,24 @@ the same picture against 49,152 for 768 rows, and 1,024.8 x 49,152 /
 the panel's line, which paced the engines, though the word count was not
 repeated in this run.
 
+The engine's full-height frames, one of 1,536 rows each, without stalls,
+also matched the model in every pixel. ``FULL=1 bash tests/engine/run.sh``
+passed all its 20 runs and caught both damaged streams. At 384 pixels
+``full_mixed`` and ``full_noise`` took 1,179,665 cycles each (589,824
+pixels, 2.000 cycles a pixel). At 512 pixels it read the figures below,
+which a separate run of the two frames with the runner's own ``iverilog``
+and ``vvp`` command lines had given first:
+
+.. code-block:: text
+
+   frame 0 done: 1572888 cycles, 98304 words, pixels 0 to 786431, 2.000 cycles per pixel between first and last
+   PASS .../build/full512/cases512/full_mixed: 786432 pixels
+   frame 0 done: 1572881 cycles, 98304 words, pixels 0 to 786431, 2.000 cycles per pixel between first and last
+   PASS .../build/full512/cases512/full_noise: 786432 pixels
+
+A 512-pixel frame took 1,575,957 cycles before the change (decoder
+document, Verification), 2.0 cycles a row more.
+
 ``make test-units`` passed and exited 0: the three unit benches on Icarus
 and on Verilator, the renderer and panel benches with both fault-injection
 runs caught, and the engine bench again with the figures above. Sign-off's bench check passed:
@@ -183,8 +201,9 @@ derate. The version before the change was taken from an archive of commit
 The history insert did not change, yet it reads 6.77 ns before and 5.23
 ns after, so the whole engine's mapping moves a path by up to 1.5 ns
 between netlists. Each unit was therefore also mapped alone (``TOP=unit``)
-and compared register by register. No path reaches the old worst, and
-these grew by more than 0.3 ns:
+and compared register by register. No path reaches the old worst. The
+table gives each unit's worst, the residual registers, and every register
+whose arrival grew by more than 0.3 ns:
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +251,10 @@ these grew by more than 0.3 ns:
 
 The new synthesis was taken on through ``make place`` with two OpenROAD
 threads (``OPENROAD="BUILD_DIR=build/hydrangea openroad -exit -no_init
--threads 2"``), with the flow scripts of 600ff0d. Its own report, against
-``clk_core +0.026 ns, TNS -99 ns`` at placement in ``full-6e48aad``:
+-threads 2"``), with the flow scripts of 600ff0d. No placement of the old
+RTL was run here, so its own report is compared with the ``clk_core
++0.026 ns, TNS -99 ns`` recorded at placement in ``full-6e48aad`` on 8
+threads:
 
 .. code-block:: text
 
@@ -277,6 +298,9 @@ Summary
    * - Engine bench ``long40``, 384 pixels, frame 0
      - 30,783 cycles, 2.000 cycles a pixel
      - 30,783 cycles, 2.000 cycles a pixel
+   * - Engine full-height frame, 512 pixels, no stalls
+     - 1,575,957 cycles (decoder document)
+     - 1,572,888 (mixed) and 1,572,881 (noise), every pixel matches
    * - Full height at 427 clocks
      - FAIL, 13 of 1,536 lines, underflow at row 13 (``rtl-engine-line-2``,
        not repeated here)
@@ -308,10 +332,6 @@ branches with ``--only coverage -j 2``, against 99.2% and 99.3% in
 ``full-6e48aad``). Mutants, gate-level simulation, equivalence and the
 four-state check were not run. The 384-pixel build was simulated but not
 synthesized. The chip-level full-height run decoded one noise frame only.
-The engine bench with its full-height frames (``FULL=1 bash
-tests/engine/run.sh``) passed ``full_mixed`` at 384 pixels (589,824 pixels,
-1,179,665 cycles, 2.000 cycles a pixel); its other full-height frames had
-not finished when this record was written.
 
 These weaknesses remain:
 
@@ -319,8 +339,8 @@ These weaknesses remain:
   synthesis, almost all of it in the three engines.
 - ABC's speed mapping in the flow placed 16,641 more buffers than before.
   The flow removes them, but the engines' unbuffered arrivals grew by 0.2
-  to 0.6 ns, and placement reads clk_core 0.05 ns worse than in
-  ``full-6e48aad``.
+  to 0.6 ns, and placement reads clk_core 0.05 ns worse than the figure
+  recorded in ``full-6e48aad``.
 - The whole-engine trial timing moves unchanged paths by up to 1.5 ns
   between netlists, so the path comparison rests on the units mapped alone.
 - In the cycle after a residual step a funnel's pointer can reach 74, and
