@@ -507,6 +507,66 @@ Runs before ``route-trial`` did not reach detailed routing.
      - DRC and LVS clean, no antenna
      - 2,390 / 3,230 um
      - 2.54 mm2 placed
+   * - ``trial-snap``
+     - 600ff0d's placement with the SRAM input registers moved to their pins' columns and the backs of lb_mem 0 and spr_mem 2 blocked, on ``full-6e48aad``'s grid
+     - 3
+     - global route (4 threads)
+     - as ``full-6e48aad``
+     - -0.327 ns placed, -0.986 ns after the trees, -0.113 ns after resizing at global route (flow)
+     - -120.4 ns placed, -55.4 ns after the trees, -40.4 ns after resizing (flow)
+     - not run
+     - 0
+     - not run
+     - 2,390 / 3,230 um
+     - not kept
+   * - ``trial-backs``
+     - ``trial-snap`` with all nine SRAM backs blocked, the cells there held
+     - 3
+     - tree stage, stopped (DPL-0036 in lane 1)
+     - as ``full-6e48aad``
+     - -0.040 ns placed (flow)
+     - -103.9 ns placed (flow)
+     - not run
+     - not run
+     - not run
+     - 2,390 / 3,230 um
+     - not kept
+   * - ``trial-four``
+     - the backs of rb_mem 0, lb_mem 0, spr_mem 0 and spr_mem 2 blocked, the cells there held, output buffers fixed
+     - 3
+     - placement, stopped (GPL-0305 at 0.103 overflow)
+     - as ``full-6e48aad``
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - 2,390 / 3,230 um
+     - not kept
+   * - ``trial-buffers``
+     - ``trial-snap`` with registers moved at 100 um and each SRAM output buffer fixed beyond its halo
+     - 3
+     - global route (4 threads)
+     - as ``full-6e48aad``
+     - -0.136 ns placed, -0.131 ns after the trees, -0.336 ns after resizing at global route (flow)
+     - -100.0 ns placed, -53.9 ns after the trees, -43.3 ns after resizing (flow)
+     - not run
+     - 0
+     - not run
+     - 2,390 / 3,230 um
+     - kept
+   * - ``full-600ff0d``
+     - 600ff0d (RTL and flow of 6e48aad), one ``make signoff`` from a clean checkout
+     - 3
+     - sealed GDS and ``make signoff`` (SIGNOFF OPEN: routing's tool row only)
+     - 89,228 (sign-off's count)
+     - as ``full-6e48aad`` at every stage; sign-off met at every corner
+     - as ``full-6e48aad``
+     - as ``full-6e48aad``
+     - 0
+     - DRC and LVS clean, no antenna
+     - 2,390 / 3,230 um
+     - 2.54 mm2 placed
 
 Up to ``place-990f8a6``, timing is OpenROAD's with ideal clocks. From
 ``route-trial`` on, WNS and TNS are sign-off's, with propagated clocks and
@@ -532,7 +592,9 @@ the ECO build ``eco-dc8e8ba``), then ``correlation.rst``,
 ``full-e485833.rst`` and ``tree-skew.rst`` (``trial-split-copy``,
 ``trial-balance``, ``trial-inverters``, ``trial-grt-buffer``,
 ``trial-cts-buffer``, ``trial-late-registers``, ``trial-late-3`` and the ECO
-trial ``eco-buffer``) and ``full-6e48aad.rst``, with
+trial ``eco-buffer``), ``full-6e48aad.rst``, ``full-600ff0d.rst``,
+``floorplan-rules.rst`` (``trial-snap``, ``trial-backs``, ``trial-four``
+and ``trial-buffers``), with
 the RTL records ``rtl-*.rst``, the bench records ``bench-*.rst`` and
 ``bist-final.rst``, and the flow records ``repair-05c033f.rst``,
 ``clocks-05c033f.rst`` and ``power-em-decap.rst``. From ``floorplan-2`` on,
