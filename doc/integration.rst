@@ -6,9 +6,11 @@ hydrangea is delivered as one flat chip with its own pad ring. The die is
 and carries 100 pads, 25 on each side on a pitch of 103 um. Each I/O cell
 has a 70 um bond pad on TopMetal2 outside it, with its centre 105 um from
 the die edge. You bond to those pads only. Figures below name the run that
-gave them. Run ``full-6e48aad`` (commit 6e48aad) is the latest full
-pass, built by one ``make signoff`` from a clean checkout, from synthesis
-to sign-off, and it is not signed off (see `Open items`_). Every pin meets its budget in
+gave them. Release 1.0 is run ``full-600ff0d`` (commit 600ff0d), built by
+one ``make signoff`` from a clean checkout, from synthesis to sign-off,
+which repeated run ``full-6e48aad`` of the same RTL and flow to the last
+digit, so the figures of either hold for the release. It is not signed off
+(see `Open items`_). Every pin meets its budget in
 that run, in every mode and at every corner.
 
 Pads
@@ -304,9 +306,10 @@ the slew of five clock-gate enables, open in ``full-e485833``, are met in
 =============================== ===================================================================
 Item                            Figure and effect
 =============================== ===================================================================
-Full-height frame               met on the RTL since the engine line takes 1,024 cycles (1,536 of
-                                1,536 lines at the 427-clock line, ``make full-height``); the
-                                layout runs named here predate that change
+Full-height frame               underflows at row 13 at the 427-clock line in release 1.0, whose
+                                engine line takes 1,026 cycles; met on the later RTL, whose engine
+                                line takes 1,024 cycles (1,536 of 1,536 lines, ``make full-height``),
+                                which has not been through a complete build
 Decode rate                     179.86 Mpixel/s against the 240 Mpixel/s of four slices, where
                                 three slices give at most 180
 =============================== ===================================================================

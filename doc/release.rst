@@ -3,33 +3,39 @@ Release 1.0
 
 Release 1.0 hands over the final layout of hydrangea and the views that
 ``make handoff`` writes from it. The figures below are from run
-``full-6e48aad``, which one ``make signoff`` built from a clean checkout of
-commit 6e48aad, from synthesis to sign-off. The chip is not signed off.
+``full-600ff0d``, which one ``make signoff`` built from a clean checkout of
+commit 600ff0d, from synthesis to sign-off. That commit has the RTL and
+flow of 6e48aad, and every stage repeated run ``full-6e48aad`` to the last
+digit. The chip is not signed off.
 
 Build
 -----
 
 ================== ==============================================================
-Commit             6e48aad
-Run                ``full-6e48aad`` (record in ``runs/``)
-Sign-off verdict   ``SIGNOFF FAIL``: 25 checks pass, and the run failed slack,
-                   clocks and electrical only on pending rows that no longer
-                   fail; routing's tool row open. With those rows removed,
-                   a full sign-off run of the same build passed 28 checks,
-                   left routing's tool row open and failed only the record
-                   check, whose record was still that of ``full-e485833``.
-                   With this release's record the record check passes
+Commit             600ff0d
+Run                ``full-600ff0d`` (record in ``runs/``)
+Sign-off verdict   ``SIGNOFF OPEN``: 28 checks pass, and only routing's tool
+                   row is open (the 76 bond-pad ports counted as nets above
+                   Metal5)
 Timing             setup and hold met in every mode and corner, no pin over
                    a slew, capacitance, fanout or clock-slew limit
 Own checks         scan shift, four-state reset check and memory BIST pass on the
                    final netlist, and the checklist meets its 5 targets
+Known misses       the full-height frame at the 427-clock line underflows at
+                   row 13 with this RTL (a 512-pixel engine line of 1,026
+                   cycles), and the floorplan check misses its pin-side,
+                   regions and registers rules on this commit's CI placement
 ================== ==============================================================
+
+Later commits bring the engine line to 1,024 cycles and keep the SRAM
+interface registers at their pins. They are not part of this release,
+since their complete build has not been run.
 
 Checklist
 ---------
 
 =========================== ================================ =====================================
-Item                        Target                           ``full-6e48aad``
+Item                        Target                           ``full-600ff0d``
 =========================== ================================ =====================================
 Utilization                 52% at RTL freeze                51.78%
 Static IR drop              2% per rail at 1.25 times the    0.95% (``VDD``), 0.90% (``VSS``)
@@ -52,7 +58,7 @@ Views
 -----
 
 The views were written by ``make handoff`` from the final database of
-``full-6e48aad`` and read back by OpenROAD, OpenSTA and KLayout. Their
+``full-600ff0d`` and read back by OpenROAD, OpenSTA and KLayout. Their
 checksums are in ``manifest.txt`` beside them.
 
 =================================== =========

@@ -10,33 +10,37 @@ pads. It is built with three slice engines (`SLICES` = 3, 512-column slices,
 9 SRAMs, 67.5 Hz at full height), which the specification's slice-count rule
 chose after the first synthesis.
 
-The design is not signed off. The latest build, `full-6e48aad`, was made
-by one `make signoff` from a clean checkout of commit 6e48aad, from
-synthesis to the sealed GDS, sign-off, the project's own simulations and
-the checklist. Setup and hold meet in every mode and corner, and no pin is
-over a slew, capacitance, fanout or clock-slew limit. That run gave
-SIGNOFF FAIL with 25 checks passed, because the pending rows of slack,
-clocks and electrical no longer fail. With those rows removed, sign-off of
-the same build reads the three PASS. A full sign-off run of that build
-with those rows removed passed 28 checks and left routing's tool row open,
-and it failed only the record check, because its checkout still held the
-record of `full-e485833` (setup slack -1.07 ns against 0 now). With this
-commit's record, the record check of the same build passes. Open: routing's
-tool row (sign-off counts the 76 bond-pad ports as nets above Metal5) and
-three rules of the redrawn floorplan. The full-height line is met on the
-RTL since the engine line was brought to 1,024 cycles, a change that has
-not yet been built through the flow, so the layout figures below predate
-it. Release 1.0
-(`doc/release.rst`) hands over the layout and views of `full-6e48aad`, not
-signed off.
+The design is not signed off. Release 1.0 (`doc/release.rst`) is commit
+600ff0d and its build `full-600ff0d`, made by one `make signoff` from a
+clean checkout, from synthesis to the sealed GDS, sign-off, the project's
+own simulations and the checklist. That run gave SIGNOFF OPEN: 28 checks
+passed, and only routing's tool row is open (sign-off counts the 76
+bond-pad ports as nets above Metal5). Setup and hold meet in every mode and
+corner, no pin is over a slew, capacitance, fanout or clock-slew limit, the
+scan, four-state and memory BIST simulations pass on the final netlist, and
+every checklist figure meets its target. Its layout and figures equal those
+of `full-6e48aad`, the build of the same RTL and flow.
 
-![Final layout of full-6e48aad: pad ring and seal ring, the redrawn floorplan with the nine SRAMs of three slices, the grid and routing](doc/images/layout.png)
+Since the release, the engine line was brought from 1,026 to 1,024 cycles
+(`rtl-engine-line-3`), so the full-height frame at the 427-clock line
+passes on the RTL, at a cost of 5,046 logic cells; and placement keeps the
+SRAM interface registers at their pins (`floorplan-rules`), so the
+floorplan check's registers rule passes. These changes have not been
+through a complete build yet, and the figures below are the release's
+unless a row says otherwise. Open: routing's tool row, and three rules of
+the floorplan check on the CI placement of the current commit (slice cells
+behind four SRAMs, units outside their regions, and utilization 53.8%
+against 52% +-1 since the larger engine), each in `signoff/pending`.
+
+![Final layout of full-600ff0d (equal to full-6e48aad): pad ring and seal ring, the redrawn floorplan with the nine SRAMs of three slices, the grid and routing](doc/images/layout.png)
 
 ## Targets and results
 
 Figures come from the runs named here. `runs/README.rst` has the run table
 and a record of each run. Timing is sign-off's, on extracted parasitics with
-5% derates, unless a row says otherwise.
+5% derates, unless a row says otherwise. The release run `full-600ff0d` repeated
+`full-6e48aad` at every stage to the last digit, so a row that names
+`full-6e48aad` holds for the release.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -48,8 +52,8 @@ and a record of each run. Timing is sign-off's, on extracted parasitics with
 | Reset, test and status pins | 20 ns in every mode | met in every mode and corner; each scan chain starts on a rising-edge core flop behind fourteen delay cells (F28) | `full-6e48aad` |
 | Size | about 90,000 cells; sign-off bar 135,000 | 89,228 logic cells by sign-off's count; 94,274 after `make synth` of the RTL with the four-cycle window, 4,274 over the planned size | `full-6e48aad`; `rtl-engine-line-3` |
 | Decode rate | 179.8 Mpixel/s at the panel pins | 179.86 Mpixel/s | testbench run `workload`, e241669 |
-| Full-height frame at the 427-clock line | no lane underflow | met on the RTL: 1,536 of 1,536 lines whole and correct, no underflow, with a 512-pixel engine line of 1,024 cycles (1,026 before); not yet through the flow | `make full-height`, 57d9e1d; `rtl-engine-line-3` |
-| Core utilization | 52% at RTL freeze | 51.7% at the floorplan (52.7% by the floorplan check on the CI placement), core 2,390 um in a 3,230 um die | `full-7bb1df1`, CI flow at 84aac2a |
+| Full-height frame at the 427-clock line | no lane underflow | met on the RTL: 1,536 of 1,536 lines whole and correct, no underflow, with a 512-pixel engine line of 1,024 cycles (1,026 before); not yet through the flow | `make full-height`, 8b38b28; `rtl-engine-line-3` |
+| Core utilization | 52% at RTL freeze | release: 51.78% by the checklist, 52.7% by the floorplan check on the CI placement; with the four-cycle window 53.8% by the floorplan check, over the band (listed in `signoff/pending`); core 2,390 um in a 3,230 um die | `full-600ff0d`, CI flow at 600ff0d and 6b70d6f |
 | Testbench, gate-level | every run passes on RTL and netlists | 15 of 15 bench items on RTL, coverage 99.2% of lines and 99.3% of branches; gate level 20 of 20 on the synthesized and final netlists | `full-6e48aad` |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | `full-6e48aad` |
 | Equivalence | final netlist equal to synthesis and RTL | pass; structure and crossings (13 of 13) pass | `full-6e48aad` |
@@ -62,7 +66,7 @@ and a record of each run. Timing is sign-off's, on extracted parasitics with
 | Spare cells | a group within 150 um of every logic cell | worst 124.8 um, 196 of 196 groups complete | `full-6e48aad` |
 | Antennas, grid, placement, power | sign-off checks | antenna, grid, placement and power pass; no net over the ratio since each output chain starts with a buffer (F31) | `full-6e48aad` |
 | DRC, LVS | clean, no waiver | DRC clean, Metal2 fill density included (`fill-pieces`); LVS clean, 26 of 26 (the kit's extra decks left out, as at a release) | `full-6e48aad` |
-| Floorplan redraw | the revised floorplan rules | drawn and built: every SRAM against a band or another SRAM with its pin edge to its own slice; the rate buffers and SRAM interface strips are held at their pin edges through timing-driven placement, two unowned spaces of the south-west quadrant are blocked while it runs, and Metal4 and Metal5 keep all their global-route tracks, which took the first build of the current RTL from 4,193 tracks of overflow to none and clk_core at global route to -1.25 ns (F14, `grt-e07484a`); the floorplan check still misses three rules (engine cells behind `rb_mem` 0, `mbist` outside its strip, SRAM interface flops up to 335 um from their pins on the CI placement of e485833), each listed in `signoff/pending`; `full-6e48aad` read 0 overflow and clk_core -0.95 ns at global route, -0.05 ns after resizing and rebuffering there (F35, F38) | `full-6e48aad`, CI flow, `grt-e07484a` |
+| Floorplan redraw | the revised floorplan rules | drawn and built: every SRAM against a band or another SRAM with its pin edge to its own slice; the rate buffers and SRAM interface strips are held at their pin edges through timing-driven placement, two unowned spaces of the south-west quadrant are blocked while it runs, and Metal4 and Metal5 keep all their global-route tracks, which took the first build of the current RTL from 4,193 tracks of overflow to none and clk_core at global route to -1.25 ns (F14, `grt-e07484a`); on the CI placement of 6b70d6f the registers rule passes at all nine SRAMs (worst input register 127 um from its pin, widest A_DOUT net 41 um, F41, F42) and no slice stands behind lb_mem 0 or spr_mem 2 (F43), but slice cells stand behind rb_mem 0, spr_mem 0, lb_mem 1 and spr_mem 1 and units outside their regions (`mbist` 0% inside), each listed in `signoff/pending` with its attempts; `full-6e48aad` read 0 overflow and clk_core -0.95 ns at global route, -0.05 ns after resizing and rebuffering there (F35, F38) | `full-6e48aad`, CI flow at 6b70d6f, `floorplan-rules`, `grt-e07484a` |
 | Clocks and electrical | clock-pin slew 150 ps at typical, port registers within 1.2 ns, slew and capacitance limits | met: clock-pin slew at most 54.8 ps at typical (0 of 17,878 pins over; 162 ps on 5 pins in `full-e485833`, F40), port skew at most 1.02 ns (capture), no pin over a slew, capacitance or fanout limit in any mode (five enables at up to 4.39 ns in `full-e485833`, F39) | `full-6e48aad` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all written and read back in `make signoff` | `full-6e48aad` |
 
@@ -74,9 +78,11 @@ slew; slew, capacitance and fanout; antennas; DRC with the Metal2 fill
 density; LVS; global-route congestion round the spine; equivalence,
 structure, gate-level simulation, scan shift, the four-state check, memory
 BIST, IR, electromigration, decap, spare cells and the hand-off views on
-`full-6e48aad`, made by a single `make signoff` of one commit from a clean
-checkout; the full-height line on the RTL. Open: routing's tool row and
-three rules of the redrawn floorplan. Each stands in `signoff/pending`.
+`full-600ff0d`, made by a single `make signoff` of one commit from a clean
+checkout; the full-height line and the floorplan check's registers rule on
+the current RTL and flow. Open: routing's tool row, and the floorplan
+check's pin-side, regions and utilization rules. Each stands in
+`signoff/pending`.
 
 ## Using the repository
 
@@ -90,8 +96,8 @@ then the floorplan and scan check and early sign-off on that database.
 `make signoff` rebuilds every stage from a clean checkout to the sealed
 GDS, runs the sign-off command in full with the scan shift, four-state and
 memory BIST simulations and the hand-off views beside it, and then the
-checklist figures. `full-6e48aad` was built by one invocation of it in a
-fresh clone of one commit. The run writes its figures to
+checklist figures. `full-6e48aad` and `full-600ff0d` were each built by
+one invocation of it in a fresh clone of one commit. The run writes its figures to
 `runs/signoff.csv` (`--record`), which sign-off's record check compares
 later runs with. In `full-6e48aad` it took 2 hours 27 minutes to the GDS
 on 8 threads and 65 minutes for sign-off and the project's checks, so it
