@@ -135,13 +135,37 @@ filter into its buffer entries (-0.336 ns, ``sg13g2_a221oi_1`` and
 spr_mem 0 keep slice cells behind them, since their backs hold the
 demultiplexer, the host receiver and lane 0.
 
+CI placement
+------------
+
+With the engine's four-cycle window (``rtl-engine-line-3``), the CI flow
+of 6b70d6f (placement without setup repair) gave these rules:
+
+.. code-block:: text
+
+   ok   registers ... u_rb_mem ... 88 input flops, 0 beyond 150 um (worst 121 um), A_DOUT spans up to 41 um (limit 80 um)
+   ok   registers ... g_slice[2].u_spr_render/u_spr_mem ... 90 input flops, 0 beyond 150 um (worst 127 um), A_DOUT spans up to 39 um
+   MISS pin_side ... g_slice[0].u_rate_buffer/u_rb_mem ... slice 0: 3754 cells beyond the pin edge, 1400 beyond the opposite edge
+   MISS pin_side ... g_slice[0].u_spr_render/u_spr_mem ... slice 0: 3512 cells beyond the pin edge, 637 beyond the opposite edge
+   MISS pin_side ... g_slice[1].u_slice_engine/u_lb_mem ... slice 1: 1953 cells beyond the pin edge, 167 beyond the opposite edge
+   MISS pin_side ... g_slice[1].u_spr_render/u_spr_mem ... slice 1: 3701 cells beyond the pin edge, 151 beyond the opposite edge
+   MISS utilization                  53.8% (52% +-1), repair cells 187564 um2 on top
+
+The registers rule passes at all nine SRAMs, and lb_mem 0 and spr_mem 2
+have no slice behind them. Slice 1 now spreads behind lb_mem 1 and
+spr_mem 1, which it did not on the CI placement of 600ff0d, so blocking a
+back moves part of the spill to another. The larger engine takes the
+utilization over its band (52.7% on the CI placement of 600ff0d).
+
 Not checked
 -----------
 
 The check read the full flow's scan database of each trial, not the CI
 placement on which ``make test`` runs it. The trials ran on 4 threads and
-``full-6e48aad`` on 8; the build of ``trial-buffers``' commit on 8 threads
-read the same placement and tree figures as the trial. Whether an overflow
+``full-6e48aad`` on 8. A ``make signoff`` of ``trial-buffers``' commit on
+8 threads read the same placement and tree figures as the trial, and was
+stopped after its tree stage to make room for the build with the engine's
+four-cycle window. Whether an overflow
 target above the held cells' floor would let ``trial-four`` converge was
 not tried, since it would stop every timing-driven round at a looser
 spread.
