@@ -28,8 +28,10 @@ Known misses       the full-height frame at the 427-clock line underflows at
 ================== ==============================================================
 
 Later commits bring the engine line to 1,024 cycles and keep the SRAM
-interface registers at their pins. They are not part of this release,
-since their complete build has not been run.
+interface registers at their pins. They are not part of this release. Their
+first build, ``full-b54fa7d``, missed setup by 0.113 ns at the slow corner
+and capture hold by 0.045 ns at the fast corner, on paths from the host
+receiver into the demultiplexer (``runs/full-b54fa7d.rst``).
 
 Checklist
 ---------

@@ -567,6 +567,18 @@ Runs before ``route-trial`` did not reach detailed routing.
      - DRC and LVS clean, no antenna
      - 2,390 / 3,230 um
      - 2.54 mm2 placed
+   * - ``full-b54fa7d``
+     - b54fa7d (engine four-cycle window, SRAM interface placement), one ``make signoff`` from a clean checkout
+     - 3
+     - sealed GDS and ``make signoff`` (SIGNOFF FAIL: slack; open routing's tool row)
+     - 94,274 (sign-off's count)
+     - +0.256 ns placed, -0.685 ns after the trees, -0.794 ns after resizing at global route, -0.925 ns routed, -0.113 ns after the ECO (flow); sign-off -0.113 ns (slow func and bist), met at typical and fast
+     - -117 ns placed, -61 ns after the trees and at global route, sign-off 0.187 ns over 6 endpoints
+     - -0.045 ns (capture, fast); func +0.037 ns fast
+     - 0
+     - DRC and LVS clean, no antenna
+     - 2,390 / 3,230 um
+     - 2.62 mm2 placed
 
 Up to ``place-990f8a6``, timing is OpenROAD's with ideal clocks. From
 ``route-trial`` on, WNS and TNS are sign-off's, with propagated clocks and
@@ -592,7 +604,7 @@ the ECO build ``eco-dc8e8ba``), then ``correlation.rst``,
 ``full-e485833.rst`` and ``tree-skew.rst`` (``trial-split-copy``,
 ``trial-balance``, ``trial-inverters``, ``trial-grt-buffer``,
 ``trial-cts-buffer``, ``trial-late-registers``, ``trial-late-3`` and the ECO
-trial ``eco-buffer``), ``full-6e48aad.rst``, ``full-600ff0d.rst``,
+trial ``eco-buffer``), ``full-6e48aad.rst``, ``full-600ff0d.rst``, ``full-b54fa7d.rst``,
 ``floorplan-rules.rst`` (``trial-snap``, ``trial-backs``, ``trial-four``
 and ``trial-buffers``), with
 the RTL records ``rtl-*.rst``, the bench records ``bench-*.rst`` and

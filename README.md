@@ -25,12 +25,16 @@ Since the release, the engine line was brought from 1,026 to 1,024 cycles
 (`rtl-engine-line-3`), so the full-height frame at the 427-clock line
 passes on the RTL, at a cost of 5,046 logic cells; and placement keeps the
 SRAM interface registers at their pins (`floorplan-rules`), so the
-floorplan check's registers rule passes. These changes have not been
-through a complete build yet, and the figures below are the release's
-unless a row says otherwise. Open: routing's tool row, and three rules of
-the floorplan check on the CI placement of the current commit (slice cells
-behind four SRAMs, units outside their regions, and utilization 53.8%
-against 52% +-1 since the larger engine), each in `signoff/pending`.
+floorplan check's registers rule passes. Their first build,
+`full-b54fa7d` (commit b54fa7d), read SIGNOFF FAIL: 27 checks passed, DRC
+and LVS among them, and slack failed on two paths from the host receiver's
+word FIFO into the demultiplexer, setup -0.113 ns (slow) and capture hold
+-0.045 ns (fast), which met in the release. The figures below are the
+release's unless a row says otherwise. Open: those two slack misses and
+routing's tool row, and three rules of the floorplan check on the CI
+placement of the current commit (slice cells behind four SRAMs, units
+outside their regions, and utilization 53.8% against 52% +-1 since the
+larger engine), each in `signoff/pending`.
 
 ![Final layout of full-600ff0d (equal to full-6e48aad): pad ring and seal ring, the redrawn floorplan with the nine SRAMs of three slices, the grid and routing](doc/images/layout.png)
 
