@@ -48,7 +48,7 @@ $(BUILD)/grt.odb: $(BUILD)/place.odb flow/grt.tcl
 $(BUILD)/dft.odb: $(BUILD)/place.odb flow/dft.tcl
 	$(OPENROAD) flow/dft.tcl 2>&1 | tee $(BUILD)/dft.log
 
-$(BUILD)/cts.odb: $(BUILD)/dft.odb flow/cts.tcl flow/groups.tcl flow/late_clock.tcl
+$(BUILD)/cts.odb: $(BUILD)/dft.odb flow/cts.tcl flow/groups.tcl flow/late_clock.tcl flow/capture_hold.tcl
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts.log
 
 $(BUILD)/route_prep.odb: $(BUILD)/cts.odb flow/route_prep.tcl
@@ -57,7 +57,7 @@ $(BUILD)/route_prep.odb: $(BUILD)/cts.odb flow/route_prep.tcl
 $(BUILD)/route.odb: $(BUILD)/route_prep.odb flow/route.tcl flow/antenna.tcl
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log
 
-$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/antenna.tcl flow/extraction.tcl flow/eco_extract.tcl flow/late_clock.tcl \
+$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/capture_hold.tcl flow/antenna.tcl flow/extraction.tcl flow/eco_extract.tcl flow/late_clock.tcl \
   flow/eco_outputs.tcl flow/eco_ports.tcl
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log
 

@@ -397,15 +397,19 @@ proc load_mode {sdc} {
 # functional delay leaves the host inputs room for it. In a trial, delay on
 # scan inputs broke the crossing bounds of func, so the scan inputs stay
 # out, and shift hold covers them.
+# The repair runs in two passes (flow/capture_hold.tcl): the first at the
+# func period with the setup margin of this stage, so that its delay cells
+# stay off the nets that func times tightly, the second at the capture
+# period for what is left.
 load_mode constraints/capture.sdc
 report_worst_slack -min
 report_checks -path_delay max -corner slow -from [get_ports scan_en] -format end -group_path_count 3
 report_checks -path_delay min -corner fast -from [get_ports scan_en] -format end -group_path_count 3
-set_false_path -hold -to [all_outputs]
-set_false_path -hold -to [get_pins -hierarchical */SCD]
-report_worst_slack -min
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -repair_tns 100
-log_step "capture hold repair"
+source flow/capture_hold.tcl
+repair_capture_hold $build 0.05 $setup_margin {
+  set_false_path -hold -to [all_outputs]
+  set_false_path -hold -to [get_pins -hierarchical */SCD]
+}
 report_worst_slack -min
 report_checks -path_delay min -corner fast -group_path_count 3 -format end
 report_checks -path_delay min -corner fast -from [get_ports {host_data[*] host_valid}] -group_path_count 3 -format end

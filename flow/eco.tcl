@@ -252,13 +252,15 @@ proc load_mode {sdc} {
   set_propagated_clock [all_clocks]
 }
 # Scan inputs stay out, as in the clock-tree stage, and func setup is
-# resized once more after it.
-load_mode constraints/capture.sdc
-set_false_path -hold -to [all_outputs]
-set_false_path -hold -to [get_pins -hierarchical */SCD]
-set_false_path -hold -to $reset_pins
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -repair_tns 100
-log_step "capture hold repair"
+# resized once more after it. The repair runs in the clock-tree stage's two
+# passes (flow/capture_hold.tcl), the first at the func period with 0.1 ns
+# of setup margin for the new routes of this stage.
+source flow/capture_hold.tcl
+repair_capture_hold $build 0.05 0.1 {
+  set_false_path -hold -to [all_outputs]
+  set_false_path -hold -to [get_pins -hierarchical */SCD]
+  set_false_path -hold -to $::reset_pins
+}
 load_mode constraints/func.sdc
 set_false_path -hold -to [all_outputs]
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -sequence "sizeup,swap"
