@@ -115,14 +115,25 @@ foreach inst [$block getInsts] {
 result placed [expr {$unplaced == 0}] "$unplaced unplaced instances"
 
 # Utilization
-# The specification's utilization counts synthesized cells with scan flops
-# and spare cells, plus the SRAMs. Before the spare cells are placed, their
-# 0.02 mm2 is added as in the floorplan.
+# The specification's utilization counts the synthesized cells as
+# synthesized, with scan flops and spare cells, plus the SRAMs. Placement
+# repair resizes synthesized cells as well as adding its own, so the figure
+# is read by the checklist's script from the scan-replaced database before
+# placement, and the placed database's sum, with that resizing, is shown
+# beside it.
 set spare_area [expr {$spare_cells_area > 0 ? $spare_cells_area : 20000.0}]
 set core_area [expr {($core_east - $core_west) * ($core_north - $core_south)}]
-set utilization [expr {100 * ($cell_area + $spare_area + $macro_area) / $core_area}]
-result utilization [expr {abs($utilization - 52.0) <= 1.0}] \
-  [format "%.1f%% (52%% +-1), repair cells %.0f um2 on top" $utilization $added_area]
+set placed_utilization [expr {100 * ($cell_area + $spare_area + $macro_area) / $core_area}]
+set synthesized_odb [expr {[info exists ::env(UTILIZATION_DB)] ? $::env(UTILIZATION_DB) : [file join [file dirname $odb] scan.odb]}]
+catch {exec openroad -no_init -python -exit scripts/checklist/utilization.py $synthesized_odb --before-spares 2>@1} output
+if {[regexp -line {^(PASS|FAIL) utilization ([0-9.]+)%} $output -> verdict utilization]} {
+  result utilization [expr {$verdict eq "PASS" && abs($utilization - 52.0) <= 1.0}] \
+    [format "%.2f%% (52%% +-1) on %s; placed %.1f%% with repair's resizing, repair cells %.0f um2 on top" \
+      $utilization [file tail $synthesized_odb] $placed_utilization $added_area]
+} else {
+  set reason [lsearch -inline -all -not [split [string trim $output] \n] {child process exited*}]
+  result utilization 0 "no figure from $synthesized_odb: [lindex $reason end]"
+}
 
 # Die and pads
 # The outline is frozen: a 3,230 um square die around a 2,390 um core, which
