@@ -15,8 +15,7 @@ is part of the *Specification* and, where it shows at the pins, of the
 flow run or sign-off check that covers the case. The chip testbench runs
 are ``workload``, ``resets``, ``restarts``, ``bist``, ``malformed``,
 ``commit``, ``underflow`` and ``skew``. F6, F11 and F12 are open. R13
-is fixed in the RTL by a third attempt, which has not yet been through the
-flow. F14 is fixed at global route, and F15 to F17 and F19's clock-gate
+is fixed in the RTL by a third attempt, first built in ``full-b54fa7d``. F14 is fixed at global route, and F15 to F17 and F19's clock-gate
 buffers were built in ``full-c47c7b5``, whose sign-off no longer shows
 their misses. F20 to F23 were found in ``full-d546697`` and
 ``full-c47c7b5``, and F24 and F25 in the sign-off of ``full-c47c7b5``. The
@@ -27,7 +26,8 @@ F36 were built in ``full-e485833``, and F38 to F40 were found in its
 sign-off (``tree-skew.rst``). F38 to F40 were built in ``full-6e48aad``,
 whose sign-off meets setup, hold, clock slew and every electrical limit,
 so F37's miss is gone while its split buffers stay. F41 to F43 come from
-the floorplan check's open rules on ``full-6e48aad`` (``floorplan-rules.rst``).
+the floorplan check's open rules on ``full-6e48aad`` (``floorplan-rules.rst``),
+and F44 from the sign-off of ``full-b54fa7d``.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +307,7 @@ the floorplan check's open rules on ``full-6e48aad`` (``floorplan-rules.rst``).
        Mpixel/s, because the figure is the programmed panel line until a
        lane underflows.
      - serious
-     - Fixed in the RTL at the third attempt, not yet through the flow.
+     - Fixed in the RTL at the third attempt, first built in ``full-b54fa7d``.
        The window that reconstructs a row's two-pixel group has four
        cycles, so a 512-pixel row takes 1,024 cycles. Each substream reads
        its three residuals in one step, which makes size prediction a loop
@@ -932,3 +932,21 @@ the floorplan check's open rules on ``full-6e48aad`` (``floorplan-rules.rst``).
        those two stay open.
      - ``trial-snap``, ``trial-backs``, ``trial-four``, ``trial-buffers``;
        the floorplan check's ``pin_side`` rule.
+   * - F44
+     - Capture hold repair ran at the 40 ns scan period, where every path
+       has tens of nanoseconds of setup slack, so its delay cells went onto
+       nets that func shares. In ``full-b54fa7d`` two of them sat on the
+       host receiver's FIFO read multiplexer outputs, and the read
+       pointer's paths into ``pkt_demux`` missed setup by 0.113 ns (slow).
+       The ECO's resizing turned a third into a buffer, and the FIFO's
+       storage missed capture hold into ``pkt_demux`` by 0.045 ns (fast).
+     - major
+     - Capture hold is repaired in two passes, in the tree stage and in the
+       ECO. The first reads the capture constraints at the 8.333 ns func
+       period with the stage's setup margin, so that a delay cell goes only
+       where func leaves room, and the second, at 40 ns, repairs the rest.
+       Holding every net within 0.7 ns of the margin as well doubled the
+       delay cells and cost 0.7 ns after the tree stage, so it was not
+       kept.
+     - ``trial-capture-func``, ``trial-capture-held``
+       (``capture-hold.rst``); sign-off's slack check on ``full-3bb26c9``.

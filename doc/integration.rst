@@ -308,8 +308,9 @@ Item                            Figure and effect
 =============================== ===================================================================
 Full-height frame               underflows at row 13 at the 427-clock line in release 1.0, whose
                                 engine line takes 1,026 cycles; met on the later RTL, whose engine
-                                line takes 1,024 cycles (1,536 of 1,536 lines, ``make full-height``),
-                                which has not been through a complete build
+                                line takes 1,024 cycles (1,536 of 1,536 lines, ``make full-height``);
+                                its latest build, ``full-3bb26c9``, misses ``panel_data[1]`` setup
+                                by 0.054 ns at the slow corner
 Decode rate                     179.86 Mpixel/s against the 240 Mpixel/s of four slices, where
                                 three slices give at most 180
 =============================== ===================================================================

@@ -27,11 +27,12 @@ Known misses       the full-height frame at the 427-clock line underflows at
                    regions and registers rules on this commit's CI placement
 ================== ==============================================================
 
-Later commits bring the engine line to 1,024 cycles and keep the SRAM
-interface registers at their pins. They are not part of this release. Their
-first build, ``full-b54fa7d``, missed setup by 0.113 ns at the slow corner
-and capture hold by 0.045 ns at the fast corner, on paths from the host
-receiver into the demultiplexer (``runs/full-b54fa7d.rst``).
+Later commits bring the engine line to 1,024 cycles, keep the SRAM
+interface registers at their pins and repair capture hold first at the func
+period. They are not part of this release. Their latest build,
+``full-3bb26c9``, missed setup by 0.084 ns and one panel output's setup by
+0.054 ns at the slow corner, and capture hold by 0.0055 ns at the fast
+corner (``runs/full-3bb26c9.rst``).
 
 Checklist
 ---------

@@ -579,6 +579,54 @@ Runs before ``route-trial`` did not reach detailed routing.
      - DRC and LVS clean, no antenna
      - 2,390 / 3,230 um
      - 2.62 mm2 placed
+   * - ``trial-capture-func``
+     - 3bb26c9's tree stage and route preparation on ``full-b54fa7d``'s ``dft.odb``
+     - 3
+     - route preparation
+     - 94,274
+     - -0.881 ns after the trees, -0.283 ns after resizing at global route (flow)
+     - -56 ns at global route (flow)
+     - not run
+     - 0
+     - not run
+     - 2,390 / 3,230 um
+     - kept
+   * - ``trial-capture-held``
+     - as ``trial-capture-func``, with 22,196 nets of low func slack held in the first pass
+     - 3
+     - route preparation
+     - 94,274
+     - -1.590 ns after the trees, -0.283 ns after resizing at global route (flow)
+     - -54 ns at global route (flow)
+     - not run
+     - 0
+     - not run
+     - 2,390 / 3,230 um
+     - not kept
+   * - ``full-3bb26c9``
+     - 3bb26c9 (capture hold repair in two passes), one ``make signoff`` from a clean checkout
+     - 3
+     - sealed GDS and ``make signoff`` (SIGNOFF FAIL: slack; open routing's tool row)
+     - 94,274 (sign-off's count)
+     - +0.256 ns placed, -0.881 ns after the trees, -0.283 ns after resizing at global route, -0.507 ns routed, -0.084 ns after the ECO (flow); sign-off -0.084 ns (slow func and bist, 17 endpoints) and -0.054 ns at ``panel_data[1]``, met at typical and fast
+     - -117 ns placed, -65 ns after the trees, -56 ns at global route, sign-off 0.505 ns over 17 endpoints
+     - -0.0055 ns (capture, fast); func +0.070 ns fast
+     - 0
+     - DRC clean, no antenna; LVS see ``full-3bb26c9.rst``
+     - 2,390 / 3,230 um
+     - see ``full-3bb26c9.rst``
+   * - ``eco-held-delay``
+     - 3bb26c9's ECO with every delay cell held against resizing, on ``full-3bb26c9``'s ``route.odb``
+     - 3
+     - ECO
+     - 94,274
+     - -0.117 ns after the ECO (flow)
+     - not read
+     - capture +0.01 ns (fast, ECO's extraction)
+     - 0
+     - not run
+     - 2,390 / 3,230 um
+     - not kept
 
 Up to ``place-990f8a6``, timing is OpenROAD's with ideal clocks. From
 ``route-trial`` on, WNS and TNS are sign-off's, with propagated clocks and
@@ -606,7 +654,9 @@ the ECO build ``eco-dc8e8ba``), then ``correlation.rst``,
 ``trial-cts-buffer``, ``trial-late-registers``, ``trial-late-3`` and the ECO
 trial ``eco-buffer``), ``full-6e48aad.rst``, ``full-600ff0d.rst``, ``full-b54fa7d.rst``,
 ``floorplan-rules.rst`` (``trial-snap``, ``trial-backs``, ``trial-four``
-and ``trial-buffers``), with
+and ``trial-buffers``), ``capture-hold.rst`` (``trial-capture-func`` and
+``trial-capture-held``) and ``full-3bb26c9.rst`` (with the ECO trial
+``eco-held-delay``), with
 the RTL records ``rtl-*.rst``, the bench records ``bench-*.rst`` and
 ``bist-final.rst``, and the flow records ``repair-05c033f.rst``,
 ``clocks-05c033f.rst`` and ``power-em-decap.rst``. From ``floorplan-2`` on,

@@ -157,6 +157,31 @@ spr_mem 1, which it did not on the CI placement of 600ff0d, so blocking a
 back moves part of the spill to another. The larger engine takes the
 utilization over its band (52.7% on the CI placement of 600ff0d).
 
+Utilization
+-----------
+
+The floorplan check summed the placed database, where placement repair
+has already resized synthesized cells, while the specification counts the
+synthesized cells as synthesized, with scan flops and spare cells, and the
+checklist reads them from the scan-replaced database before placement.
+The two figures for the same RTL stood about 1% apart (53.8% and 52.85%).
+The check now takes the figure from the checklist's script on the scan
+database beside the placed one, and shows the placed sum beside it. On
+the placement of 3bb26c9 (``full-3bb26c9``'s ``dft.odb``):
+
+.. code-block:: text
+
+   ok   utilization                  52.85% (52% +-1) on scan.odb; placed 53.8% with repair's resizing, repair cells 187843 um2 on top
+
+Given the final database of ``full-b54fa7d``, which holds the spare cells,
+as the synthesized database, the row gives no figure and the check fails
+(build folder shortened):
+
+.. code-block:: text
+
+   MISS utilization                  no figure from .../hydrangea/final/6_final.odb: FAIL --before-spares given, but the database holds 5488 spare cells
+   Floorplan check: 1 misses, 5 more listed as open items
+
 Not checked
 -----------
 

@@ -25,16 +25,21 @@ Since the release, the engine line was brought from 1,026 to 1,024 cycles
 (`rtl-engine-line-3`), so the full-height frame at the 427-clock line
 passes on the RTL, at a cost of 5,046 logic cells; and placement keeps the
 SRAM interface registers at their pins (`floorplan-rules`), so the
-floorplan check's registers rule passes. Their first build,
-`full-b54fa7d` (commit b54fa7d), read SIGNOFF FAIL: 27 checks passed, DRC
-and LVS among them, and slack failed on two paths from the host receiver's
-word FIFO into the demultiplexer, setup -0.113 ns (slow) and capture hold
--0.045 ns (fast), which met in the release. The figures below are the
-release's unless a row says otherwise. Open: those two slack misses and
-routing's tool row, and three rules of the floorplan check on the CI
-placement of the current commit (slice cells behind four SRAMs, units
-outside their regions, and utilization 53.8% against 52% +-1 since the
-larger engine), each in `signoff/pending`.
+floorplan check's registers rule passes. Their first build, `full-b54fa7d`,
+missed setup and capture hold on paths from the host receiver into the
+demultiplexer, where capture hold repair had put delay cells on nets that
+func shares (F44). Capture hold is now repaired first at the func period.
+The build of that flow, `full-3bb26c9` (commit 3bb26c9), read SIGNOFF
+FAIL: every check that had finished when this was written passed, DRC
+among them (LVS was still running), but slack missed by
+small margins in three places, setup -0.084 ns (slow, slice 1's pixel
+predictor), capture hold -0.0055 ns (fast, the host receiver's FIFO into
+the demultiplexer's configuration shadow) and the setup of one panel
+output, -0.054 ns (`panel_data[1]`, slow). The figures below are the
+release's unless a row says otherwise. Open: those three slack misses,
+routing's tool row, and two rules of the floorplan check on the CI
+placement (slice cells behind four SRAMs, units outside their regions),
+each in `signoff/pending`.
 
 ![Final layout of full-600ff0d (equal to full-6e48aad): pad ring and seal ring, the redrawn floorplan with the nine SRAMs of three slices, the grid and routing](doc/images/layout.png)
 
@@ -57,7 +62,7 @@ and a record of each run. Timing is sign-off's, on extracted parasitics with
 | Size | about 90,000 cells; sign-off bar 135,000 | 89,228 logic cells by sign-off's count; 94,274 after `make synth` of the RTL with the four-cycle window, 4,274 over the planned size | `full-6e48aad`; `rtl-engine-line-3` |
 | Decode rate | 179.8 Mpixel/s at the panel pins | 179.86 Mpixel/s | testbench run `workload`, e241669 |
 | Full-height frame at the 427-clock line | no lane underflow | met on the RTL: 1,536 of 1,536 lines whole and correct, no underflow, with a 512-pixel engine line of 1,024 cycles (1,026 before); not yet through the flow | `make full-height`, 8b38b28; `rtl-engine-line-3` |
-| Core utilization | 52% at RTL freeze | release: 51.78% by the checklist, 52.7% by the floorplan check on the CI placement; with the four-cycle window 53.8% by the floorplan check, over the band (listed in `signoff/pending`); core 2,390 um in a 3,230 um die | `full-600ff0d`, CI flow at 600ff0d and 6b70d6f |
+| Core utilization | 52% at RTL freeze | release: 51.78% by the checklist; with the four-cycle window 52.85% by the checklist and by the floorplan check, which now counts the synthesized cells as synthesized, as the specification does (53.8% placed, with placement repair's resizing); core 2,390 um in a 3,230 um die | `full-600ff0d`, `full-b54fa7d`, `floorplan-rules` on the placement of 3bb26c9 |
 | Testbench, gate-level | every run passes on RTL and netlists | 15 of 15 bench items on RTL, coverage 99.2% of lines and 99.3% of branches; gate level 20 of 20 on the synthesized and final netlists | `full-6e48aad` |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | `full-6e48aad` |
 | Equivalence | final netlist equal to synthesis and RTL | pass; structure and crossings (13 of 13) pass | `full-6e48aad` |
@@ -84,9 +89,10 @@ structure, gate-level simulation, scan shift, the four-state check, memory
 BIST, IR, electromigration, decap, spare cells and the hand-off views on
 `full-600ff0d`, made by a single `make signoff` of one commit from a clean
 checkout; the full-height line and the floorplan check's registers rule on
-the current RTL and flow. Open: routing's tool row, and the floorplan
-check's pin-side, regions and utilization rules. Each stands in
-`signoff/pending`.
+the current RTL and flow, and utilization by the specification's count on
+the current RTL. Open: routing's tool row, the three slack misses of
+`full-3bb26c9`, and the floorplan check's pin-side and regions rules. Each
+stands in `signoff/pending`.
 
 ## Using the repository
 
