@@ -612,9 +612,9 @@ Runs before ``route-trial`` did not reach detailed routing.
      - -117 ns placed, -65 ns after the trees, -56 ns at global route, sign-off 0.505 ns over 17 endpoints
      - -0.0055 ns (capture, fast); func +0.070 ns fast
      - 0
-     - DRC clean, no antenna; LVS see ``full-3bb26c9.rst``
+     - DRC and LVS clean, no antenna
      - 2,390 / 3,230 um
-     - see ``full-3bb26c9.rst``
+     - 2.62 mm2 placed
    * - ``eco-held-delay``
      - 3bb26c9's ECO with every delay cell held against resizing, on ``full-3bb26c9``'s ``route.odb``
      - 3

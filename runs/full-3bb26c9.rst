@@ -58,13 +58,16 @@ database, where sign-off read -0.045 ns.
 Sign-off
 --------
 
-Sign-off failed on slack alone among the checks that had finished when
-this record was written (LVS was still running). Every other check passed: design,
+Sign-off read SIGNOFF FAIL at 08:08: 27 passed, failed slack, open
+routing, with frozen, rebuilt, levels, faults and record not applicable
+(the record check writes this run's figures and does not compare them).
+Every check but slack and routing passed: design,
 size (94,274 cells), bench (15 of 15), structure, antenna, equivalence,
 crossings (13 of 13), coverage, gate level (20 of 20), placement, grid,
 parasitics, electrical (37 of 37), corners, power, macros, mutants (the
 three survivors of earlier runs), exceptions, clocks (32 of 32),
-constrained, sdc, rtl, IR and DRC. Routing stayed open on its tool row
+constrained, sdc, rtl, IR, DRC, LVS (26 of 26) and goals. Power is
+272.8 mW at the workload and the placed cell area 2.62 mm2. Routing stayed open on its tool row
 (76 bond-pad ports counted above Metal5).
 
 .. code-block:: text
@@ -110,7 +113,15 @@ A setup figure of 0 is a lockup latch's borrowing. The project's own
 simulations beside sign-off passed on the final netlist: SCAN PASS (54,096
 bits out of 8 chains), XCHECK PASS (8 outputs known in all 18,900
 samples) and BIST PASS (the stuck copy fails as expected), and the
-hand-off views were written and read back. The checklist runs after sign-off and had not run when this record was written.
+hand-off views were written and read back.
+
+Checklist, all five met: utilization 52.85% (94,311 synthesized cells on
+``scan.odb``), decap 7.36% with the worst tile at 0.60 of the mean, every
+logic cell within 125.0 um of a spare group (196 of 196 groups complete),
+electromigration 0.830 of the limit on the Metal1 grid, and static drop
+0.936% (VDD) and 0.890% (VSS) at 1.25 times the workload. ``make signoff``
+exited 1 on sign-off's verdict. The run's ``runs/signoff.csv`` was not
+committed, since the release record stays that of ``full-600ff0d``.
 
 ECO trial
 ---------

@@ -30,8 +30,7 @@ missed setup and capture hold on paths from the host receiver into the
 demultiplexer, where capture hold repair had put delay cells on nets that
 func shares (F44). Capture hold is now repaired first at the func period.
 The build of that flow, `full-3bb26c9` (commit 3bb26c9), read SIGNOFF
-FAIL: every check that had finished when this was written passed, DRC
-among them (LVS was still running), but slack missed by
+FAIL: 27 checks passed, DRC and LVS among them, and slack missed by
 small margins in three places, setup -0.084 ns (slow, slice 1's pixel
 predictor), capture hold -0.0055 ns (fast, the host receiver's FIFO into
 the demultiplexer's configuration shadow) and the setup of one panel
