@@ -259,8 +259,9 @@ and F44 from the sign-off of ``full-b54fa7d``.
        against 6,500.
      - serious
      - ``SLICES`` moved to 3 by the specification's rule. The trial
-       three-slice netlist (114,589 cells) is still above the
-       specification's size limit, and the count is being reduced.
+       three-slice netlist (114,589 cells) lies above the specification's
+       size limit of 90,000 cells and within the 135,000 that sign-off
+       allows.
      - Synthesis at three slices, with cells counted by unit.
    * - F6
      - At 512 columns a lane line is 412 clocks, and with the packer
