@@ -72,8 +72,10 @@ Every fourth group carries flatness information at the start of its luma
 element. A group whose index in the slice leaves 3 after division by 4
 carries one flag bit when its QP lies between ``FLATNESS_MIN_QP`` and
 ``FLATNESS_MAX_QP``. When that flag is set, the next group carries the
-flatness type (only at QP 7 and above) and the 2-bit position of the first
-flat group of its supergroup.
+flatness type and the 2-bit position of the first flat group of its
+supergroup. The type bit is sent only at QP 7 and above, and below QP 7 the
+type is set to somewhat flat. A flat group takes the type last set, which
+is very flat after a row's last group, as in the standard's decoder.
 
 Quantization levels
 ~~~~~~~~~~~~~~~~~~~

@@ -89,16 +89,21 @@ currents reaches 0.813 of the technology's DC limit.
 Clocks
 ------
 
-=================== ========= ========= =========================================================
-Pin                 Direction Frequency Use
-=================== ========= ========= =========================================================
-``clk_core``        input     120 MHz   engines, renderers, demultiplexer, BIST and SRAMs, and
-                                        the scan clock of every register in test mode (25 MHz)
-``host_clk``        input     100 MHz   host link capture and credit return
-``clk_panel``       input     50 MHz    panel timing and the DDR output stage
-``host_credit_clk`` output    100 MHz   ``host_clk`` forwarded, the reference of ``host_credit``
-``panel_clk``       output    50 MHz    ``clk_panel`` forwarded, the reference of the panel bus
-=================== ========= ========= =========================================================
+=================== ========= ========= ========= =========================================================
+Pin                 Direction Frequency Tolerance Use
+=================== ========= ========= ========= =========================================================
+``clk_core``        input     120 MHz   100 ppm   engines, renderers, demultiplexer, BIST and SRAMs, and
+                                                  the scan clock of every register in test mode (25 MHz)
+``host_clk``        input     100 MHz   100 ppm   host link capture and credit return
+``clk_panel``       input     50 MHz    100 ppm   panel timing and the DDR output stage
+``host_credit_clk`` output    100 MHz             ``host_clk`` forwarded, the reference of ``host_credit``
+``panel_clk``       output    50 MHz              ``clk_panel`` forwarded, the reference of the panel bus
+=================== ========= ========= ========= =========================================================
+
+The margins of the specification are derived at the nominal frequencies.
+The engine line's 0.8 core cycles at the 427-clock line cover 780 ppm
+between ``clk_core`` and ``clk_panel``, while the lane FIFO level leaves
+no margin at 512 columns.
 
 The three input clocks are asynchronous to each other, and the chip
 assumes no phase relation between them. Every crossing inside goes through
@@ -244,9 +249,12 @@ Memory BIST
    ``scan_en`` at 0 and ``clk_core`` at 120 MHz.
 #. Raise ``bist_start`` and hold it high. The functional core stays in
    reset, and a March C- test runs on all nine SRAMs in parallel.
-#. Wait for ``status[0]`` to rise (done). The test takes at least 5,120
-   ``clk_core`` cycles (43 us), and the BIST simulation of the final
-   netlist of ``full-6e48aad`` saw done after 5,155 cycles.
+#. Wait for ``status[0]`` to rise (done). It rises at the 5,151st rising
+   edge of ``clk_core`` after ``bist_start`` rises (42.9 us), or at the
+   5,152nd when the pin's synchronizer resolves late, so wait at least
+   5,152 cycles. The BIST simulation of the final netlist of
+   ``full-6e48aad`` agrees, since its count of 5,155 cycles includes the
+   four that it waits after done.
 #. Read ``status[1]``: 0 is a pass and 1 a failure in some SRAM.
 #. Lower ``bist_start`` and pulse ``rst_n`` for at least 100 ns before
    functional use, because the test overwrites every SRAM.

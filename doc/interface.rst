@@ -100,10 +100,11 @@ unknown type (0x5 to 0xF)                       the header word is dropped;
                                                 the next word is a header
 ``CHUNK`` with ``count`` not 0, or ``target``   header dropped; its payload
 at or above ``SLICES``                          words are then read as headers
-``CHUNK`` for a slice that has no free chunk    the whole packet is dropped
-slot (the host sent without a credit)
-``CONFIG`` with ``count`` 0, or ``target`` +    the header is dropped
-``count`` above 112
+``CHUNK`` for a slice that has no free chunk    the whole packet is dropped;
+slot (the host sent without a credit)           the slot is tested when the
+                                                header is taken
+``CONFIG`` with ``count`` 0, or ``target`` +    header dropped; its payload
+``count`` above 112                             words are then read as headers
 ``CONFIG`` while a commit is pending            the whole packet is dropped
 ``RESTART`` with ``target`` 0                   ignored
 words while the core domain is in reset         dropped
@@ -167,6 +168,7 @@ Address      Registers
 ============ ===============================================================
 0x00 - 0x5F  picture parameters and rate control (see below)
 0x60 - 0x65  subpixel filter weights
+0x66 - 0x67  not used (writes are ignored)
 0x68 - 0x6F  panel timing
 ============ ===============================================================
 
@@ -235,16 +237,19 @@ Range Parameters        Value   Range Parameters        Value
 
 The derived values follow from ``PIC_HEIGHT`` and the slice width as in
 the DSC 1.2a standard. ``registers(params)`` in the reference model
-computes them for any picture height. A slice engine keeps a working copy
-of these registers and never changes it during a frame.
+computes them for any picture height. The engine holds the scale in 6 bits,
+so a set under which it would rise above 63 (for example with
+``8 x RC_MODEL_SIZE / (RC_MODEL_SIZE - FINAL_OFFSET)`` above 63) is not
+supported. A slice engine keeps a working copy of these registers and never
+changes it during a frame.
 
 .. decoder-registers-end
 
 Filter weights
 ~~~~~~~~~~~~~~
 
-Each weight is an unsigned 8-bit value in [7:0]. Reset values give the
-filter of the specification.
+Each weight is an unsigned 8-bit value in [7:0], and bits [15:8] are
+ignored. Reset values give the filter of the specification.
 
 ======= ====================== =======
 Address Register               Reset
@@ -274,6 +279,12 @@ Address Register               Reset   Function
 0x6E    ``V_ACTIVE``           1536    active lines
 0x6F    ``V_TOTAL``            1596    lines per frame
 ======= ====================== ======= ===================================
+
+Each value is 11 bits, and bits [15:11] are ignored. A set must keep
+``H_BACK + H_ACTIVE`` at most ``H_TOTAL`` and ``V_BACK + V_ACTIVE`` at most
+``V_TOTAL``, and other sets are not supported. A line shorter than the
+engines' line (427 clocks at three slices, 320 at four) cannot keep pace
+with them and underflows.
 
 The reset values give 67.5 Hz (464 x 1,596 clocks of 20 ns), which leaves
 the engines 8% margin over a line (1,024 core cycles, 8.53 us, against
@@ -360,12 +371,15 @@ next frame may be sent as soon as credits allow.
 Status pins
 -----------
 
-============= ============================ ===========================
-Pin           ``bist_start`` low           ``bist_start`` high
-============= ============================ ===========================
-``status[0]`` frame active (core decoding) BIST done
-``status[1]`` sticky error: link or decode BIST fail (valid with done)
-============= ============================ ===========================
+============= ============================================ ===========================
+Pin           ``bist_start`` low                           ``bist_start`` high
+============= ============================================ ===========================
+``status[0]`` frame active: high from the end of the       BIST done
+              frame's configuration copy (its frame start
+              when nothing is copied) until every engine
+              and renderer has finished the frame
+``status[1]`` sticky error: link or decode                 BIST fail (valid with done)
+============= ============================================ ===========================
 
 The error flag is cleared by ``rst_n`` and by a core restart.
 
@@ -392,18 +406,23 @@ leave, and the panel outputs hold ``panel_de``, ``panel_hsync`` and
 that touches a domain in reset are flushed together.
 
 A core restart voids the rate buffers and every credit, then sends link
-ready. A panel restart restarts panel timing at the start of a frame with
-vsync; the core finishes its current frame and the panel shows the next
-whole one.
+ready. Words still in the host-to-core FIFO when a core restart begins are
+discarded without setting the error flag. A panel restart restarts panel
+timing at the start of a frame with vsync, on the panel timing of the last
+commit taken, so a ``RESTART`` 2 sent after code 4 runs that commit's
+timing from its first frame. The core finishes its current frame and the
+panel shows the next whole one.
 
 Memory BIST
 -----------
 
 A rising ``bist_start`` holds the functional core in reset for as long as
 it stays high, and runs a March C- test on all SRAMs in parallel at the
-core clock. ``status[0]`` rises when the test is done and ``status[1]``
-then shows whether any SRAM failed. The test overwrites every SRAM, so
-``rst_n`` must be pulsed before functional use resumes.
+core clock. ``status[0]`` rises when the test is done, at the 5,151st
+rising edge of ``clk_core`` after ``bist_start`` rises, or the 5,152nd when
+the pin's synchronizer resolves late. ``status[1]`` then shows whether any
+SRAM failed. The test overwrites every SRAM, so ``rst_n`` must be pulsed
+before functional use resumes.
 
 Scan
 ----
@@ -443,9 +462,14 @@ renderer memory read and write     fixed slots, one of each per pixel
                                    effect at a later frame start after
                                    ``COMMIT``
 ``COMMIT`` during a frame          copied at the next frame start
-a second ``COMMIT`` before code 4  ignored
-``RESTART`` in mid-packet          the packet is lost; the host resends
-                                   after link ready
+a second ``COMMIT`` before code 4  ignored, with no error flag and no
+                                   second code 4, if it reaches the core
+                                   before code 4 leaves for the link
+``RESTART`` inside a payload       taken as a payload word, so nothing
+                                   restarts
+core ``RESTART`` right behind a    that packet is lost with the rest of the
+packet                             core's state; the host resends it after
+                                   link ready
 core restart with credits in       every credit is void; link ready and
 flight                             full credits follow
 ``bist_start`` during traffic      the functional core is held in reset;

@@ -395,7 +395,8 @@ already low needs, since it sees no reset edge.
        working copies, the link FIFO and the credit FIFO, the core sides of
        the lane FIFOs, the error flag
      - link capture (words are dropped), a credit frame already started,
-       the panel timing and its working copy, ``panel_clk``
+       the core's copy of the panel timing registers and the panel's
+       working copy, ``panel_clk``
      - 16 ``clk_core`` cycles
    * - Panel restart (target 2 or 3)
      - timing generator (it restarts at a frame start with vsync), lane
@@ -411,8 +412,9 @@ already low needs, since it sees no reset edge.
 
 After a core restart the chip sends link ready as the core domain leaves
 reset. Words that arrive on the link during the restart are dropped, and the
-error flag is set as the core domain leaves reset. After a panel restart
-nothing is sent on the link.
+error flag is set as the core domain leaves reset. Words still in the link
+FIFO when a core restart begins are discarded without setting it. After a
+panel restart nothing is sent on the link.
 
 Because assertion is asynchronous at every flop, clearing state needs no
 clock edge, and a domain leaves reset two cycles of its own clock after the
@@ -574,8 +576,12 @@ up (r1, w0), down (r0, w1), down (r1, w0), up (r0). ``mbist`` broadcasts
 address, operation and a solid data bit to every wrapper, the 256-word
 macros ignore addresses beyond their size (the wrapper compares the address
 at ten bits), and each wrapper compares its own reads. With ten operations a
-word on 512 words the test takes at least 5,120 cycles (43 us). ``status``
-shows the result as given in the *Interface* document.
+word on 512 words the test takes 5,120 cycles. Done reaches ``status[0]`` at
+the 5,151st ``clk_core`` edge after ``bist_start`` rises (42.9 us). The 31
+edges beyond the operations are two in the synchronizer, one to start, nine
+while the wrappers' BIST select settles, 18 before and after the select
+falls, and one into the status register. ``status`` shows the result as
+given in the *Interface* document.
 
 Pins and pads
 -------------
