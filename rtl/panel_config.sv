@@ -24,7 +24,7 @@ module panel_config
   output logic [7:0][10:0] timing
 );
 
-  // hold the core working copy, one clock gate per register
+  // hold the core working copy
   // Order: H_SYNC, H_BACK, H_ACTIVE, H_TOTAL, V_SYNC, V_BACK, V_ACTIVE, V_TOTAL.
   // Values above 2047 are not supported, so bits [15:11] are dropped. Every
   // gate in this unit also opens while its reset is asserted, so that the
@@ -42,27 +42,55 @@ module panel_config
     endcase
   endfunction
 
-  logic [7:0][10:0] core_copy;
+  // collect a copy in holding registers
+  // A core restart or BIST can end a copy partway, and the working copy
+  // must never hold a mix of two sets. The first seven registers therefore
+  // wait here, and the working copy takes all eight in the cycle that
+  // writes V_TOTAL, the last register of every copy.
+  logic [7:0][10:0] held;
 
-  for (genvar i = 0; i < 8; i++) begin : g_register
+  for (genvar i = 0; i < 7; i++) begin : g_holding
     localparam logic [7:0] ADDRESS = CFG_PANEL_BASE + 8'(i);
-    localparam logic [10:0] RESET_VALUE = reset_value(i);
 
     logic        register_clk;
     logic [10:0] value;
 
     clk_gate u_gate (
       .clk     (clk_core),
-      .enable  ((cfg_valid && cfg_addr == ADDRESS) || !rst_core_n),
+      .enable  (cfg_valid && cfg_addr == ADDRESS),
       .scan_en (scan_en),
       .gclk    (register_clk)
     );
 
-    always_ff @(posedge register_clk or negedge rst_core_n) begin
+    always_ff @(posedge register_clk) begin
+      value <= cfg_data[10:0];
+    end
+
+    assign held[i] = value;
+  end
+
+  assign held[7] = cfg_data[10:0];
+
+  logic             copy_clk;
+  logic [7:0][10:0] core_copy;
+
+  clk_gate u_copy_gate (
+    .clk     (clk_core),
+    .enable  ((cfg_valid && cfg_addr == CFG_PANEL_BASE + 8'd7) || !rst_core_n),
+    .scan_en (scan_en),
+    .gclk    (copy_clk)
+  );
+
+  for (genvar i = 0; i < 8; i++) begin : g_register
+    localparam logic [10:0] RESET_VALUE = reset_value(i);
+
+    logic [10:0] value;
+
+    always_ff @(posedge copy_clk or negedge rst_core_n) begin
       if (!rst_core_n)
         value <= RESET_VALUE;
       else
-        value <= cfg_data[10:0];
+        value <= held[i];
     end
 
     assign core_copy[i] = value;
