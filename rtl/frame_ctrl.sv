@@ -9,9 +9,11 @@ module frame_ctrl
   input  logic              commit_request,
   output logic              commit_pending,
   output logic              commit_taken,
+  input  logic              timing_written,
 
   input  logic              vsync,
   input  logic [SLICES-1:0] frame_done,
+  input  logic              chunk_held,
 
   output logic              copy_valid,
   output logic [6:0]        copy_address,
@@ -37,6 +39,10 @@ module frame_ctrl
   assign copy_last = (copy_address == 7'(CFG_REGS - 1));
 
   // sequence the frame start
+  // Without a commit, a vsync starts a frame only when a rate buffer holds
+  // a chunk, so that a commit sent after a pause applies to the next frame.
+  // A copy that changes the panel timing is decoded from the next vsync,
+  // because the panel runs the new timing only from its next frame.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= FRAME_IDLE;
@@ -54,13 +60,16 @@ module frame_ctrl
             state <= FRAME_COPY;
             copy_valid <= 1'b1;
             copy_address <= '0;
-          end else if (frame_due && taken_once) begin
+          end else if (frame_due && taken_once && chunk_held) begin
             frame_start <= 1'b1;
           end
         end
         FRAME_COPY: begin
           if (copy_last) begin
-            state <= FRAME_START;
+            if (timing_written)
+              state <= FRAME_IDLE;
+            else
+              state <= FRAME_START;
             copy_valid <= 1'b0;
             commit_taken <= 1'b1;
             taken_once <= 1'b1;

@@ -102,6 +102,7 @@ module hydrangea_core
   // demultiplexer
   logic [SLICES-1:0] chunk_start;
   logic [SLICES-1:0] slot_free;
+  logic [SLICES-1:0] chunk_held;
   logic [SLICES-1:0] write_valid;
   logic [63:0]       write_data;
   logic [SLICES-1:0] write_ready;
@@ -126,6 +127,7 @@ module hydrangea_core
     .word_ready    (word_ready),
     .chunk_start   (chunk_start),
     .slot_free     (slot_free),
+    .chunk_held    (chunk_held),
     .write_valid   (write_valid),
     .write_data    (write_data),
     .write_ready   (write_ready),
@@ -176,6 +178,7 @@ module hydrangea_core
       .scan_en       (scan_enable),
       .chunk_start   (chunk_start[k]),
       .slot_free     (slot_free[k]),
+      .chunk_held    (chunk_held[k]),
       .write_valid   (write_valid[k]),
       .write_data    (write_data),
       .write_ready   (write_ready[k]),

@@ -14,6 +14,7 @@ module pkt_demux
 
   output logic [SLICES-1:0] chunk_start,
   input  logic [SLICES-1:0] slot_free,
+  input  logic [SLICES-1:0] chunk_held,
   output logic [SLICES-1:0] write_valid,
   output logic [63:0]       write_data,
   input  logic [SLICES-1:0] write_ready,
@@ -270,6 +271,20 @@ module pkt_demux
     end
   end
 
+  // note a panel timing write since the last copy
+  // The flag is set by reset as well, because the shadow then holds the
+  // reset timing while the panel keeps the timing it runs.
+  logic timing_written;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      timing_written <= 1'b1;
+    else if (shadow_write && config_address >= 7'(CFG_PANEL_BASE))
+      timing_written <= 1'b1;
+    else if (commit_taken)
+      timing_written <= 1'b0;
+  end
+
   // sequence frames
   logic       copy_valid;
   logic [6:0] copy_address;
@@ -280,8 +295,10 @@ module pkt_demux
     .commit_request (commit_request),
     .commit_pending (commit_pending),
     .commit_taken   (commit_taken),
+    .timing_written (timing_written),
     .vsync          (vsync),
     .frame_done     (frame_done),
+    .chunk_held     (|chunk_held),
     .copy_valid     (copy_valid),
     .copy_address   (copy_address),
     .frame_start    (frame_start),

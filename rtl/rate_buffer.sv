@@ -10,6 +10,7 @@ module rate_buffer
 
   input  logic        chunk_start,
   output logic        slot_free,
+  output logic        chunk_held,
 
   input  logic        write_valid,
   input  logic [63:0] write_data,
@@ -41,6 +42,7 @@ module rate_buffer
   end
 
   assign slot_free = (slots_used != SLOT_BITS'(CREDITS));
+  assign chunk_held = (slots_used != '0);
 
   // hold one write
   // The holding register is free again in the cycle in which its write is

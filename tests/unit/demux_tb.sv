@@ -36,6 +36,7 @@ module demux_tb;
   // DUT
   logic [SLICES-1:0] chunk_start;
   logic [SLICES-1:0] slot_free;
+  logic [SLICES-1:0] chunk_held;
   logic [SLICES-1:0] write_valid;
   logic [63:0]       write_data;
   logic [SLICES-1:0] write_ready;
@@ -71,6 +72,7 @@ module demux_tb;
     .word_ready    (word_ready),
     .chunk_start   (chunk_start),
     .slot_free     (slot_free),
+    .chunk_held    (chunk_held),
     .write_valid   (write_valid),
     .write_data    (write_data),
     .write_ready   (write_ready),
@@ -112,6 +114,7 @@ module demux_tb;
       .scan_en       (1'b0),
       .chunk_start   (chunk_start[k]),
       .slot_free     (slot_free[k]),
+      .chunk_held    (chunk_held[k]),
       .write_valid   (write_valid[k]),
       .write_data    (write_data),
       .write_ready   (write_ready[k]),
@@ -431,9 +434,23 @@ module demux_tb;
     check(cfg_writes == CFG_REGS, $sformatf("%0d configuration writes", cfg_writes));
     foreach (model[r])
       check(cfg_seen[r] === model[r], $sformatf("register 0x%02h copied as %h, expected %h", r, cfg_seen[r], model[r]));
-    check(frame_starts == 1, "no frame start after the copy");
-    check(frame_start_time > cfg_last_write_time, "frame start before the last configuration write");
     check(count_code(CREDIT_COMMIT_TAKEN) == taken_before + 1, "commit taken not sent once");
+    check(frame_starts == 0, "frame started at the copy of a new panel timing");
+
+    $display("demux: new panel timing decoded from the next vsync with a chunk");
+    pulse_vsync();
+    repeat (20) @(posedge clk);
+    check(frame_starts == 0, "frame started with no chunk held");
+    for (int k = 0; k < SLICES; k++)
+      reader_enable[k] = 1'b0;
+    for (int k = 0; k < SLICES; k++)
+      send_chunk(k, 1);
+    drain();
+    check(chunk_held == '1, "chunks not reported as held");
+    pulse_vsync();
+    repeat (4) @(posedge clk);
+    check(frame_starts == 1, "no frame start with chunks held");
+    check(cfg_writes == CFG_REGS, "set copied again");
     check(frame_active == 1'b1, "frame not active");
 
     $display("demux: frame active until every slice is done");
@@ -446,14 +463,28 @@ module demux_tb;
     wait (frame_done == '1);
     repeat (3) @(posedge clk);
     check(frame_active == 1'b0, "frame still active");
+    for (int k = 0; k < SLICES; k++)
+      reader_enable[k] = 1'b1;
+    wait_read();
+    check(chunk_held == '0, "chunk still held after every word was read");
+
+    $display("demux: no frame start without a chunk");
+    pulse_vsync();
+    repeat (20) @(posedge clk);
+    check(frame_starts == 1, "frame started with empty rate buffers");
 
     $display("demux: frame start without a new commit");
+    reader_enable[1] = 1'b0;
+    send_chunk(1, 1);
+    drain();
     pulse_vsync();
     repeat (20) @(posedge clk);
     check(frame_starts == 2 && cfg_writes == CFG_REGS, "second frame did not start without a copy");
+    reader_enable[1] = 1'b1;
+    wait_read();
     wait (frame_done == '1);
 
-    $display("demux: configuration accepted after commit taken");
+    $display("demux: commit without panel timing starts at its copy");
     errors_before = error_pulses;
     config_values[0] = 16'h5555;
     send_config(8'h00, 1);
@@ -465,6 +496,9 @@ module demux_tb;
     repeat (200) @(posedge clk);
     check(error_pulses == errors_before, "configuration after commit taken flagged");
     check(cfg_writes == 2 * CFG_REGS && cfg_seen[0] == kept(0, 16'h5555), "second copy missing");
+    check(frame_starts == 3, "no frame start after a copy that keeps the panel timing");
+    check(frame_start_time > cfg_last_write_time, "frame start before the last configuration write");
+    wait (frame_done == '1);
 
     $display("demux: restart decode");
     word_queue.push_back(header(PKT_RESTART, 8'd0, 8'd1));
