@@ -324,15 +324,23 @@ module hydrangea_core
       error_flag <= 1'b1;
   end
 
+  // hold each status value for four cycles
+  // The pins are timed as a multicycle path of 4 clk_core cycles, so a
+  // change is held for that long and the value current then is taken.
+  logic [1:0] status_next;
+  logic [1:0] status_wait;
+
+  assign status_next = bist_mode ? {bist_failed, bist_done} : {error_flag | link_error, frame_active};
+
   always_ff @(posedge core_clk or negedge rst_core_mem_n) begin
     if (!rst_core_mem_n) begin
       status <= '0;
-    end else if (bist_mode) begin
-      status[0] <= bist_done;
-      status[1] <= bist_failed;
-    end else begin
-      status[0] <= frame_active;
-      status[1] <= error_flag | link_error;
+      status_wait <= '0;
+    end else if (status_wait != '0) begin
+      status_wait <= status_wait - 2'd1;
+    end else if (status_next != status) begin
+      status <= status_next;
+      status_wait <= 2'd3;
     end
   end
 
