@@ -71,12 +71,14 @@ module panel_config
 
   assign held[7] = cfg_data[10:0];
 
+  localparam logic [7:0] LAST_ADDRESS = CFG_PANEL_BASE + 8'd7;
+
   logic             copy_clk;
   logic [7:0][10:0] core_copy;
 
   clk_gate u_copy_gate (
     .clk     (clk_core),
-    .enable  ((cfg_valid && cfg_addr == CFG_PANEL_BASE + 8'd7) || !rst_core_n),
+    .enable  ((cfg_valid && cfg_addr == LAST_ADDRESS) || !rst_core_n),
     .scan_en (scan_en),
     .gclk    (copy_clk)
   );
