@@ -41,8 +41,8 @@ module frame_ctrl
   // sequence the frame start
   // Without a commit, a vsync starts a frame only when a rate buffer holds
   // a chunk, so that a commit sent after a pause applies to the next frame.
-  // A copy that changes the panel timing is decoded from the next vsync,
-  // because the panel runs the new timing only from its next frame.
+  // A copy that follows a panel timing write is decoded from the next
+  // vsync, because the panel runs the new timing only from its next frame.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= FRAME_IDLE;

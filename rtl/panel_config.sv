@@ -24,11 +24,12 @@ module panel_config
   output logic [7:0][10:0] timing
 );
 
-  // hold the core working copy
+  // reset values of the panel timing
   // Order: H_SYNC, H_BACK, H_ACTIVE, H_TOTAL, V_SYNC, V_BACK, V_ACTIVE, V_TOTAL.
-  // Values above 2047 are not supported, so bits [15:11] are dropped. Every
-  // gate in this unit also opens while its reset is asserted, so that the
-  // reset value is loaded even when reset is entered without an edge.
+  // Values above 2047 are not supported, so bits [15:11] are dropped. The
+  // gate of every register with a reset also opens while that reset is
+  // asserted, so that the reset value is loaded even when reset is entered
+  // without an edge.
   function automatic logic [10:0] reset_value(input int index);
     case (index)
       0: return 11'd8;
@@ -71,24 +72,25 @@ module panel_config
 
   assign held[7] = cfg_data[10:0];
 
+  // load the core working copy, one clock gate per register
   localparam logic [7:0] LAST_ADDRESS = CFG_PANEL_BASE + 8'd7;
 
-  logic             copy_clk;
   logic [7:0][10:0] core_copy;
-
-  clk_gate u_copy_gate (
-    .clk     (clk_core),
-    .enable  ((cfg_valid && cfg_addr == LAST_ADDRESS) || !rst_core_n),
-    .scan_en (scan_en),
-    .gclk    (copy_clk)
-  );
 
   for (genvar i = 0; i < 8; i++) begin : g_register
     localparam logic [10:0] RESET_VALUE = reset_value(i);
 
+    logic        register_clk;
     logic [10:0] value;
 
-    always_ff @(posedge copy_clk or negedge rst_core_n) begin
+    clk_gate u_gate (
+      .clk     (clk_core),
+      .enable  ((cfg_valid && cfg_addr == LAST_ADDRESS) || !rst_core_n),
+      .scan_en (scan_en),
+      .gclk    (register_clk)
+    );
+
+    always_ff @(posedge register_clk or negedge rst_core_n) begin
       if (!rst_core_n)
         value <= RESET_VALUE;
       else
