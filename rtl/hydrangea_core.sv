@@ -102,6 +102,7 @@ module hydrangea_core
   // demultiplexer
   logic [SLICES-1:0] chunk_start;
   logic [SLICES-1:0] slot_free;
+  logic [SLICES-1:0] chunk_held;
   logic [SLICES-1:0] write_valid;
   logic [63:0]       write_data;
   logic [SLICES-1:0] write_ready;
@@ -126,6 +127,7 @@ module hydrangea_core
     .word_ready    (word_ready),
     .chunk_start   (chunk_start),
     .slot_free     (slot_free),
+    .chunk_held    (chunk_held),
     .write_valid   (write_valid),
     .write_data    (write_data),
     .write_ready   (write_ready),
@@ -176,6 +178,7 @@ module hydrangea_core
       .scan_en       (scan_enable),
       .chunk_start   (chunk_start[k]),
       .slot_free     (slot_free[k]),
+      .chunk_held    (chunk_held[k]),
       .write_valid   (write_valid[k]),
       .write_data    (write_data),
       .write_ready   (write_ready[k]),
@@ -321,15 +324,23 @@ module hydrangea_core
       error_flag <= 1'b1;
   end
 
+  // hold each status value for four cycles
+  // The pins are timed as a multicycle path of 4 clk_core cycles, so a
+  // change is held for that long and the value current then is taken.
+  logic [1:0] status_next;
+  logic [1:0] status_wait;
+
+  assign status_next = bist_mode ? {bist_failed, bist_done} : {error_flag | link_error, frame_active};
+
   always_ff @(posedge core_clk or negedge rst_core_mem_n) begin
     if (!rst_core_mem_n) begin
       status <= '0;
-    end else if (bist_mode) begin
-      status[0] <= bist_done;
-      status[1] <= bist_failed;
-    end else begin
-      status[0] <= frame_active;
-      status[1] <= error_flag | link_error;
+      status_wait <= '0;
+    end else if (status_wait != '0) begin
+      status_wait <= status_wait - 2'd1;
+    end else if (status_next != status) begin
+      status <= status_next;
+      status_wait <= 2'd3;
     end
   end
 

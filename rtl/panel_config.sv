@@ -24,11 +24,12 @@ module panel_config
   output logic [7:0][10:0] timing
 );
 
-  // hold the core working copy, one clock gate per register
+  // reset values of the panel timing
   // Order: H_SYNC, H_BACK, H_ACTIVE, H_TOTAL, V_SYNC, V_BACK, V_ACTIVE, V_TOTAL.
-  // Values above 2047 are not supported, so bits [15:11] are dropped. Every
-  // gate in this unit also opens while its reset is asserted, so that the
-  // reset value is loaded even when reset is entered without an edge.
+  // Values above 2047 are not supported, so bits [15:11] are dropped. The
+  // gate of every register with a reset also opens while that reset is
+  // asserted, so that the reset value is loaded even when reset is entered
+  // without an edge.
   function automatic logic [10:0] reset_value(input int index);
     case (index)
       0: return 11'd8;
@@ -42,10 +43,41 @@ module panel_config
     endcase
   endfunction
 
+  // collect a copy in holding registers
+  // A core restart or BIST can end a copy partway, and the working copy
+  // must never hold a mix of two sets. The first seven registers therefore
+  // wait here, and the working copy takes all eight in the cycle that
+  // writes V_TOTAL, the last register of every copy.
+  logic [7:0][10:0] held;
+
+  for (genvar i = 0; i < 7; i++) begin : g_holding
+    localparam logic [7:0] ADDRESS = CFG_PANEL_BASE + 8'(i);
+
+    logic        register_clk;
+    logic [10:0] value;
+
+    clk_gate u_gate (
+      .clk     (clk_core),
+      .enable  (cfg_valid && cfg_addr == ADDRESS),
+      .scan_en (scan_en),
+      .gclk    (register_clk)
+    );
+
+    always_ff @(posedge register_clk) begin
+      value <= cfg_data[10:0];
+    end
+
+    assign held[i] = value;
+  end
+
+  assign held[7] = cfg_data[10:0];
+
+  // load the core working copy, one clock gate per register
+  localparam logic [7:0] LAST_ADDRESS = CFG_PANEL_BASE + 8'd7;
+
   logic [7:0][10:0] core_copy;
 
   for (genvar i = 0; i < 8; i++) begin : g_register
-    localparam logic [7:0] ADDRESS = CFG_PANEL_BASE + 8'(i);
     localparam logic [10:0] RESET_VALUE = reset_value(i);
 
     logic        register_clk;
@@ -53,7 +85,7 @@ module panel_config
 
     clk_gate u_gate (
       .clk     (clk_core),
-      .enable  ((cfg_valid && cfg_addr == ADDRESS) || !rst_core_n),
+      .enable  ((cfg_valid && cfg_addr == LAST_ADDRESS) || !rst_core_n),
       .scan_en (scan_en),
       .gclk    (register_clk)
     );
@@ -62,7 +94,7 @@ module panel_config
       if (!rst_core_n)
         value <= RESET_VALUE;
       else
-        value <= cfg_data[10:0];
+        value <= held[i];
     end
 
     assign core_copy[i] = value;
