@@ -49,7 +49,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=resets +seed=1", "+test=resets +seed=2", "+test=restarts +seed=1", "+test=restarts +seed=2", "+test=bist", "+test=malformed", "+test=commit", "+test=underflow", "+test=skew"]
+    "plusargs": ["+test=workload", "+test=resets +seed=1", "+test=resets +seed=2", "+test=restarts +seed=1", "+test=restarts +seed=2", "+test=bist", "+test=malformed", "+test=commit", "+test=underflow", "+test=skew", "+test=heights", "+test=copy"]
   },
   "spec": "doc/spec.rst",
   "model": "model/dsc/__init__.py",

@@ -20,10 +20,10 @@ module hydrangea_tb;
 
   // layout of the case files
   localparam int CONFIG_STRIDE = 128;
-  localparam int MAX_PICTURES = 8;
-  localparam int MAX_CONFIGS = 8;
+  localparam int MAX_PICTURES = 10;
+  localparam int MAX_CONFIGS = 9;
   localparam int MAX_FRAMES = 32;
-  localparam int CATALOG_WORDS = 8 + 2 * MAX_FRAMES;
+  localparam int CATALOG_WORDS = 8 + 2 * MAX_FRAMES + MAX_PICTURES;
   localparam int CHUNK_MEM_WORDS = MAX_PICTURES * ROWS * SLICES * PACKET_WORDS;
   localparam int FRAME_MEM_WORDS = MAX_FRAMES * ROWS * LINE_BEATS;
 
@@ -34,16 +34,20 @@ module hydrangea_tb;
   localparam int CONFIG_WEIGHTS_B = 3;
   localparam int CONFIG_TIMING_B = 4;
   localparam int CONFIG_RATE_B = 5;
+  localparam int CONFIG_SHORT = 6;
+  localparam int CONFIG_SHORT_B = 7;
   localparam int PICTURE_SEAMS = 5;
   localparam int PICTURE_HISTORY = 6;
   localparam int PICTURE_RATE_B = 7;
+  localparam int PICTURE_SHORT_A = 8;
+  localparam int PICTURE_SHORT_B = 9;
 
   // full-height run, whose case files are written at run time
   localparam int TALL_ROWS = 1536;
   localparam int TALL_PICTURE = MAX_PICTURES;
   localparam int TALL_FRAME = MAX_FRAMES;
   localparam int TALL_BLOCK = MAX_PICTURES * ROWS * SLICES;
-  localparam int CONFIG_TALL = 6;
+  localparam int CONFIG_TALL = 8;
   localparam real TALL_FRAME_NS = 14_000_000.0;
 
   // register addresses
@@ -241,6 +245,7 @@ module hydrangea_tb;
   int config_count;
   int weight_set_count;
   int frame_count;
+  int picture_rows [MAX_PICTURES + 1];
   logic [19:0] tall_chunks [];
   logic [39:0] tall_frames [];
 
@@ -255,8 +260,11 @@ module hydrangea_tb;
     frame_count = int'(catalog[3]);
     if (catalog[4] != 16'(ROWS) || catalog[5] != 16'(LINE_BEATS) || catalog[6] != 16'(CHUNK_WORDS)
         || catalog[7] != 16'(REGISTERS) || picture_count > MAX_PICTURES || config_count > MAX_CONFIGS
-        || frame_count > MAX_FRAMES || config_count <= CONFIG_RATE_B || picture_count <= PICTURE_RATE_B)
+        || frame_count > MAX_FRAMES || config_count <= CONFIG_SHORT_B || picture_count <= PICTURE_SHORT_B)
       fail("case files do not match the bench");
+    for (int picture = 0; picture < MAX_PICTURES; picture++)
+      picture_rows[picture] = (picture < picture_count) ? int'(catalog[8 + 2 * frame_count + picture]) : ROWS;
+    picture_rows[TALL_PICTURE] = TALL_ROWS;
     note($sformatf("cases: %0d pictures, %0d configuration sets, %0d weight sets, %0d frames of panel data",
                    picture_count, config_count, weight_set_count, frame_count));
   endtask
@@ -271,7 +279,7 @@ module hydrangea_tb;
   endfunction
 
   function automatic int rows_of(input int frame);
-    return (frame == TALL_FRAME) ? TALL_ROWS : ROWS;
+    return (frame == TALL_FRAME) ? TALL_ROWS : picture_rows[int'(catalog[8 + 2 * frame])];
   endfunction
 
   function automatic logic [39:0] expected_beat(input int frame, input int row, input int beat);
@@ -442,6 +450,7 @@ module hydrangea_tb;
   int      timing_switches;
   bit      synced;
   bit      cut_allowed;
+  bit      timing_free;
   bit      cut_seen;
   real     cut_clear_after;
   int      clock_in_line;
@@ -454,6 +463,8 @@ module hydrangea_tb;
   int      de_first;
   int      de_last;
   bit      de_gap;
+  bit      line_excused;
+  int      cut_lines;
   logic [39:0] line_buf [LINE_BEATS];
   int      show_state;
   int      show_frame;
@@ -540,6 +551,7 @@ module hydrangea_tb;
     timing_switches = 0;
     synced = 1'b0;
     cut_allowed = 1'b1;
+    timing_free = 1'b0;
     cut_seen = 1'b0;
     cut_clear_after = 0.0;
     clock_in_line = 0;
@@ -552,6 +564,8 @@ module hydrangea_tb;
     de_first = 0;
     de_last = 0;
     de_gap = 1'b0;
+    line_excused = 1'b0;
+    cut_lines = 0;
     show_state = SHOW_IDLE;
     show_frame = -1;
     show_position = -1;
@@ -583,6 +597,21 @@ module hydrangea_tb;
     frame_active_seen = 1'b0;
     error_flag_reported = 1'b0;
     vsync_rise_time = 0.0;
+    vsync_rise_edge = 0;
+    status_rise_edge = 0;
+    status_fall_edge = 0;
+    error_rise_edge = 0;
+    pin_h_sync = 0;
+    pin_h_total = 0;
+    pin_v_sync = 0;
+    pin_v_total = 0;
+    pin_frames = 0;
+    pin_clocks = 0;
+    pin_hs_clocks = 0;
+    pin_lines = 0;
+    pin_vs_lines = 0;
+    pin_hs_last = 1'b0;
+    pin_vs_last = 1'b0;
     frame_start_checks = 0;
     core_edges = 0;
     core_rise_time = 0.0;
@@ -955,7 +984,7 @@ module hydrangea_tb;
   task automatic violation(input string what);
     timing_t timing;
     timing = (timing_next_valid && ok_next_before && !ok_now_before) ? timing_next : timing_now;
-    if (cut_allowed) begin
+    if (cut_allowed || timing_free) begin
       note($sformatf("panel timing cut: %s", what));
       cut_seen = 1'b1;
       desync();
@@ -1065,6 +1094,26 @@ module hydrangea_tb;
         break;
     end
 
+    // the next frame under a set older than one committed ahead of its chunks
+    if (!disrupted && next_position < sent_count && sent_gen_min[next_position] > last_gen_shown)
+      for (int gen = sent_gen_min[next_position] - 1; gen >= 1 && gen >= last_gen_shown; gen--) begin
+        int frame;
+        frame = (gen < MAX_GENERATIONS) ? frame_of(sent_picture[next_position], gen_weight_set[gen]) : -1;
+        if (frame >= 0 && line_matches(frame, 0)) begin
+          fail($sformatf("the frame at position %0d is shown with weight set %0d of generation %0d, older than the COMMIT sent ahead of its chunks (generation %0d or later)",
+                         next_position, gen_weight_set[gen], gen, sent_gen_min[next_position]));
+          show_state = SHOW_ACTIVE;
+          show_frame = frame;
+          show_position = next_position;
+          show_gen = gen;
+          show_rows = 0;
+          show_line0_time = $realtime;
+          next_position++;
+          accept_line(0);
+          return;
+        end
+      end
+
     // no candidate: report against the next one expected
     if (next_position < sent_count) begin
       int gen;
@@ -1116,8 +1165,22 @@ module hydrangea_tb;
       if (de_clocks == 0) begin
         if (show_state == SHOW_ACTIVE)
           count_underflow($sformatf("row %0d not shown", row));
+        else if (show_state == SHOW_DONE && !line_excused)
+          fail($sformatf("active line %0d blank after all %0d rows of the frame at position %0d were shown",
+                         row, show_rows, show_position));
       end else if (de_clocks != timing.h_active || de_gap || de_first != timing.h_back || de_clocks > LINE_CLOCKS) begin
-        count_underflow($sformatf("row %0d shown for %0d clocks from clock %0d", row, de_clocks, de_first));
+        // Only rst_n, a panel restart or BIST may cut a line. A lane that
+        // runs dry or a core restart leaves panel_de up to the window end.
+        if (line_excused) begin
+          count_underflow($sformatf("row %0d shown for %0d clocks from clock %0d", row, de_clocks, de_first));
+        end else begin
+          cut_lines++;
+          underflows++;
+          if (first_underflow_row < 0)
+            first_underflow_row = panel_row;
+          fail($sformatf("panel_de high for %0d clocks from clock %0d %s on active line %0d, expected %0d from clock %0d",
+                         de_clocks, de_first, de_gap ? "with a gap" : "in one run", row, timing.h_active, timing.h_back));
+        end
         show_state = SHOW_BROKEN;
       end else begin
         lines_shown++;
@@ -1141,6 +1204,11 @@ module hydrangea_tb;
 
   task automatic start_frame();
     frame_starts++;
+
+    // the panel frame ended inside a frame
+    if (show_state == SHOW_ACTIVE)
+      fail($sformatf("the panel frame ended after %0d of the %0d rows of the frame at position %0d",
+                     show_rows, rows_of(show_frame), show_position));
     show_state = SHOW_IDLE;
     show_row_now = -1;
     if (cut_allowed && (cut_seen || $realtime > cut_clear_after)) begin
@@ -1191,6 +1259,8 @@ module hydrangea_tb;
 
     if ($isunknown({hs, vs, de, even, odd}))
       fail("unknown value on the panel outputs");
+    if (!rst_n || bist_start || cut_allowed || timing_free)
+      line_excused = 1'b1;
 
     // blank outputs while rst_n is low
     if (!rst_n) begin
@@ -1247,12 +1317,13 @@ module hydrangea_tb;
           ok_now = 1'b1;
           ok_next = timing_next_valid;
           start_frame();
-        end else if (!cut_allowed) begin
+        end else if (!cut_allowed && !timing_free) begin
           fail("line start without a vsync edge while the panel timing is not aligned");
         end
       end
       clock_in_line = 0;
       hs_clocks = 0;
+      line_excused = !rst_n || bist_start || cut_allowed || timing_free;
       vs_line = vs;
       vs_low_in_line = !vs;
     end else begin
@@ -1270,7 +1341,7 @@ module hydrangea_tb;
         violation($sformatf("hsync %0d vsync %0d de %0d", hs, vs, de));
       else
         settle_timing();
-    end else if (de && !cut_allowed) begin
+    end else if (de && !cut_allowed && !timing_free) begin
       fail("panel_de high while the panel timing is not aligned");
     end
 
@@ -1291,6 +1362,53 @@ module hydrangea_tb;
 
   always @(negedge panel_clk)
     panel_fall_time = $realtime;
+
+  // panel timing as measured at the pins, from the last whole line and frame
+  int pin_h_sync;
+  int pin_h_total;
+  int pin_v_sync;
+  int pin_v_total;
+  int pin_frames;
+  int pin_clocks;
+  int pin_hs_clocks;
+  int pin_lines;
+  int pin_vs_lines;
+  bit pin_hs_last;
+  bit pin_vs_last;
+
+  task automatic measure_pins(input logic hs, input logic vs);
+    if (!reset_seen || !rst_n) begin
+      pin_frames = 0;
+      pin_clocks = 0;
+      pin_lines = 0;
+      pin_hs_last = 1'b0;
+      pin_vs_last = 1'b0;
+      return;
+    end
+    pin_clocks++;
+    if (hs && !pin_hs_last) begin
+      pin_h_total = pin_clocks - 1;
+      pin_clocks = 1;
+      pin_hs_clocks = 0;
+      pin_lines++;
+      if (vs && !pin_vs_last) begin
+        pin_v_total = pin_lines - 1;
+        pin_lines = 1;
+        pin_vs_lines = 0;
+        pin_frames++;
+      end
+      if (vs)
+        pin_vs_lines++;
+      else if (pin_vs_last)
+        pin_v_sync = pin_vs_lines;
+      pin_vs_last = vs;
+    end
+    if (hs)
+      pin_hs_clocks++;
+    else if (pin_hs_last)
+      pin_h_sync = pin_hs_clocks;
+    pin_hs_last = hs;
+  endtask
 
   // Each beat is sampled 0.5 ns before the edge that the panel samples it
   // on, which is what a flop with setup time takes from a zero-delay model.
@@ -1316,6 +1434,7 @@ module hydrangea_tb;
       if (reset_seen && rst_n && (panel_fall_time < panel_rise_time + PANEL_PERIOD_NS / 2.0 - 0.6
                                   || panel_fall_time > panel_rise_time + PANEL_PERIOD_NS / 2.0 + 0.01))
         fail("panel_clk falling edge out of place");
+      measure_pins(hs, vs);
       panel_cycle(hs, vs, de, even, odd);
     end
   end
@@ -1361,6 +1480,23 @@ module hydrangea_tb;
   always @(negedge rst_n or test_mode)
     status_held = 1'b0;
 
+  // core edges of the last status events, for timing host words against them
+  int vsync_rise_edge;
+  int status_rise_edge;
+  int status_fall_edge;
+  int error_rise_edge;
+  logic [1:0] status_last;
+
+  always @(status) begin
+    if (status[0] === 1'b1 && status_last[0] !== 1'b1)
+      status_rise_edge = core_edges;
+    if (status[0] !== 1'b1 && status_last[0] === 1'b1)
+      status_fall_edge = core_edges;
+    if (status[1] === 1'b1 && status_last[1] !== 1'b1)
+      error_rise_edge = core_edges;
+    status_last = status;
+  end
+
   always @(status) begin
     if (!reset_seen || finished || !rst_n || test_mode) begin
       status_held = 1'b0;
@@ -1389,8 +1525,10 @@ module hydrangea_tb;
   // status[0] rises three core clocks later, or 116 when the 112 registers
   // of a committed set are copied first. The phase of clk_core against
   // clk_panel places the rise anywhere in the last of those core clocks.
-  always @(posedge panel_vsync)
+  always @(posedge panel_vsync) begin
     vsync_rise_time = $realtime;
+    vsync_rise_edge = core_edges;
+  end
 
   always @(posedge status[0]) begin
     if (reset_seen && rst_n && !bist_start && !test_mode && !finished) begin
@@ -1485,7 +1623,7 @@ module hydrangea_tb;
   endtask
 
   task automatic queue_frame(input int picture);
-    queue_rows(picture, 0, ROWS - 1, 1'b1);
+    queue_rows(picture, 0, picture_rows[picture] - 1, 1'b1);
   endtask
 
   task automatic wait_ns(input real delay_ns);
@@ -1841,16 +1979,18 @@ module hydrangea_tb;
     repeat (32) @(posedge clk_core);
     while (status[0] !== 1'b1 && !finished) begin
       @(posedge clk_core);
+      #(0.5);
       if ($realtime > deadline) begin
         fail("BIST did not finish within 500 us");
         break;
       end
     end
     note($sformatf("BIST done after %0.1f us", ($realtime - started) / 1000.0));
-    repeat (4) @(posedge clk_core);
     expect_status(0, 1'b1, "BIST");
     expect_status(1, 1'b0, "BIST");
-    @(negedge clk_core);
+
+    // lower bist_start 1 ns after the edge that raised done, which the test pins allow
+    #(0.5);
     bist_start = 1'b0;
     wait_ns(1000.0);
 
@@ -2127,6 +2267,282 @@ module hydrangea_tb;
       fail("the colour history picture was not shown after the skewed frame");
   endtask
 
+  // Wait for a number of panel vsync rises at the pins.
+  task automatic wait_vsyncs(input int count, input real limit_us);
+    real deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    repeat (count) begin
+      @(posedge panel_vsync or posedge finished);
+      if (finished)
+        return;
+      if ($realtime > deadline) begin
+        fail($sformatf("timeout waiting for %0d panel vsyncs", count));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until a row of the frame sent at a position is on the panel, or
+  // that frame has been passed over.
+  task automatic wait_position_row(input int position, input int row, input real limit_us);
+    real deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    while (!finished && !(show_position == position && show_state == SHOW_ACTIVE && show_row_now >= row)
+           && show_position <= position) begin
+      @(posedge clk_panel);
+      if ($realtime > deadline) begin
+        fail($sformatf("timeout waiting for row %0d of the frame at position %0d on the panel", row, position));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until the frame sent at a position has left the panel, whole or not.
+  task automatic wait_position(input int position, input real limit_us);
+    real deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    while (!finished && !(show_position >= position && show_state != SHOW_ACTIVE)) begin
+      @(posedge clk_panel);
+      if ($realtime > deadline) begin
+        fail($sformatf("timeout waiting for the frame at position %0d on the panel", position));
+        return;
+      end
+    end
+  endtask
+
+  function automatic timing_t config_timing(input int config_set);
+    timing_t timing;
+    timing.h_sync = int'(config_mem[config_set * CONFIG_STRIDE + PANEL_BASE]);
+    timing.h_back = int'(config_mem[config_set * CONFIG_STRIDE + PANEL_BASE + 1]);
+    timing.h_active = int'(config_mem[config_set * CONFIG_STRIDE + PANEL_BASE + 2]);
+    timing.h_total = int'(config_mem[config_set * CONFIG_STRIDE + PANEL_BASE + 3]);
+    timing.v_sync = int'(config_mem[config_set * CONFIG_STRIDE + PANEL_BASE + 4]);
+    timing.v_back = int'(config_mem[config_set * CONFIG_STRIDE + PANEL_BASE + 5]);
+    timing.v_active = int'(config_mem[config_set * CONFIG_STRIDE + PANEL_BASE + 6]);
+    timing.v_total = int'(config_mem[config_set * CONFIG_STRIDE + PANEL_BASE + 7]);
+    return timing;
+  endfunction
+
+  function automatic real frame_ns(input timing_t timing);
+    return real'(timing.h_total * timing.v_total) * PANEL_PERIOD_NS;
+  endfunction
+
+  // A commit that changes the picture height and V_ACTIVE, from 3 rows to
+  // 8 and back to 3, sent with its chunks behind a running frame, must
+  // apply whole to the first frame decoded with it. Then the host stops
+  // for 20,000 core cycles, several panel frames, and a COMMIT of new
+  // weights must apply to the frame whose chunks follow it at once, and
+  // another must answer code 4 before any chunk is sent.
+  task automatic test_heights();
+    int position;
+    int taken;
+    real deadline;
+    gap_per_mille = 0;
+    start_chip(CONFIG_SHORT);
+    queue_frame(PICTURE_SHORT_A);
+    wait_row(0, 400.0);
+
+    // rise from 3 rows to 8
+    note("commit of 8 rows and V_ACTIVE 8 behind a frame of 3 rows");
+    push(KIND_CONFIG, CONFIG_NORMAL, (REGISTERS << 8) | 0);
+    push(KIND_COMMIT, 0, 0);
+    position = sent_count;
+    queue_frame(0);
+    sent_gen_min[position] = generation + 1;
+    wait_position_row(position, 0, 400.0);
+
+    // fall from 8 rows to 3
+    note("commit of 3 rows and V_ACTIVE 3 behind a frame of 8 rows");
+    push(KIND_CONFIG, CONFIG_SHORT, (REGISTERS << 8) | 0);
+    push(KIND_COMMIT, 0, 0);
+    position = sent_count;
+    queue_frame(PICTURE_SHORT_A);
+    sent_gen_min[position] = generation + 1;
+    wait_position(position, 600.0);
+    note($sformatf("%0d frames shown, the frame at position %0d last", frames_shown, show_position));
+
+    // pause, then new weights with the chunks right behind the COMMIT
+    note("host pause of 20,000 core cycles");
+    wait_ns(20_000.0 * period_ns);
+    note("weight set 1 committed with the chunks of the next frame behind it");
+    push(KIND_CONFIG, CONFIG_WEIGHTS_A, (6 << 8) | FILTER_BASE);
+    push(KIND_COMMIT, 0, 0);
+    position = sent_count;
+    queue_frame(PICTURE_SHORT_B);
+    sent_gen_min[position] = generation + 1;
+    wait_position(position, 400.0);
+    if (show_position == position && gen_weight_set[show_gen] != 1)
+      fail($sformatf("the frame sent right behind the COMMIT of weight set 1 was rendered with weight set %0d",
+                     gen_weight_set[show_gen]));
+
+    // pause again, then a COMMIT with no chunk behind it
+    note("host pause of 20,000 core cycles");
+    wait_ns(20_000.0 * period_ns);
+    note("weight set 2 committed with no chunk sent until code 4");
+    taken = commit_taken_count;
+    push(KIND_CONFIG, CONFIG_WEIGHTS_B, (6 << 8) | FILTER_BASE);
+    push(KIND_COMMIT, 0, 0);
+    deadline = $realtime + 3.0 * frame_ns(timing_now);
+    while (!finished && commit_taken_count == taken && $realtime < deadline)
+      @(posedge host_clk);
+    if (commit_taken_count == taken)
+      fail($sformatf("no code 4 within three panel frames (%0.1f us) of a COMMIT with no chunk behind it",
+                     3.0 * frame_ns(timing_now) / 1000.0));
+    else
+      note("code 4 for weight set 2 before any chunk");
+    position = sent_count;
+    queue_frame(PICTURE_SHORT_A);
+    sent_gen_min[position] = (commit_taken_count == taken) ? generation + 1 : generation;
+    wait_position(position, 400.0);
+    if (show_position == position && gen_weight_set[show_gen] != 2)
+      fail($sformatf("the frame sent after the COMMIT of weight set 2 was rendered with weight set %0d",
+                     gen_weight_set[show_gen]));
+  endtask
+
+  // Events at the end of a commit's copy. Each case starts from a core
+  // restart, sends a whole set and the chunks of a frame, and times the
+  // COMMIT so that the copy starts at a known panel vsync. The first
+  // RESTART finds its latency to status and the core cycles from the
+  // vsync to the end of the copy, and later events are aimed from those.
+  int copy_end;
+  int restart_latency;
+  int error_latency;
+
+  task automatic timed_commit(input int config_set, input int picture, output int vsync_edge);
+    push(KIND_CONFIG, config_set, (REGISTERS << 8) | 0);
+    if (picture >= 0)
+      queue_frame(picture);
+    wait_queue_empty(200.0);
+
+    // keep the COMMIT out of the last line before a vsync
+    while (!finished && (!synced || line_in_frame + 1 >= timing_in_use().v_total))
+      @(posedge clk_panel);
+    push(KIND_COMMIT, 0, 0);
+    @(posedge panel_vsync);
+    vsync_edge = core_edges;
+  endtask
+
+  task automatic queue_at(input int edge_count, input bit restart);
+    while (!finished && core_edges < edge_count)
+      @(posedge clk_core);
+    if (restart)
+      push_front(KIND_RESTART, 1, DOMAIN_CORE);
+    else
+      push_front(KIND_WORD, 0, 32'h5_1234);
+  endtask
+
+  // A RESTART or a link error that lands a cycle or two after status[0]
+  // rises at the end of the copy. The latency is taken only from events
+  // that land well clear of the rise, which a held status cannot delay.
+  localparam int NO_DELTA = -1000;
+
+  task automatic status_after_copy(input bit restart, input int offset, output int delta);
+    int vsync_edge;
+    int queued;
+    int readies;
+    string what;
+    readies = link_ready_count;
+    timed_commit(CONFIG_SHORT, PICTURE_SHORT_A, vsync_edge);
+    queue_at(vsync_edge + offset, restart);
+    queued = core_edges;
+    repeat (200) @(posedge clk_core);
+    delta = NO_DELTA;
+    if (status_rise_edge > vsync_edge) begin
+      copy_end = status_rise_edge - vsync_edge;
+      if (restart && status_fall_edge > status_rise_edge) begin
+        delta = status_fall_edge - status_rise_edge;
+        if (delta >= 6)
+          restart_latency = status_fall_edge - queued;
+      end else if (!restart && error_rise_edge > vsync_edge) begin
+        delta = error_rise_edge - status_rise_edge;
+        if (delta >= 6 || delta <= -4)
+          error_latency = error_rise_edge - queued;
+      end
+    end
+    what = restart ? "RESTART 1" : "a header of unknown type";
+    note($sformatf("%s queued %0d core cycles after panel_vsync: status[0] rose %0d cycles after it, status changed again %0d cycles later",
+                   what, offset, copy_end, delta));
+    if (restart)
+      wait_link_ready(readies + 1, 20.0);
+    else
+      restart_core_quietly();
+  endtask
+
+  // Events at the end of a commit's copy: a RESTART 1 and a link error
+  // just after it, each against the status hold, and a RESTART 1 while
+  // the copy writes the panel timing, after which the panel must run the
+  // old or the new timing whole with no commit for three panel frames.
+  task automatic test_copy();
+    int delta;
+    int offset;
+    int vsync_edge;
+    bit on_a;
+    timing_t timing_a;
+    timing_t timing_b;
+    error_flag_allowed = 1'b1;
+    gap_per_mille = 0;
+    copy_end = 117;
+    restart_latency = 8;
+    error_latency = 8;
+    start_chip(CONFIG_SHORT);
+    queue_frame(PICTURE_SHORT_B);
+    wait_shown(1, 400.0);
+    restart_core_quietly();
+
+    // RESTART 1 first late enough to measure, then aimed 2 cycles after the rise
+    offset = copy_end + 12;
+    for (int attempt = 0; attempt < 3 && !finished; attempt++) begin
+      status_after_copy(1'b1, offset, delta);
+      if (delta >= 1 && delta <= 3)
+        break;
+      offset = (delta == NO_DELTA) ? offset + 12 : copy_end + 2 - restart_latency;
+    end
+
+    // a link error aimed 2 cycles after the rise
+    error_latency = restart_latency;
+    for (int attempt = 0; attempt < 3 && !finished; attempt++) begin
+      status_after_copy(1'b0, copy_end + 2 - error_latency, delta);
+      if (delta >= 1 && delta <= 3)
+        break;
+    end
+
+    // RESTART 1 while the copy writes 0x68 to 0x6F
+    // The pins are judged here instead of by the monitor, which a mixed
+    // timing would fail on every line until the run ends. Each commit
+    // after the first goes out in the third panel frame after the restart,
+    // so its copy starts as that frame ends and the pins are read.
+    timing_a = config_timing(CONFIG_SHORT);
+    timing_b = config_timing(CONFIG_SHORT_B);
+    timing_free = 1'b1;
+    on_a = 1'b1;
+    timed_commit(CONFIG_SHORT_B, -1, vsync_edge);
+    for (int point = 0; point < 2 && !finished; point++) begin
+      int readies;
+      readies = link_ready_count;
+      offset = copy_end - 5 - 3 * point - restart_latency;
+      queue_at(vsync_edge + offset, 1'b1);
+      note($sformatf("RESTART 1 queued %0d core cycles after panel_vsync, aimed %0d cycles before the copy ends, with timing %s committed",
+                     offset, 5 + 3 * point, on_a ? "B" : "A"));
+      wait_link_ready(readies + 1, 20.0);
+      wait_vsyncs(2, 3.0 * frame_ns(timing_b) / 1000.0);
+      if (point == 0) begin
+        wait_ns(2.0 * real'(timing_b.h_total) * PANEL_PERIOD_NS);
+        on_a = (pin_h_total == timing_a.h_total);
+        timed_commit(on_a ? CONFIG_SHORT_B : CONFIG_SHORT, -1, vsync_edge);
+      end else begin
+        wait_vsyncs(1, 1.5 * frame_ns(timing_b) / 1000.0);
+      end
+      wait_ns(200.0);
+      if ((pin_h_sync == timing_a.h_sync && pin_h_total == timing_a.h_total && pin_v_sync == timing_a.v_sync && pin_v_total == timing_a.v_total)
+          || (pin_h_sync == timing_b.h_sync && pin_h_total == timing_b.h_total && pin_v_sync == timing_b.v_sync && pin_v_total == timing_b.v_total))
+        note($sformatf("panel on timing %s in the second and third frames after the restart", (pin_h_total == timing_a.h_total) ? "A" : "B"));
+      else
+        fail($sformatf("in the third frame after a core restart in the copy the panel runs H_SYNC %0d H_TOTAL %0d V_SYNC %0d V_TOTAL %0d, neither timing A (%0d %0d %0d %0d) nor B (%0d %0d %0d %0d)",
+                       pin_h_sync, pin_h_total, pin_v_sync, pin_v_total, timing_a.h_sync, timing_a.h_total,
+                       timing_a.v_sync, timing_a.v_total, timing_b.h_sync, timing_b.h_total, timing_b.v_sync, timing_b.v_total));
+    end
+  endtask
+
   // A frame of the full 1,536 rows at the workload's 427-clock line, which
   // the engines fill only if a 512-pixel line takes at most 1,024 core
   // cycles. A slower engine falls a fraction of a pixel behind each line,
@@ -2323,6 +2739,8 @@ module hydrangea_tb;
       "commit": test_commit();
       "underflow": test_underflow();
       "skew": test_skew();
+      "heights": test_heights();
+      "copy": test_copy();
       "full_height": test_full_height();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

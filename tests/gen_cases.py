@@ -30,6 +30,11 @@ NORMAL_TIMING = dict(zip(chip.TIMING_FIELDS, (8, 16, ACTIVE, ACTIVE + 28, 2, 3, 
 WORKLOAD_TIMING = dict(zip(chip.TIMING_FIELDS, (4, 8, ACTIVE, ACTIVE + 15, 2, 3, ROWS, 12)))
 SECOND_TIMING = dict(zip(chip.TIMING_FIELDS, (10, 20, ACTIVE, ACTIVE + 44, 3, 4, ROWS, 13)))
 
+# pictures of three rows on short panel frames, and a second timing for them
+SHORT_ROWS = 3
+SHORT_TIMING = dict(zip(chip.TIMING_FIELDS, (6, 10, ACTIVE, ACTIVE + 18, 1, 3, SHORT_ROWS, 7)))
+SHORT_SECOND_TIMING = dict(zip(chip.TIMING_FIELDS, (10, 14, ACTIVE, ACTIVE + 34, 2, 3, SHORT_ROWS, 8)))
+
 # configuration sets in the order that the testbench numbers them
 CONFIGS = [
     ("normal", 0, NORMAL_TIMING, None),
@@ -38,17 +43,19 @@ CONFIGS = [
     ("weights_b", 2, NORMAL_TIMING, None),
     ("timing_b", 0, SECOND_TIMING, None),
     ("rate_b", 1, NORMAL_TIMING, RATE_B),
+    ("short", 0, SHORT_TIMING, None),
+    ("short_b", 0, SHORT_SECOND_TIMING, None),
 ]
 
 
-def noise(rng):
+def noise(rng, rows):
     return [[(rng.randrange(256), rng.randrange(256), rng.randrange(256)) for _ in range(chip.PIC_WIDTH)]
-            for _ in range(ROWS)]
+            for _ in range(rows)]
 
 
-def gradient(rng):
+def gradient(rng, height):
     rows = []
-    for y in range(ROWS):
+    for y in range(height):
         row = []
         for x in range(chip.PIC_WIDTH):
             wobble = rng.randrange(9) - 4
@@ -57,11 +64,11 @@ def gradient(rng):
     return rows
 
 
-def seams(rng):
+def seams(rng, height):
     """Stripes whose colour changes at every slice seam, with noise on top."""
     colours = [(rng.randrange(256), rng.randrange(256), rng.randrange(256)) for _ in range(16)]
     rows = []
-    for y in range(ROWS):
+    for y in range(height):
         row = []
         for x in range(chip.PIC_WIDTH):
             base = colours[(x // 7 + (x % chip.SLICE_WIDTH == 0) * 5 + y) % len(colours)]
@@ -70,11 +77,11 @@ def seams(rng):
     return rows
 
 
-def history(rng):
+def history(rng, height):
     """Groups of three pixels in one of 26 colours, so that history hits land deep in the history."""
     colours = [(rng.randrange(256), rng.randrange(256), rng.randrange(256)) for _ in range(26)]
     rows = []
-    for y in range(ROWS):
+    for y in range(height):
         row = []
         for x in range(0, chip.PIC_WIDTH, 3):
             row.extend([rng.choice(colours)] * 3)
@@ -83,16 +90,21 @@ def history(rng):
 
 
 # pictures in the order that the testbench numbers them, each encoded with its rate-control set
+# and shown on the panel timing of its height
 PICTURES = [
-    ("noise_a", noise, 11, None),
-    ("noise_b", noise, 12, None),
-    ("noise_c", noise, 13, None),
-    ("noise_d", noise, 14, None),
-    ("gradient", gradient, 15, None),
-    ("seams", seams, 16, None),
-    ("history", history, 17, None),
-    ("noise_rate_b", noise, 18, RATE_B),
+    ("noise_a", noise, 11, None, ROWS),
+    ("noise_b", noise, 12, None, ROWS),
+    ("noise_c", noise, 13, None, ROWS),
+    ("noise_d", noise, 14, None, ROWS),
+    ("gradient", gradient, 15, None, ROWS),
+    ("seams", seams, 16, None, ROWS),
+    ("history", history, 17, None, ROWS),
+    ("noise_rate_b", noise, 18, RATE_B, ROWS),
+    ("short_a", noise, 19, None, SHORT_ROWS),
+    ("short_b", gradient, 20, None, SHORT_ROWS),
 ]
+
+TIMING_OF_HEIGHT = {ROWS: NORMAL_TIMING, SHORT_ROWS: SHORT_TIMING}
 
 
 def check_models():
@@ -155,23 +167,24 @@ def main():
     registers = []
     config_words = []
     for name, weight_set, timing, rate in CONFIGS:
-        values = chip.config_registers(ROWS, WEIGHT_SETS[weight_set], timing, rate)
+        values = chip.config_registers(timing["v_active"], WEIGHT_SETS[weight_set], timing, rate)
         registers.append(values)
         block = values + [weight_set] + [0] * (CONFIG_STRIDE - chip.REGISTERS - 1)
         config_words.extend(block)
         print(f"config {len(registers) - 1} {name}: weight set {weight_set}, timing {list(timing.values())}, "
               f"rate control {'reset' if rate is None else 'second set'}", flush=True)
 
-    # chunk packets of every picture
+    # chunk packets of every picture, padded with zero words to ROWS rows
+    packet_words = 1 + -(-chip.CHUNK_BITS // 20)
     chunk_words = []
     decoded_pictures = []
-    for name, maker, seed, rate in PICTURES:
-        picture = maker(random.Random(seed))
+    for name, maker, seed, rate, height in PICTURES:
+        picture = maker(random.Random(seed), height)
         chunks = chip.encode_picture(picture, rate)
         words = chip.chunk_packets(chunks)
-        assert len(words) == ROWS * chip.SLICES * (1 + -(-chip.CHUNK_BITS // 20))
-        chunk_words.extend(words)
-        values = chip.config_registers(ROWS, WEIGHT_SETS[0], NORMAL_TIMING, rate)
+        assert len(words) == height * chip.SLICES * packet_words
+        chunk_words.extend(words + [0] * ((ROWS - height) * chip.SLICES * packet_words))
+        values = chip.config_registers(height, WEIGHT_SETS[0], TIMING_OF_HEIGHT[height], rate)
         decoded = chip.decode_picture(chunks, values)
         decoded_pictures.append(decoded)
 
@@ -181,21 +194,26 @@ def main():
                 assert chip.decode_picture(chunks, registers[0]) != decoded, name
             except DecodeError:
                 pass
-        print(f"picture {len(decoded_pictures) - 1} {name}: encoded and decoded", flush=True)
+        print(f"picture {len(decoded_pictures) - 1} {name}: {height} rows encoded and decoded", flush=True)
 
-    # expected panel lines of every picture under every weight set
+    # expected panel lines of every picture under every weight set, padded with zero lines
     catalog = [len(PICTURES), len(CONFIGS), len(WEIGHT_SETS), len(PICTURES) * len(WEIGHT_SETS),
                ROWS, lanes.line_beats(chip.SLICE_WIDTH), -(-chip.CHUNK_BITS // 20), chip.REGISTERS]
     frame_words = []
     for picture_index, decoded in enumerate(decoded_pictures):
+        height = len(decoded)
         for weight_set in range(len(WEIGHT_SETS)):
-            values = chip.config_registers(ROWS, WEIGHT_SETS[weight_set], NORMAL_TIMING)
+            values = chip.config_registers(height, WEIGHT_SETS[weight_set], TIMING_OF_HEIGHT[height])
             lines = chip.panel_lines(decoded, values)
-            assert len(lines) == ROWS and all(len(line) == lanes.line_beats(chip.SLICE_WIDTH) for line in lines)
+            assert len(lines) == height and all(len(line) == lanes.line_beats(chip.SLICE_WIDTH) for line in lines)
             for line in lines:
                 frame_words.extend(line)
+            frame_words.extend([0] * ((ROWS - height) * lanes.line_beats(chip.SLICE_WIDTH)))
             catalog.extend([picture_index, weight_set])
-    print(f"frames: {len(PICTURES) * len(WEIGHT_SETS)} expected frames of {ROWS} lines", flush=True)
+    print(f"frames: {len(PICTURES) * len(WEIGHT_SETS)} expected frames of up to {ROWS} lines", flush=True)
+
+    # rows of each picture
+    catalog.extend(height for _, _, _, _, height in PICTURES)
 
     write_hex("catalog.hex", 16, catalog)
     write_hex("configs.hex", 16, config_words)

@@ -11,7 +11,7 @@ module bist_sim_tb;
   localparam int ROWS = 8;
   localparam int REGISTERS = 112;
   localparam int CONFIG_STRIDE = 128;
-  localparam int CHUNK_MEM_WORDS = 8 * ROWS * SLICES * PACKET_WORDS;
+  localparam int CHUNK_MEM_WORDS = 10 * ROWS * SLICES * PACKET_WORDS;
 
   // March C- on 512 words takes at least ten operations a word
   localparam int BIST_MIN_CYCLES = 5120;
