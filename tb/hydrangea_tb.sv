@@ -2331,8 +2331,9 @@ module hydrangea_tb;
   // 8 and back to 3, sent with its chunks behind a running frame, must
   // apply whole to the first frame decoded with it. Then the host stops
   // for 20,000 core cycles, several panel frames, and a COMMIT of new
-  // weights must apply to the frame whose chunks follow it at once, and
-  // another must answer code 4 before any chunk is sent.
+  // weights must apply to the frame whose chunks follow it at once. After
+  // two more idle panel frames another COMMIT must be answered with code 4
+  // within two panel frames, before any chunk is sent.
   task automatic test_heights();
     int position;
     int taken;
@@ -2375,19 +2376,18 @@ module hydrangea_tb;
       fail($sformatf("the frame sent right behind the COMMIT of weight set 1 was rendered with weight set %0d",
                      gen_weight_set[show_gen]));
 
-    // pause again, then a COMMIT with no chunk behind it
-    note("host pause of 20,000 core cycles");
-    wait_ns(20_000.0 * period_ns);
+    // two idle panel frames, then a COMMIT with no chunk behind it
+    wait_ns(2.0 * frame_ns(timing_now));
     note("weight set 2 committed with no chunk sent until code 4");
     taken = commit_taken_count;
     push(KIND_CONFIG, CONFIG_WEIGHTS_B, (6 << 8) | FILTER_BASE);
     push(KIND_COMMIT, 0, 0);
-    deadline = $realtime + 3.0 * frame_ns(timing_now);
+    deadline = $realtime + 2.0 * frame_ns(timing_now);
     while (!finished && commit_taken_count == taken && $realtime < deadline)
       @(posedge host_clk);
     if (commit_taken_count == taken)
-      fail($sformatf("no code 4 within three panel frames (%0.1f us) of a COMMIT with no chunk behind it",
-                     3.0 * frame_ns(timing_now) / 1000.0));
+      fail($sformatf("no code 4 within two panel frames (%0.1f us) of a COMMIT with no chunk behind it",
+                     2.0 * frame_ns(timing_now) / 1000.0));
     else
       note("code 4 for weight set 2 before any chunk");
     position = sent_count;
@@ -2401,9 +2401,10 @@ module hydrangea_tb;
 
   // Events at the end of a commit's copy. Each case starts from a core
   // restart, sends a whole set and the chunks of a frame, and times the
-  // COMMIT so that the copy starts at a known panel vsync. The first
-  // RESTART finds its latency to status and the core cycles from the
-  // vsync to the end of the copy, and later events are aimed from those.
+  // COMMIT so that the copy starts at a known panel vsync. A RESTART in
+  // a running frame gives the latency from queueing it to status, and
+  // each event is aimed from that and from the copy's end, 117 core
+  // cycles after the vsync, or as measured once status[0] has risen there.
   int copy_end;
   int restart_latency;
   int error_latency;
@@ -2432,8 +2433,9 @@ module hydrangea_tb;
   endtask
 
   // A RESTART or a link error that lands a cycle or two after status[0]
-  // rises at the end of the copy. The latency is taken only from events
-  // that land well clear of the rise, which a held status cannot delay.
+  // rises at the end of the copy. The error's latency is taken only from
+  // events that land well clear of the rise, which a held status cannot
+  // delay.
   localparam int NO_DELTA = -1000;
 
   task automatic status_after_copy(input bit restart, input int offset, output int delta);
@@ -2451,8 +2453,6 @@ module hydrangea_tb;
       copy_end = status_rise_edge - vsync_edge;
       if (restart && status_fall_edge > status_rise_edge) begin
         delta = status_fall_edge - status_rise_edge;
-        if (delta >= 6)
-          restart_latency = status_fall_edge - queued;
       end else if (!restart && error_rise_edge > vsync_edge) begin
         delta = error_rise_edge - status_rise_edge;
         if (delta >= 6 || delta <= -4)
@@ -2482,25 +2482,45 @@ module hydrangea_tb;
     error_flag_allowed = 1'b1;
     gap_per_mille = 0;
     copy_end = 117;
-    restart_latency = 8;
-    error_latency = 8;
+    restart_latency = 11;
     start_chip(CONFIG_SHORT);
     queue_frame(PICTURE_SHORT_B);
     wait_shown(1, 400.0);
-    restart_core_quietly();
 
-    // RESTART 1 first late enough to measure, then aimed 2 cycles after the rise
-    offset = copy_end + 12;
-    for (int attempt = 0; attempt < 3 && !finished; attempt++) begin
+    // restart latency, from a RESTART 1 queued before the first active line of a frame
+    queue_frame(PICTURE_SHORT_A);
+    wait_queue_empty(200.0);
+    wait_ns(3000.0);
+    @(posedge panel_vsync);
+    wait_ns(2000.0);
+    if (status[0] === 1'b1) begin
+      int queued;
+      int readies;
+      readies = link_ready_count;
+      queue_at(core_edges + 1, 1'b1);
+      queued = core_edges;
+      wait_link_ready(readies + 1, 20.0);
+      if (status_fall_edge > queued) begin
+        restart_latency = status_fall_edge - queued;
+        note($sformatf("status[0] fell %0d core cycles after a RESTART 1 was queued", restart_latency));
+      end
+    end else begin
+      note("no frame decoding 2 us after panel_vsync, the restart latency is taken as 11 core cycles");
+      restart_core_quietly();
+    end
+
+    // RESTART 1 aimed 2 cycles after the rise, a cycle later after one that stopped the copy
+    offset = copy_end + 2 - restart_latency;
+    for (int attempt = 0; attempt < 2 && !finished; attempt++) begin
       status_after_copy(1'b1, offset, delta);
       if (delta >= 1 && delta <= 3)
         break;
-      offset = (delta == NO_DELTA) ? offset + 12 : copy_end + 2 - restart_latency;
+      offset = (delta == NO_DELTA) ? offset + 1 : copy_end + 2 - restart_latency;
     end
 
     // a link error aimed 2 cycles after the rise
     error_latency = restart_latency;
-    for (int attempt = 0; attempt < 3 && !finished; attempt++) begin
+    for (int attempt = 0; attempt < 2 && !finished; attempt++) begin
       status_after_copy(1'b0, copy_end + 2 - error_latency, delta);
       if (delta >= 1 && delta <= 3)
         break;
