@@ -28,9 +28,11 @@ module async_fifo #(
   logic [AW:0] wr_bin_next;
   logic        wr_push;
 
+  // A write side in reset takes no word, so a writer that leaves reset
+  // first waits for it.
   assign wr_push = wr_valid & wr_ready;
   assign wr_bin_next = wr_bin + (AW+1)'(wr_push);
-  assign wr_ready = (wr_gray != {~rd_gray_sync[AW:AW-1], rd_gray_sync[AW-2:0]});
+  assign wr_ready = wr_rst_n & (wr_gray != {~rd_gray_sync[AW:AW-1], rd_gray_sync[AW-2:0]});
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin

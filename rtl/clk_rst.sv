@@ -21,6 +21,7 @@ module clk_rst (
   output logic rst_core_lane_n,
   output logic rst_host_n,
   output logic rst_link_n,
+  output logic rst_core_link_n,
   output logic rst_panel_n,
   output logic rst_panel_lane_n,
   output logic rst_panel_mem_n,
@@ -50,6 +51,7 @@ module clk_rst (
   reset_sync u_core_mem_reset (
     .clk          (clk_core),
     .reset_in_n   (rst_in_n),
+    .request_n    (1'b1),
     .test_mode    (test_mode),
     .test_reset_n (rst_in_n),
     .reset_out_n  (rst_core_mem_n)
@@ -88,8 +90,6 @@ module clk_rst (
   logic       core_hold;
   logic [3:0] panel_count;
   logic       panel_hold;
-  logic [3:0] lane_count;
-  logic       lane_hold;
 
   always_ff @(posedge clk_core or negedge rst_core_mem_n) begin
     if (!rst_core_mem_n) begin
@@ -119,88 +119,96 @@ module clk_rst (
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_mem_n) begin
-    if (!rst_core_mem_n) begin
-      lane_count <= '0;
-      lane_hold <= 1'b0;
-    end else if (restart_core || restart_panel) begin
-      lane_count <= '1;
-      lane_hold <= 1'b1;
-    end else if (lane_count != '0) begin
-      lane_count <= lane_count - 4'd1;
-    end else begin
-      lane_hold <= 1'b0;
-    end
-  end
-
   // combine reset requests
   // Restarts and BIST are ignored in test mode, so that a scan pattern in
   // these flops cannot reset a chain while it shifts.
   logic core_request_n;
   logic panel_request_n;
-  logic lane_request_n;
 
   assign core_request_n = rst_in_n & (test_mode | ~(core_hold | bist_sync));
-  assign panel_request_n = rst_in_n & (test_mode | ~panel_hold);
-  assign lane_request_n = rst_in_n & (test_mode | ~lane_hold);
+  assign panel_request_n = ~panel_hold;
 
-  // core domain resets
+  // core domain reset
   reset_sync u_core_reset (
     .clk          (clk_core),
     .reset_in_n   (core_request_n),
+    .request_n    (1'b1),
     .test_mode    (test_mode),
     .test_reset_n (rst_in_n),
     .reset_out_n  (rst_core_n)
-  );
-
-  reset_sync u_core_lane_reset (
-    .clk          (clk_core),
-    .reset_in_n   (lane_request_n),
-    .test_mode    (test_mode),
-    .test_reset_n (rst_in_n),
-    .reset_out_n  (rst_core_lane_n)
   );
 
   // host domain resets
   reset_sync u_host_reset (
     .clk          (clk_host),
     .reset_in_n   (rst_in_n),
+    .request_n    (1'b1),
     .test_mode    (test_mode),
     .test_reset_n (rst_in_n),
     .reset_out_n  (rst_host_n)
   );
 
+  // Resets that reach a FIFO side in another domain assert on that side's
+  // clock, the read side first and the write side after it, so no side that
+  // still runs sees a pointer clear under it. The link reset has no
+  // asynchronous input, and rst_n reaches it through the core reset.
   reset_sync u_link_reset (
     .clk          (clk_host),
-    .reset_in_n   (rst_core_n),
+    .reset_in_n   (1'b1),
+    .request_n    (rst_core_n),
     .test_mode    (test_mode),
     .test_reset_n (rst_in_n),
     .reset_out_n  (rst_link_n)
+  );
+
+  reset_sync u_core_link_reset (
+    .clk          (clk_core),
+    .reset_in_n   (1'b1),
+    .request_n    (rst_link_n),
+    .test_mode    (test_mode),
+    .test_reset_n (rst_in_n),
+    .reset_out_n  (rst_core_link_n)
   );
 
   // panel domain resets
   reset_sync u_panel_mem_reset (
     .clk          (clk_panel),
     .reset_in_n   (rst_in_n),
+    .request_n    (1'b1),
     .test_mode    (test_mode),
     .test_reset_n (rst_in_n),
     .reset_out_n  (rst_panel_mem_n)
   );
 
+  // A panel restart is sampled on the panel clock, so the panel domain
+  // enters reset at a clock edge beside the panel copy of the timing, which
+  // keeps running.
   reset_sync u_panel_reset (
     .clk          (clk_panel),
-    .reset_in_n   (panel_request_n),
+    .reset_in_n   (rst_in_n),
+    .request_n    (panel_request_n),
     .test_mode    (test_mode),
     .test_reset_n (rst_in_n),
     .reset_out_n  (rst_panel_n)
   );
 
+  // lane resets, panel side first
   reset_sync u_panel_lane_reset (
     .clk          (clk_panel),
-    .reset_in_n   (lane_request_n),
+    .reset_in_n   (rst_panel_n),
+    .request_n    (rst_core_n),
     .test_mode    (test_mode),
     .test_reset_n (rst_in_n),
     .reset_out_n  (rst_panel_lane_n)
+  );
+
+  reset_sync u_core_lane_reset (
+    .clk          (clk_core),
+    .reset_in_n   (rst_in_n),
+    .request_n    (rst_panel_lane_n),
+    .test_mode    (test_mode),
+    .test_reset_n (rst_in_n),
+    .reset_out_n  (rst_core_lane_n)
   );
 
 endmodule

@@ -13,10 +13,10 @@ module credit_tx (
 );
 
   // delay the clear
-  // The host reset clears the sender only after it has been low for four
+  // The reset clears the sender only after it has been low for four
   // cycles, so a frame already started is always finished, and lets it go
   // at once when it ends. The delay flops need no reset of their own, since
-  // they sample the held reset. In test mode the host reset stays high while
+  // they sample the held reset. In test mode the reset stays high while
   // shifting, so the sender is never cleared then.
   logic [3:0] clear_delay;
   logic       sender_rst_n;
@@ -28,8 +28,8 @@ module credit_tx (
   assign sender_rst_n = rst_n | clear_delay[3];
 
   // shift out frames
-  // Codes come from a FIFO side that is held in reset with the core, so
-  // none is offered while a reset is on.
+  // Codes come from a FIFO side that takes the same reset, asserted on this
+  // clock, so none is offered from the edge at which a reset starts.
   logic [3:0] frame_bits;
   logic [2:0] bits_left;
   logic       code_take;

@@ -12,6 +12,7 @@ module host_rx (
 
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        rst_core_link_n,
 
   output logic        word_valid,
   output logic [19:0] word_data,
@@ -110,7 +111,7 @@ module host_rx (
     .DEPTH (4)
   ) u_code_fifo (
     .wr_clk   (clk_core),
-    .wr_rst_n (rst_core_n),
+    .wr_rst_n (rst_core_link_n),
     .wr_valid (code_valid),
     .wr_data  (code),
     .wr_ready (code_ready),
@@ -124,7 +125,7 @@ module host_rx (
   // send credit frames
   credit_tx u_credit_tx (
     .clk             (clk_host),
-    .rst_n           (rst_host_n),
+    .rst_n           (rst_link_n),
     .code_valid      (frame_code_valid),
     .code            (frame_code),
     .code_ready      (frame_code_ready),

@@ -38,6 +38,7 @@ module hydrangea_core
   logic rst_core_lane_n;
   logic rst_host_n;
   logic rst_link_n;
+  logic rst_core_link_n;
   logic rst_panel_n;
   logic rst_panel_lane_n;
   logic rst_panel_mem_n;
@@ -64,6 +65,7 @@ module hydrangea_core
     .rst_core_lane_n  (rst_core_lane_n),
     .rst_host_n       (rst_host_n),
     .rst_link_n       (rst_link_n),
+    .rst_core_link_n  (rst_core_link_n),
     .rst_panel_n      (rst_panel_n),
     .rst_panel_lane_n (rst_panel_lane_n),
     .rst_panel_mem_n  (rst_panel_mem_n),
@@ -90,6 +92,7 @@ module hydrangea_core
     .host_credit_clk (host_credit_clk),
     .clk_core        (core_clk),
     .rst_core_n      (rst_core_n),
+    .rst_core_link_n (rst_core_link_n),
     .word_valid      (word_valid),
     .word_data       (word_data),
     .word_ready      (word_ready),

@@ -32,6 +32,7 @@ module host_rx_tb;
   logic rst_core_lane_n;
   logic rst_host_n;
   logic rst_link_n;
+  logic rst_core_link_n;
   logic rst_panel_n;
   logic rst_panel_lane_n;
   logic bist_mode;
@@ -57,6 +58,7 @@ module host_rx_tb;
     .rst_core_lane_n  (rst_core_lane_n),
     .rst_host_n       (rst_host_n),
     .rst_link_n       (rst_link_n),
+    .rst_core_link_n  (rst_core_link_n),
     .rst_panel_n      (rst_panel_n),
     .rst_panel_lane_n (rst_panel_lane_n),
     .bist_mode        (bist_mode),
@@ -82,6 +84,7 @@ module host_rx_tb;
     .host_credit_clk (host_credit_clk),
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
+    .rst_core_link_n (rst_core_link_n),
     .word_valid      (word_valid),
     .word_data       (word_data),
     .word_ready      (word_ready),
@@ -175,6 +178,73 @@ module host_rx_tb;
     end
   end
 
+  // reset edges
+  // Every reset that reaches a FIFO side from another domain must change
+  // only at an edge of its own clock, except that rst_n may assert some of
+  // them at once. A write side must enter reset after its read side, and the
+  // sender must take no code from a read side in reset.
+  bit      watch_resets = 1'b1;
+  realtime host_edge = -1.0;
+  realtime core_edge = -1.0;
+  realtime panel_edge = -1.0;
+  int      reset_faults = 0;
+
+  always @(posedge clk_host) host_edge = $realtime;
+  always @(posedge clk_core) core_edge = $realtime;
+  always @(posedge clk_panel) panel_edge = $realtime;
+
+  task automatic reset_fault(string what);
+    reset_faults++;
+    if (reset_faults <= 4) begin
+      $display("  ERROR %s at %0t", what, $realtime);
+      errors++;
+    end
+  endtask
+
+  always @(rst_link_n) begin
+    #0.001;
+    if (watch_resets && $realtime - host_edge > 0.002)
+      reset_fault("link reset changed between host clock edges");
+  end
+
+  always @(rst_core_link_n) begin
+    #0.001;
+    if (watch_resets && $realtime - core_edge > 0.002)
+      reset_fault("credit FIFO write reset changed between core clock edges");
+  end
+
+  always @(rst_panel_lane_n) begin
+    #0.001;
+    if (watch_resets && rst_n && $realtime - panel_edge > 0.002)
+      reset_fault("panel lane reset changed between panel clock edges");
+  end
+
+  always @(rst_panel_n) begin
+    #0.001;
+    if (watch_resets && rst_n && $realtime - panel_edge > 0.002)
+      reset_fault("panel reset changed between panel clock edges");
+  end
+
+  always @(negedge rst_core_link_n) begin
+    if (watch_resets && rst_link_n !== 1'b0)
+      reset_fault("credit FIFO write side reset before its read side");
+  end
+
+  always @(negedge rst_core_lane_n) begin
+    if (watch_resets && rst_n && rst_panel_lane_n !== 1'b0)
+      reset_fault("lane FIFO core side reset before its panel side");
+  end
+
+  always @(negedge rst_link_n) begin
+    if (watch_resets && rst_core_n !== 1'b0)
+      reset_fault("host word FIFO write side reset before its read side");
+  end
+
+  always @(posedge clk_host) begin
+    if (watch_resets && u_host_rx.u_credit_tx.code_take && rst_link_n !== 1'b1)
+      reset_fault("credit code taken from a FIFO side in reset");
+  end
+
   // reset length monitor
   int core_reset_cycles = 0;
   int core_reset_last = 0;
@@ -235,8 +305,8 @@ module host_rx_tb;
     sending = 1;
     repeat (50) @(posedge host_clk);
     pulse_restart(1, 0);
-    repeat (10) @(posedge clk_core);
-    check(rst_core_n == 1'b0 && rst_link_n == 1'b0, "restart did not reset the core and link");
+    repeat (14) @(posedge clk_core);
+    check(rst_core_n == 1'b0 && rst_link_n == 1'b0 && rst_core_link_n == 1'b0, "restart did not reset the core and link");
     check(rst_panel_n == 1'b1, "core restart reset the panel timing");
     check(rst_panel_lane_n == 1'b0 && rst_core_lane_n == 1'b0, "core restart kept the lanes");
     wait (rst_core_n === 1'b1);
@@ -256,7 +326,7 @@ module host_rx_tb;
     repeat (10) @(posedge clk_core);
     check(link_error == 1'b0, "link error kept through a quiet restart");
 
-    $display("host_rx: frame in flight finishes through a core restart");
+    $display("host_rx: frame in flight finishes through a core restart, and a queued code may follow it only before the link reset");
     wait_link();
     frames = {};
     code_queue = '{5, 1, 2};
@@ -264,7 +334,7 @@ module host_rx_tb;
     wait (frame_started == 1'b1);
     pulse_restart(1, 0);
     repeat (40) @(posedge host_clk);
-    check(frames.size() == 1 && frames[0] == 5, {"frames", frame_list()});
+    check(frames.size() >= 1 && frames.size() <= 2 && frames[0] == 5 && (frames.size() == 1 || frames[1] == 1), {"frames", frame_list()});
     code_queue = {};
 
     $display("host_rx: frame in flight finishes through rst_n");
@@ -282,7 +352,7 @@ module host_rx_tb;
     $display("host_rx: panel restart");
     wait_link();
     pulse_restart(0, 1);
-    repeat (4) @(posedge clk_core);
+    repeat (12) @(posedge clk_core);
     check(rst_panel_n == 1'b0 && rst_panel_lane_n == 1'b0 && rst_core_lane_n == 1'b0, "panel restart missed a reset");
     check(rst_core_n == 1'b1 && rst_link_n == 1'b1, "panel restart reset the core");
     wait (rst_panel_n === 1'b1);
@@ -294,6 +364,22 @@ module host_rx_tb;
     bist_start = 1'b0;
     repeat (6) @(posedge clk_core);
     check(rst_core_n == 1'b1, "core still in reset after BIST");
+
+    $display("host_rx: no frame from a restart while the sender idles");
+    for (int phase = 0; phase < 20; phase++) begin
+      wait_link();
+      frames = {};
+      code_queue = '{3};
+      repeat (20) @(posedge host_clk);
+      #(0.5 * phase);
+      restart_core = 1'b1;
+      @(posedge clk_core);
+      #0.5 restart_core = 1'b0;
+      repeat (60) @(posedge host_clk);
+      check(frames.size() == 1 && frames[0] == 3, $sformatf("phase %0d: frames%s", phase, frame_list()));
+    end
+    $display("host_rx: %0d reset edge faults", reset_faults);
+    watch_resets = 1'b0;
 
     $display("host_rx: scan enable held low outside test mode");
     scan_en = 1'b1;
@@ -319,10 +405,10 @@ module host_rx_tb;
     pulse_restart(1, 1);
     bist_start = 1'b1;
     repeat (30) @(posedge clk_core);
-    check(rst_core_n == 1'b1 && rst_panel_n == 1'b1 && rst_core_lane_n == 1'b1 && rst_link_n == 1'b1, "reset during test mode");
+    check(rst_core_n == 1'b1 && rst_panel_n == 1'b1 && rst_core_lane_n == 1'b1 && rst_link_n == 1'b1 && rst_core_link_n == 1'b1, "reset during test mode");
     #1 rst_n = 1'b0;
     #1;
-    check(rst_core_n == 1'b0 && rst_host_n == 1'b0 && rst_panel_lane_n == 1'b0, "rst_n not passed straight in test mode");
+    check(rst_core_n == 1'b0 && rst_host_n == 1'b0 && rst_panel_lane_n == 1'b0 && rst_link_n == 1'b0 && rst_core_link_n == 1'b0, "rst_n not passed straight in test mode");
     rst_n = 1'b1;
     bist_start = 1'b0;
     test_mode = 1'b0;
