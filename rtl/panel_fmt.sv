@@ -152,27 +152,41 @@ module panel_fmt
   frame_state_t state;
   logic         start_line;
   logic         line_on;
+  logic         line_fed;
   logic         advance;
+  logic         shown;
+  logic         feed;
   logic         take;
   logic         underflow;
-  logic         shown;
 
   assign start_line = window_start && (state == SHOW || (state == ARMED && first_line)) && (&lane_ok);
-  assign advance = window_start ? start_line : (window && line_on);
+  assign advance = window_start ? start_line : (window && line_fed);
+  assign shown = window_start ? start_line : (window && line_on);
   assign underflow = take && !(&head_valid);
+  assign feed = advance & ~underflow;
 
-  // drop panel_de already in the clock that runs short
-  assign shown = advance & ~underflow;
+  // hold panel_de to the end of the window
+  // A lane that runs dry or a lane reset stops the feed only, and the beats
+  // are zero to the end of the line. The enable takes the panel reset
+  // alone, so a core restart cannot cut a line short.
+  always_ff @(posedge clk_panel or negedge rst_panel_n) begin
+    if (!rst_panel_n)
+      line_on <= 1'b0;
+    else if (window_start)
+      line_on <= start_line;
+    else if (window_end)
+      line_on <= 1'b0;
+  end
 
   always_ff @(posedge clk_panel or negedge rst_panel_lane_n) begin
     if (!rst_panel_lane_n) begin
       state <= SEEK;
-      line_on <= 1'b0;
+      line_fed <= 1'b0;
     end else begin
       if (window_start)
-        line_on <= start_line;
+        line_fed <= start_line;
       else if (window_end || underflow)
-        line_on <= 1'b0;
+        line_fed <= 1'b0;
 
       case (state)
         SEEK:
@@ -222,7 +236,7 @@ module panel_fmt
         .clk        (clk_panel),
         .rst_n      (rst_panel_lane_n),
         .scan_en    (scan_en),
-        .advance    (shown),
+        .advance    (feed),
         .line_start (window_start),
         .take       (take),
         .fill       (fill_now),

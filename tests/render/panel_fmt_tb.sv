@@ -105,9 +105,12 @@ module panel_fmt_tb;
   int  pause_at = 0;
   int  pause_cycles = 0;
   int  frames_started = 0;
+  bit  core_reset = 1'b0;
 
   always @(posedge clk_core) begin
-    if (vsync_core && !core_busy && rst_core_n) begin
+    if (core_reset) begin
+      core_busy = 1'b0;
+    end else if (vsync_core && !core_busy && rst_core_n) begin
       core_frame = core_frame + 1;
       core_busy = 1'b1;
       frames_started = frames_started + 1;
@@ -123,7 +126,9 @@ module panel_fmt_tb;
       if (lane_valid[k] && lane_ready[k])
         sent[k] = sent[k] + 1;
       lane_valid[k] <= 1'b0;
-      if (k == pause_lane && sent[k] == pause_at && pause_cycles > 0) begin
+      if (core_reset) begin
+        gap = 0;
+      end else if (k == pause_lane && sent[k] == pause_at && pause_cycles > 0) begin
         pause_cycles = pause_cycles - 1;
       end else if (k < SLICES && core_busy && sent[k] < V_ACTIVE * SLICE_WIDTH && !(lane_valid[k] && !lane_ready[k]) && gap == 0) begin
         lane_valid[k] <= 1'b1;
@@ -165,6 +170,7 @@ module panel_fmt_tb;
   bit  allow_cut = 1'b0;
   bit  cut = 1'b0;
   bit  line_shown = 1'b0;
+  bit  line_dry = 1'b0;
   int  de_count = 0;
   int  reset_samples = 0;
   int  h_total = H_TOTAL;
@@ -207,6 +213,7 @@ module panel_fmt_tb;
       if (in_reset && (de || hsync || vsync || even_beats != 0 || odd_beats != 0))
         fail("outputs not low in panel reset");
       reset_samples = reset_samples + 1;
+      line_shown = 1'b0;
       synced = 0;
       column = -1;
       line = -1;
@@ -255,36 +262,47 @@ module panel_fmt_tb;
             if (y != shown_lines)
               fail($sformatf("line %0d shown after %0d lines of its frame", y, shown_lines));
             line_shown = 1'b1;
+            line_dry = 1'b0;
             de_count = 0;
           end else if (!line_shown) begin
             fail("panel_de rose inside a line");
           end
           de_count = de_count + 1;
-          for (int k = 0; k < LANES; k++) begin
-            logic [9:0] want_even;
-            logic [9:0] want_odd;
-            want_even = (k < SLICES) ? beat(shown_frame, k, y, b) : 10'd0;
-            want_odd = (k < SLICES) ? beat(shown_frame, k, y, b + 1) : 10'd0;
-            if (inject && k == 1 && y == 2 && b == 100)
-              want_even = want_even ^ 10'd1;
-            if (even_beats[10*k +: 10] !== want_even || odd_beats[10*k +: 10] !== want_odd)
-              fail($sformatf("lane %0d beats %0d: got %h %h, want %h %h", k, b, even_beats[10*k +: 10], odd_beats[10*k +: 10], want_even, want_odd));
+
+          // a line that runs dry carries zero beats to its end
+          begin
+            logic [39:0] data_even;
+            logic [39:0] data_odd;
+            for (int k = 0; k < LANES; k++) begin
+              data_even[10*k +: 10] = (k < SLICES) ? beat(shown_frame, k, y, b) : 10'd0;
+              data_odd[10*k +: 10] = (k < SLICES) ? beat(shown_frame, k, y, b + 1) : 10'd0;
+            end
+            if (!line_dry && allow_cut && even_beats == 0 && odd_beats == 0 && (data_even != 0 || data_odd != 0))
+              line_dry = 1'b1;
+            if (line_dry) begin
+              data_even = '0;
+              data_odd = '0;
+            end
+            if (inject && y == 2 && b == 100)
+              data_even[10] = ~data_even[10];
+            for (int k = 0; k < LANES; k++) begin
+              if (even_beats[10*k +: 10] !== data_even[10*k +: 10] || odd_beats[10*k +: 10] !== data_odd[10*k +: 10])
+                fail($sformatf("lane %0d beats %0d: got %h %h, want %h %h", k, b, even_beats[10*k +: 10], odd_beats[10*k +: 10], data_even[10*k +: 10], data_odd[10*k +: 10]));
+            end
           end
         end
       end else begin
         if (even_beats != 0 || odd_beats != 0)
           fail("data not zero with panel_de low");
         if (line_shown) begin
-          if (de_count != H_ACTIVE) begin
-            if (allow_cut) begin
-              cut = 1'b1;
-              frames_cut = frames_cut + 1;
-              lines_cut = lines_cut + 1;
-              shown_lines = 0;
-              shown_frame = -1;
-            end else begin
-              fail($sformatf("panel_de high for %0d clocks", de_count));
-            end
+          if (de_count != H_ACTIVE)
+            fail($sformatf("panel_de high for %0d clocks", de_count));
+          if (line_dry) begin
+            cut = 1'b1;
+            frames_cut = frames_cut + 1;
+            lines_cut = lines_cut + 1;
+            shown_lines = 0;
+            shown_frame = -1;
           end else begin
             shown_lines = shown_lines + 1;
             if (shown_lines == V_ACTIVE) begin
@@ -293,6 +311,7 @@ module panel_fmt_tb;
             end
           end
           line_shown = 1'b0;
+          line_dry = 1'b0;
         end else if (column == H_BACK && line - V_BACK > 0 && line - V_BACK < V_ACTIVE && shown_lines != 0 && !cut) begin
           if (allow_cut) begin
             cut = 1'b1;
@@ -341,7 +360,7 @@ module panel_fmt_tb;
   task automatic expect_whole(input int first_count, input string phase);
     if (frames_whole - first_count < 2)
       fail($sformatf("%s: only %0d whole frames shown", phase, frames_whole - first_count));
-    $display("%s: %0d whole frames, %0d cut (%0d inside a line), %0d core frames, %0d vsync_core pulses, %0d errors so far",
+    $display("%s: %0d whole frames, %0d cut (%0d inside a line, panel_de held to the end), %0d core frames, %0d vsync_core pulses, %0d errors so far",
              phase, frames_whole - first_count, frames_cut, lines_cut, frames_started, vsync_pulses, errors);
   endtask
 
@@ -418,6 +437,32 @@ module panel_fmt_tb;
     expect_whole(first_count, "after panel reset");
     if (reset_samples < 40)
       fail($sformatf("panel_clk ran for only %0d cycles in panel reset", reset_samples));
+
+    // core restart inside a shown line
+    // The lane resets assert at clock edges, the panel side first, as the
+    // clock and reset unit drives them.
+    wait (core_busy == 1'b0);
+    wait (core_busy == 1'b1);
+    allow_cut = 1'b1;
+    first_count = lines_cut;
+    wait (panel_de_out == 1'b1 && line - V_BACK == 1);
+    repeat (150) @(posedge clk_panel);
+    #1 rst_panel_lane_n = 1'b0;
+    repeat (3) @(posedge clk_core);
+    #1 rst_core_lane_n = 1'b0;
+    core_reset = 1'b1;
+    repeat (10) @(posedge clk_panel);
+    #1 rst_panel_lane_n = 1'b1;
+    repeat (3) @(posedge clk_core);
+    #1 rst_core_lane_n = 1'b1;
+    core_reset = 1'b0;
+    #(2 * V_TOTAL * H_TOTAL * 20);
+    allow_cut = 1'b0;
+    if (lines_cut == first_count)
+      fail("core restart did not stop the feed of a line");
+    first_count = frames_whole;
+    #(5 * V_TOTAL * H_TOTAL * 20);
+    expect_whole(first_count, "after core restart");
 
     // new line and frame lengths in mid-frame
     #(V_TOTAL * H_TOTAL * 7 + 1234);
