@@ -192,16 +192,24 @@ module clk_rst (
     .reset_out_n  (rst_panel_n)
   );
 
-  // lane resets, panel side first
+  // hold the panel side of the lanes with the core and with the panel
+  // The lanes leave a panel restart at the same edge as the timing
+  // generator, so the frame start that it raises first reaches the frame
+  // handshake.
+  logic panel_lanes_n;
+
   reset_sync u_panel_lane_reset (
     .clk          (clk_panel),
-    .reset_in_n   (rst_panel_n),
+    .reset_in_n   (rst_in_n),
     .request_n    (rst_core_n),
     .test_mode    (test_mode),
     .test_reset_n (rst_in_n),
-    .reset_out_n  (rst_panel_lane_n)
+    .reset_out_n  (panel_lanes_n)
   );
 
+  assign rst_panel_lane_n = rst_panel_n & panel_lanes_n;
+
+  // core side of the lanes, after the panel side
   reset_sync u_core_lane_reset (
     .clk          (clk_core),
     .reset_in_n   (rst_in_n),

@@ -81,8 +81,8 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_host_rx.link_error_host", "u_core.u_host_rx.u_code_fifo.rd_bin[2]", "u_core.u_host_rx.u_code_fifo.rd_gray", "u_core.u_host_rx.u_code_fifo.wr_bin[2]", "u_core.u_host_rx.u_code_fifo.wr_gray", "u_core.u_host_rx.u_word_fifo.rd_bin[4]", "u_core.u_host_rx.u_word_fifo.rd_gray", "u_core.u_host_rx.u_word_fifo.wr_bin[4]", "u_core.u_host_rx.u_word_fifo.wr_gray", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.u_async_fifo.rd_bin", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.u_async_fifo.rd_gray", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.u_async_fifo.wr_bin", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.u_async_fifo.wr_gray", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.written", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.written_gray", "u_core.u_panel_fmt.u_panel_config.acknowledge", "u_core.u_panel_fmt.u_panel_config.g_register[*].value", "u_core.u_panel_fmt.u_panel_config.request", "u_core.u_clk_rst.panel_hold", "u_core.u_clk_rst.u_core_reset.u_release_sync.q", "u_core.u_clk_rst.u_link_reset.u_release_sync.q", "u_core.u_clk_rst.u_panel_lane_reset.u_release_sync.q"]
-reason = "Gray pointers of the link, code and lane FIFOs, the link error flag, the panel timing handshake, and the panel restart hold and the core, link and panel lane resets that start resets in other domains, each through a two-flop synchronizer (for a reset, the synchronizer of the reset it starts, so that reset asserts on its own clock); the pointers' top binary bits stand in for their Gray copies where synthesis merged them"
+from = ["u_core.u_host_rx.link_error_host", "u_core.u_host_rx.u_code_fifo.rd_bin[2]", "u_core.u_host_rx.u_code_fifo.rd_gray", "u_core.u_host_rx.u_code_fifo.wr_bin[2]", "u_core.u_host_rx.u_code_fifo.wr_gray", "u_core.u_host_rx.u_word_fifo.rd_bin[4]", "u_core.u_host_rx.u_word_fifo.rd_gray", "u_core.u_host_rx.u_word_fifo.wr_bin[4]", "u_core.u_host_rx.u_word_fifo.wr_gray", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.u_async_fifo.rd_bin", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.u_async_fifo.rd_gray", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.u_async_fifo.wr_bin", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.u_async_fifo.wr_gray", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.written", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.written_gray", "u_core.u_panel_fmt.u_panel_config.acknowledge", "u_core.u_panel_fmt.u_panel_config.g_register[*].value", "u_core.u_panel_fmt.u_panel_config.request", "u_core.u_clk_rst.panel_hold", "u_core.u_clk_rst.u_core_reset.u_release_sync.q", "u_core.u_clk_rst.u_link_reset.u_release_sync.q", "u_core.u_clk_rst.u_panel_reset.u_release_sync.q", "u_core.u_clk_rst.u_panel_lane_reset.u_release_sync.q"]
+reason = "Gray pointers of the link, code and lane FIFOs, the link error flag, the panel timing handshake, and the panel restart hold and the core, link, panel and panel lane resets that start resets in other domains, each through a two-flop synchronizer (for a reset, the synchronizer of the reset it starts, so that reset asserts on its own clock); the pointers' top binary bits stand in for their Gray copies where synthesis merged them"
 
 [[crossing]]
 scheme = "reset"
