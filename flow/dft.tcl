@@ -693,7 +693,7 @@ proc build_tree {net name} {
 
 # Find each reset's root, the test-mode select after its synchronizer, from
 # the domain's reset net in the core.
-foreach reset {rst_core_n rst_core_mem_n rst_core_lane_n rst_panel_n rst_panel_mem_n rst_panel_lane_n rst_link_n rst_host_n} {
+foreach reset {rst_core_n rst_core_mem_n rst_core_lane_n rst_core_link_n rst_panel_n rst_panel_mem_n rst_panel_lane_n rst_link_n rst_host_n} {
   set net [$block findNet u_core/$reset]
   if {$net eq "NULL"} {
     error "reset net u_core/$reset not found"

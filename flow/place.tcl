@@ -239,7 +239,7 @@ puts "SRAM input trees: [llength $sram_tree_cells] buffers"
 # buffers them after global placement, and the test stage rebuilds them as
 # trees.
 set resets {}
-foreach reset {rst_core_n rst_core_mem_n rst_core_lane_n rst_panel_n rst_panel_mem_n rst_panel_lane_n rst_link_n rst_host_n} {
+foreach reset {rst_core_n rst_core_mem_n rst_core_lane_n rst_core_link_n rst_panel_n rst_panel_mem_n rst_panel_lane_n rst_link_n rst_host_n} {
   lappend resets [get_nets u_core/$reset]
 }
 set_dont_touch $resets
