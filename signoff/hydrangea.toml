@@ -81,8 +81,8 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_host_rx.link_error_host", "u_core.u_host_rx.u_code_fifo.rd_bin[2]", "u_core.u_host_rx.u_code_fifo.rd_gray", "u_core.u_host_rx.u_code_fifo.wr_bin[2]", "u_core.u_host_rx.u_code_fifo.wr_gray", "u_core.u_host_rx.u_word_fifo.rd_bin[4]", "u_core.u_host_rx.u_word_fifo.rd_gray", "u_core.u_host_rx.u_word_fifo.wr_bin[4]", "u_core.u_host_rx.u_word_fifo.wr_gray", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.u_async_fifo.rd_bin", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.u_async_fifo.rd_gray", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.u_async_fifo.wr_bin", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.u_async_fifo.wr_gray", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.written", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.written_gray", "u_core.u_panel_fmt.u_panel_config.acknowledge", "u_core.u_panel_fmt.u_panel_config.g_register[*].value", "u_core.u_panel_fmt.u_panel_config.request", "u_core.u_clk_rst.panel_hold", "u_core.u_clk_rst.u_core_reset.u_release_sync.q", "u_core.u_clk_rst.u_link_reset.u_release_sync.q", "u_core.u_clk_rst.u_panel_reset.u_release_sync.q", "u_core.u_clk_rst.u_panel_lane_reset.u_release_sync.q"]
-reason = "Gray pointers of the link, code and lane FIFOs, the link error flag, the panel timing handshake, and the panel restart hold and the core, link, panel and panel lane resets that start resets in other domains, each through a two-flop synchronizer (for a reset, the synchronizer of the reset it starts, so that reset asserts on its own clock); the pointers' top binary bits stand in for their Gray copies where synthesis merged them"
+from = ["u_core.u_host_rx.link_error_host", "u_core.u_host_rx.u_code_fifo.rd_bin[2]", "u_core.u_host_rx.u_code_fifo.rd_gray", "u_core.u_host_rx.u_code_fifo.wr_bin[2]", "u_core.u_host_rx.u_code_fifo.wr_gray", "u_core.u_host_rx.u_word_fifo.rd_bin[4]", "u_core.u_host_rx.u_word_fifo.rd_gray", "u_core.u_host_rx.u_word_fifo.wr_bin[4]", "u_core.u_host_rx.u_word_fifo.wr_gray", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.u_async_fifo.rd_bin[4]", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.u_async_fifo.rd_gray", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.u_async_fifo.wr_bin[4]", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.u_async_fifo.wr_gray", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.written[4]", "u_core.u_panel_fmt.g_fifo[*].u_lane_fifo.written_gray", "u_core.u_panel_fmt.u_panel_config.acknowledge", "u_core.u_panel_fmt.u_panel_config.request", "u_core.u_clk_rst.panel_hold", "u_core.u_clk_rst.u_core_reset.u_release_sync.q", "u_core.u_clk_rst.u_link_reset.u_release_sync.q", "u_core.u_clk_rst.u_panel_reset.u_release_sync.q", "u_core.u_clk_rst.u_panel_lane_reset.u_release_sync.q"]
+reason = "Gray pointers of the link, code and lane FIFOs, the link error flag, the panel timing handshake's request and acknowledge, and the panel restart hold and the core, link, panel and panel lane resets that start resets in other domains, each through a two-flop synchronizer (for a reset, the synchronizer of the reset it starts, so that reset asserts on its own clock); the pointers' top binary bits stand in for their Gray copies where synthesis merged them"
 
 [[crossing]]
 scheme = "reset"
@@ -93,6 +93,11 @@ reason = "the reset pin, released through the reset synchronizer of each domain 
 scheme = "synchroniser"
 from = ["bist_start"]
 reason = "the BIST request pin, which shift leaves free and bounds only by a maximum delay, enters through its own two-flop synchronizer u_bist_sync on the core clock (clk_scan in the test modes)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_panel_fmt.u_panel_config.g_register[*].value"]
+reason = "the core's copy of the panel timing, taken into the panel's staged copy only through the clock gate that take opens, one panel clock after the synchronized acknowledge falls; the core writes the copy only while the acknowledge is high"
 
 [[crossing]]
 scheme = "qualified"
