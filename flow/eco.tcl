@@ -363,6 +363,22 @@ repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -repair_tns 100
 log_step "second hold repair"
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -sequence "sizeup,swap"
 log_step "second setup repair"
+
+# Repair capture hold again after this round's sizing
+# In full-3bb26c9 the first round left capture hold at +0.05 ns, and the
+# final layout missed it by 0.0055 ns at the fast corner, on the host
+# receiver's FIFO storage into pkt_demux's configuration shadow, after this
+# round's func hold and setup repairs and new routes. The two passes run
+# again on this round's extraction, and func setup is resized after them.
+repair_capture_hold $build 0.05 0.05 {
+  set_false_path -hold -to [all_outputs]
+  set_false_path -hold -to [get_pins -hierarchical */SCD]
+  set_false_path -hold -to $::reset_pins
+}
+load_mode constraints/func.sdc
+set_false_path -hold -to [all_outputs]
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -sequence "sizeup,swap"
+log_step "second func setup repair"
 set dirty [legalize_changed $before]
 global_connect
 global_route -end_incremental -allow_congestion -congestion_iterations 5
