@@ -14,7 +14,7 @@ is part of the *Specification* and, where it shows at the pins, of the
 *Interface* document. The last column names the testbench run, unit bench,
 flow run or sign-off check that covers the case. The chip testbench runs
 are ``workload``, ``resets``, ``restarts``, ``bist``, ``malformed``,
-``commit``, ``underflow`` and ``skew``. F6, F11 and F12 are open. R13
+``commit``, ``underflow``, ``skew``, ``heights`` and ``copy``. F6, F11 and F12 are open. R13
 is fixed in the RTL by a third attempt, first built in ``full-b54fa7d``. F14 is fixed at global route, and F15 to F17 and F19's clock-gate
 buffers were built in ``full-c47c7b5``, whose sign-off no longer shows
 their misses. F20 to F23 were found in ``full-d546697`` and
@@ -27,7 +27,9 @@ sign-off (``tree-skew.rst``). F38 to F40 were built in ``full-6e48aad``,
 whose sign-off meets setup, hold, clock slew and every electrical limit,
 so F37's miss is gone while its split buffers stay. F41 to F43 come from
 the floorplan check's open rules on ``full-6e48aad`` (``floorplan-rules.rst``),
-and F44 from the sign-off of ``full-b54fa7d``.
+and F44 from the sign-off of ``full-b54fa7d``. F45 to F50 were found at
+the chip's pins and in its reset structure, and their fixes were first
+built in ``full-1444977``.
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +273,7 @@ and F44 from the sign-off of ``full-b54fa7d``.
        renderer and leaves nothing for a pause within the line.
      - minor, not fixed
      - Open. An underflow blanks the rest of the frame and shows no wrong
-       pixel. A level of 28 pixels (14 pairs) would leave 4 clocks, and
+       pixel, and the line in which it happens keeps ``panel_de`` (F45). A level of 28 pixels (14 pairs) would leave 4 clocks, and
        the FIFOs normally fill to 32 pixels between lines.
      - ``underflow``, for the blanking. No run yet holds a lane at the
        level.
@@ -951,3 +953,69 @@ and F44 from the sign-off of ``full-b54fa7d``.
        kept.
      - ``trial-capture-func``, ``trial-capture-held``
        (``capture-hold.rst``); sign-off's slack check on ``full-3bb26c9``.
+   * - F45
+     - With a short panel line (``H_ACTIVE`` 412) a host pause of 0.5 ms
+       empties the rate buffers, a lane runs dry at clock 400 of 412, and
+       ``panel_de`` falls in that clock. A core restart during an active
+       line cut it the same way, because it reset the panel side of the
+       lanes, with the flag that held ``panel_de``, at once.
+     - serious
+     - ``panel_de`` is held by a flag of its own on the panel reset, from
+       the window's start to its end, apart from the flag that feeds the
+       lanes. A dry lane or a lane reset stops the feed, and the line's
+       remaining beats are zero. The rest of the frame blanks as before.
+     - ``underflow`` and ``restarts`` (every run checks that a line that
+       has started keeps ``panel_de`` for ``H_ACTIVE`` clocks);
+       ``panel_fmt_tb``.
+   * - F46
+     - ``status`` was loaded in every cycle, so it could change again within
+       4 ``clk_core`` cycles, against the reason for its multicycle path:
+       BIST done followed by a falling ``bist_start`` (01 to 00 three
+       cycles later), and a core restart or a link error just after a
+       configuration copy (one cycle later).
+     - serious
+     - The status register holds each new value for 4 ``clk_core`` cycles
+       and then takes the current one.
+     - ``bist`` and ``copy``.
+   * - F47
+     - A commit that changed ``PIC_HEIGHT`` and ``V_ACTIVE`` (3 to 8 rows)
+       was decoded from the frame start after its copy, while the panel ran
+       the old ``V_ACTIVE`` until its next frame, so rows 3 to 7 of that
+       frame were dropped (or, for a falling height, followed by blank
+       active lines).
+     - serious
+     - A set that writes a panel timing register, and the first set after
+       a reset, is copied at the vsync as before but decoded from the next
+       vsync, when the panel runs its timing.
+     - ``heights``; ``demux_tb``.
+   * - F48
+     - After a pause the core started a frame with the old set at an idle
+       vsync with no chunk held. A later ``COMMIT`` then waited for that
+       frame: with the host waiting for code 4 the link stalled, and with
+       chunks behind the ``COMMIT`` the frame used the old weights.
+     - serious
+     - Without a waiting commit an idle vsync starts a frame only when a
+       rate buffer holds a chunk.
+     - ``heights``; ``demux_tb``.
+   * - F49
+     - A core restart during the copy of 0x68 to 0x6F stopped the copy
+       with the core's copy of the panel timing half written, and the next
+       handshake staged the mix (``H_SYNC`` of the new set with
+       ``V_TOTAL`` of the old).
+     - serious
+     - The core's copy is written from holding registers in the cycle that
+       writes its last register, so a cut copy leaves the old set whole.
+     - ``copy``.
+   * - F50
+     - The link reset took the core reset as its asynchronous input, so
+       the credit FIFO's read side cleared at a moment unrelated to
+       ``host_clk`` under a credit serializer that kept running and could
+       take a half-cleared code. The host word FIFO, the lane FIFOs and the
+       panel timing handshake were reset from another domain the same way.
+     - serious
+     - A reset that reaches a FIFO side in another domain is sampled as
+       data by that domain's reset synchronizer, so it asserts on that
+       clock, the read side first and the write side after it. The
+       serializer takes the link reset.
+     - Sign-off's crossings check, which fails on the old reset structure
+       once the core reset is no longer waived; ``host_rx_tb``.

@@ -161,8 +161,10 @@ document, section Host link.
 #. The full credits of every slice follow, four a slice for slices 0 to 2,
    each as a frame with the slice's code (0 to 2).
 #. The host writes the configuration with ``CONFIG`` packets and sends
-   ``COMMIT``. At the next panel vsync the chip copies the committed set,
-   answers with code 4 and starts its first frame.
+   ``COMMIT``. At the next panel vsync the chip copies the committed set
+   and answers with code 4. The first set after a reset carries the panel
+   timing, so the first frame starts at the vsync after the copy, at which
+   the panel runs that timing and a chunk is held.
 #. The host sends one ``CHUNK`` packet for a slice for each credit it holds
    and gets a credit back once the slice's engine has read the chunk.
 

@@ -144,7 +144,9 @@ from ``rst_n`` or a core restart. After ``rst_n`` or a ``RESTART`` that
 includes the core, the host sets its credits to zero and sends nothing
 until link ready arrives. A panel-only restart does not touch the link:
 the host keeps its credits and goes on sending. A frame already started on
-``host_credit`` is always finished.
+``host_credit`` is always finished. A credit frame may still start in the
+first three ``host_clk`` cycles after ``rst_n`` falls or a core restart
+begins, and the link ready that follows voids it.
 
 Configuration registers
 -----------------------
@@ -337,10 +339,16 @@ clocks on active lines. A frame starts with ``V_SYNC`` lines of
 ``panel_vsync``; active lines start ``V_BACK`` lines after the frame start.
 ``panel_vsync`` changes at line starts.
 
-A frame is shown only when it is whole. After ``rst_n``, a restart or an
-underflow, ``panel_de`` stays low until a frame's first line can be shown
-from its start, and every active line of a shown frame carries decoded
-data. The panel-side timing runs freely whether or not a frame is shown.
+A frame is shown from its first line, and every active line of a shown
+frame carries decoded data unless a lane runs dry (underflow). Once
+``panel_de`` rises on a line it stays high for ``H_ACTIVE`` clocks, also
+when a lane runs dry within the line or a core restart or BIST begins
+during it. ``panel_data`` is zero from that clock to the end of the line,
+and ``panel_de`` stays low on the remaining lines of the frame. Only
+``rst_n`` and a panel restart, which hold the panel outputs in reset, end
+a line early. After ``rst_n``, a restart or an underflow, ``panel_de``
+stays low until a frame's first line can be shown from its start. The
+panel-side timing runs freely whether or not a frame is shown.
 
 Subpixel rendering
 ~~~~~~~~~~~~~~~~~~
@@ -359,11 +367,22 @@ slices the neighbouring slice's pixels are used.
 Frames
 ------
 
-The panel owns frame timing. A core frame starts at the first panel vsync
-at which the core is idle (the previous frame decoded completely) and a
-committed set has been taken at least once since the core left reset. A
-vsync that arrives while a frame is still decoding is ignored. A committed
-set waiting at a frame start is copied first.
+The panel owns frame timing. At each panel vsync at which the core is
+idle (the previous frame decoded completely) the core does one of the
+following:
+
+- With a committed set waiting, it copies the set into the working
+  registers and sends code 4. The frame starts right after the copy, or at
+  the next vsync when the set wrote any panel timing register (0x68 to
+  0x6F) or is the first set taken since the core left reset, because the
+  panel runs a set's timing only from its next frame. The first frame
+  decoded with a set is therefore always shown in that set's panel timing.
+- With no set waiting, it starts a frame only when a committed set has
+  been taken since the core left reset and a rate buffer holds a chunk.
+  An idle vsync without data starts nothing, so a ``COMMIT`` sent after a
+  pause applies to the next frame.
+
+A vsync that arrives while a frame is still decoding is ignored.
 
 Each frame consumes exactly ``V_ACTIVE`` chunks per slice. Chunks of the
 next frame may be sent as soon as credits allow.
@@ -374,14 +393,16 @@ Status pins
 ============= ============================================ ===========================
 Pin           ``bist_start`` low                           ``bist_start`` high
 ============= ============================================ ===========================
-``status[0]`` frame active: high from the end of the       BIST done
-              frame's configuration copy (its frame start
-              when nothing is copied) until every engine
-              and renderer has finished the frame
+``status[0]`` frame active: high from the frame start       BIST done
+              (see Frames) until every engine and renderer
+              has finished the frame
 ``status[1]`` sticky error: link or decode                 BIST fail (valid with done)
 ============= ============================================ ===========================
 
-The error flag is cleared by ``rst_n`` and by a core restart.
+The error flag is cleared by ``rst_n`` and by a core restart. ``status``
+holds each new value for 4 ``clk_core`` cycles before it takes the next,
+so neither bit changes again within 4 cycles of a change, and a change
+that comes sooner shows up to 3 cycles late.
 
 Resets
 ------
@@ -399,11 +420,13 @@ Reset                    Minimum        Clears
 
 ``rst_n`` asserts asynchronously and is released in each domain through a
 synchronizer. A restart holds its domain in reset for 16 ``clk_core``
-cycles and releases it the same way. While a domain is in reset it accepts
+cycles and releases it the same way. A reset that reaches a FIFO in
+another domain asserts there at that domain's clock, within three of its
+cycles. While a domain is in reset it accepts
 nothing at its ports: words on the host link are dropped, no credits
 leave, and the panel outputs hold ``panel_de``, ``panel_hsync`` and
 ``panel_vsync`` low with ``panel_data`` at zero. Both sides of every FIFO
-that touches a domain in reset are flushed together.
+that touches a domain in reset are flushed, the read side first.
 
 A core restart voids the rate buffers and every credit, then sends link
 ready. Words still in the host-to-core FIFO when a core restart begins are

@@ -219,8 +219,11 @@ The panel owns frame timing. Its timing generator in the ``clk_panel``
 domain runs freely from the working copy of the panel timing registers. Its
 vsync level is synchronized into ``clk_core``, and the rising edge there is
 the core's frame start if the core is idle (every engine and every renderer
-has finished the previous frame) and a committed set has been taken at least
-once since the core left reset. A vsync that comes while the core is still
+has finished the previous frame), a committed set has been taken at least
+once since the core left reset, and a rate buffer holds a chunk. Without
+that chunk an idle vsync starts nothing, so that a ``COMMIT`` that the host
+sends after a pause, with or without chunks behind it, applies to the next
+frame. A vsync that comes while the core is still
 decoding is ignored. This happens after a host pause, a panel underflow or a
 panel restart in the middle of a frame, and the core then starts at the
 first vsync after it has finished. The renderers must be part of the idle
@@ -232,20 +235,27 @@ registers in ``pkt_demux``. A ``COMMIT`` packet freezes the shadow set. At
 the next frame start the committed set is copied over the 16-bit
 configuration bus, one register per cycle, into the working copies of every
 slice and of ``panel_fmt``. The copy takes 112 cycles (0.93 us), and the
-engines start the frame after it. When the copy ends, the chip sends code 4
-and the shadow set is open again. A frame therefore always uses one whole
-committed set, and after ``rst_n`` or a core restart no frame starts before
-the first commit.
+engines start the frame after it, whether or not a chunk is held. When the
+copy ends, the chip sends code 4 and the shadow set is open again. A frame
+therefore always uses one whole committed set, and after ``rst_n`` or a core
+restart no frame starts before the first commit. When the committed set
+wrote a panel timing register (0x68 to 0x6F), and for the first set after
+``rst_n``, a core restart or BIST, whose shadow holds the reset timing, the
+engines start at the next vsync instead, with a chunk held, because the
+panel's copy takes the new timing only at its next frame. The first frame
+decoded with a set is therefore shown in that set's panel timing.
 
 The panel timing has a second working copy in the ``clk_panel`` domain. It
 is loaded whole from the core's copy by a four-phase request and
 acknowledge that the panel side opens at each of its frame starts, and the
 core keeps its copy unchanged while a request is open. A commit copy that
 reaches the panel timing registers while a request is still open waits for
-the acknowledge. The panel's copy is loaded at the frame start after the
-core's copy, so a commit's panel timing takes effect one frame after its
-picture parameters. The new values must apply from the first clock of that
-frame. The handshake takes a few clocks, so its result may not be used
+the acknowledge. The core's copy is written from holding registers in the
+cycle that writes its last register (``V_TOTAL``), so a copy cut short by a
+core restart or BIST leaves the old set whole. The panel's copy is loaded
+at the frame start after the core's copy, which is the frame that the
+engines start in after such a commit. The new values must apply from the
+first clock of that frame. The handshake takes a few clocks, so its result may not be used
 partway into line 0 (*Design review*, F1).
 
 Each lane FIFO word carries a pixel pair with the start-of-line and
@@ -256,7 +266,11 @@ first on the first active line of its own frame at which every lane has a
 start-of-frame word at its head and holds the level given in `Lane FIFO
 level`_. On each later active line it raises ``panel_de`` only if every lane
 holds that level, and otherwise treats the line as an underflow and blanks
-to the end of the frame.
+to the end of the frame. ``panel_de`` is held by its own flag on the panel
+reset, apart from the feed of the lanes, so a line that has started keeps
+``panel_de`` high for ``H_ACTIVE`` clocks. When a lane runs dry within the
+line, or the lanes are reset by a core restart or BIST, the feed stops and
+the line's remaining beats are zero.
 
 The renderers exchange edge pixels. Each renderer keeps its first and last
 columns of four rows (y - 1 to y + 2) in edge registers that its neighbours
@@ -358,6 +372,11 @@ faster clock's period.
      - every domain
      - reset release
      - ``sync_2ff`` per domain, asynchronous assertion
+   * - core reset, panel restart, link reset
+     - ``clk_host``, ``clk_panel``, ``clk_core``
+     - reset of a FIFO side or reader in another domain
+     - ``reset_sync`` that samples the request as data, so the reset
+       asserts and releases on the receiving clock
 
 Resets
 ------
@@ -365,10 +384,27 @@ Resets
 ``rst_n`` asserts asynchronously and is released in each domain through its
 own synchronizer. A ``RESTART`` packet starts a counter in ``clk_rst`` that
 holds the core domain, the panel domain or both in reset for 16 ``clk_core``
-cycles. A restart reaches its flops in the same way as ``rst_n``, and also
-both sides of every FIFO that touches the restarted domain, so that both
-sides are flushed together. The restart counters are cleared by ``rst_n``
-only, so a core restart cannot cut itself short. A side of a FIFO that is in
+cycles. A core restart and ``bist_start`` reach the core domain's flops in
+the same way as ``rst_n``. A reset that reaches a FIFO side or its reader
+in another domain is sampled there as data by that domain's reset
+synchronizer, so it asserts and releases on that domain's clock and never
+clears a pointer under a reader that still runs. Each FIFO's read side
+enters reset first and its write side follows:
+
+=================== ================================== ==================================
+FIFO                Read side, first                   Write side, after it
+=================== ================================== ==================================
+host words          ``rst_core_n``                     ``rst_link_n`` (``clk_host``)
+credit codes        ``rst_link_n`` (``clk_host``)      ``rst_core_link_n`` (``clk_core``)
+lanes               ``rst_panel_lane_n``               ``rst_core_lane_n`` (``clk_core``)
+                    (``clk_panel``)
+=================== ================================== ==================================
+
+The link reset has no asynchronous input, and ``rst_n`` reaches it through
+the core reset. The panel restart is sampled on ``clk_panel`` the same way,
+and the panel side of the lanes takes both the core reset and the panel
+reset. The restart counters are cleared by ``rst_n`` only, so a core
+restart cannot cut itself short. A side of a FIFO that is in
 reset neither takes nor offers a word, so no port accepts a transfer while
 the logic behind it is in reset. Every clock must run while ``rst_n`` is
 low. Each clock gate in front of registers with an asynchronous reset is
@@ -392,11 +428,12 @@ already low needs, since it sees no reset edge.
      - 100 ns
    * - Core restart (target 1 or 3)
      - engines, renderers, rate buffers, shadow registers and the slices'
-       working copies, the link FIFO and the credit FIFO, the core sides of
-       the lane FIFOs, the error flag
+       working copies, the link FIFO and the credit FIFO, the lane FIFOs on
+       both sides, the error flag
      - link capture (words are dropped), a credit frame already started,
        the core's copy of the panel timing registers and the panel's
-       working copy, ``panel_clk``
+       working copy, panel timing and a ``panel_de`` line already started
+       (with zero data), ``panel_clk``
      - 16 ``clk_core`` cycles
    * - Panel restart (target 2 or 3)
      - timing generator (it restarts at a frame start with vsync), lane
@@ -416,14 +453,16 @@ error flag is set as the core domain leaves reset. Words still in the link
 FIFO when a core restart begins are discarded without setting it. After a
 panel restart nothing is sent on the link.
 
-Because assertion is asynchronous at every flop, clearing state needs no
-clock edge, and a domain leaves reset two cycles of its own clock after the
-reset ends. The minimum lengths cover the effects that do take clock edges:
+Because assertion of ``rst_n`` is asynchronous at every flop outside the
+link reset, clearing that state needs no clock edge, and a domain leaves
+reset two cycles of its own clock after the reset ends. The minimum lengths
+cover the effects that do take clock edges:
 
-- The credit serializer takes ``rst_n`` through the host synchronizer
-  and finishes a frame already started before it clears, which takes two
-  ``clk_host`` cycles and at most four more, 60 ns. A restart does not
-  reset the serializer at all.
+- The link reset asserts two or three ``clk_host`` cycles after the core
+  reset. The credit serializer takes it and finishes a frame already
+  started before it clears, at most four more cycles, 70 ns in all. A code
+  that the credit FIFO offers before the link reset may still leave, and
+  the link ready that follows voids it.
 - An SRAM access launched on a falling edge completes at the next rising
   edge, within one ``clk_core`` cycle (8.3 ns).
 - Each clock gate closes in the next low phase of its clock, within one
@@ -431,7 +470,7 @@ reset ends. The minimum lengths cover the effects that do take clock edges:
 - The panel timing handshake is four-phase, so a reset of either side
   leaves it in a state that the other side completes, whatever the length.
 
-``rst_n`` at 100 ns covers the longest of these (60 ns) with 40 ns to spare,
+``rst_n`` at 100 ns covers the longest of these (70 ns) with 30 ns to spare,
 and spans five ``clk_panel``, ten ``clk_host`` and twelve ``clk_core``
 cycles. A restart at 16 ``clk_core`` cycles (133 ns) covers the same effects
 and spans six ``clk_panel`` cycles.
@@ -1216,13 +1255,16 @@ The reset, test and status pins have 20 ns in every mode, 50% of the 40 ns
 shift period. In ``shift`` and ``capture`` that is half of ``clk_scan``. In
 ``func`` and ``bist`` the ``sg13g2_IOPadOut16mA`` pad of ``status`` alone
 takes about 4.5 ns into 10 pF at the slow corner, so a 20 ns output delay
-cannot be met in one 8.333 ns cycle. ``status`` changes at most once in many
-core cycles, so it is timed as a multicycle path of 4 ``clk_core`` cycles
-(setup 4, hold 3), which leaves 33.33 - 20 - 0.25 = 13.1 ns for the clock
-tree, the launch flop and the pad. The chip testbench asserts in every run
-that, while ``test_mode`` is low, neither status bit changes again within 4
-``clk_core`` cycles of a change, and that a change comes only at a rising
-``clk_core`` edge.
+cannot be met in one 8.333 ns cycle. The status register in
+``hydrangea_core`` holds each new value for 4 ``clk_core`` cycles before it
+takes the next, in ``func`` and ``bist`` alike, so neither bit changes again
+within 4 cycles of a change whatever the events behind it. ``status`` is
+therefore timed as a multicycle path of 4 ``clk_core`` cycles (setup 4, hold
+3), which leaves 33.33 - 20 - 0.25 = 13.1 ns for the clock tree, the launch
+flop and the pad. The chip testbench asserts in every run that, while
+``test_mode`` is low, neither status bit changes again within 4 ``clk_core``
+cycles of a change, and that a change comes only at a rising ``clk_core``
+edge.
 
 ``rst_n`` ends only at the reset synchronizers in ``func`` and ``bist``. It
 asserts asynchronously and each domain releases it through its own

@@ -1525,6 +1525,10 @@ module hydrangea_tb;
   // status[0] rises three core clocks later, or 116 when the 112 registers
   // of a committed set are copied first. The phase of clk_core against
   // clk_panel places the rise anywhere in the last of those core clocks.
+  // The status register would hold the rise up to 3 clocks more after a
+  // change just before it, which the runs here do not provoke at a frame
+  // start. A set that writes the panel timing is decoded from the next
+  // vsync, which then rises in the first window.
   always @(posedge panel_vsync) begin
     vsync_rise_time = $realtime;
     vsync_rise_edge = core_edges;
