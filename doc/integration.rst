@@ -102,8 +102,11 @@ Pin                 Direction Frequency Tolerance Use
 
 The margins of the specification are derived at the nominal frequencies.
 The engine line's 0.8 core cycles at the 427-clock line cover 780 ppm
-between ``clk_core`` and ``clk_panel``, while the lane FIFO level leaves
-no margin at 512 columns.
+between ``clk_core`` and ``clk_panel``. The lane FIFO level that opens a
+line leaves no margin at 512 columns, so with ``clk_panel`` fast against
+``clk_core`` a lane can run dry in the last clocks of a line. That line
+keeps ``panel_de`` and the rest of the frame is blank (*Design review*,
+F6, open).
 
 The three input clocks are asynchronous to each other, and the chip
 assumes no phase relation between them. Every crossing inside goes through
