@@ -244,6 +244,32 @@ foreach reset {rst_core_n rst_core_mem_n rst_core_lane_n rst_core_link_n rst_pan
 }
 set_dont_touch $resets
 
+# Hold the nets inside the synchronizers
+# In the first build of the reset changes the timing-driven rounds pulled
+# the link error synchronizer's second stage towards the status register,
+# 1 mm from its first stage, and buffered the net between them. That takes
+# resolution time from the synchronizer and leaves the test stage no scan
+# order for the pair. The first stages' output nets are held through the
+# rounds, and each second stage is then moved onto its first stage before
+# repair, which buffers the second stage's output instead.
+set synchronizers {}
+foreach inst [$block getInsts] {
+  if {![string match *stage1* [plain_name $inst]]} continue
+  set net [[$inst findITerm Q] getNet]
+  set second NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
+      set second [$iterm getInst]
+    }
+  }
+  if {$second eq "NULL" || [llength [$net getITerms]] != 2} {
+    error "[plain_name $inst]: its output does not drive one flop alone"
+  }
+  $net setDoNotTouch 1
+  lappend synchronizers $inst $second $net
+}
+puts "Synchronizers held together: [expr {[llength $synchronizers] / 3}]"
+
 # Leave the held resets untimed
 # Unbuffered, they reach their recovery checks with slews of microseconds
 # (worst slack -1,511 ns), and the rounds scale every net's weight between
@@ -316,6 +342,17 @@ unset_dont_touch $resets
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+set far 0
+foreach {first second net} $synchronizers {
+  $net setDoNotTouch 0
+  lassign [$first getLocation] x y
+  lassign [$second getLocation] x2 y2
+  if {abs($x - $x2) + abs($y - $y2) > 20 * $dbu} {
+    incr far
+  }
+  $second setLocation $x $y
+}
+puts "Synchronizers: $far second stages moved from over 20 um away onto their first stage"
 log_step "timing-driven global placement"
 
 # repair slew, capacitance, fanout and setup
