@@ -54,8 +54,33 @@ proc legalize_changed {before} {
     }
   }
   puts "ECO: $changed cells resized or added"
+
+  # Bring new cells that stand outside the core rows to the core edge
+  # A repair cell stands at the pin that it serves, which for a pad is in
+  # the I/O ring, up to 420 um from the nearest row.
+  set core [$block getCoreArea]
+  set outside 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} continue
+    lassign [$inst getLocation] x y
+    set box [$inst getBBox]
+    set nx [expr {min(max($x, [$core xMin]), [$core xMax] - ([$box xMax] - [$box xMin]))}]
+    set ny [expr {min(max($y, [$core yMin]), [$core yMax] - ([$box yMax] - [$box yMin]))}]
+    if {$nx != $x || $ny != $y} {
+      $inst setLocation $nx $ny
+      incr outside
+    }
+  }
+  puts "ECO: $outside new cells brought into the core"
+
+  # Legalise, with a wider search where the default leaves a cell out
+  # In the first build of the pin-fault repairs three capture hold delay
+  # cells of panel_fmt found no site within the default reach (DPL-0036).
   set_placement_padding -global -left 0 -right 0
-  detailed_placement
+  if {[catch {detailed_placement} message]} {
+    puts "ECO: legalisation within the default reach failed ($message), again with 2,000 sites and 400 rows"
+    detailed_placement -max_displacement {2000 400}
+  }
   check_placement -verbose
 
   set dirty [dict create]
