@@ -124,7 +124,13 @@ proc legalize_output_chains {} {
     lappend locked $inst
   }
   set_placement_padding -global -left 0 -right 0
-  detailed_placement
+  # A full core edge can leave a chain cell without a site in the default
+  # reach (DPL-0036 at panel_data[8] and [9] in full-9f0a74c), so such a
+  # legalisation is repeated with the ECO's wider reach.
+  if {[catch {detailed_placement} message]} {
+    puts "ECO: chain legalisation within the default reach failed ($message), again with 2,000 sites and 400 rows"
+    detailed_placement -max_displacement {2000 400}
+  }
   check_placement -verbose
   foreach inst $locked {
     $inst setPlacementStatus PLACED
