@@ -24,7 +24,16 @@ Own checks         scan shift, four-state reset check and memory BIST pass on th
 Known misses       the full-height frame at the 427-clock line underflows at
                    row 13 with this RTL (a 512-pixel engine line of 1,026
                    cycles), and the floorplan check misses its pin-side,
-                   regions and registers rules on this commit's CI placement
+                   regions and registers rules on this commit's CI placement;
+                   the six faults of *Design review* F45 to F50 are in this
+                   RTL: ``panel_de`` can fall within a line when a lane runs
+                   dry or the core restarts, ``status`` can change again
+                   within 4 core cycles, the first frame of a new height is
+                   shown in the old ``V_ACTIVE``, an idle vsync can start a
+                   frame with no data after a pause, a core restart during a
+                   copy can leave the panel timing half written, and the
+                   credit FIFO's read side is reset asynchronously to
+                   ``host_clk``
 ================== ==============================================================
 
 Later commits bring the engine line to 1,024 cycles, keep the SRAM
