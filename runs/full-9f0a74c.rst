@@ -59,3 +59,72 @@ Two starts failed before it and decided two flow changes:
    * - ECO, routed and extracted
      - -0.507 ns
      - -0.529 ns
+   * - ECO, first round
+     - -0.298 ns; 140 capture hold buffers
+     - -0.243 ns; 616 func and 26 capture hold buffers (all in the first
+       pass)
+   * - ECO, after the third round
+     - -0.084 ns
+     - -0.044 ns (slice 0's rate control ``xform_offset[8]``); 5 capture
+       hold buffers in the second round's new pass
+
+The output chains were chosen on the first round's extraction as before.
+Both chain legalisations needed the wider reach, and ``panel_data[9]``'s
+chain, whose cells stand farther from the pad, was left below its target
+by the ECO's own port table (slow setup -0.347 ns, fast hold +0.246 ns,
+chain 7), where every other port met 0.25 ns of setup and 0.10 ns of hold:
+
+.. code-block:: text
+
+   ECO: panel_data[9] chain 9 reads slow setup -0.237, fast hold 0.273 ns, chain 7 taken
+   ECO: panel_data[9] cannot have both fast hold of 0.10 ns and slow setup of 0.25 ns by measurement, chain 7 balances them
+   ECO: panel_data[9]     7  sg13g2_dlygate4sd3_1+sg13g2_dlygate4sd3_1+sg13g2_dlygate4sd1_1   2.859  -0.800   -0.347   0.246  below target
+
+Sign-off
+--------
+
+Sign-off ran from 22:53 in the same ``make signoff``. Its timing reports
+(``timing/MODE/CORNER/sta.tsv``) read:
+
+.. list-table:: Worst slack, ns (slow / typical / fast)
+   :header-rows: 1
+
+   * - Mode
+     - Setup
+     - Hold
+   * - func, bist
+     - -0.044 / 0 / 0
+     - +0.191 / +0.147 / +0.073
+   * - shift
+     - 0 / 0 / 0
+     - +0.191 / +0.147 / +0.073
+   * - capture
+     - 0 / 0 / 0
+     - +0.051 / +0.059 / +0.071
+   * - outputs (func)
+     - -0.598 (``panel_data[9]``) / +1.254 / +2.156
+     - +0.964 / +0.361 / +0.086
+
+A setup figure of 0 is a lockup latch's borrowing; the bist typical corner
+is left out of the table, since its report was not read. Recovery is
++1.351 ns (slow) and removal +0.323 ns (fast). Setup misses at the slow
+corner in func and bist on 5 endpoints (0.056 ns in all):
+
+.. code-block:: text
+
+   setup -0.044146 u_core/g_slice[0].u_slice_engine/u_rate_control.xform_offset[8]$_DFFE_PN0P_/D from u_core/g_slice[0].u_slice_engine/u_rate_control.offset_carry[0]$_DFFE_PN0P_/Q
+   setup -0.007395 u_core/g_slice[1].u_slice_engine/u_pixel_predictor.g_component[0].blend_c[4]$_DFFE_PN0P_/D from u_core/g_slice[1].u_slice_engine/vld_line_end$_DFFE_PN0P_/Q
+   output setup -0.598243 panel_data[9] clk_panel
+   output setup -0.007363 panel_data[1] clk_panel
+
+Capture hold, -0.0055 ns in ``full-3bb26c9``, meets at every corner
+(+0.051 ns at slow, +0.071 ns at fast) with the second round's repeat of
+the capture hold repair, which added 5 delay cells. The output miss at
+``panel_data[9]`` comes from its chain's placement, and ``panel_data[1]``
+misses again by 7 ps through the top-level test multiplexer.
+
+The project's own simulations beside sign-off passed on the final netlist:
+SCAN PASS (54,360 bits out of 8 chains), XCHECK PASS (8 outputs known in
+all 18,900 samples) and BIST PASS (done after 5,155 cycles with the four
+cycles that the bench waits, and the stuck copy fails as expected); the
+hand-off views were written and read back.

@@ -23,22 +23,24 @@ of `full-6e48aad`, the build of the same RTL and flow.
 
 Since the release, the engine line was brought from 1,026 to 1,024 cycles
 (`rtl-engine-line-3`), so the full-height frame at the 427-clock line
-passes on the RTL, at a cost of 5,046 logic cells; and placement keeps the
-SRAM interface registers at their pins (`floorplan-rules`), so the
-floorplan check's registers rule passes. Their first build, `full-b54fa7d`,
-missed setup and capture hold on paths from the host receiver into the
-demultiplexer, where capture hold repair had put delay cells on nets that
-func shares (F44). Capture hold is now repaired first at the func period.
-The build of that flow, `full-3bb26c9` (commit 3bb26c9), read SIGNOFF
-FAIL: 27 checks passed, DRC and LVS among them, and slack missed by
-small margins in three places, setup -0.084 ns (slow, slice 1's pixel
-predictor), capture hold -0.0055 ns (fast, the host receiver's FIFO into
-the demultiplexer's configuration shadow) and the setup of one panel
-output, -0.054 ns (`panel_data[1]`, slow). The figures below are the
-release's unless a row says otherwise. Open: those three slack misses,
-routing's tool row, and two rules of the floorplan check on the CI
-placement (slice cells behind four SRAMs, units outside their regions),
-each in `signoff/pending`.
+passes on the RTL, placement keeps the SRAM interface registers at their
+pins (`floorplan-rules`), capture hold is repaired first at the func period
+(F44), and six faults found at the pins and in the reset structure are
+repaired (F45 to F50, `bench-pin-faults`): `panel_de` keeps its line when
+a lane runs dry, `status` holds each value for 4 core cycles, a set that
+writes the panel timing is decoded in that timing, an idle vsync starts a
+frame only with a chunk held, a core restart during a copy leaves the panel
+timing whole, and a reset that reaches a FIFO in another domain asserts on
+that domain's clock. The first layout of that RTL is `full-9f0a74c`
+(`runs/full-9f0a74c.rst`): one `make signoff` from a clean checkout of
+9f0a74c, taken again from the ECO at 8a69f58 after two fixes of the ECO's
+legalisation. Its sign-off is summarized in the rows that name it below.
+Rows that name `full-6e48aad` or `full-600ff0d` are the release's, whose
+RTL predates these repairs. Open: the slack misses of `full-9f0a74c`,
+routing's tool row, utilization (53.07% against 52% +-1 after the
+repairs), and two rules of the floorplan check on the CI placement (slice
+cells behind SRAMs, units outside their regions), each in
+`signoff/pending`.
 
 ![Final layout of full-600ff0d (equal to full-6e48aad): pad ring and seal ring, the redrawn floorplan with the nine SRAMs of three slices, the grid and routing](doc/images/layout.png)
 
@@ -52,22 +54,22 @@ and a record of each run. Timing is sign-off's, on extracted parasitics with
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 120 MHz at the slow corner with 5% OCV | met at slow, typical and fast in every mode: sign-off's worst is 0 ns at a lockup latch's borrowing, and between flops the ECO's own extraction reads +0.002 ns (slow); the -1.07 ns of `full-e485833` (slice 1's pixel predictor behind a late branch of the tree, F37) is taken up by later clocks for registers behind a late branch and rebuffering on the global routes (F38) | `full-6e48aad` |
+| Core clock | 120 MHz at the slow corner with 5% OCV | `full-9f0a74c`: -0.044 ns at slow in func and bist (5 endpoints, slice 0's rate control and slice 1's pixel predictor), met at typical and fast (a 0 there is a lockup latch's borrowing), met in shift and capture; release: met in every mode and corner | `full-9f0a74c`; `full-6e48aad` |
 | Flow against sign-off | flow's estimate within about 0.2 ns | the ECO's own extraction read clk_core 0.000 ns and sign-off 0 ns (slow) on the final layout of `full-6e48aad` (-1.070 ns against -1.070 ns in `full-e485833`); global-route estimate -5.13 ns against sign-off's -5.17 ns in `correlation` | `full-6e48aad`, `correlation` on `full-05c033f` |
-| Host and panel clocks | 100 MHz, 50 MHz, budgets at the pins | met: host inputs and credit output; DDR outputs setup +0.177 ns (slow) and hold +0.093 ns (fast), with each output chain chosen from each corner's own timing, entered through a buffer and ended by one at its pad (F26, F31) | `full-6e48aad` |
-| Hold, every mode and corner | no miss | met: func +0.225 / +0.148 / +0.091 ns (slow / typical / fast), shift +0.091 ns and capture +0.063 ns at fast, outputs met | `full-6e48aad` |
-| Recovery and removal | no miss | met: recovery +1.30 ns (slow), removal +0.25 ns (fast) | `full-6e48aad` |
+| Host and panel clocks | 100 MHz, 50 MHz, budgets at the pins | `full-9f0a74c`: host inputs and credit output met; panel outputs hold +0.086 ns (fast), setup -0.598 ns on `panel_data[9]` and -0.007 ns on `panel_data[1]` (slow), the others met; release: DDR outputs setup +0.177 ns (slow) and hold +0.093 ns (fast) | `full-9f0a74c`; `full-6e48aad` |
+| Hold, every mode and corner | no miss | met in `full-9f0a74c`: func and bist +0.191 / +0.147 / +0.073 ns (slow / typical / fast), shift +0.073 ns and capture +0.051 ns at their worst corner, outputs met | `full-9f0a74c` |
+| Recovery and removal | no miss | met: recovery +1.35 ns (slow), removal +0.32 ns (fast) | `full-9f0a74c` |
 | Reset, test and status pins | 20 ns in every mode | met in every mode and corner; each scan chain starts on a rising-edge core flop behind fourteen delay cells (F28) | `full-6e48aad` |
 | Size | about 90,000 cells; sign-off bar 135,000 | 89,228 logic cells by sign-off's count; 94,274 after `make synth` of the RTL with the four-cycle window, 4,274 over the planned size | `full-6e48aad`; `rtl-engine-line-3` |
 | Decode rate | 179.8 Mpixel/s at the panel pins | 179.86 Mpixel/s | testbench run `workload`, e241669 |
-| Full-height frame at the 427-clock line | no lane underflow | met on the RTL: 1,536 of 1,536 lines whole and correct, no underflow, with a 512-pixel engine line of 1,024 cycles (1,026 before); not yet through the flow | `make full-height`, 8b38b28; `rtl-engine-line-3` |
-| Core utilization | 52% at RTL freeze | release: 51.78% by the checklist; with the four-cycle window 52.85% by the checklist and by the floorplan check, which now counts the synthesized cells as synthesized, as the specification does (53.8% placed, with placement repair's resizing); core 2,390 um in a 3,230 um die | `full-600ff0d`, `full-b54fa7d`, `floorplan-rules` on the placement of 3bb26c9 |
-| Testbench, gate-level | every run passes on RTL and netlists | 15 of 15 bench items on RTL, coverage 99.2% of lines and 99.3% of branches; gate level 20 of 20 on the synthesized and final netlists | `full-6e48aad` |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | `full-6e48aad` |
-| Equivalence | final netlist equal to synthesis and RTL | pass; structure and crossings (13 of 13) pass | `full-6e48aad` |
-| Scan | 8 chains balanced to one flop, shifted on the final netlist | all ones, zeros and alternating bits pass (53,928 bits) | `full-6e48aad` |
-| Memory BIST on the final netlist | done and pass, fail with a stuck bit | BIST PASS | `full-6e48aad` |
-| Four-state reset | no control output unknown after reset | pass on the final netlist | `full-6e48aad` |
+| Full-height frame at the 427-clock line | no lane underflow | met on the RTL: 1,536 of 1,536 lines whole and correct, no underflow, with a 512-pixel engine line of 1,024 cycles (1,026 before) | `make full-height` on the RTL of 9f0a74c |
+| Core utilization | 52% at RTL freeze | 53.07% by the specification's count after the pin-fault repairs, 1.07 points over the 52% of the freeze where the check allows 1 (listed in `signoff/pending`); 52.85% before them (`full-3bb26c9`), release 51.78%; core 2,390 um in a 3,230 um die | CI placement of 9f0a74c; `full-3bb26c9`; `full-600ff0d` |
+| Testbench, gate-level | every run passes on RTL and netlists | 17 of 17 bench items on RTL (12 runs), coverage 99.48% of lines and 99.53% of branches; gate level 24 of 24 on the synthesized and final netlists | `full-9f0a74c`, `bench-pin-faults` |
+| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 20 of 20; one survivor in the new code (the `V_BACK` load enable of the panel timing copy), which no pin can show (`bench-pin-faults`) | RTL of 9f0a74c |
+| Equivalence | final netlist equal to synthesis and RTL | pass; structure and crossings (14 of 14, with the narrowed crossing entries) pass | `full-9f0a74c` |
+| Scan | 8 chains balanced to one flop, shifted on the final netlist | all ones, zeros and alternating bits pass (54,360 bits) | `full-9f0a74c` |
+| Memory BIST on the final netlist | done and pass, fail with a stuck bit | BIST PASS | `full-9f0a74c` |
+| Four-state reset | no control output unknown after reset | pass on the final netlist | `full-9f0a74c` |
 | Static IR drop | 2% at 1.25 times the workload | 0.95% (VDD) and 0.90% (VSS) at 1.25 times (271.2 mW at the workload) | `full-6e48aad` |
 | Electromigration | straps and pad connections under the DC limit at 1.25 times | 0.813 of the limit on the Metal1 core grid | `full-6e48aad` |
 | Decap | at least 6% of cell area, spread evenly | 7.36%, worst 150 um tile 0.59 of the mean | `full-6e48aad` |
