@@ -29,7 +29,7 @@ so F37's miss is gone while its split buffers stay. F41 to F43 come from
 the floorplan check's open rules on ``full-6e48aad`` (``floorplan-rules.rst``),
 and F44 from the sign-off of ``full-b54fa7d``. F45 to F50 were found at
 the chip's pins and in its reset structure, and their fixes were first
-built in ``full-1444977``.
+built in ``full-9f0a74c``.
 
 .. list-table::
    :header-rows: 1

@@ -627,6 +627,30 @@ Runs before ``route-trial`` did not reach detailed routing.
      - not run
      - 2,390 / 3,230 um
      - not kept
+   * - ``full-1444977``
+     - 1444977 (the six pin-fault repairs), one ``make signoff`` from a clean checkout
+     - 3
+     - test stage (stopped: the link error synchronizer's stages 1 mm apart)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - 2,390 / 3,230 um
+     - not kept
+   * - ``full-9f0a74c``
+     - 9f0a74c (synchronizer pairs kept together), one ``make signoff`` from a clean checkout, taken again from the ECO at 8a69f58 (ECO legalisation reach)
+     - 3
+     - sealed GDS and sign-off
+     - see ``full-9f0a74c.rst``
+     - -0.761 ns placed, -0.064 ns after the trees, -0.424 ns after resizing at global route, -0.529 ns routed, -0.044 ns after the ECO (flow); sign-off -0.044 ns (slow func and bist, 5 endpoints) and -0.598 ns at ``panel_data[9]``, met at typical and fast
+     - -223 ns placed, -53 ns after the trees, -51 ns at global route, sign-off 0.056 ns over 5 endpoints
+     - +0.051 ns (capture, slow); func +0.073 ns fast
+     - 0
+     - see ``full-9f0a74c.rst``
+     - 2,390 / 3,230 um
+     - not read
 
 Up to ``place-990f8a6``, timing is OpenROAD's with ideal clocks. From
 ``route-trial`` on, WNS and TNS are sign-off's, with propagated clocks and
@@ -655,9 +679,10 @@ the ECO build ``eco-dc8e8ba``), then ``correlation.rst``,
 trial ``eco-buffer``), ``full-6e48aad.rst``, ``full-600ff0d.rst``, ``full-b54fa7d.rst``,
 ``floorplan-rules.rst`` (``trial-snap``, ``trial-backs``, ``trial-four``
 and ``trial-buffers``), ``capture-hold.rst`` (``trial-capture-func`` and
-``trial-capture-held``) and ``full-3bb26c9.rst`` (with the ECO trial
-``eco-held-delay``), with
-the RTL records ``rtl-*.rst``, the bench records ``bench-*.rst`` and
+``trial-capture-held``), ``full-3bb26c9.rst`` (with the ECO trial
+``eco-held-delay``) and ``full-9f0a74c.rst`` (with ``full-1444977``), with
+the RTL records ``rtl-*.rst``, the bench records ``bench-*.rst`` (among
+them ``bench-pin-faults.rst``) and
 ``bist-final.rst``, and the flow records ``repair-05c033f.rst``,
 ``clocks-05c033f.rst`` and ``power-em-decap.rst``. From ``floorplan-2`` on,
 the flow's figures use the wire model of ``flow/parasitics.tcl``, which is
