@@ -321,9 +321,17 @@ Item                            Figure and effect
 =============================== ===================================================================
 Full-height frame               underflows at row 13 at the 427-clock line in release 1.0, whose
                                 engine line takes 1,026 cycles; met on the later RTL, whose engine
-                                line takes 1,024 cycles (1,536 of 1,536 lines, ``make full-height``);
-                                its latest build, ``full-3bb26c9``, misses ``panel_data[1]`` setup
-                                by 0.054 ns at the slow corner
+                                line takes 1,024 cycles (1,536 of 1,536 lines, ``make full-height``)
+Panel output setup              the latest build, ``full-9f0a74c``, misses setup at the slow corner
+                                by 0.598 ns on ``panel_data[9]`` and 0.007 ns on ``panel_data[1]``,
+                                so those bits leave less of the 10 ns bit time to the board than
+                                the budget gives; release 1.0 meets every panel output
+Pin faults of release 1.0       the six faults of *Design review* F45 to F50 (a ``panel_de`` line cut
+                                short, ``status`` changes within 4 core cycles, a new height's
+                                first frame in the old timing, an empty frame after a pause, a panel
+                                timing half written by a core restart, the credit FIFO reset
+                                asynchronously), repaired in the later RTL and first built in
+                                ``full-9f0a74c``
 Decode rate                     179.86 Mpixel/s against the 240 Mpixel/s of four slices, where
                                 three slices give at most 180
 =============================== ===================================================================
