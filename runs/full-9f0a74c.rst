@@ -117,6 +117,19 @@ corner in func and bist on 5 endpoints (0.056 ns in all):
    output setup -0.598243 panel_data[9] clk_panel
    output setup -0.007363 panel_data[1] clk_panel
 
+Sign-off's slack check failed on these misses, which its pending rows
+name, and on the pending row of capture hold, under which nothing failed
+any more (the row is removed since):
+
+.. code-block:: text
+
+   FAIL  slack        68 of 73 items passed, 2097 s
+   fail pending/hold/capture/fast_1p32V_m40C: nothing fails under the pending row hydrangea:slack:hold/capture/fast_1p32V_m40C: remove the row
+   fail setup/func/slow_1p08V_125C: -0.044146 ns (at least 0), [...] offset_carry[0]$_DFFE_PN0P_/Q to [...] xform_offset[8]$_DFFE_PN0P_/D; 5 of 37563 endpoints miss
+   fail output_setup/func/slow_1p08V_125C: -0.59824 ns (at least 0), clk_panel to panel_data[9]; 2 of 36 endpoints miss, by 0.6056 ns in all
+   fail setup/bist/slow_1p08V_125C: the same path
+   fail output_setup/bist/slow_1p08V_125C: the same port
+
 Capture hold, -0.0055 ns in ``full-3bb26c9``, meets at every corner
 (+0.051 ns at slow, +0.071 ns at fast) with the second round's repeat of
 the capture hold repair, which added 5 delay cells. The output miss at
