@@ -141,3 +141,14 @@ SCAN PASS (54,360 bits out of 8 chains), XCHECK PASS (8 outputs known in
 all 18,900 samples) and BIST PASS (done after 5,155 cycles with the four
 cycles that the bench waits, and the stuck copy fails as expected); the
 hand-off views were written and read back.
+
+Sign-off's clock check failed on one item, new in this build and listed
+in ``signoff/pending`` since:
+
+.. code-block:: text
+
+   FAIL  clocks       31 of 32 items passed, 2621 s
+   fail port_skew/capture/slow_1p08V_125C/clk_scan: 1.2165 ns (at most 1.2), u_core/u_host_rx/valid_capture$_DFF_PN0_/CLK at 1.838, mean 3.055; 9 of 36 port registers over
+
+Which port registers moved against the host receiver's capture flops was
+not traced.
