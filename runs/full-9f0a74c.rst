@@ -152,3 +152,22 @@ in ``signoff/pending`` since:
 
 Which port registers moved against the host receiver's capture flops was
 not traced.
+
+Sign-off's IR check passed at 0.78% (``VDD``) and 0.75% (``VSS``) at the
+workload. The checklist, run by hand on the final database beside the
+running sign-off (the run's own checklist step comes after sign-off),
+read:
+
+.. code-block:: text
+
+   FAIL utilization 53.07% against 52% +-1 (spare area estimated)
+   PASS decap share 7.36% against at least 6%
+   FAIL decap spread, worst tile 0.49 of the mean against at least 0.5
+   PASS every logic cell within 150 um of a spare group, worst 128.1 um
+   PASS 196 of 196 groups complete
+   FAIL current density at 1.25 times the workload's currents: worst 1.056 of the limit on Metal1 (VSS core grid, 2685.5, 1723.5)
+   FAIL build/signoff/hydrangea/report.json not found
+
+Utilization, the decap spread and electromigration are listed in
+``signoff/pending`` with these figures. The restated IR drop needs the
+report that sign-off writes at its end, so it was not read.
