@@ -55,12 +55,12 @@ and a record of each run. Timing is sign-off's, on extracted parasitics with
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Core clock | 120 MHz at the slow corner with 5% OCV | `full-9f0a74c`: -0.044 ns at slow in func and bist (5 endpoints, slice 0's rate control and slice 1's pixel predictor), met at typical and fast (a 0 there is a lockup latch's borrowing), met in shift and capture; release: met in every mode and corner | `full-9f0a74c`; `full-6e48aad` |
-| Flow against sign-off | flow's estimate within about 0.2 ns | the ECO's own extraction read clk_core 0.000 ns and sign-off 0 ns (slow) on the final layout of `full-6e48aad` (-1.070 ns against -1.070 ns in `full-e485833`); global-route estimate -5.13 ns against sign-off's -5.17 ns in `correlation` | `full-6e48aad`, `correlation` on `full-05c033f` |
+| Flow against sign-off | flow's estimate within about 0.2 ns | the ECO's own extraction read clk_core -0.044 ns and sign-off -0.044 ns (slow) on the final layout of `full-9f0a74c`; the ECO's port table read -0.347 ns for `panel_data[9]` against sign-off's -0.598 ns, and +0.44 ns for `panel_data[1]` against -0.007 ns | `full-9f0a74c` |
 | Host and panel clocks | 100 MHz, 50 MHz, budgets at the pins | `full-9f0a74c`: host inputs and credit output met; panel outputs hold +0.086 ns (fast), setup -0.598 ns on `panel_data[9]` and -0.007 ns on `panel_data[1]` (slow), the others met; release: DDR outputs setup +0.177 ns (slow) and hold +0.093 ns (fast) | `full-9f0a74c`; `full-6e48aad` |
 | Hold, every mode and corner | no miss | met in `full-9f0a74c`: func and bist +0.191 / +0.147 / +0.073 ns (slow / typical / fast), shift +0.073 ns and capture +0.051 ns at their worst corner, outputs met | `full-9f0a74c` |
 | Recovery and removal | no miss | met: recovery +1.35 ns (slow), removal +0.32 ns (fast) | `full-9f0a74c` |
-| Reset, test and status pins | 20 ns in every mode | met in every mode and corner; each scan chain starts on a rising-edge core flop behind fourteen delay cells (F28) | `full-6e48aad` |
-| Size | about 90,000 cells; sign-off bar 135,000 | 89,228 logic cells by sign-off's count; 94,274 after `make synth` of the RTL with the four-cycle window, 4,274 over the planned size | `full-6e48aad`; `rtl-engine-line-3` |
+| Reset, test and status pins | 20 ns in every mode | met in every mode and corner, `status` through its multicycle path, which the status register's 4-cycle hold now backs (F46); each scan chain starts on a rising-edge core flop behind fourteen delay cells (F28) | `full-9f0a74c` |
+| Size | about 90,000 cells; sign-off bar 135,000 | `full-9f0a74c`: sign-off's size check passes; release 89,228 logic cells by sign-off's count, and 94,274 in `full-3bb26c9` | `full-9f0a74c`; `full-6e48aad`; `full-3bb26c9` |
 | Decode rate | 179.8 Mpixel/s at the panel pins | 179.86 Mpixel/s | testbench run `workload`, e241669 |
 | Full-height frame at the 427-clock line | no lane underflow | met on the RTL: 1,536 of 1,536 lines whole and correct, no underflow, with a 512-pixel engine line of 1,024 cycles (1,026 before) | `make full-height` on the RTL of 9f0a74c |
 | Core utilization | 52% at RTL freeze | 53.07% by the specification's count after the pin-fault repairs, 1.07 points over the 52% of the freeze where the check allows 1 (listed in `signoff/pending`); 52.85% before them (`full-3bb26c9`), release 51.78%; core 2,390 um in a 3,230 um die | CI placement of 9f0a74c; `full-3bb26c9`; `full-600ff0d` |
