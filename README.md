@@ -42,7 +42,7 @@ repairs), and two rules of the floorplan check on the CI placement (slice
 cells behind SRAMs, units outside their regions), each in
 `signoff/pending`.
 
-![Final layout of full-600ff0d (equal to full-6e48aad): pad ring and seal ring, the redrawn floorplan with the nine SRAMs of three slices, the grid and routing](doc/images/layout.png)
+![Final layout of full-9f0a74c, drawn by make picture from its sealed GDS: pad ring and seal ring, the redrawn floorplan with the nine SRAMs of three slices, the grid and routing](doc/images/layout.png)
 
 ## Targets and results
 
