@@ -90,9 +90,17 @@ structure, gate-level simulation, scan shift, the four-state check, memory
 BIST, IR, electromigration, decap, spare cells and the hand-off views on
 `full-600ff0d`, made by a single `make signoff` of one commit from a clean
 checkout; the full-height line and the floorplan check's registers rule on
-the current RTL and flow, and utilization by the specification's count on
-the current RTL. Open: routing's tool row, the three slack misses of
-`full-3bb26c9`, and the floorplan check's pin-side and regions rules. Each
+the current RTL and flow; and on `full-9f0a74c`, the first layout of the
+pin-fault repairs, hold in every mode and corner (capture hold included),
+recovery and removal, slew, capacitance and fanout, antennas, equivalence,
+crossings with the narrowed entries, gate-level simulation, scan shift,
+the four-state check, memory BIST, sign-off's IR drop, spare cells and the
+hand-off views. Open on `full-9f0a74c`: setup -0.044 ns (slow), output
+setup on `panel_data[9]` (-0.598 ns) and `panel_data[1]` (-0.007 ns),
+port skew in capture (1.2165 ns against 1.2), utilization (53.07%),
+electromigration (1.056 of the limit on one Metal1 grid piece), the decap
+spread (0.49 of the mean), DRC and LVS as its record states, routing's
+tool row, and the floorplan check's pin-side and regions rules. Each
 stands in `signoff/pending`.
 
 ## Using the repository
