@@ -37,11 +37,12 @@ Known misses       the full-height frame at the 427-clock line underflows at
 ================== ==============================================================
 
 Later commits bring the engine line to 1,024 cycles, keep the SRAM
-interface registers at their pins and repair capture hold first at the func
-period. They are not part of this release. Their latest build,
-``full-3bb26c9``, missed setup by 0.084 ns and one panel output's setup by
-0.054 ns at the slow corner, and capture hold by 0.0055 ns at the fast
-corner (``runs/full-3bb26c9.rst``).
+interface registers at their pins, repair capture hold first at the func
+period and repair the six pin faults above. They are not part of this
+release. Their latest build, ``full-9f0a74c``, meets hold in every mode and
+corner and misses setup by 0.044 ns, the setup of ``panel_data[9]`` by
+0.598 ns and port skew in capture by 0.0165 ns at the slow corner, with
+utilization at 53.07% (``runs/full-9f0a74c.rst``).
 
 Checklist
 ---------
