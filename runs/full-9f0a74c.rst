@@ -171,3 +171,7 @@ read:
 Utilization, the decap spread and electromigration are listed in
 ``signoff/pending`` with these figures. The restated IR drop needs the
 report that sign-off writes at its end, so it was not read.
+
+DRC passed (3 of 3, with the fill density), and routing stayed open on
+its tool row only (76 bond-pad ports counted above Metal5, tried again
+here).

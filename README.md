@@ -75,7 +75,7 @@ and a record of each run. Timing is sign-off's, on extracted parasitics with
 | Decap | at least 6% of cell area, spread evenly | `full-9f0a74c`: 7.36%, but the worst 150 um tile holds 0.49 of the mean against 0.5, listed in `signoff/pending`; release: 7.36%, worst tile 0.59 | `full-9f0a74c`; `full-6e48aad` |
 | Spare cells | a group within 150 um of every logic cell | worst 128.1 um, 196 of 196 groups complete | `full-9f0a74c` |
 | Antennas, grid, placement, power | sign-off checks | antenna, grid, placement and power pass | `full-9f0a74c` |
-| DRC, LVS | clean, no waiver | DRC clean, Metal2 fill density included (`fill-pieces`); LVS clean, 26 of 26 (the kit's extra decks left out, as at a release) | `full-6e48aad` |
+| DRC, LVS | clean, no waiver | `full-9f0a74c`: DRC clean (3 of 3, fill density included); LVS: see the run record; release: DRC clean, LVS clean, 26 of 26 (the kit's extra decks left out, as at a release) | `full-9f0a74c`; `full-6e48aad` |
 | Floorplan redraw | the revised floorplan rules | drawn and built: every SRAM against a band or another SRAM with its pin edge to its own slice; the rate buffers and SRAM interface strips are held at their pin edges through timing-driven placement, two unowned spaces of the south-west quadrant are blocked while it runs, and Metal4 and Metal5 keep all their global-route tracks, which took the first build of the current RTL from 4,193 tracks of overflow to none and clk_core at global route to -1.25 ns (F14, `grt-e07484a`); on the CI placement of 6b70d6f the registers rule passes at all nine SRAMs (worst input register 127 um from its pin, widest A_DOUT net 41 um, F41, F42) and no slice stands behind lb_mem 0 or spr_mem 2 (F43), but slice cells stand behind rb_mem 0, spr_mem 0, lb_mem 1 and spr_mem 1 and units outside their regions (`mbist` 0% inside), each listed in `signoff/pending` with its attempts; `full-6e48aad` read 0 overflow and clk_core -0.95 ns at global route, -0.05 ns after resizing and rebuffering there (F35, F38) | `full-6e48aad`, CI flow at 6b70d6f, `floorplan-rules`, `grt-e07484a` |
 | Clocks and electrical | clock-pin slew 150 ps at typical, port registers within 1.2 ns, slew and capacitance limits | `full-9f0a74c`: port skew 1.2165 ns in capture at slow (9 of 36 port registers over 1.2 ns, listed in `signoff/pending`), electrical 37 of 37; release: met: clock-pin slew at most 54.8 ps at typical (0 of 17,878 pins over; 162 ps on 5 pins in `full-e485833`, F40), port skew at most 1.02 ns (capture), no pin over a slew, capacitance or fanout limit in any mode (five enables at up to 4.39 ns in `full-e485833`, F39) | `full-6e48aad` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all written and read back in `make signoff` | `full-9f0a74c` |
