@@ -642,15 +642,15 @@ Runs before ``route-trial`` did not reach detailed routing.
    * - ``full-9f0a74c``
      - 9f0a74c (synchronizer pairs kept together), one ``make signoff`` from a clean checkout, taken again from the ECO at 8a69f58 (ECO legalisation reach)
      - 3
-     - sealed GDS and sign-off
-     - see ``full-9f0a74c.rst``
+     - sealed GDS and ``make signoff`` (SIGNOFF FAIL: slack, clocks; open routing's tool row)
+     - 94,656 (sign-off's count)
      - -0.761 ns placed, -0.064 ns after the trees, -0.424 ns after resizing at global route, -0.529 ns routed, -0.044 ns after the ECO (flow); sign-off -0.044 ns (slow func and bist, 5 endpoints) and -0.598 ns at ``panel_data[9]``, met at typical and fast
      - -223 ns placed, -53 ns after the trees, -51 ns at global route, sign-off 0.056 ns over 5 endpoints
      - +0.051 ns (capture, slow); func +0.073 ns fast
      - 0
-     - see ``full-9f0a74c.rst``
+     - DRC and LVS clean, no antenna
      - 2,390 / 3,230 um
-     - not read
+     - 2.64 mm2 placed
 
 Up to ``place-990f8a6``, timing is OpenROAD's with ideal clocks. From
 ``route-trial`` on, WNS and TNS are sign-off's, with propagated clocks and

@@ -169,9 +169,26 @@ read:
    FAIL build/signoff/hydrangea/report.json not found
 
 Utilization, the decap spread and electromigration are listed in
-``signoff/pending`` with these figures. The restated IR drop needs the
-report that sign-off writes at its end, so it was not read.
+``signoff/pending`` with these figures. The run's own checklist step,
+after sign-off, read the same and the restated drop as well: 0.974%
+(``VDD``) and 0.937% (``VSS``) at 1.25 times the workload, met
+(``Checklist: 3 of 5 miss their targets: utilization decap
+electromigration``).
 
 DRC passed (3 of 3, with the fill density), and routing stayed open on
 its tool row only (76 bond-pad ports counted above Metal5, tried again
 here).
+
+LVS passed (26 of 26, 4,399 s), and sign-off ended at 00:09:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hydrangea (not signed off): 26 passed; failed: slack, clocks; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+Sign-off counted 94,656 logic cells (124,928 synthesized cells), a placed
+cell area of 2.64 mm2 and 280.0 mW at the workload (272.8 mW in
+``full-3bb26c9``). ``make signoff`` exited 1. The run's
+``runs/signoff.csv`` was not committed, since the release record stays
+that of ``full-600ff0d``. With the capture hold row removed and the port
+skew listed, the same reports would leave slack and clocks open on listed
+items only, but no run has read that.

@@ -34,7 +34,11 @@ timing whole, and a reset that reaches a FIFO in another domain asserts on
 that domain's clock. The first layout of that RTL is `full-9f0a74c`
 (`runs/full-9f0a74c.rst`): one `make signoff` from a clean checkout of
 9f0a74c, taken again from the ECO at 8a69f58 after two fixes of the ECO's
-legalisation. Its sign-off is summarized in the rows that name it below.
+legalisation. Its sign-off read SIGNOFF FAIL: 26 checks passed, DRC, LVS,
+equivalence, crossings and gate-level simulation among them, hold met in
+every mode and corner, and slack and clocks failed on small misses (see
+Open below) and on one pending row under which nothing failed any more,
+which is removed.
 Rows that name `full-6e48aad` or `full-600ff0d` are the release's, whose
 RTL predates these repairs. Open: the slack misses of `full-9f0a74c`,
 routing's tool row, utilization (53.07% against 52% +-1 after the
@@ -60,7 +64,7 @@ and a record of each run. Timing is sign-off's, on extracted parasitics with
 | Hold, every mode and corner | no miss | met in `full-9f0a74c`: func and bist +0.191 / +0.147 / +0.073 ns (slow / typical / fast), shift +0.073 ns and capture +0.051 ns at their worst corner, outputs met | `full-9f0a74c` |
 | Recovery and removal | no miss | met: recovery +1.35 ns (slow), removal +0.32 ns (fast) | `full-9f0a74c` |
 | Reset, test and status pins | 20 ns in every mode | met in every mode and corner, `status` through its multicycle path, which the status register's 4-cycle hold now backs (F46); each scan chain starts on a rising-edge core flop behind fourteen delay cells (F28) | `full-9f0a74c` |
-| Size | about 90,000 cells; sign-off bar 135,000 | `full-9f0a74c`: sign-off's size check passes; release 89,228 logic cells by sign-off's count, and 94,274 in `full-3bb26c9` | `full-9f0a74c`; `full-6e48aad`; `full-3bb26c9` |
+| Size | about 90,000 cells; sign-off bar 135,000 | 94,656 logic cells by sign-off's count, 4,656 over the planned size and within the bar; release 89,228 | `full-9f0a74c`; `full-6e48aad` |
 | Decode rate | 179.8 Mpixel/s at the panel pins | 179.86 Mpixel/s | testbench run `workload`, e241669 |
 | Full-height frame at the 427-clock line | no lane underflow | met on the RTL: 1,536 of 1,536 lines whole and correct, no underflow, with a 512-pixel engine line of 1,024 cycles (1,026 before) | `make full-height` on the RTL of 9f0a74c |
 | Core utilization | 52% at RTL freeze | 53.07% by the specification's count after the pin-fault repairs, 1.07 points over the 52% of the freeze where the check allows 1 (listed in `signoff/pending`); 52.85% before them (`full-3bb26c9`), release 51.78%; core 2,390 um in a 3,230 um die | CI placement of 9f0a74c; `full-3bb26c9`; `full-600ff0d` |
@@ -70,12 +74,12 @@ and a record of each run. Timing is sign-off's, on extracted parasitics with
 | Scan | 8 chains balanced to one flop, shifted on the final netlist | all ones, zeros and alternating bits pass (54,360 bits) | `full-9f0a74c` |
 | Memory BIST on the final netlist | done and pass, fail with a stuck bit | BIST PASS | `full-9f0a74c` |
 | Four-state reset | no control output unknown after reset | pass on the final netlist | `full-9f0a74c` |
-| Static IR drop | 2% at 1.25 times the workload | `full-9f0a74c`: sign-off 0.78% (VDD) and 0.75% (VSS) at the workload (1.6% allowed there); the checklist's restatement at 1.25 times needs the sign-off report, which the run had not written when it was read; release: 0.95% and 0.90% at 1.25 times | `full-9f0a74c`; `full-6e48aad` |
+| Static IR drop | 2% at 1.25 times the workload | 0.974% (VDD) and 0.937% (VSS) at 1.25 times (280.0 mW at the workload); sign-off 0.78% at the workload | `full-9f0a74c` |
 | Electromigration | straps and pad connections under the DC limit at 1.25 times | `full-9f0a74c`: 1.056 of the limit on a 0.26 um piece of the Metal1 VSS grid, a miss listed in `signoff/pending` (every other layer 0.43 or less); release: 0.813 | `full-9f0a74c`; `full-6e48aad` |
 | Decap | at least 6% of cell area, spread evenly | `full-9f0a74c`: 7.36%, but the worst 150 um tile holds 0.49 of the mean against 0.5, listed in `signoff/pending`; release: 7.36%, worst tile 0.59 | `full-9f0a74c`; `full-6e48aad` |
 | Spare cells | a group within 150 um of every logic cell | worst 128.1 um, 196 of 196 groups complete | `full-9f0a74c` |
 | Antennas, grid, placement, power | sign-off checks | antenna, grid, placement and power pass | `full-9f0a74c` |
-| DRC, LVS | clean, no waiver | `full-9f0a74c`: DRC clean (3 of 3, fill density included); LVS: see the run record; release: DRC clean, LVS clean, 26 of 26 (the kit's extra decks left out, as at a release) | `full-9f0a74c`; `full-6e48aad` |
+| DRC, LVS | clean, no waiver | DRC clean (3 of 3, fill density included); LVS clean, 26 of 26 (the kit's extra decks left out, as at a release) | `full-9f0a74c` |
 | Floorplan redraw | the revised floorplan rules | drawn and built: every SRAM against a band or another SRAM with its pin edge to its own slice; the rate buffers and SRAM interface strips are held at their pin edges through timing-driven placement, two unowned spaces of the south-west quadrant are blocked while it runs, and Metal4 and Metal5 keep all their global-route tracks, which took the first build of the current RTL from 4,193 tracks of overflow to none and clk_core at global route to -1.25 ns (F14, `grt-e07484a`); on the CI placement of 6b70d6f the registers rule passes at all nine SRAMs (worst input register 127 um from its pin, widest A_DOUT net 41 um, F41, F42) and no slice stands behind lb_mem 0 or spr_mem 2 (F43), but slice cells stand behind rb_mem 0, spr_mem 0, lb_mem 1 and spr_mem 1 and units outside their regions (`mbist` 0% inside), each listed in `signoff/pending` with its attempts; `full-6e48aad` read 0 overflow and clk_core -0.95 ns at global route, -0.05 ns after resizing and rebuffering there (F35, F38) | `full-6e48aad`, CI flow at 6b70d6f, `floorplan-rules`, `grt-e07484a` |
 | Clocks and electrical | clock-pin slew 150 ps at typical, port registers within 1.2 ns, slew and capacitance limits | `full-9f0a74c`: port skew 1.2165 ns in capture at slow (9 of 36 port registers over 1.2 ns, listed in `signoff/pending`), electrical 37 of 37; release: met: clock-pin slew at most 54.8 ps at typical (0 of 17,878 pins over; 162 ps on 5 pins in `full-e485833`, F40), port skew at most 1.02 ns (capture), no pin over a slew, capacitance or fanout limit in any mode (five enables at up to 4.39 ns in `full-e485833`, F39) | `full-6e48aad` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all written and read back in `make signoff` | `full-9f0a74c` |
