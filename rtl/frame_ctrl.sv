@@ -9,7 +9,7 @@ module frame_ctrl
   input  logic              commit_request,
   output logic              commit_pending,
   output logic              commit_taken,
-  input  logic              timing_written,
+  input  logic              timing_changed,
 
   input  logic              vsync,
   input  logic [SLICES-1:0] frame_done,
@@ -25,6 +25,7 @@ module frame_ctrl
   typedef enum logic [1:0] {
     FRAME_IDLE,
     FRAME_COPY,
+    FRAME_WAIT,
     FRAME_START
   } frame_state_t;
 
@@ -41,8 +42,10 @@ module frame_ctrl
   // sequence the frame start
   // Without a commit, a vsync starts a frame only when a rate buffer holds
   // a chunk, so that a commit sent after a pause applies to the next frame.
-  // A copy that follows a panel timing write is decoded from the next
-  // vsync, because the panel runs the new timing only from its next frame.
+  // A copy that changes the panel timing is decoded from the next vsync,
+  // because the panel runs the new timing only from its next frame. That
+  // vsync starts the frame ahead of any commit that came in meanwhile,
+  // provided a chunk is held. Without a chunk it counts as a pause.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= FRAME_IDLE;
@@ -66,8 +69,8 @@ module frame_ctrl
         end
         FRAME_COPY: begin
           if (copy_last) begin
-            if (timing_written)
-              state <= FRAME_IDLE;
+            if (timing_changed)
+              state <= FRAME_WAIT;
             else
               state <= FRAME_START;
             copy_valid <= 1'b0;
@@ -75,6 +78,18 @@ module frame_ctrl
             taken_once <= 1'b1;
           end else begin
             copy_address <= copy_address + 7'd1;
+          end
+        end
+        FRAME_WAIT: begin
+          if (frame_due && chunk_held) begin
+            state <= FRAME_IDLE;
+            frame_start <= 1'b1;
+          end else if (frame_due && commit_pending) begin
+            state <= FRAME_COPY;
+            copy_valid <= 1'b1;
+            copy_address <= '0;
+          end else if (frame_due) begin
+            state <= FRAME_IDLE;
           end
         end
         default: begin

@@ -271,18 +271,29 @@ module pkt_demux
     end
   end
 
-  // note a panel timing write since the last copy
-  // The flag is set by reset as well, because the shadow then holds the
-  // reset timing while the panel keeps the timing it runs.
-  logic timing_written;
+  // note a panel timing change since the last copy
+  // Only a write whose low 11 bits, the bits that the panel uses, differ
+  // from the register's value counts, so a host that rewrites its whole
+  // set every frame keeps the frame rate. The flag is set by reset as
+  // well, because the shadow then holds the reset timing while the panel
+  // keeps the timing it runs.
+  logic [7:0] timing_differs;
+
+  for (genvar i = 0; i < 8; i++) begin : g_timing_compare
+    localparam int ADDRESS = int'(CFG_PANEL_BASE) + i;
+
+    assign timing_differs[i] = (config_address == 7'(ADDRESS)) && (word_data[10:0] != shadow[ADDRESS][10:0]);
+  end
+
+  logic timing_changed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      timing_written <= 1'b1;
-    else if (shadow_write && config_address >= 7'(CFG_PANEL_BASE))
-      timing_written <= 1'b1;
+      timing_changed <= 1'b1;
+    else if (shadow_write && timing_differs != '0)
+      timing_changed <= 1'b1;
     else if (commit_taken)
-      timing_written <= 1'b0;
+      timing_changed <= 1'b0;
   end
 
   // sequence frames
@@ -295,7 +306,7 @@ module pkt_demux
     .commit_request (commit_request),
     .commit_pending (commit_pending),
     .commit_taken   (commit_taken),
-    .timing_written (timing_written),
+    .timing_changed (timing_changed),
     .vsync          (vsync),
     .frame_done     (frame_done),
     .chunk_held     (|chunk_held),
