@@ -167,7 +167,11 @@ document, section Host link.
    ``COMMIT``. At the next panel vsync the chip copies the committed set
    and answers with code 4. The first set after a reset carries the panel
    timing, so the first frame starts at the vsync after the copy, at which
-   the panel runs that timing and a chunk is held.
+   the panel runs that timing, if a chunk is held by then. You can send
+   the next set and its ``COMMIT`` as soon as code 4 arrives, and the first
+   frame still uses the first set. A later set that writes the panel
+   timing registers with the values that they hold starts its frame at its
+   copy.
 #. The host sends one ``CHUNK`` packet for a slice for each credit it holds
    and gets a credit back once the slice's engine has read the chunk.
 

@@ -371,16 +371,28 @@ The panel owns frame timing. At each panel vsync at which the core is
 idle (the previous frame decoded completely) the core does one of the
 following:
 
+- After a copy whose frame was put off (see below), it starts that frame
+  if a rate buffer holds a chunk, also when a ``COMMIT`` has arrived since
+  the copy. That ``COMMIT`` is copied at a later idle vsync. Without a
+  chunk this vsync counts as a pause, and the core goes on as in the next
+  two items, so a set that is waiting is copied in place of the put-off
+  one.
 - With a committed set waiting, it copies the set into the working
-  registers and sends code 4. The frame starts right after the copy, or at
-  the next vsync when the set wrote any panel timing register (0x68 to
-  0x6F) or is the first set taken since the core left reset, because the
-  panel runs a set's timing only from its next frame. The first frame
-  decoded with a set is therefore always shown in that set's panel timing.
+  registers and sends code 4. The frame starts right after the copy, or
+  is put off to the next vsync.
 - With no set waiting, it starts a frame only when a committed set has
   been taken since the core left reset and a rate buffer holds a chunk.
   An idle vsync without data starts nothing, so a ``COMMIT`` sent after a
   pause applies to the next frame.
+
+A frame is put off when its set changed a panel timing value, that is,
+when it wrote a register at 0x68 to 0x6F with bits 10:0 other than the
+value held, and for the first set taken since the core left reset. The
+panel runs a set's timing only from its next frame, so the first frame
+decoded with a set is always shown in that set's panel timing. A set that
+writes the panel timing registers with the values that they hold is not
+put off, and you can rewrite the whole set for every frame at the full
+frame rate.
 
 A vsync that arrives while a frame is still decoding is ignored.
 
@@ -485,6 +497,13 @@ renderer memory read and write     fixed slots, one of each per pixel
                                    effect at a later frame start after
                                    ``COMMIT``
 ``COMMIT`` during a frame          copied at the next frame start
+``COMMIT`` after code 4 of a set   the put-off frame starts first, at the
+whose frame is put off             next vsync if a chunk is held; the
+                                   ``COMMIT`` is copied at a later idle
+                                   vsync
+``CONFIG`` that writes a panel     the frame of its set is not put off
+timing register with its own
+value
 a second ``COMMIT`` before code 4  ignored, with no error flag and no
                                    second code 4, if it reaches the core
                                    before code 4 leaves for the link
