@@ -14,6 +14,7 @@ module frame_ctrl
   input  logic              vsync,
   input  logic [SLICES-1:0] frame_done,
   input  logic              chunk_held,
+  input  logic              chunk_taken,
 
   output logic              copy_valid,
   output logic [6:0]        copy_address,
@@ -39,13 +40,32 @@ module frame_ctrl
   assign frame_due = vsync & all_done & ~frame_active & ~frame_start;
   assign copy_last = (copy_address == 7'(CFG_REGS - 1));
 
+  // note whether a chunk followed each commit
+  // Chunks that follow a COMMIT on the link belong to that set's frame. A
+  // COMMIT can only be taken after the copy of the one before, so the flag
+  // that it saves always describes the set that was copied last.
+  logic followed;
+  logic copied_followed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      followed <= 1'b0;
+      copied_followed <= 1'b0;
+    end else if (commit_request) begin
+      followed <= 1'b0;
+      copied_followed <= followed;
+    end else if (chunk_taken) begin
+      followed <= 1'b1;
+    end
+  end
+
   // sequence the frame start
   // Without a commit, a vsync starts a frame only when a rate buffer holds
   // a chunk, so that a commit sent after a pause applies to the next frame.
-  // A copy that changes the panel timing is decoded from the next vsync,
+  // A copy that changes the panel timing is decoded from a later vsync,
   // because the panel runs the new timing only from its next frame. That
-  // vsync starts the frame ahead of any commit that came in meanwhile,
-  // provided a chunk is held. Without a chunk it counts as a pause.
+  // frame waits for a chunk, also behind a newer commit, unless no chunk
+  // came between the two commits; the newer set then replaces it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= FRAME_IDLE;
@@ -81,15 +101,13 @@ module frame_ctrl
           end
         end
         FRAME_WAIT: begin
-          if (frame_due && chunk_held) begin
+          if (frame_due && chunk_held && (copied_followed || !commit_pending)) begin
             state <= FRAME_IDLE;
             frame_start <= 1'b1;
           end else if (frame_due && commit_pending) begin
             state <= FRAME_COPY;
             copy_valid <= 1'b1;
             copy_address <= '0;
-          end else if (frame_due) begin
-            state <= FRAME_IDLE;
           end
         end
         default: begin

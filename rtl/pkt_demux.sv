@@ -310,6 +310,7 @@ module pkt_demux
     .vsync          (vsync),
     .frame_done     (frame_done),
     .chunk_held     (|chunk_held),
+    .chunk_taken    (|chunk_start),
     .copy_valid     (copy_valid),
     .copy_address   (copy_address),
     .frame_start    (frame_start),
