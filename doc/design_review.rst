@@ -987,9 +987,10 @@ built in ``full-9f0a74c``.
      - A set that changes a panel timing value (bits 10:0 of a write to
        0x68 to 0x6F against the register's value), and the first set
        after a reset, is copied at the vsync as before but decoded from
-       the next vsync, when the panel runs its timing. That vsync starts
-       the frame, ahead of a ``COMMIT`` sent after code 4, when a chunk
-       is held, and otherwise counts as a pause (F48).
+       a later vsync, when the panel runs its timing and a chunk is
+       held. A ``COMMIT`` sent after code 4 waits behind that frame when
+       a chunk came between the two ``COMMIT`` packets, and otherwise
+       replaces the set that had no data (F48).
      - ``heights``; ``demux_tb``.
    * - F48
      - After a pause the core started a frame with the old set at an idle

@@ -167,8 +167,9 @@ document, section Host link.
    ``COMMIT``. At the next panel vsync the chip copies the committed set
    and answers with code 4. The first set after a reset carries the panel
    timing, so the first frame starts at the vsync after the copy, at which
-   the panel runs that timing, if a chunk is held by then. You can send
-   the next set and its ``COMMIT`` as soon as code 4 arrives, and the first
+   the panel runs that timing, or later, once a chunk is held. Send the
+   first frame's chunks after the first ``COMMIT``. You can then send the
+   next set and its ``COMMIT`` as soon as code 4 arrives, and the first
    frame still uses the first set. A later set that writes the panel
    timing registers with the values that they hold starts its frame at its
    copy.

@@ -372,14 +372,14 @@ idle (the previous frame decoded completely) the core does one of the
 following:
 
 - After a copy whose frame was put off (see below), it starts that frame
-  if a rate buffer holds a chunk, also when a ``COMMIT`` has arrived since
-  the copy. That ``COMMIT`` is copied at a later idle vsync. Without a
-  chunk this vsync counts as a pause, and the core goes on as in the next
-  two items, so a set that is waiting is copied in place of the put-off
-  one.
+  if a rate buffer holds a chunk. A ``COMMIT`` that arrives after the
+  put-off set's code 4 waits behind that frame, provided that you sent at
+  least one chunk between the two ``COMMIT`` packets. If you sent none,
+  the put-off set has no data, and the waiting set is copied in its place.
+  Without a chunk and without a waiting set the frame stays put off.
 - With a committed set waiting, it copies the set into the working
   registers and sends code 4. The frame starts right after the copy, or
-  is put off to the next vsync.
+  is put off to a later vsync.
 - With no set waiting, it starts a frame only when a committed set has
   been taken since the core left reset and a rate buffer holds a chunk.
   An idle vsync without data starts nothing, so a ``COMMIT`` sent after a
@@ -497,10 +497,12 @@ renderer memory read and write     fixed slots, one of each per pixel
                                    effect at a later frame start after
                                    ``COMMIT``
 ``COMMIT`` during a frame          copied at the next frame start
-``COMMIT`` after code 4 of a set   the put-off frame starts first, at the
-whose frame is put off             next vsync if a chunk is held; the
-                                   ``COMMIT`` is copied at a later idle
-                                   vsync
+``COMMIT`` after code 4 of a set   with a chunk sent between the two
+whose frame is put off             ``COMMIT`` packets, the put-off frame
+                                   starts first and the new set is copied
+                                   at a later idle vsync; with none, the
+                                   new set is copied in place of the
+                                   put-off one
 ``CONFIG`` that writes a panel     the frame of its set is not put off
 timing register with its own
 value

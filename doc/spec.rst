@@ -241,18 +241,19 @@ therefore always uses one whole committed set, and after ``rst_n`` or a core
 restart no frame starts before the first commit. When the committed set
 changed a panel timing value (a write to 0x68 to 0x6F whose bits 10:0
 differ from the shadow register's), and for the first set after ``rst_n``,
-a core restart or BIST, whose shadow holds the reset timing, the engines
-start at the next vsync instead, because the panel's copy takes the new
+a core restart or BIST, whose shadow holds the reset timing, the frame
+is put off to a later vsync, because the panel's copy takes the new
 timing only at its next frame. The first frame decoded with a set is
 therefore shown in that set's panel timing. ``pkt_demux`` compares each
 panel timing write with the register's value, so a host that rewrites its
-whole set for every frame loses no frame. At the vsync after such a copy
-the frame starts if a rate buffer holds a chunk, ahead of a ``COMMIT``
-that arrived after code 4, which is copied at a later frame start. The
-chunks that wait in the rate buffers then belong to the put-off frame,
-because the host may send the next set as soon as code 4 arrives. Without
-a chunk held, that vsync is treated as a pause, and a waiting set replaces
-the put-off one.
+whole set for every frame loses no frame. A put-off frame starts at the
+first idle vsync at which a rate buffer holds a chunk. The host may send
+the next set as soon as code 4 arrives, and chunks that follow a
+``COMMIT`` on the link belong to that set's frame, so ``frame_ctrl`` notes
+whether a chunk was taken between two ``COMMIT`` packets. With such a
+chunk the put-off frame starts ahead of the newer ``COMMIT``, which is
+copied at a later frame start. Without one the put-off set had no data,
+and the newer set is copied in its place at the next idle vsync.
 
 The panel timing has a second working copy in the ``clk_panel`` domain. It
 is loaded whole from the core's copy by a four-phase request and
