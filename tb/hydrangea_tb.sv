@@ -492,6 +492,10 @@ module hydrangea_tb;
   int      window_frames;
   int      window_good;
   int      window_slots;
+  int      shown_gen [MAX_SENT];
+  int      shown_taken [MAX_SENT];
+  int      shown_panel_frame [MAX_SENT];
+  int      shown_rises [MAX_SENT];
 
   // status pins
   bit error_flag_allowed;
@@ -500,6 +504,8 @@ module hydrangea_tb;
   bit error_flag_reported;
   real vsync_rise_time;
   int frame_start_checks;
+  int status_rises;
+  bit copy_defers;
 
   // initial state of every bench variable
   initial begin : bench_init
@@ -597,6 +603,8 @@ module hydrangea_tb;
     frame_active_seen = 1'b0;
     error_flag_reported = 1'b0;
     vsync_rise_time = 0.0;
+    status_rises = 0;
+    copy_defers = 1'b0;
     vsync_rise_edge = 0;
     status_rise_edge = 0;
     status_fall_edge = 0;
@@ -1045,6 +1053,12 @@ module hydrangea_tb;
     good_lines++;
     if (measuring)
       window_good++;
+    if (row == 0 && show_rows == 1 && show_position >= 0 && show_position < MAX_SENT) begin
+      shown_gen[show_position] = show_gen;
+      shown_taken[show_position] = generation;
+      shown_panel_frame[show_position] = frame_starts;
+      shown_rises[show_position] = status_rises;
+    end
     if (row == rows_of(show_frame) - 1 && show_rows == rows_of(show_frame)) begin
       show_state = SHOW_DONE;
       frames_shown++;
@@ -1488,8 +1502,10 @@ module hydrangea_tb;
   logic [1:0] status_last;
 
   always @(status) begin
-    if (status[0] === 1'b1 && status_last[0] !== 1'b1)
+    if (status[0] === 1'b1 && status_last[0] !== 1'b1) begin
       status_rise_edge = core_edges;
+      status_rises++;
+    end
     if (status[0] !== 1'b1 && status_last[0] === 1'b1)
       status_fall_edge = core_edges;
     if (status[1] === 1'b1 && status_last[1] !== 1'b1)
@@ -1527,11 +1543,15 @@ module hydrangea_tb;
   // clk_panel places the rise anywhere in the last of those core clocks.
   // The status register would hold the rise up to 3 clocks more after a
   // change just before it, which the runs here do not provoke at a frame
-  // start. A set that writes the panel timing is decoded from the next
-  // vsync, which then rises in the first window.
+  // start. A set that changes a panel timing value, or is the first taken
+  // since a reset, is decoded from the next vsync, so its copy must not
+  // end in a rise. That vsync starts the frame ahead of a COMMIT that came
+  // in meanwhile, which the rise window cannot tell from an idle start.
   always @(posedge panel_vsync) begin
     vsync_rise_time = $realtime;
     vsync_rise_edge = core_edges;
+    copy_defers = commit_pending && (generation < generation_floor || generation >= MAX_GENERATIONS
+                                     || committed_timing() != gen_timing[generation]);
   end
 
   always @(posedge status[0]) begin
@@ -1544,6 +1564,9 @@ module hydrangea_tb;
       if (!(clocks > 3.99 && clocks < 5.01) && !(clocks > 4.0 + real'(REGISTERS) + 0.99 && clocks < 4.0 + real'(REGISTERS) + 2.01))
         fail($sformatf("status[0] rose %0.2f core clocks after panel_vsync, expected 4 to 5, or %0d to %0d after a commit",
                        clocks, 4 + REGISTERS + 1, 4 + REGISTERS + 2));
+      else if (clocks > 4.0 + real'(REGISTERS) && copy_defers)
+        fail($sformatf("status[0] rose %0.2f core clocks after panel_vsync, at the end of the copy of a set that changes the panel timing or is the first since reset, whose frame starts at the next vsync",
+                       clocks));
     end
   end
 
@@ -1619,6 +1642,10 @@ module hydrangea_tb;
       end
       sent_picture[sent_count] = picture;
       sent_gen_min[sent_count] = (generation > generation_floor) ? generation : generation_floor;
+      shown_gen[sent_count] = -1;
+      shown_taken[sent_count] = -1;
+      shown_panel_frame[sent_count] = -1;
+      shown_rises[sent_count] = -1;
       sent_count++;
     end
     for (int row = first_row; row <= last_row; row++)
@@ -1716,6 +1743,46 @@ module hydrangea_tb;
     end
   endtask
 
+  task automatic wait_taken(input int taken, input real limit_us);
+    real deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    while (commit_taken_count == taken && !finished) begin
+      @(posedge host_clk);
+      if ($realtime > deadline) begin
+        fail($sformatf("timeout: no code 4 within %0.0f us of commit %0d", limit_us, taken + 1));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_frame_active(input real limit_us);
+    real deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    while (status[0] !== 1'b1 && !finished) begin
+      @(posedge host_clk);
+      if ($realtime > deadline) begin
+        fail($sformatf("timeout: status[0] did not rise within %0.0f us", limit_us));
+        return;
+      end
+    end
+  endtask
+
+  // Frames sent at positions first to last must each show in the panel
+  // frame after the one before, from a status[0] rise of its own.
+  task automatic expect_consecutive(input int first, input int last, input string what);
+    for (int position = first + 1; position <= last; position++) begin
+      if (shown_panel_frame[position] < 0 || shown_panel_frame[position - 1] < 0)
+        fail($sformatf("%s: the frame at position %0d or the one before it was not shown", what, position));
+      else if (shown_panel_frame[position] != shown_panel_frame[position - 1] + 1
+               || shown_rises[position] != shown_rises[position - 1] + 1)
+        fail($sformatf("%s: the frame at position %0d was shown %0d panel frames and %0d status[0] rises after the one before, expected 1 and 1",
+                       what, position, shown_panel_frame[position] - shown_panel_frame[position - 1],
+                       shown_rises[position] - shown_rises[position - 1]));
+      else
+        note($sformatf("%s: the frame at position %0d was shown in the next panel frame", what, position));
+    end
+  endtask
+
   task automatic expect_status(input int bit_index, input logic value, input string what);
     if (status[bit_index] !== value)
       fail($sformatf("status[%0d] is %b after %s, expected %b", bit_index, status[bit_index], what, value));
@@ -1733,18 +1800,46 @@ module hydrangea_tb;
   // clocks. The window covers the active line slots of two whole panel
   // frames from the first one shown, and only lines shown whole and
   // correct count, so an underflow or a skipped frame lowers the figure.
+  // The host rewrites its whole set, 0x00 to 0x6F, for every frame once
+  // the frame of the last set has started. The unchanged panel timing
+  // must not cost a panel frame, so the figure must stay at the rate of
+  // a frame in every panel frame.
+  localparam int WORKLOAD_FRAMES = 3;
+
   task automatic test_workload();
     real line_ns;
     real rate;
+    real full_rate;
+    int first;
+    int taken;
     measure_enabled = 1'b1;
     gap_per_mille = 0;
     start_chip(CONFIG_WORKLOAD);
-    for (int index = 0; index < 4; index++)
+    taken = commit_taken_count;
+    first = sent_count;
+    queue_frame(0);
+
+    // send the next whole set once the last one's frame has started
+    for (int index = 1; index < WORKLOAD_FRAMES && !finished; index++) begin
+      int position;
+      wait_taken(taken, 400.0);
+      taken = commit_taken_count;
+      wait_frame_active(400.0);
+      note($sformatf("frame of commit %0d started, whole set sent for the next frame", taken));
+      push(KIND_CONFIG, CONFIG_WORKLOAD, (REGISTERS << 8) | 0);
+      push(KIND_COMMIT, 0, 0);
+      position = sent_count;
       queue_frame(index);
+      sent_gen_min[position] = generation + 1;
+    end
+    wait_position_row(first + WORKLOAD_FRAMES - 1, 0, 400.0);
     wait_failed = 1'b0;
-    while (!measure_done && !finished && frames_shown < 4 && !wait_failed)
+    while (!measure_done && !finished && !wait_failed)
       wait_shown(frames_shown + 1, 400.0);
+
+    // judge the window
     line_ns = real'(h_total_workload) * PANEL_PERIOD_NS;
+    full_rate = real'(PIC_WIDTH) / line_ns * 1000.0;
     rate = (window_slots > 0) ? real'(window_good) * real'(PIC_WIDTH) / (real'(window_slots) * line_ns) * 1000.0 : 0.0;
     note($sformatf("throughput window: %0d of %0d line slots whole and correct, %0d frames, line %0.1f ns",
                    window_good, window_slots, window_frames, line_ns));
@@ -1753,6 +1848,10 @@ module hydrangea_tb;
       fail("the throughput window did not close");
     if (window_slots != MEASURE_FRAMES * ROWS)
       fail($sformatf("throughput window holds %0d line slots", window_slots));
+    if (rate < full_rate - 0.005)
+      fail($sformatf("pixel rate %0.2f Mpixel/s with the whole set rewritten for every frame, below the %0.2f of a frame in every panel frame",
+                     rate, full_rate));
+    expect_consecutive(first, first + WORKLOAD_FRAMES - 1, "whole set for every frame");
     if (!frame_active_seen)
       fail("status[0] never showed an active frame");
   endtask
@@ -2331,6 +2430,71 @@ module hydrangea_tb;
     return real'(timing.h_total * timing.v_total) * PANEL_PERIOD_NS;
   endfunction
 
+  // Bring-up with a chain of commits. Sets 0 to 4 are each written whole
+  // on the short timing and differ only in their weights (0, 1, 2, 0, 1).
+  // The chunks of all five frames follow set 0, and from the code 4 of set
+  // 0 on the host sends the next set and its COMMIT in the host cycles
+  // after each code 4, so a COMMIT is waiting at every vsync. Frame 0 must
+  // show with set 0 from the vsync of the second panel restart, and frame
+  // k with set k in the panel frame after frame k - 1.
+  localparam int CHAIN_SETS = 5;
+
+  task automatic push_chain_set(input int set);
+    push_front(KIND_COMMIT, 0, 0);
+    if (set % 3 == 1)
+      push_front(KIND_CONFIG, CONFIG_WEIGHTS_A, (6 << 8) | FILTER_BASE);
+    if (set % 3 == 2)
+      push_front(KIND_CONFIG, CONFIG_WEIGHTS_B, (6 << 8) | FILTER_BASE);
+    push_front(KIND_CONFIG, CONFIG_SHORT, (REGISTERS << 8) | 0);
+  endtask
+
+  task automatic commit_chain();
+    int starts;
+    int first;
+    int floor;
+    int taken;
+    real limit_us;
+    starts = frame_starts;
+    reset_chip(2.0 * RESET_NS);
+    expect_panel_start(starts);
+    push(KIND_CONFIG, CONFIG_SHORT, (REGISTERS << 8) | 0);
+    push(KIND_COMMIT, 0, 0);
+    push(KIND_RESTART, 0, DOMAIN_PANEL);
+    first = sent_count;
+    floor = generation_floor;
+    for (int set = 0; set < CHAIN_SETS; set++)
+      queue_frame((set % 2 == 0) ? PICTURE_SHORT_A : PICTURE_SHORT_B);
+
+    // the next set at each code 4, the first ahead of a second panel restart
+    // The vsync of a panel restart comes about 0.3 us after it, so set 1
+    // goes first, to be waiting at that vsync.
+    limit_us = 3.0 * frame_ns(config_timing(CONFIG_SHORT)) / 1000.0;
+    taken = commit_taken_count;
+    for (int set = 1; set < CHAIN_SETS && !finished; set++) begin
+      wait_taken(taken, limit_us);
+      taken = commit_taken_count;
+      if (set == 1)
+        push_front(KIND_RESTART, 0, DOMAIN_PANEL);
+      push_chain_set(set);
+      note($sformatf("code 4 of chain set %0d, set %0d and its COMMIT sent", set - 1, set));
+    end
+    wait_position_row(first + CHAIN_SETS - 1, 0, real'(CHAIN_SETS + 2) * limit_us);
+
+    // each frame with its own set, taken last before its first line
+    for (int set = 0; set < CHAIN_SETS; set++) begin
+      int position;
+      position = first + set;
+      if (shown_gen[position] < 0)
+        fail($sformatf("commit chain: frame %0d was not shown", set));
+      else if (gen_weight_set[shown_gen[position]] != set % 3 || shown_taken[position] != floor + set)
+        fail($sformatf("commit chain: frame %0d was decoded with weight set %0d while %0d sets had been taken, expected set %0d (weight set %0d) taken last",
+                       set, gen_weight_set[shown_gen[position]], shown_taken[position] - floor + 1, set, set % 3));
+      else
+        note($sformatf("commit chain: frame %0d shown with set %0d", set, set));
+    end
+    expect_consecutive(first, first + CHAIN_SETS - 1, "commit chain");
+  endtask
+
   // A commit that changes the picture height and V_ACTIVE, from 3 rows to
   // 8 and back to 3, sent with its chunks behind a running frame, must
   // apply whole to the first frame decoded with it. Then the host stops
@@ -2343,9 +2507,7 @@ module hydrangea_tb;
     int taken;
     real deadline;
     gap_per_mille = 0;
-    start_chip(CONFIG_SHORT);
-    queue_frame(PICTURE_SHORT_A);
-    wait_row(0, 400.0);
+    commit_chain();
 
     // rise from 3 rows to 8
     note("commit of 8 rows and V_ACTIVE 8 behind a frame of 3 rows");
