@@ -500,6 +500,67 @@ module demux_tb;
     check(frame_start_time > cfg_last_write_time, "frame start before the last configuration write");
     wait (frame_done == '1);
 
+    $display("demux: rewrite of the same panel timing starts at its copy");
+    config_values[0] = 16'd360;
+    send_config(8'h6b, 1);
+    word_queue.push_back(header(PKT_COMMIT, 8'd0, 8'd0));
+    drain();
+    pulse_vsync();
+    repeat (200) @(posedge clk);
+    check(cfg_writes == 3 * CFG_REGS, "third copy missing");
+    check(frame_starts == 4, "frame put off by a panel timing write that changes no value");
+    wait (frame_done == '1);
+
+    $display("demux: deferred frame starts ahead of a waiting commit");
+    config_values[0] = 16'd400;
+    send_config(8'h6b, 1);
+    model[8'h6b] = kept(8'h6b, 16'd400);
+    word_queue.push_back(header(PKT_COMMIT, 8'd0, 8'd0));
+    drain();
+    pulse_vsync();
+    repeat (200) @(posedge clk);
+    check(cfg_writes == 4 * CFG_REGS && cfg_seen[8'h6b] == 16'd400, "copy of a changed panel timing missing");
+    check(frame_starts == 4, "frame started at the copy of a changed panel timing");
+    config_values[0] = 16'h6666;
+    send_config(8'h00, 1);
+    word_queue.push_back(header(PKT_COMMIT, 8'd0, 8'd0));
+    for (int k = 0; k < SLICES; k++)
+      reader_enable[k] = 1'b0;
+    for (int k = 0; k < SLICES; k++)
+      send_chunk(k, 1);
+    drain();
+    pulse_vsync();
+    repeat (150) @(posedge clk);
+    check(frame_starts == 5, "deferred frame did not start with chunks held");
+    check(cfg_writes == 4 * CFG_REGS, "waiting set copied over the deferred frame");
+    for (int k = 0; k < SLICES; k++)
+      reader_enable[k] = 1'b1;
+    wait_read();
+    wait (frame_done == '1);
+    pulse_vsync();
+    repeat (200) @(posedge clk);
+    check(cfg_writes == 5 * CFG_REGS && cfg_seen[0] == kept(0, 16'h6666), "waiting set not copied at the next idle vsync");
+    check(frame_starts == 6, "no frame start after the copy of the waiting set");
+    wait (frame_done == '1);
+
+    $display("demux: pause at the deferred vsync copies a waiting set");
+    config_values[0] = 16'd420;
+    send_config(8'h6b, 1);
+    word_queue.push_back(header(PKT_COMMIT, 8'd0, 8'd0));
+    drain();
+    pulse_vsync();
+    repeat (200) @(posedge clk);
+    check(cfg_writes == 6 * CFG_REGS && frame_starts == 6, "changed panel timing not copied with its frame put off");
+    config_values[0] = 16'h7777;
+    send_config(8'h00, 1);
+    word_queue.push_back(header(PKT_COMMIT, 8'd0, 8'd0));
+    drain();
+    pulse_vsync();
+    repeat (200) @(posedge clk);
+    check(cfg_writes == 7 * CFG_REGS && cfg_seen[0] == kept(0, 16'h7777), "waiting set not copied at a deferred vsync without chunks");
+    check(frame_starts == 7, "no frame start after a copy that keeps the panel timing");
+    wait (frame_done == '1);
+
     $display("demux: restart decode");
     word_queue.push_back(header(PKT_RESTART, 8'd0, 8'd1));
     word_queue.push_back(header(PKT_RESTART, 8'd0, 8'd2));
