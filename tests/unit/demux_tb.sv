@@ -304,6 +304,8 @@ module demux_tb;
     int errors_before;
     int taken_before;
     int credits_before [SLICES];
+    int starts_before;
+    int writes_before;
 
     for (int k = 0; k < SLICES; k++) begin
       reader_enable[k] = 1'b1;
@@ -511,7 +513,9 @@ module demux_tb;
     check(frame_starts == 4, "frame put off by a panel timing write that changes no value");
     wait (frame_done == '1);
 
-    $display("demux: deferred frame starts ahead of a waiting commit");
+    $display("demux: put-off frame whose chunks came before the next commit starts ahead of it");
+    starts_before = frame_starts;
+    writes_before = cfg_writes;
     config_values[0] = 16'd400;
     send_config(8'h6b, 1);
     model[8'h6b] = kept(8'h6b, 16'd400);
@@ -519,46 +523,98 @@ module demux_tb;
     drain();
     pulse_vsync();
     repeat (200) @(posedge clk);
-    check(cfg_writes == 4 * CFG_REGS && cfg_seen[8'h6b] == 16'd400, "copy of a changed panel timing missing");
-    check(frame_starts == 4, "frame started at the copy of a changed panel timing");
-    config_values[0] = 16'h6666;
-    send_config(8'h00, 1);
-    word_queue.push_back(header(PKT_COMMIT, 8'd0, 8'd0));
+    check(cfg_writes == writes_before + CFG_REGS && cfg_seen[8'h6b] == 16'd400, "copy of a changed panel timing missing");
+    check(frame_starts == starts_before, "frame started at the copy of a changed panel timing");
+
+    // host idle over one vsync, then the chunks and the next commit
+    pulse_vsync();
+    repeat (20) @(posedge clk);
+    check(frame_starts == starts_before, "put-off frame started with no chunk held");
     for (int k = 0; k < SLICES; k++)
       reader_enable[k] = 1'b0;
     for (int k = 0; k < SLICES; k++)
       send_chunk(k, 1);
+    config_values[0] = 16'h6666;
+    send_config(8'h00, 1);
+    word_queue.push_back(header(PKT_COMMIT, 8'd0, 8'd0));
     drain();
     pulse_vsync();
     repeat (150) @(posedge clk);
-    check(frame_starts == 5, "deferred frame did not start with chunks held");
-    check(cfg_writes == 4 * CFG_REGS, "waiting set copied over the deferred frame");
+    check(frame_starts == starts_before + 1, "put-off frame did not start with its chunks held");
+    check(cfg_writes == writes_before + CFG_REGS, "commit sent after the put-off frame's chunks copied over that frame");
     for (int k = 0; k < SLICES; k++)
       reader_enable[k] = 1'b1;
     wait_read();
     wait (frame_done == '1);
     pulse_vsync();
     repeat (200) @(posedge clk);
-    check(cfg_writes == 5 * CFG_REGS && cfg_seen[0] == kept(0, 16'h6666), "waiting set not copied at the next idle vsync");
-    check(frame_starts == 6, "no frame start after the copy of the waiting set");
+    check(cfg_writes == writes_before + 2 * CFG_REGS && cfg_seen[0] == kept(0, 16'h6666), "waiting set not copied at the idle vsync after the put-off frame");
+    check(frame_starts == starts_before + 2, "no frame start after the copy of the waiting set");
     wait (frame_done == '1);
 
-    $display("demux: pause at the deferred vsync copies a waiting set");
+    $display("demux: put-off frame with no chunk and no commit waits over vsyncs");
+    starts_before = frame_starts;
+    writes_before = cfg_writes;
     config_values[0] = 16'd420;
     send_config(8'h6b, 1);
+    model[8'h6b] = kept(8'h6b, 16'd420);
     word_queue.push_back(header(PKT_COMMIT, 8'd0, 8'd0));
     drain();
     pulse_vsync();
     repeat (200) @(posedge clk);
-    check(cfg_writes == 6 * CFG_REGS && frame_starts == 6, "changed panel timing not copied with its frame put off");
+    check(cfg_writes == writes_before + CFG_REGS && frame_starts == starts_before, "changed panel timing not copied with its frame put off");
+
+    // The ports show the pause only once a later commit waits behind
+    // chunks, so the frame controller's state is read directly.
+    for (int v = 0; v < 2; v++) begin
+      pulse_vsync();
+      repeat (20) @(posedge clk);
+      check(frame_starts == starts_before && cfg_writes == writes_before + CFG_REGS, "frame started or set copied at a vsync with no chunk and no commit");
+      check(u_pkt_demux.u_frame_ctrl.state == 2'd2, $sformatf("frame no longer put off after vsync %0d with no chunk and no commit", v + 1));
+    end
+    for (int k = 0; k < SLICES; k++)
+      reader_enable[k] = 1'b0;
+    send_chunk(2, 1);
+    drain();
+    pulse_vsync();
+    repeat (20) @(posedge clk);
+    check(frame_starts == starts_before + 1 && cfg_writes == writes_before + CFG_REGS, "put-off frame did not start at the first vsync with a chunk held");
+    for (int k = 0; k < SLICES; k++)
+      reader_enable[k] = 1'b1;
+    wait_read();
+    wait (frame_done == '1);
+
+    $display("demux: commit with no chunk since the put-off commit replaces that set");
+    starts_before = frame_starts;
+    writes_before = cfg_writes;
+    config_values[0] = 16'd440;
+    send_config(8'h6b, 1);
+    model[8'h6b] = kept(8'h6b, 16'd440);
+    word_queue.push_back(header(PKT_COMMIT, 8'd0, 8'd0));
+    drain();
+    pulse_vsync();
+    repeat (200) @(posedge clk);
+    check(cfg_writes == writes_before + CFG_REGS && frame_starts == starts_before, "changed panel timing not copied with its frame put off");
+
+    // the next set's chunks follow its own commit and are held at the vsync
+    for (int k = 0; k < SLICES; k++)
+      reader_enable[k] = 1'b0;
     config_values[0] = 16'h7777;
     send_config(8'h00, 1);
+    model[8'h00] = kept(8'h00, 16'h7777);
     word_queue.push_back(header(PKT_COMMIT, 8'd0, 8'd0));
+    for (int k = 0; k < SLICES; k++)
+      send_chunk(k, 1);
     drain();
+    check(chunk_held == '1, "chunks not reported as held");
     pulse_vsync();
     repeat (200) @(posedge clk);
-    check(cfg_writes == 7 * CFG_REGS && cfg_seen[0] == kept(0, 16'h7777), "waiting set not copied at a deferred vsync without chunks");
-    check(frame_starts == 7, "no frame start after a copy that keeps the panel timing");
+    check(cfg_writes == writes_before + 2 * CFG_REGS && cfg_seen[0] == kept(0, 16'h7777), "put-off set with no chunk of its own started with the chunks of the next commit");
+    check(frame_starts == starts_before + 1, "no frame start after a copy that keeps the panel timing");
+    check(frame_start_time > cfg_last_write_time, "frame start before the last configuration write");
+    for (int k = 0; k < SLICES; k++)
+      reader_enable[k] = 1'b1;
+    wait_read();
     wait (frame_done == '1);
 
     $display("demux: restart decode");
