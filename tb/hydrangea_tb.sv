@@ -432,6 +432,8 @@ module hydrangea_tb;
   int     stale_credits;
   real    link_ready_grace_until;
   int     restarts_sent;
+  int     commits_sent;
+  int     chunks_after_commit [MAX_GENERATIONS];
   int     h_total_workload;
   int     damage_block;
   bit     damage_shown;
@@ -549,6 +551,9 @@ module hydrangea_tb;
     stale_credits = 0;
     link_ready_grace_until = 0.0;
     restarts_sent = 0;
+    commits_sent = 0;
+    foreach (chunks_after_commit[index])
+      chunks_after_commit[index] = 0;
     timing_now = RESET_TIMING;
     timing_next = RESET_TIMING;
     timing_next_valid = 1'b0;
@@ -711,6 +716,8 @@ module hydrangea_tb;
       credits[slice]--;
       chunks_sent[slice]++;
     end
+    if (commits_sent < MAX_GENERATIONS)
+      chunks_after_commit[commits_sent]++;
     drive_word(chunk_word(block, 0));
     for (int index = 1; index < PACKET_WORDS; index++) begin
       next_slot();
@@ -820,6 +827,7 @@ module hydrangea_tb;
         KIND_COMMIT: begin
           host_queue.delete(index);
           drive_word({TYPE_COMMIT, 16'h0000});
+          commits_sent++;
           if (!commit_pending) begin
             for (int address = 0; address < REGISTERS; address++)
               committed[address] = shadow[address];
@@ -2453,10 +2461,12 @@ module hydrangea_tb;
     int first;
     int floor;
     int taken;
+    int commit_zero;
     real limit_us;
     starts = frame_starts;
     reset_chip(2.0 * RESET_NS);
     expect_panel_start(starts);
+    commit_zero = commits_sent + 1;
     push(KIND_CONFIG, CONFIG_SHORT, (REGISTERS << 8) | 0);
     push(KIND_COMMIT, 0, 0);
     push(KIND_RESTART, 0, DOMAIN_PANEL);
@@ -2479,6 +2489,12 @@ module hydrangea_tb;
       note($sformatf("code 4 of chain set %0d, set %0d and its COMMIT sent", set - 1, set));
     end
     wait_position_row(first + CHAIN_SETS - 1, 0, real'(CHAIN_SETS + 2) * limit_us);
+
+    // Set 0 keeps its place ahead of COMMIT 1 only with a chunk between them.
+    if (commit_zero >= MAX_GENERATIONS || chunks_after_commit[commit_zero] == 0)
+      fail("commit chain: no chunk was sent between COMMIT 0 and COMMIT 1");
+    else
+      note($sformatf("commit chain: %0d chunks sent between COMMIT 0 and COMMIT 1", chunks_after_commit[commit_zero]));
 
     // each frame with its own set, taken last before its first line
     for (int set = 0; set < CHAIN_SETS; set++) begin
