@@ -1552,9 +1552,12 @@ module hydrangea_tb;
   // The status register would hold the rise up to 3 clocks more after a
   // change just before it, which the runs here do not provoke at a frame
   // start. A set that changes a panel timing value, or is the first taken
-  // since a reset, is decoded from the next vsync, so its copy must not
-  // end in a rise. That vsync starts the frame ahead of a COMMIT that came
-  // in meanwhile, which the rise window cannot tell from an idle start.
+  // since a reset, puts its frame off to a later vsync, so its copy must
+  // not end in a rise. The put-off frame starts at the first idle vsync
+  // with a chunk held. A newer COMMIT waits behind it when a chunk was sent
+  // between the two COMMITs, and otherwise its set is copied in place of
+  // the put-off one. The rise window cannot tell a put-off start from an
+  // idle one, so the runs check those cases by the set each frame shows.
   always @(posedge panel_vsync) begin
     vsync_rise_time = $realtime;
     vsync_rise_edge = core_edges;
@@ -2517,7 +2520,8 @@ module hydrangea_tb;
   // for 20,000 core cycles, several panel frames, and a COMMIT of new
   // weights must apply to the frame whose chunks follow it at once. After
   // two more idle panel frames another COMMIT must be answered with code 4
-  // within two panel frames, before any chunk is sent.
+  // within two panel frames, before any chunk is sent. The run ends with
+  // the timing chain.
   task automatic test_heights();
     int position;
     int taken;
@@ -2579,6 +2583,83 @@ module hydrangea_tb;
     if (show_position == position && gen_weight_set[show_gen] != 2)
       fail($sformatf("the frame sent after the COMMIT of weight set 2 was rendered with weight set %0d",
                      gen_weight_set[show_gen]));
+    timing_chain();
+  endtask
+
+  // Timing chain on the short timings. A set that changes the panel timing
+  // goes out with no chunk behind it, and at its code 4 a set of weight
+  // set 1 follows with its COMMIT and the chunks of the next frame. The
+  // newer set must replace the first, so that frame shows with weight set
+  // 1. From then on each set changes V_SYNC (1 and 2 in turn) and new
+  // weights, and goes out with its COMMIT and its frame's chunks in the
+  // host cycles after the code 4 of the set before. Each frame must show
+  // with its own set, and two panel frames after the one before, because
+  // each copy puts its frame off to the next vsync.
+  localparam int TIMING_CHAIN_SETS = 2;
+  localparam int V_SYNC_ADDRESS = 8'h6C;
+
+  task automatic timing_chain();
+    int position [TIMING_CHAIN_SETS + 1];
+    int gen [TIMING_CHAIN_SETS + 1];
+    int taken;
+    real limit_us;
+
+    // a put-off set with no chunk, then the set that replaces it
+    note("timing chain: set of the second short timing committed with no chunk behind it");
+    limit_us = 3.0 * frame_ns(config_timing(CONFIG_SHORT_B)) / 1000.0;
+    taken = commit_taken_count;
+    push(KIND_CONFIG, CONFIG_SHORT_B, (REGISTERS << 8) | 0);
+    push(KIND_COMMIT, 0, 0);
+    wait_taken(taken, limit_us);
+    taken = commit_taken_count;
+    push(KIND_CONFIG, CONFIG_SHORT_B, (REGISTERS << 8) | 0);
+    push(KIND_CONFIG, CONFIG_WEIGHTS_A, (6 << 8) | FILTER_BASE);
+    push(KIND_COMMIT, 0, 0);
+    position[0] = sent_count;
+    gen[0] = generation + 1;
+    queue_frame(PICTURE_SHORT_B);
+    sent_gen_min[position[0]] = gen[0];
+    note("timing chain: code 4 seen, weight set 1 committed with the chunks of the next frame behind it");
+
+    // each next set at the code 4 of the one before
+    for (int set = 1; set <= TIMING_CHAIN_SETS && !finished; set++) begin
+      int weight_set;
+      int weights;
+      wait_taken(taken, limit_us);
+      taken = commit_taken_count;
+      weight_set = (set + 1) % 3;
+      weights = (weight_set == 0) ? CONFIG_SHORT : (weight_set == 1) ? CONFIG_WEIGHTS_A : CONFIG_WEIGHTS_B;
+      push(KIND_CONFIG, (set % 2 == 1) ? CONFIG_SHORT : CONFIG_SHORT_B, (1 << 8) | V_SYNC_ADDRESS);
+      push(KIND_CONFIG, weights, (6 << 8) | FILTER_BASE);
+      push(KIND_COMMIT, 0, 0);
+      position[set] = sent_count;
+      gen[set] = generation + 1;
+      queue_frame((set % 2 == 1) ? PICTURE_SHORT_A : PICTURE_SHORT_B);
+      sent_gen_min[position[set]] = gen[set];
+      note($sformatf("timing chain: code 4 of set %0d, set %0d with V_SYNC %0d and weight set %0d sent",
+                     set - 1, set, (set % 2 == 1) ? 1 : 2, weight_set));
+    end
+    wait_position(position[TIMING_CHAIN_SETS], real'(2 * TIMING_CHAIN_SETS + 2) * limit_us / 3.0);
+
+    // each frame with its own set, every second panel frame
+    for (int set = 0; set <= TIMING_CHAIN_SETS; set++) begin
+      int shown;
+      shown = shown_gen[position[set]];
+      if (shown < 0)
+        fail($sformatf("timing chain: frame %0d was not shown", set));
+      else if (shown != gen[set] || shown_taken[position[set]] != gen[set])
+        fail($sformatf("timing chain: frame %0d was decoded with weight set %0d of generation %0d, with generation %0d taken last, expected generation %0d (weight set %0d)",
+                       set, gen_weight_set[shown], shown, shown_taken[position[set]], gen[set], (set + 1) % 3));
+      else
+        note($sformatf("timing chain: frame %0d shown with its own set, generation %0d", set, gen[set]));
+      if (set > 0 && shown >= 0 && shown_gen[position[set - 1]] >= 0) begin
+        if (shown_panel_frame[position[set]] != shown_panel_frame[position[set - 1]] + 2
+            || shown_rises[position[set]] != shown_rises[position[set - 1]] + 1)
+          fail($sformatf("timing chain: frame %0d was shown %0d panel frames and %0d status[0] rises after the one before, expected 2 and 1",
+                         set, shown_panel_frame[position[set]] - shown_panel_frame[position[set - 1]],
+                         shown_rises[position[set]] - shown_rises[position[set - 1]]));
+      end
+    end
   endtask
 
   // Events at the end of a commit's copy. Each case starts from a core
