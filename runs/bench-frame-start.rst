@@ -1,169 +1,200 @@
 Bench checks for the frame start rules (bench-frame-start)
 ==========================================================
 
-Two faults in the frame start were seen at the chip pins on the RTL of
-1fa6377, both on inputs that are legal by the *Interface* and
-*Integration* documents. The repair (b56e178) changes ``frame_ctrl`` and
-``pkt_demux`` only. A frame is now put off to the next vsync only when its
-set changes a panel timing value (bits 10:0 of 0x68 to 0x6F) or is the
-first taken since reset, and that vsync starts the put-off frame ahead of
-a ``COMMIT`` that came in meanwhile, provided a rate buffer holds a chunk.
-The chip testbench and ``demux_tb`` gained checks for both faults, and
-each was run on the old RTL and on the repaired one.
+The checks here follow the final frame start rule of ``frame_ctrl``
+(7eb6dde). At each idle vsync with a committed set waiting, the core
+copies the set and sends code 4. The frame starts right after the copy,
+unless the set changed a panel timing value (a write to 0x68 to 0x6F whose
+bits 10:0 differ from the register) or is the first set taken since reset.
+The frame is then put off, and it starts at the first later idle vsync at
+which a rate buffer holds a chunk. A ``COMMIT`` that arrives after the
+put-off set's code 4 waits behind that frame only when the host sent a
+chunk between the two ``COMMIT`` packets. Otherwise the newer set is copied
+in place of the put-off one at the next idle vsync, even with chunks held.
+With no chunk and no set waiting, the frame stays put off over any number
+of vsyncs.
 
-Cause at the pins
------------------
+The earlier repair (b56e178) started a put-off frame at the next vsync with
+any chunk held, ahead of a waiting ``COMMIT``, and treated that vsync as a
+pause without one. Its fault shows when a host commits a set of a new
+panel timing with no chunk behind it, waits for code 4, and then sends a
+set of other weights, its ``COMMIT`` and the next frame's chunks. The
+frame is then decoded with the older set.
 
-A set that is written whole also writes 0x68 to 0x6F, and the old RTL put
-off the frame of every such set, even with unchanged values. When the next
-``COMMIT`` was already waiting at the vsync of the put-off frame, that set
-was copied over the last one and again no frame started. A host that
-commits in the host cycles after each code 4 therefore got no frame until
-it stopped committing, and the waiting frames were then decoded with the
-last set. A host that rewrites its whole set once per frame lost every
-second panel frame.
+Checks
+------
 
-New checks
-----------
+- ``heights`` ends with a timing chain on the two 3-row timings. First,
+  a whole set of the second timing is committed with no chunk behind it,
+  and at its code 4 the host sends the same set with weight set 1, its
+  ``COMMIT`` and the chunks of the next frame. That frame must show with
+  weight set 1. Then two sets follow, each in the host cycles after the
+  code 4 of the set before, each with new weights and ``V_SYNC`` changed (1,
+  then 2), and each with its frame's chunks behind its ``COMMIT``. Each of
+  the three frames must show with its own set, with that set taken last
+  before its first line, and each must show two panel frames after the one
+  before, from a ``status[0]`` rise of its own.
+- ``heights`` also counts the chunks that the host sends between
+  ``COMMIT`` 0 and ``COMMIT`` 1 of its bring-up chain and fails without one.
+- The bench's description of frame starts (at the frame start timing
+  check) states the final rule. The check itself is unchanged, since the
+  rise window cannot tell a put-off start from an idle one.
+- ``demux_tb`` replaces its two checks of the b56e178 rule with three, each
+  started from an idle core:
 
-- ``heights``: the bring-up is now a chain of five whole sets on the
-  3-row timing that differ only in their filter weights (weight sets 0, 1,
-  2, 0, 1). The chunks of five frames follow set 0, and the next set with
-  its ``COMMIT`` goes out in the host cycles after each code 4, the first
-  one ahead of the second panel restart, so that a ``COMMIT`` waits at
-  every vsync. Frame k must show with the weights of set k while exactly
-  k + 1 sets have been taken (counted from code 4), and each frame must
-  show in the panel frame after the one before, from its own rise of
-  ``status[0]``. The rest of the run is unchanged.
-- ``workload``: the host rewrites its whole set, 0x00 to 0x6F, for each of
-  three frames, each once the frame of the last set has started
-  (``status[0]`` high). The pixel rate of the throughput window must equal
-  the rate of a frame in every panel frame (179.86 Mpixel/s at ``H_TOTAL``
-  427), and the three frames must show in consecutive panel frames.
-- Every run: ``status[0]`` may not rise at the end of a copy (117 to 118
-  core cycles after ``panel_vsync``) when the set being copied changes the
-  panel timing against the last set taken, or is the first since reset.
-- ``demux_tb``: a rewrite of the same ``H_TOTAL`` starts its frame at the
-  copy, a put-off frame starts at the next vsync with chunks held and a
-  ``COMMIT`` waiting (no copy there), and a put-off vsync without chunks
-  copies the waiting set.
+  a. A put-off set whose chunks come after a vsync without chunks, followed
+     by the next ``COMMIT``: the put-off frame starts at the next vsync
+     with no copy, and the waiting set is copied at the idle vsync after
+     that frame.
+  b. A put-off set with no chunk before the next ``COMMIT``, whose chunks
+     follow: at the next vsync the newer set is copied in its place with
+     the chunks held, and the frame starts at that copy.
+  c. A put-off set with neither chunk nor ``COMMIT``: two vsyncs start
+     nothing and copy nothing, and the frame starts at the first vsync
+     with a chunk held. At the ports this case matches b56e178, whose pause
+     shows only when a later ``COMMIT`` waits behind chunks (case a), so
+     the check also reads the state of ``frame_ctrl`` after each vsync.
+
+The bring-up chain of ``heights`` still leaves a chunk between ``COMMIT``
+0 and ``COMMIT`` 1, but only one. The chunks of five frames are queued
+behind set 0, but set 1 goes to the head of the host queue at code 4, so
+only the chunk already on the link when code 4 arrives lies between the two
+``COMMIT`` packets (``commit chain: 1 chunks sent between COMMIT 0 and
+COMMIT 1`` on all three RTLs). The other chunks of frame 0 follow
+``COMMIT`` 1. Set 0 keeps its frame because of that one chunk, and the new
+count fails the run if a change of timing leaves none.
 
 Results
 -------
 
-.. list-table:: Checks on the RTL before and after the repair
+The chip testbench was built with Verilator from scratch copies of the RTL
+of each commit (not kept), and ``demux_tb`` ran with ``tests/unit/run.sh``
+on Icarus and Verilator.
+
+.. list-table:: Fail lines on the earlier RTL, results on the final RTL
    :header-rows: 1
 
-   * - Run
-     - Old RTL (1fa6377)
-     - Repaired RTL (b56e178)
-   * - ``heights``
-     - ``commit chain: frame 0 was decoded with weight set 1 while 5 sets
-       had been taken, expected set 0 (weight set 0) taken last``, the
-       same for frames 1 to 3
-     - pass, frames 0 to 4 with sets 0 to 4 in consecutive panel frames
-   * - ``workload``
-     - ``pixel rate 89.93 Mpixel/s with the whole set rewritten for every
-       frame, below the 179.86 of a frame in every panel frame``, and
-       ``the frame at position 1 was shown 2 panel frames and 1 status[0]
-       rises after the one before, expected 1 and 1`` (also position 2)
-     - pass, ``FIGURE pixel_rate_mps 179.86``
-   * - ``demux_tb``
-     - ``frame put off by a panel timing write that changes no value``,
-       then six more errors of the new steps (``UNIT FAIL demux_tb: 7
-       errors`` on Icarus and Verilator)
-     - pass on Icarus and Verilator
+   * - Check
+     - 1fa6377
+     - b56e178
+     - 7eb6dde
+   * - ``heights``, first frame of the timing chain
+     - ``timing chain: frame 0 was decoded with weight set 2 of generation
+       12, with generation 12 taken last, expected generation 11 (weight
+       set 1)``
+     - ``the frame at position 9 is shown with weight set 0 of generation
+       10, older than the COMMIT sent ahead of its chunks (generation 11 or
+       later)``, and the later frames of the chain one set behind
+     - pass
+   * - ``heights``, timing chain
+     - ``timing chain: frame 1 was decoded with weight set 0 of generation
+       13, with generation 13 taken last, expected generation 12 (weight
+       set 2)`` and ``timing chain: frame 2 was shown 1 panel frames and 1
+       status[0] rises after the one before, expected 2 and 1``
+     - fails after the first frame, as above
+     - pass, three frames with their own sets, two panel frames apart
+   * - ``demux_tb`` case a
+     - not run
+     - ``commit sent after the put-off frame's chunks copied over that
+       frame``, ``no frame start after the copy of the waiting set``
+     - pass
+   * - ``demux_tb`` case b
+     - not run
+     - ``put-off set with no chunk of its own started with the chunks of
+       the next commit``
+     - pass
+   * - ``demux_tb`` case c
+     - not run
+     - ``frame no longer put off after vsync 1 with no chunk and no
+       commit``, the same after vsync 2
+     - pass
 
-On the old RTL the chain showed no frame for four panel frames after the
-first copy, and the first frame then carried set 4, as reported. With set
-1 sent after the second panel restart instead, the old RTL still showed
-frame 0 with set 0, because that vsync comes about 0.3 us after the
-restart and the set was not yet waiting, and frames 1 to 3 failed in the
-same way. The run keeps the order that leaves a ``COMMIT`` waiting.
+``demux_tb`` ended with ``UNIT FAIL demux_tb: 5 errors`` on b56e178 on
+both simulators. On 1fa6377 the ``heights`` run also keeps its earlier
+fail lines of the bring-up chain (``commit chain: frame 0 was decoded with
+weight set 1 while 5 sets had been taken, expected set 0 (weight set 0)
+taken last``, the same for frames 1 to 3).
 
-The rise check at the end of a copy passes on both RTLs, since the old one
-put off more frames than the rules ask for. It was seen to fail on a
-scratch copy of the repaired RTL whose copy never puts a frame off
-(``heights``, ``commit`` and ``copy``: ``status[0] rose 117.82 core clocks
-after panel_vsync, at the end of the copy of a set that changes the panel
-timing or is the first since reset``). That copy was not kept.
-
-On the repaired RTL, ``signoff run --only lock,design,bench,coverage,mutants``
-(pinned to four cores) passed every check it ran:
+On 7eb6dde, ``signoff run --only lock,design,bench,coverage,mutants``
+(pinned to three cores, folder ``so-fn2``) gave these results:
 
 =============== ==================================================
 Check           Result
 =============== ==================================================
 lock, design    2 of 2, 14 of 14
 bench           17 of 17 items, 12 runs, ``bench_pixel_rate_mps`` 179.86
-coverage        lines 99.13% (1,715 of 1,730), branches 99.30%
-                (847 of 853)
+coverage        lines 99.48% (1,728 of 1,737), branches 99.53%
+                (852 of 856)
 mutants         26 of 30, control 20 of 20
 =============== ==================================================
 
-The four survivors are those of earlier runs: the ``V_BACK`` load enable
-in ``panel_config``, a BIST write enable in ``sram_sp``, the green products
-register of ``spr_filter`` and the clock gate enable of ``lane_unpack``. No
-mutant was drawn in the changed lines of ``frame_ctrl`` or ``pkt_demux``.
-The unit benches (``tests/unit/run.sh``) pass on the repaired RTL.
+Every line and branch arm of ``frame_ctrl`` is now reached by the chip
+testbench, including the put-off state's copy of a waiting set and its
+hold over a vsync. Both lines were listed as not reached in the previous
+sign-off. The nine lines and four branches left are in ``mbist``,
+``sram_sp`` and ``substream_demux``. The four mutant survivors are those of
+earlier runs: the ``V_BACK`` load enable in ``panel_config``, a BIST write
+enable in ``sram_sp``, the green products register of ``spr_filter`` and
+the clock gate enable of ``lane_unpack``. One mutant was drawn in
+``frame_ctrl`` (a constant of the copy sequence) and was caught, and none
+in the lines that 7eb6dde added. The unit benches (``tests/unit/run.sh``)
+pass on 7eb6dde.
 
 Run times
 ---------
 
-The new checks add 183 us (2.6%) to the simulated time of the twelve
-runs, which the inputs fix. The other ten runs simulate exactly as long
-as before.
+Only ``heights`` changes its simulated time. The other eleven runs end at
+the same time as before, to the nanosecond.
 
-========== ============ ============ ============ ============
-Run        Simulated    Simulated    Wall time    Wall time
-           before       after        before       after
-========== ============ ============ ============ ============
-workload   304 us       244 us       3.0 s        2.0 s
-heights    810 us       1,053 us     6.2 s        11.1 s
-all 12     6,944 us     7,127 us     59.4 s       66.1 s
-========== ============ ============ ============ ============
+========== ============ ============
+Run        Simulated    Simulated
+           before       after
+========== ============ ============
+heights    1,053 us     1,460 us
+all 12     7,127 us     7,535 us
+========== ============ ============
 
-The wall times are for the old and the new bench on the repaired RTL, each
-run in turn on one core, with the two benches on separate cores at the same
-time. They varied with the load from other work on this machine (load
-average 2 to 6), so the other ten runs, which simulate exactly as before,
-differ by up to 1.6 s between the two benches. Sign-off reported 57.3 s
-for all runs of the old bench on the old RTL at the start of this work and
-47.3 s for the new bench on the repaired RTL. The bench is over the 40 s
-that sign-off asks for on this machine, before and after this change.
-Scaled from the 37.5 s recorded in *Bench checks for six pin faults*, the
-added simulated time gives about 38.5 s, a figure that was not measured.
-Nothing else was shortened.
+The timing chain adds 408 us (5.7%) to the twelve runs. It was cut from
+three sets after the first frame to two, which saved 143 us. The added
+time is dense with decoding, so it costs more than its share. Sign-off
+reported 50.7 s for all runs against 47.3 s in the previous sign-off, and
+the CPU time of ``heights`` rose from 5.9 s to 11.5 s. The load average
+was 5 to 6 during this sign-off, so the other runs also vary by a few
+seconds. The bench is over the 40 s that sign-off asks for on this
+machine, before and after this change.
 
 Not checked
 -----------
 
-- The chip testbench does not reach the two pause arms of the put-off
-  state (a vsync without chunks, with or without a waiting set). Coverage
-  lists both lines of ``frame_ctrl``, and only ``demux_tb`` checks them.
-- The new rise check in every run compares the set mirrored by the bench
-  with the last set taken. The RTL compares each write with its shadow
-  register, so a value written and then written back before the
-  ``COMMIT`` puts the frame off in the RTL while the bench expects no
-  delay. The check only fails on a rise at the copy, so this case passes
+- Case c of ``demux_tb`` fails on b56e178 only through the state of
+  ``frame_ctrl``, which the chip testbench cannot read. At the pins, case a
+  covers the difference.
+- ``frame_ctrl`` copies a waiting set over a put-off frame when no chunk
+  is held, even if a chunk came between the two ``COMMIT`` packets. A
+  chunk taken between them stays in its rate buffer until a frame starts,
+  so this should not occur, but no test drives it.
+- The rise check at the end of a copy compares the set mirrored by the
+  bench with the last set taken, while the RTL compares each write with
+  its register. A value written and then written back before the
+  ``COMMIT`` puts the frame off in the RTL, which the bench does not
+  expect. The check only fails on a rise at the copy, so that case passes
   unchecked.
-- Pixels tell only three weight sets apart. The count of code 4 at the
-  first line of each frame closes that gap in ``heights``, but not in
-  other runs.
+- Pixels tell only three weight sets apart. The generation taken at the
+  first line of each frame closes that gap in both chains of ``heights``.
 
-Weakness of the rules
----------------------
+Weakness of the rule
+--------------------
 
-The put-off frame starts on any chunk held at the next vsync, including
-chunks that the host sent behind a later ``COMMIT``. A probe (not part of
-the bench) showed it on the repaired RTL. After one frame on the 3-row
-timing, the host commits a whole set of the second 3-row timing with no
-chunk behind it and waits for code 4. It then sends a whole set of that
-timing with weight set 1, its ``COMMIT`` and the chunks of the next frame.
-The repaired RTL decodes that frame with the earlier set, and the bench's
-own check reports ``the frame at position 1 is shown with weight set 0 of
-generation 2, older than the COMMIT sent ahead of its chunks (generation 3
-or later)``. The old RTL showed the same frame with weight set 1, one
-panel frame later. The input is legal as far as the *Interface* document,
-section Frames, states the rules, so either the rules must forbid it or the core
-must tell a waiting ``COMMIT`` from the chunks behind it.
+The final rule says that chunks that follow a ``COMMIT`` on the link
+belong to that set's frame, but the copy at an idle vsync comes first. A
+probe (not part of the bench) showed the conflict on 7eb6dde. With the
+core idle on the 3-row timing, the host sends the chunks of a frame and
+then new weights and their ``COMMIT``, all within one panel frame. At the
+next vsync the set is copied and the frame starts with it. The frame whose
+chunks came before the ``COMMIT`` was shown with weight set 1 of
+generation 2, not with the set of generation 1 that was in force when its
+chunks were sent. The link did not stall and no frame was lost. The bench
+accepts either set for such a frame, since it only bounds a frame's set
+from below, so no run checks this case. Either the rule must state that a
+waiting set applies to the chunks already held, or the host must commit
+before it sends a frame's first chunk.
