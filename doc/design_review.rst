@@ -991,7 +991,8 @@ built in ``full-9f0a74c``.
        held. A ``COMMIT`` sent after code 4 waits behind that frame when
        a chunk came between the two ``COMMIT`` packets, and otherwise
        replaces the set that had no data (F48).
-     - ``heights``; ``demux_tb``.
+     - ``heights`` (with its commit and timing chains), ``workload`` (a
+       whole set rewritten every frame); ``demux_tb``.
    * - F48
      - After a pause the core started a frame with the old set at an idle
        vsync with no chunk held. A later ``COMMIT`` then waited for that

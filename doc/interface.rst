@@ -394,6 +394,11 @@ writes the panel timing registers with the values that they hold is not
 put off, and you can rewrite the whole set for every frame at the full
 frame rate.
 
+Send a set's ``COMMIT`` before the first chunk of the frame that it is
+meant for. A set that is waiting at an idle vsync applies to the frame
+that starts there, also to chunks that arrived before its ``COMMIT``; only
+a put-off frame keeps the chunks that followed its own ``COMMIT``.
+
 A vsync that arrives while a frame is still decoding is ignored.
 
 Each frame consumes exactly ``V_ACTIVE`` chunks per slice. Chunks of the
