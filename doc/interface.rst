@@ -396,7 +396,7 @@ frame rate.
 
 Send a set's ``COMMIT`` before the first chunk of the frame that it is
 meant for. A set that is waiting at an idle vsync applies to the frame
-that starts there, also to chunks that arrived before its ``COMMIT``; only
+that starts there, also to chunks that arrived before its ``COMMIT``. Only
 a put-off frame keeps the chunks that followed its own ``COMMIT``.
 
 A vsync that arrives while a frame is still decoding is ignored.
