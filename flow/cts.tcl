@@ -324,6 +324,60 @@ puts "Clock gates buffered: $gate_buffers"
 
 set_propagated_clock [all_clocks]
 
+# Swap one mode's constraints for another's in this session.
+# Deleting a clock deletes the delays and exceptions that name it. The
+# others go by name.
+proc load_mode {sdc} {
+  foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+      delete_generated_clock $clock
+    }
+  }
+  delete_clock [all_clocks]
+  unset_path_exceptions -to [get_ports {status[*]}]
+  unset_path_exceptions -hold -from [all_inputs]
+  unset_path_exceptions -hold -to [all_outputs]
+  unset_path_exceptions -hold -to [get_pins -hierarchical */SCD]
+  unset_case_analysis [get_ports {test_mode scan_en bist_start rst_n}]
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
+# Lengthen the host test line
+# The host tree reaches its registers through about 5 buffers and the core
+# tree through about 19, so in capture and shift the host capture flops
+# took clk_scan 1.2 ns before the mean of every clk_scan register in
+# full-9f0a74c, over sign-off's port skew limit. Buffers go on the line at
+# the mux's test input, one at a time with the trees timed in capture, until
+# the mux output is 0.5 ns later at the slow corner. More would come out of
+# the host pins' capture hold at the fast corner (+0.62 ns) and, through its
+# repair, out of the host inputs' func setup (+0.24 ns). Buffers rather than
+# delay cells keep the core tree's ratio of slow to fast delay. In func the
+# mux selects its other input, so nothing changes there.
+load_mode constraints/capture.sdc
+estimate_parasitics -placement
+set host_clock [get_pins [plain_name $host_mux]/X]
+set test_input [$host_mux findITerm A1]
+set line_start [get_property $host_clock arrival_max_rise]
+set line_buffers 0
+while {[get_property $host_clock arrival_max_rise] - $line_start < 0.5 && $line_buffers < 8} {
+  incr line_buffers
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clkbuf_host_late_$line_buffers]
+  $buffer setLocation {*}[$host_mux getLocation]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clkbuf_host_late_${line_buffers}_net]
+  $net setSigType CLOCK
+  set line_net [$test_input getNet]
+  $test_input disconnect
+  [$buffer findITerm A] connect $line_net
+  [$buffer findITerm X] connect $net
+  $test_input connect $net
+  estimate_parasitics -placement
+}
+puts [format "Host test line: %d buffers added, mux output in capture %.3f ns, was %.3f ns (slow)" \
+  $line_buffers [get_property $host_clock arrival_max_rise] $line_start]
+load_mode constraints/func.sdc
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
@@ -370,25 +424,6 @@ log_step "hold repair"
 # The scan inputs' hold checks carry no condition on the scan enable in the
 # Liberty, so the repair above covers the shift paths within each tree with
 # the functional clocks. The chains cross between trees at lockup latches.
-
-# Swap one mode's constraints for another's in this session.
-# Deleting a clock deletes the delays and exceptions that name it. The
-# others go by name.
-proc load_mode {sdc} {
-  foreach clock [all_clocks] {
-    if {[get_property $clock is_generated]} {
-      delete_generated_clock $clock
-    }
-  }
-  delete_clock [all_clocks]
-  unset_path_exceptions -to [get_ports {status[*]}]
-  unset_path_exceptions -hold -from [all_inputs]
-  unset_path_exceptions -hold -to [all_outputs]
-  unset_path_exceptions -hold -to [get_pins -hierarchical */SCD]
-  unset_case_analysis [get_ports {test_mode scan_en bist_start rst_n}]
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-}
 
 # Repair hold in capture
 # clk_scan reaches every register through the host, core and panel trees,
