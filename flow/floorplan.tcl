@@ -324,6 +324,41 @@ puts "Blocked gaps: $gaps"
 # reach no strap, so row pieces shorter than 30 um go as well.
 cut_rows -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width 30.0
 
+# Reserve the sites of the output delay chains
+# The ECO puts a delay chain between each panel data or credit port's mux
+# and its pad, at the core point nearest the pad. In full-9f0a74c the rows
+# there were full by then, and panel_data[9]'s chain was legalised 350 to
+# 550 um from its pad and missed setup by 0.6 ns at sign-off. A hard
+# blockage on the chain's sites keeps them free through placement, the tree
+# stage, decap and the ECO's first round, and the ECO removes it just
+# before it inserts that port's chain. A port whose data mux has both
+# inputs tied off gets no chain and no box.
+set reserved 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![string match {panel_data\[*} $port] && $port ne "host_credit"} continue
+  set pad [$block findInst u_pad_[string map {[ _ ] {}} $port]]
+  if {$pad eq "NULL"} {
+    error "no pad for $port"
+  }
+  set driver [[[$pad findITerm c2p] getNet] getFirstOutput]
+  set tied 0
+  if {$driver ne "NULL" && [string match sg13g2_mux2* [[[$driver getInst] getMaster] getName]]} {
+    set tied 1
+    foreach input {A0 A1} {
+      set source [[[[$driver getInst] findITerm $input] getNet] getFirstOutput]
+      if {$source eq "NULL" || ![string match sg13g2_tie* [[[$source getInst] getMaster] getName]]} {
+        set tied 0
+      }
+    }
+  }
+  if {$tied} continue
+  lassign [chain_reserve_box $pad] x0 y0 x1 y1
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  incr reserved
+}
+puts "Output chain sites reserved for $reserved ports"
+
 # SRAM interface registers
 # The flops that drive an SRAM's inputs, through buffers at most, and the
 # read-data flops behind the hold mux on A_DOUT go to a strip at the macro's

@@ -56,6 +56,41 @@ proc insert_delays {sink masters prefix x y} {
   }
 }
 
+# The core point nearest an output pad, where the ECO puts its delay chain
+proc chain_point {pad} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [$pad getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 20000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 4000)}]
+  return [list $x $y]
+}
+
+# The sites kept for a pad's chain: the two rows nearest its chain point,
+# 50 sites wide around it, the width of the longest chain.
+proc chain_reserve_box {pad} {
+  lassign [chain_point $pad] x y
+  set nearest {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax]} continue
+    lappend nearest [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}] $row]
+  }
+  if {[llength $nearest] < 2} {
+    error "fewer than two rows reach the chain point of [$pad getName]"
+  }
+  set nearest [lsort -integer -index 0 $nearest]
+  set first [[lindex $nearest 0 1] getBBox]
+  set second [[lindex $nearest 1 1] getBBox]
+  set site [[[lindex $nearest 0 1] getSite] getWidth]
+  set width [expr {50 * $site}]
+  set left [expr {max([$first xMin], [$second xMin])}]
+  set right [expr {min([$first xMax], [$second xMax])}]
+  set x0 [expr {$left + round(($x - $width / 2 - $left) / double($site)) * $site}]
+  set x0 [expr {min(max($x0, $left), $right - $width)}]
+  return [list $x0 [expr {min([$first yMin], [$second yMin])}] [expr {$x0 + $width}] \
+    [expr {max([$first yMax], [$second yMax])}]]
+}
+
 # Print the time since the stage began.
 set ::stage_start [clock seconds]
 proc log_step {step} {
