@@ -76,9 +76,10 @@ proc legalize_changed {before} {
   # Legalise, with a wider search where the default leaves a cell out
   # In the first build of the pin-fault repairs three capture hold delay
   # cells of panel_fmt found no site within the default reach (DPL-0036).
+  # The tool reads the wider reach in microns (4,166 sites and 105 rows).
   set_placement_padding -global -left 0 -right 0
   if {[catch {detailed_placement} message]} {
-    puts "ECO: legalisation within the default reach failed ($message), again with 2,000 sites and 400 rows"
+    puts "ECO: legalisation within the default reach failed ($message), again within 2,000 um across and 400 um up and down"
     detailed_placement -max_displacement {2000 400}
   }
   check_placement -verbose

@@ -126,9 +126,10 @@ proc legalize_output_chains {} {
   set_placement_padding -global -left 0 -right 0
   # A full core edge can leave a chain cell without a site in the default
   # reach (DPL-0036 at panel_data[8] and [9] in full-9f0a74c), so such a
-  # legalisation is repeated with the ECO's wider reach.
+  # legalisation is repeated with the ECO's wider reach. The tool reads
+  # that reach in microns (4,166 sites and 105 rows in the log).
   if {[catch {detailed_placement} message]} {
-    puts "ECO: chain legalisation within the default reach failed ($message), again with 2,000 sites and 400 rows"
+    puts "ECO: chain legalisation within the default reach failed ($message), again within 2,000 um across and 400 um up and down"
     detailed_placement -max_displacement {2000 400}
   }
   check_placement -verbose

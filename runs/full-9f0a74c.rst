@@ -30,7 +30,8 @@ Two starts failed before it and decided two flow changes:
   default reach (``DPL-0036`` on ``hold51847``, ``hold51915`` and
   ``hold52048``). The ECO now brings new cells that stand outside the core
   rows to its edge and repeats a legalisation that leaves cells out with a
-  reach of 2,000 sites and 400 rows (commit 9d1b755). ``make signoff`` was
+  reach of 2,000 um across and 400 um up and down (commit 9d1b755, which
+  the tool reads as 4,166 sites and 105 rows). ``make signoff`` was
   started again in the same checkout at 9d1b755 at 20:02, with cores 0 to
   14 allowed and 8 threads as before, and rebuilt from the ECO on; every
   stage before it is that of 9f0a74c. In the repeat all 987 cells of the
