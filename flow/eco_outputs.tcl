@@ -75,19 +75,35 @@ proc pick_chain {candidates} {
   return [list $best 0]
 }
 
+# Remove the blockage that the floorplan put on a port's chain point
+# Returns the number of boxes removed.
+proc remove_chain_reserve {port} {
+  global block
+  set pad [$block findInst u_pad_[string map {[ _ ] {}} $port]]
+  lassign [chain_point $pad] x y
+  set removed 0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getInstance] ne "NULL"} continue
+    set box [$blockage getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+  return $removed
+}
+
 # Put a chain and its buffers between a port's data mux and its pad
 # The cells stand at the point of the core nearest the pad, so that the
 # data mux drives the route to the pad, as it did before, and the pad
-# buffer drives the pad's input through a short wire.
+# buffer drives the pad's input through a short wire. The sites there are
+# freed first.
 proc insert_output_chain {port masters} {
   global block entry_buffer pad_buffer
+  remove_chain_reserve $port
   if {![llength $masters]} return
   set pin_name [string map {[ _ ] {}} $port]
   set pad [$block findInst u_pad_$pin_name]
-  set box [$pad getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 20000)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 4000)}]
+  lassign [chain_point $pad] x y
   insert_delays [$pad findITerm c2p] [concat [list $entry_buffer] $masters [list $pad_buffer]] output_delay_$pin_name $x $y
 }
 
@@ -222,6 +238,13 @@ dict for {port slack} $without_chains {
   insert_output_chain $port [lindex $chains $index]
 }
 
+# Free the reserved sites of ports that took no chain
+set unused 0
+foreach port [dict keys $without_chains] {
+  incr unused [remove_chain_reserve $port]
+}
+puts "ECO: $unused reserved chain boxes without a chain removed"
+
 # Measure the first choice and choose once more where it misses
 # Every other chain's delay is its estimate scaled by the measured delay of
 # the chain in place. One step is not always enough: at the fast corner a
@@ -271,3 +294,4 @@ dict for {port index} $choice {
     [dict get $without_chains $port slow] [dict get $without_chains $port fast] $setup $hold \
     [expr {$hold >= 0.10 && $setup >= 0.25 ? "" : "  below target"}]]
 }
+
