@@ -470,5 +470,6 @@ write_spef $build/eco.spef
 scaled_spef $build/eco
 report_stage_timing "after ECO, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_routed_outputs $build/eco.odb $build/eco
 unset_path_exceptions -hold -to [all_outputs]
 report_checks -path_delay min -corner slow -to [get_ports {panel_data[*] host_credit}] -group_path_count 5 -format end

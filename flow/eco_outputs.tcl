@@ -286,7 +286,7 @@ legalize_output_chains
 write_db $output_database
 chain_spef $output_spef $build/eco_outputs
 set final_choice [measure_outputs $output_database $build/eco_outputs final]
-puts "ECO: output chains (port, chain, cells, slow setup and fast hold before and after, ns)"
+puts "ECO: output chains on the first round's extraction (port, chain, cells, slow setup and fast hold before and after, ns)"
 dict for {port index} $choice {
   set setup [dict get $final_choice $port slow]
   set hold [dict get $final_choice $port fast]
@@ -295,3 +295,36 @@ dict for {port index} $choice {
     [expr {$hold >= 0.10 && $setup >= 0.25 ? "" : "  below target"}]]
 }
 
+# Time the outputs on the final layout
+# The chain table above is timed before the second round routes the chain
+# nets again. In full-9f0a74c it read panel_data[1] at +0.44 ns, where
+# sign-off read -0.007 ns on the routed chain nets and their coupling, so
+# the ports are timed once more on the ECO's final database and extraction.
+proc report_routed_outputs {database spef} {
+  set routed [measure_outputs $database $spef routed]
+  puts "ECO: output ports on the final extraction (port, slow setup, fast hold, ns)"
+  set below 0
+  set misses 0
+  dict for {port slack} $routed {
+    set setup [dict get $slack slow]
+    set hold [dict get $slack fast]
+    set note ""
+    if {$setup eq "none"} {
+      set note "  no path, tied off"
+    } elseif {$setup < 0 || $hold < 0} {
+      set note "  miss"
+      incr misses
+      incr below
+    } elseif {$hold < 0.10 || $setup < 0.25} {
+      set note "  below target"
+      incr below
+    }
+    if {$setup ne "none"} {
+      set setup [format %.3f $setup]
+      set hold [format %.3f $hold]
+    }
+    puts [format "ECO: %-16s %7s %7s%s" $port $setup $hold $note]
+  }
+  puts "ECO: [dict size $routed] output ports timed on the final extraction, $below below the targets of 0.25 ns setup and 0.10 ns hold, $misses with negative slack"
+  return $misses
+}
