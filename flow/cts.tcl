@@ -349,7 +349,8 @@ proc load_mode {sdc} {
 # took clk_scan 1.2 ns before the mean of every clk_scan register in
 # full-9f0a74c, over sign-off's port skew limit. Buffers go on the line at
 # the mux's test input, one at a time with the trees timed in capture, until
-# the mux output is 0.5 ns later at the slow corner. More would come out of
+# the mux output is within half a buffer of 0.5 ns later at the slow corner
+# (about 0.1 ns a buffer, five in a trial on full-9f0a74c). More would come out of
 # the host pins' capture hold at the fast corner (+0.62 ns) and, through its
 # repair, out of the host inputs' func setup (+0.24 ns). Buffers rather than
 # delay cells keep the core tree's ratio of slow to fast delay. In func the
@@ -360,7 +361,9 @@ set host_clock [get_pins [plain_name $host_mux]/X]
 set test_input [$host_mux findITerm A1]
 set line_start [get_property $host_clock arrival_max_rise]
 set line_buffers 0
-while {[get_property $host_clock arrival_max_rise] - $line_start < 0.5 && $line_buffers < 8} {
+set line_delay 0.0
+set step 0.0
+while {$line_delay + $step / 2 < 0.5 && $line_buffers < 8} {
   incr line_buffers
   set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clkbuf_host_late_$line_buffers]
   $buffer setLocation {*}[$host_mux getLocation]
@@ -373,9 +376,11 @@ while {[get_property $host_clock arrival_max_rise] - $line_start < 0.5 && $line_
   [$buffer findITerm X] connect $net
   $test_input connect $net
   estimate_parasitics -placement
+  set step [expr {[get_property $host_clock arrival_max_rise] - $line_start - $line_delay}]
+  set line_delay [expr {$line_delay + $step}]
 }
-puts [format "Host test line: %d buffers added, mux output in capture %.3f ns, was %.3f ns (slow)" \
-  $line_buffers [get_property $host_clock arrival_max_rise] $line_start]
+puts [format "Host test line: %d buffers added, mux output in capture %.3f ns later at the slow corner (%.3f ns)" \
+  $line_buffers $line_delay [get_property $host_clock arrival_max_rise]]
 load_mode constraints/func.sdc
 
 set_placement_padding -global -left 1 -right 1
