@@ -1212,6 +1212,12 @@ path must outlast that clock path for hold. The mux's test input comes from
 the ``clk_core`` pad buffer, where the core tree starts, on a line of its
 own with a buffer every 300 um, and the panel mux stands beside that buffer.
 The host, core and panel trees therefore start together in the test modes.
+The host tree is much shallower than the core tree (about 5 buffer levels
+against 19), so the tree stage adds buffers to the line at the mux until
+the host registers take ``clk_scan`` about 0.5 ns later at the slow corner,
+closer to the mean arrival over all registers that the port skew of
+``capture`` and ``shift`` is measured against. More delay there would come
+out of the host pins' capture hold at the fast corner.
 Two delay cells on the host mux's functional input lengthen the func clock
 path (about 3.5 ns at the slow corner at the clock-tree stage) so that the
 data path that capture hold needs falls inside the func window, and the
@@ -1255,7 +1261,9 @@ alone does not give (``full-7bb1df1`` missed by up to 0.93 ns at the slow
 corner and 0.68 ns at the fast one). The ECO therefore puts a chain of
 three or four delay cells between each data mux and its pad, 1.46 to
 1.94 ns at the slow corner and 0.61 to 0.82 ns at the fast one, chosen by
-the slow corner's hold, and one on ``host_credit``.
+the slow corner's hold, and one on ``host_credit``. Each chain stands at
+the core point nearest its pad, on two rows of 50 sites that a placement
+blockage keeps free from the floorplan until the ECO puts the chain in.
 
 Reset, test and status pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
