@@ -75,19 +75,35 @@ proc pick_chain {candidates} {
   return [list $best 0]
 }
 
+# Remove the blockage that the floorplan put on a port's chain point
+# Returns the number of boxes removed.
+proc remove_chain_reserve {port} {
+  global block
+  set pad [$block findInst u_pad_[string map {[ _ ] {}} $port]]
+  lassign [chain_point $pad] x y
+  set removed 0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getInstance] ne "NULL"} continue
+    set box [$blockage getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+  return $removed
+}
+
 # Put a chain and its buffers between a port's data mux and its pad
 # The cells stand at the point of the core nearest the pad, so that the
 # data mux drives the route to the pad, as it did before, and the pad
-# buffer drives the pad's input through a short wire.
+# buffer drives the pad's input through a short wire. The sites there are
+# freed first.
 proc insert_output_chain {port masters} {
   global block entry_buffer pad_buffer
+  remove_chain_reserve $port
   if {![llength $masters]} return
   set pin_name [string map {[ _ ] {}} $port]
   set pad [$block findInst u_pad_$pin_name]
-  set box [$pad getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 20000)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 4000)}]
+  lassign [chain_point $pad] x y
   insert_delays [$pad findITerm c2p] [concat [list $entry_buffer] $masters [list $pad_buffer]] output_delay_$pin_name $x $y
 }
 
@@ -126,9 +142,10 @@ proc legalize_output_chains {} {
   set_placement_padding -global -left 0 -right 0
   # A full core edge can leave a chain cell without a site in the default
   # reach (DPL-0036 at panel_data[8] and [9] in full-9f0a74c), so such a
-  # legalisation is repeated with the ECO's wider reach.
+  # legalisation is repeated with the ECO's wider reach. The tool reads
+  # that reach in microns (4,166 sites and 105 rows in the log).
   if {[catch {detailed_placement} message]} {
-    puts "ECO: chain legalisation within the default reach failed ($message), again with 2,000 sites and 400 rows"
+    puts "ECO: chain legalisation within the default reach failed ($message), again within 2,000 um across and 400 um up and down"
     detailed_placement -max_displacement {2000 400}
   }
   check_placement -verbose
@@ -221,6 +238,13 @@ dict for {port slack} $without_chains {
   insert_output_chain $port [lindex $chains $index]
 }
 
+# Free the reserved sites of ports that took no chain
+set unused 0
+foreach port [dict keys $without_chains] {
+  incr unused [remove_chain_reserve $port]
+}
+puts "ECO: $unused reserved chain boxes without a chain removed"
+
 # Measure the first choice and choose once more where it misses
 # Every other chain's delay is its estimate scaled by the measured delay of
 # the chain in place. One step is not always enough: at the fast corner a
@@ -262,11 +286,45 @@ legalize_output_chains
 write_db $output_database
 chain_spef $output_spef $build/eco_outputs
 set final_choice [measure_outputs $output_database $build/eco_outputs final]
-puts "ECO: output chains (port, chain, cells, slow setup and fast hold before and after, ns)"
+puts "ECO: output chains on the first round's extraction (port, chain, cells, slow setup and fast hold before and after, ns)"
 dict for {port index} $choice {
   set setup [dict get $final_choice $port slow]
   set hold [dict get $final_choice $port fast]
   puts [format "ECO: %-16s %2d  %-50s %7.3f %7.3f  %7.3f %7.3f%s" $port $index [join [lindex $chains $index] +] \
     [dict get $without_chains $port slow] [dict get $without_chains $port fast] $setup $hold \
     [expr {$hold >= 0.10 && $setup >= 0.25 ? "" : "  below target"}]]
+}
+
+# Time the outputs on the final layout
+# The chain table above is timed before the second round routes the chain
+# nets again. In full-9f0a74c it read panel_data[1] at +0.44 ns, where
+# sign-off read -0.007 ns on the routed chain nets and their coupling, so
+# the ports are timed once more on the ECO's final database and extraction.
+proc report_routed_outputs {database spef} {
+  set routed [measure_outputs $database $spef routed]
+  puts "ECO: output ports on the final extraction (port, slow setup, fast hold, ns)"
+  set below 0
+  set misses 0
+  dict for {port slack} $routed {
+    set setup [dict get $slack slow]
+    set hold [dict get $slack fast]
+    set note ""
+    if {$setup eq "none"} {
+      set note "  no path, tied off"
+    } elseif {$setup < 0 || $hold < 0} {
+      set note "  miss"
+      incr misses
+      incr below
+    } elseif {$hold < 0.10 || $setup < 0.25} {
+      set note "  below target"
+      incr below
+    }
+    if {$setup ne "none"} {
+      set setup [format %.3f $setup]
+      set hold [format %.3f $hold]
+    }
+    puts [format "ECO: %-16s %7s %7s%s" $port $setup $hold $note]
+  }
+  puts "ECO: [dict size $routed] output ports timed on the final extraction, $below below the targets of 0.25 ns setup and 0.10 ns hold, $misses with negative slack"
+  return $misses
 }
