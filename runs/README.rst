@@ -651,6 +651,42 @@ Runs before ``route-trial`` did not reach detailed routing.
      - DRC and LVS clean, no antenna
      - 2,390 / 3,230 um
      - 2.64 mm2 placed
+   * - ``full-de62c23``
+     - de62c23 (first form of the frame start repair), one ``make signoff`` from a clean checkout
+     - 3
+     - clock-tree stage (stopped by hand when the frame start rule was revised in 7eb6dde)
+     - not read
+     - -0.504 ns placed (flow)
+     - -177 ns placed
+     - not run
+     - not run
+     - not run
+     - 2,390 / 3,230 um
+     - not kept
+   * - ``trial-reserve-d23726e``
+     - 7eb6dde with the flow of d23726e (host test line buffers, output chain boxes), synthesis through the tree stage
+     - 3
+     - clock-tree stage
+     - not read
+     - -0.529 ns placed, -0.224 ns after the trees (flow)
+     - -144 ns placed
+     - +0.030 ns after the trees (flow)
+     - not run
+     - not run
+     - 2,390 / 3,230 um
+     - not kept
+   * - ``full-7eb6dde``
+     - 7eb6dde (frame start repair), one ``make signoff`` from a clean checkout, testbench of d5009ad for the sign-off step
+     - 3
+     - sealed GDS and ``make signoff`` (SIGNOFF FAIL: slack, antenna; see the record)
+     - @CELLS@
+     - -0.403 ns placed, -0.125 ns after the trees, -0.024 ns after resizing at global route, -0.390 ns routed, -0.293 ns after the ECO (flow); sign-off -0.293 ns (slow func and bist, 32 endpoints), -0.172 ns at ``panel_data[27]``, met at typical and fast
+     - -110 ns placed, sign-off 3.668 ns over 32 endpoints
+     - +0.026 ns (capture, slow); func +0.061 ns fast; ``panel_data[9]`` -0.041 ns fast
+     - 0
+     - 1 antenna net left; DRC and LVS as the record states
+     - 2,390 / 3,230 um
+     - not read
 
 Up to ``place-990f8a6``, timing is OpenROAD's with ideal clocks. From
 ``route-trial`` on, WNS and TNS are sign-off's, with propagated clocks and
@@ -680,9 +716,10 @@ trial ``eco-buffer``), ``full-6e48aad.rst``, ``full-600ff0d.rst``, ``full-b54fa7
 ``floorplan-rules.rst`` (``trial-snap``, ``trial-backs``, ``trial-four``
 and ``trial-buffers``), ``capture-hold.rst`` (``trial-capture-func`` and
 ``trial-capture-held``), ``full-3bb26c9.rst`` (with the ECO trial
-``eco-held-delay``) and ``full-9f0a74c.rst`` (with ``full-1444977``), with
+``eco-held-delay``) and ``full-9f0a74c.rst`` (with ``full-1444977``), ``trace-full-9f0a74c.rst``,
+``trial-reserve.rst``, ``full-7eb6dde.rst`` (with ``full-de62c23``), with
 the RTL records ``rtl-*.rst``, the bench records ``bench-*.rst`` (among
-them ``bench-pin-faults.rst``) and
+them ``bench-pin-faults.rst`` and ``bench-frame-start.rst``) and
 ``bist-final.rst``, and the flow records ``repair-05c033f.rst``,
 ``clocks-05c033f.rst`` and ``power-em-decap.rst``. From ``floorplan-2`` on,
 the flow's figures use the wire model of ``flow/parasitics.tcl``, which is

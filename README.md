@@ -28,25 +28,33 @@ pins (`floorplan-rules`), capture hold is repaired first at the func period
 (F44), and six faults found at the pins and in the reset structure are
 repaired (F45 to F50, `bench-pin-faults`): `panel_de` keeps its line when
 a lane runs dry, `status` holds each value for 4 core cycles, a set that
-writes the panel timing is decoded in that timing, an idle vsync starts a
+changes the panel timing is decoded in that timing, an idle vsync starts a
 frame only with a chunk held, a core restart during a copy leaves the panel
 timing whole, and a reset that reaches a FIFO in another domain asserts on
-that domain's clock. The first layout of that RTL is `full-9f0a74c`
-(`runs/full-9f0a74c.rst`): one `make signoff` from a clean checkout of
-9f0a74c, taken again from the ECO at 8a69f58 after two fixes of the ECO's
-legalisation. Its sign-off read SIGNOFF FAIL: 26 checks passed, DRC, LVS,
-equivalence, crossings and gate-level simulation among them, hold met in
-every mode and corner, and slack and clocks failed on small misses (see
-Open below) and on one pending row under which nothing failed any more,
-which is removed.
+that domain's clock. The frame start of F47 was then mended in two ways
+(`bench-frame-start`): a set that writes the panel timing registers with
+the values that they hold no longer costs a panel frame, and a put-off
+frame keeps its place behind a `COMMIT` that the host sends at code 4, as
+long as a chunk came between the two. The layout of that RTL is
+`full-7eb6dde` (`runs/full-7eb6dde.rst`), one `make signoff` from a clean
+checkout of 7eb6dde. Its sign-off read SIGNOFF FAIL: slack missed by -0.293 ns in
+setup (slice 1's reconstruction loop), -0.172 ns in output setup and
+-0.041 ns in output hold on the panel pins, and antenna repair left one
+net; the checks that finished passed, DRC and LVS as the record states.
 Rows that name `full-6e48aad` or `full-600ff0d` are the release's, whose
-RTL predates these repairs. Open: the slack misses of `full-9f0a74c`,
-routing's tool row, utilization (53.07% against 52% +-1 after the
-repairs), and two rules of the floorplan check on the CI placement (slice
-cells behind SRAMs, units outside their regions), each in
-`signoff/pending`.
+RTL predates these repairs. Later commits change the flow without a build
+through sign-off yet: the tree stage lengthens the host test clock line by
+about 0.5 ns, against the capture port skew, and the floorplan reserves a
+box beside each panel pad for its ECO delay chain, against the scattered
+chain of `panel_data[9]` (`trace-full-9f0a74c`, `trial-reserve`, built
+through the tree stage). Open: the slack and antenna misses of
+`full-7eb6dde`, routing's tool row, utilization (53.12% against 52% +-1
+after the repairs), electromigration as the checklist reads it, and two
+rules of the floorplan check on the CI placement (slice cells behind
+SRAMs, units outside their regions), each in `signoff/pending`.
 
-![Final layout of full-9f0a74c, drawn by make picture from its sealed GDS: pad ring and seal ring, the redrawn floorplan with the nine SRAMs of three slices, the grid and routing](doc/images/layout.png)
+
+![Final layout of full-7eb6dde, drawn from its final GDS by the script of make picture: pad ring and seal ring, the redrawn floorplan with the nine SRAMs of three slices, the grid and routing](doc/images/layout.png)
 
 ## Targets and results
 
@@ -58,18 +66,18 @@ and a record of each run. Timing is sign-off's, on extracted parasitics with
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 120 MHz at the slow corner with 5% OCV | `full-9f0a74c`: -0.044 ns at slow in func and bist (5 endpoints, slice 0's rate control and slice 1's pixel predictor), met at typical and fast (a 0 there is a lockup latch's borrowing), met in shift and capture; release: met in every mode and corner | `full-9f0a74c`; `full-6e48aad` |
-| Flow against sign-off | flow's estimate within about 0.2 ns | the ECO's own extraction read clk_core -0.044 ns and sign-off -0.044 ns (slow) on the final layout of `full-9f0a74c`; the ECO's port table read -0.347 ns for `panel_data[9]` against sign-off's -0.598 ns, and +0.44 ns for `panel_data[1]` against -0.007 ns | `full-9f0a74c` |
-| Host and panel clocks | 100 MHz, 50 MHz, budgets at the pins | `full-9f0a74c`: host inputs and credit output met; panel outputs hold +0.086 ns (fast), setup -0.598 ns on `panel_data[9]` and -0.007 ns on `panel_data[1]` (slow), the others met; release: DDR outputs setup +0.177 ns (slow) and hold +0.093 ns (fast) | `full-9f0a74c`; `full-6e48aad` |
-| Hold, every mode and corner | no miss | met in `full-9f0a74c`: func and bist +0.191 / +0.147 / +0.073 ns (slow / typical / fast), shift +0.073 ns and capture +0.051 ns at their worst corner, outputs met | `full-9f0a74c` |
-| Recovery and removal | no miss | met: recovery +1.35 ns (slow), removal +0.32 ns (fast) | `full-9f0a74c` |
+| Core clock | 120 MHz at the slow corner with 5% OCV | `full-7eb6dde`: -0.293 ns at slow in func and bist (32 endpoints, 31 of them in slice 1's engine behind the reconstruction loop, one the new panel timing comparison in `pkt_demux` at -0.007 ns), met at typical and fast (a 0 there is a lockup latch's borrowing), met in shift and capture; `full-9f0a74c` -0.044 ns; release: met in every mode and corner | `full-7eb6dde`; `full-9f0a74c`; `full-6e48aad` |
+| Flow against sign-off | flow's estimate within about 0.2 ns | the ECO's own extraction read clk_core -0.293 ns and sign-off -0.293 ns (slow) on the final layout of `full-7eb6dde`; the ECO's port table, timed before its second round routes the chain nets again, read +0.198 ns for `panel_data[27]` against sign-off's -0.172 ns, 0.37 ns apart, as `trace-full-9f0a74c` found for `panel_data[1]` (0.45 ns); the flow after 7eb6dde times the outputs again at the ECO's end | `full-7eb6dde`; `trace-full-9f0a74c` |
+| Host and panel clocks | 100 MHz, 50 MHz, budgets at the pins | `full-7eb6dde`: host inputs and credit output met; panel outputs setup -0.172 ns on `panel_data[27]`, -0.045 ns on `[4]` and -0.022 ns on `[28]` (slow), hold -0.041 ns on `panel_data[9]` (fast), the others met; release: DDR outputs setup +0.177 ns (slow) and hold +0.093 ns (fast) | `full-7eb6dde`; `full-6e48aad` |
+| Hold, every mode and corner | no miss | registers met in `full-7eb6dde`: func and bist +0.202 / +0.128 / +0.061 ns (slow / typical / fast), shift +0.061 ns and capture +0.026 ns at their worst corner; output hold -0.041 ns on `panel_data[9]` (fast) | `full-7eb6dde` |
+| Recovery and removal | no miss | met: recovery +1.597 ns (slow), removal +0.272 ns (fast) | `full-7eb6dde` |
 | Reset, test and status pins | 20 ns in every mode | met in every mode and corner, `status` through its multicycle path, which the status register's 4-cycle hold now backs (F46); each scan chain starts on a rising-edge core flop behind fourteen delay cells (F28) | `full-9f0a74c` |
 | Size | about 90,000 cells; sign-off bar 135,000 | 94,656 logic cells by sign-off's count, 4,656 over the planned size and within the bar; release 89,228 | `full-9f0a74c`; `full-6e48aad` |
-| Decode rate | 179.8 Mpixel/s at the panel pins | 179.86 Mpixel/s | testbench run `workload`, e241669 |
-| Full-height frame at the 427-clock line | no lane underflow | met on the RTL: 1,536 of 1,536 lines whole and correct, no underflow, with a 512-pixel engine line of 1,024 cycles (1,026 before) | `make full-height` on the RTL of 9f0a74c |
-| Core utilization | 52% at RTL freeze | 53.07% by the specification's count after the pin-fault repairs, 1.07 points over the 52% of the freeze where the check allows 1 (listed in `signoff/pending`); 52.85% before them (`full-3bb26c9`), release 51.78%; core 2,390 um in a 3,230 um die | CI placement of 9f0a74c; `full-3bb26c9`; `full-600ff0d` |
+| Decode rate | 179.8 Mpixel/s at the panel pins | 179.86 Mpixel/s, with the host rewriting its whole set (0x00 to 0x6F) for every frame | testbench run `workload`, 7eb6dde (`bench-frame-start`) |
+| Full-height frame at the 427-clock line | no lane underflow | met on the RTL: 1,536 of 1,536 lines whole and correct, no underflow, with a 512-pixel engine line of 1,024 cycles (1,026 before) | `make full-height` on the RTL of 7eb6dde (b56e178 differs only in the frame start) |
+| Core utilization | 52% at RTL freeze | 53.12% by the specification's count (53.07% in `full-9f0a74c`), 1.12 points over the 52% of the freeze where the check allows 1 (listed in `signoff/pending`); 52.85% before the pin-fault repairs (`full-3bb26c9`), release 51.78%; core 2,390 um in a 3,230 um die | `full-7eb6dde`; `full-3bb26c9`; `full-600ff0d` |
 | Testbench, gate-level | every run passes on RTL and netlists | 17 of 17 bench items on RTL (12 runs), coverage 99.48% of lines and 99.53% of branches; gate level 24 of 24 on the synthesized and final netlists | `full-9f0a74c`, `bench-pin-faults` |
-| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 20 of 20; one survivor in the new code (the `V_BACK` load enable of the panel timing copy), which no pin can show (`bench-pin-faults`) | RTL of 9f0a74c |
+| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 20 of 20, the same four survivors as before the frame start repair, among them the `V_BACK` load enable of the panel timing copy, which no pin can show (`bench-pin-faults`) | RTL of 7eb6dde (`bench-frame-start`) |
 | Equivalence | final netlist equal to synthesis and RTL | pass; structure and crossings (14 of 14, with the narrowed crossing entries) pass | `full-9f0a74c` |
 | Scan | 8 chains balanced to one flop, shifted on the final netlist | all ones, zeros and alternating bits pass (54,360 bits) | `full-9f0a74c` |
 | Memory BIST on the final netlist | done and pass, fail with a stuck bit | BIST PASS | `full-9f0a74c` |
