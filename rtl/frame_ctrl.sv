@@ -41,9 +41,10 @@ module frame_ctrl
   assign copy_last = (copy_address == 7'(CFG_REGS - 1));
 
   // note whether a chunk followed each commit
-  // Chunks that follow a COMMIT on the link belong to that set's frame. A
-  // COMMIT can only be taken after the copy of the one before, so the flag
-  // that it saves always describes the set that was copied last.
+  // Any chunk taken after a COMMIT counts, also one that the frame before
+  // still takes. A COMMIT can only be taken after the copy of the one
+  // before, so the flag that it saves always describes the set that was
+  // copied last.
   logic followed;
   logic copied_followed;
 
@@ -64,8 +65,10 @@ module frame_ctrl
   // a chunk, so that a commit sent after a pause applies to the next frame.
   // A copy that changes the panel timing is decoded from a later vsync,
   // because the panel runs the new timing only from its next frame. That
-  // frame waits for a chunk, also behind a newer commit, unless no chunk
-  // came between the two commits; the newer set then replaces it.
+  // frame starts at the first idle vsync at which a chunk is held. A newer
+  // commit is copied ahead of it only if no chunk came between the two
+  // commits; the newer set then replaces it. Otherwise the newer set waits
+  // behind that frame, however long its chunks take to arrive.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= FRAME_IDLE;
@@ -104,7 +107,7 @@ module frame_ctrl
           if (frame_due && chunk_held && (copied_followed || !commit_pending)) begin
             state <= FRAME_IDLE;
             frame_start <= 1'b1;
-          end else if (frame_due && commit_pending) begin
+          end else if (frame_due && commit_pending && !copied_followed) begin
             state <= FRAME_COPY;
             copy_valid <= 1'b1;
             copy_address <= '0;
