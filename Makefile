@@ -4,9 +4,12 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 BUILD := build/hydrangea
+# Threads of synthesis and of each OpenROAD stage. A run repeats exactly
+# only at the same count, so a run record names the count that it used.
+FLOW_THREADS ?= 8
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(CURDIR)/$(BUILD)/orfs RESULTS_DIR=$(CURDIR)/$(BUILD)/synth
-OPENROAD := BUILD_DIR=$(BUILD) openroad -exit -no_init -threads 8
+  WORK_HOME=$(CURDIR)/$(BUILD)/orfs RESULTS_DIR=$(CURDIR)/$(BUILD)/synth NUM_CORES=$(FLOW_THREADS)
+OPENROAD := BUILD_DIR=$(BUILD) openroad -exit -no_init -threads $(FLOW_THREADS)
 DESIGN_SOURCES := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 # Synthesis and the stages read the functional constraints only.
 CONSTRAINTS := constraints/func.sdc constraints/functional.sdc
