@@ -678,13 +678,13 @@ Runs before ``route-trial`` did not reach detailed routing.
    * - ``full-7eb6dde``
      - 7eb6dde (frame start repair), one ``make signoff`` from a clean checkout, testbench of d5009ad for the sign-off step
      - 3
-     - sealed GDS and ``make signoff`` (SIGNOFF FAIL: slack, antenna; see the record)
-     - @CELLS@
+     - sealed GDS and ``make signoff`` (SIGNOFF FAIL: slack, antenna, clocks on a stale pending row; open routing's tool row)
+     - 95,009 (sign-off's count)
      - -0.403 ns placed, -0.125 ns after the trees, -0.024 ns after resizing at global route, -0.390 ns routed, -0.293 ns after the ECO (flow); sign-off -0.293 ns (slow func and bist, 32 endpoints), -0.172 ns at ``panel_data[27]``, met at typical and fast
      - -110 ns placed, sign-off 3.668 ns over 32 endpoints
      - +0.026 ns (capture, slow); func +0.061 ns fast; ``panel_data[9]`` -0.041 ns fast
      - 0
-     - 1 antenna net left; DRC and LVS as the record states
+     - DRC and LVS clean, 1 antenna net
      - 2,390 / 3,230 um
      - not read
 

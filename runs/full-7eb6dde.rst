@@ -136,4 +136,46 @@ violations`` after rounds 2 and 3), and the ECO's rounds ended the same
 way. Which net the route stage left was not read. No scripted repair of a
 single remaining net exists yet.
 
-At the time of this part of the record, sign-off's clock, IR, DRC, LVS and routing checks and the project's own simulations and checklist were still running.
+The whole sign-off ended with SIGNOFF FAIL, 25 checks passed, and
+``make signoff`` exited with 1 at 09:47:
+
+=================== ===================================================
+Check               Result
+=================== ===================================================
+antenna             fail, the one net above
+slack               fail, as above
+clocks              fail only on the pending row of ``full-9f0a74c``'s
+                    capture port skew, which now meets at 1.1729 ns
+                    (0 of 36 port registers over 1.2 ns); the row is
+                    removed
+routing             open on its tool row (76 nets)
+LVS                 pass, 26 of 26, 4,748 s
+DRC                 pass, 3 of 3
+IR                  pass, 0.737% at the workload
+power               264.69 mW
+cells               95,009
+gate-level bench    24 of 24
+equivalence         pass
+crossings           14 of 14
+mutants             pass
+=================== ===================================================
+
+The project's own checks beside it passed: ``SCAN PASS`` (54,312 bits),
+``XCHECK PASS``, ``BIST PASS`` (done after 5,155 cycles) and the hand-off
+views read back. The checklist missed 1 of 5 figures, utilization at
+53.12%. Decap is 7.36% with its worst tile at 0.56 of the mean, the worst
+spare distance 129.6 um (196 of 196 groups), electromigration 0.876 of the
+limit, and IR 0.922% (VDD) and 0.897% (VSS) at 1.25 times the workload.
+
+Electromigration
+----------------
+
+``full-9f0a74c`` read 1.056 of the limit on a 0.26 um piece of the Metal1
+VSS grid. The piece is the Metal1 VSS pin tab of a ``mux2`` cell that
+overlaps a decap cell's tab, and the checklist reads it as a grid row. The
+current file of the IR analysis leaves out pin links, so the checklist
+takes rows through such tabs as grid. ``full-7eb6dde`` reads 0.876 on the
+Metal1 VDD core grid. The checklist still reads rows through pin tabs,
+and the name match of the rail trim in ``flow/grid_trim.tcl``
+(``trim_rail_stacks``) matches nothing, so that trim does no work. Both
+are weaknesses, not misses.

@@ -37,10 +37,14 @@ the values that they hold no longer costs a panel frame, and a put-off
 frame keeps its place behind a `COMMIT` that the host sends at code 4, as
 long as a chunk came between the two. The layout of that RTL is
 `full-7eb6dde` (`runs/full-7eb6dde.rst`), one `make signoff` from a clean
-checkout of 7eb6dde. Its sign-off read SIGNOFF FAIL: slack missed by -0.293 ns in
-setup (slice 1's reconstruction loop), -0.172 ns in output setup and
--0.041 ns in output hold on the panel pins, and antenna repair left one
-net; the checks that finished passed, DRC and LVS as the record states.
+checkout of 7eb6dde. Its sign-off read SIGNOFF FAIL, 25 checks passed (DRC, LVS 26 of
+26, equivalence, crossings, gate-level simulation and IR among them):
+slack missed by -0.293 ns in setup (slice 1's reconstruction loop),
+-0.172 ns in output setup and -0.041 ns in output hold on the panel pins,
+antenna repair left one net, and clocks failed only on a pending row under
+which nothing failed any more (the capture port skew now meets at
+1.1729 ns), which is removed. Every checklist figure but utilization
+meets its target.
 Rows that name `full-6e48aad` or `full-600ff0d` are the release's, whose
 RTL predates these repairs. Later commits change the flow without a build
 through sign-off yet: the tree stage lengthens the host test clock line by
@@ -49,7 +53,7 @@ box beside each panel pad for its ECO delay chain, against the scattered
 chain of `panel_data[9]` (`trace-full-9f0a74c`, `trial-reserve`, built
 through the tree stage). Open: the slack and antenna misses of
 `full-7eb6dde`, routing's tool row, utilization (53.12% against 52% +-1
-after the repairs), electromigration as the checklist reads it, and two
+after the repairs), and two
 rules of the floorplan check on the CI placement (slice cells behind
 SRAMs, units outside their regions), each in `signoff/pending`.
 
@@ -71,26 +75,26 @@ and a record of each run. Timing is sign-off's, on extracted parasitics with
 | Host and panel clocks | 100 MHz, 50 MHz, budgets at the pins | `full-7eb6dde`: host inputs and credit output met; panel outputs setup -0.172 ns on `panel_data[27]`, -0.045 ns on `[4]` and -0.022 ns on `[28]` (slow), hold -0.041 ns on `panel_data[9]` (fast), the others met; release: DDR outputs setup +0.177 ns (slow) and hold +0.093 ns (fast) | `full-7eb6dde`; `full-6e48aad` |
 | Hold, every mode and corner | no miss | registers met in `full-7eb6dde`: func and bist +0.202 / +0.128 / +0.061 ns (slow / typical / fast), shift +0.061 ns and capture +0.026 ns at their worst corner; output hold -0.041 ns on `panel_data[9]` (fast) | `full-7eb6dde` |
 | Recovery and removal | no miss | met: recovery +1.597 ns (slow), removal +0.272 ns (fast) | `full-7eb6dde` |
-| Reset, test and status pins | 20 ns in every mode | met in every mode and corner, `status` through its multicycle path, which the status register's 4-cycle hold now backs (F46); each scan chain starts on a rising-edge core flop behind fourteen delay cells (F28) | `full-9f0a74c` |
-| Size | about 90,000 cells; sign-off bar 135,000 | 94,656 logic cells by sign-off's count, 4,656 over the planned size and within the bar; release 89,228 | `full-9f0a74c`; `full-6e48aad` |
+| Reset, test and status pins | 20 ns in every mode | met in every mode and corner, `status` through its multicycle path, which the status register's 4-cycle hold now backs (F46); each scan chain starts on a rising-edge core flop behind fourteen delay cells (F28) | `full-7eb6dde` |
+| Size | about 90,000 cells; sign-off bar 135,000 | 95,009 logic cells by sign-off's count, 5,009 over the planned size and within the bar; release 89,228 | `full-7eb6dde`; `full-6e48aad` |
 | Decode rate | 179.8 Mpixel/s at the panel pins | 179.86 Mpixel/s, with the host rewriting its whole set (0x00 to 0x6F) for every frame | testbench run `workload`, 7eb6dde (`bench-frame-start`) |
 | Full-height frame at the 427-clock line | no lane underflow | met on the RTL: 1,536 of 1,536 lines whole and correct, no underflow, with a 512-pixel engine line of 1,024 cycles (1,026 before) | `make full-height` on the RTL of 7eb6dde (b56e178 differs only in the frame start) |
 | Core utilization | 52% at RTL freeze | 53.12% by the specification's count (53.07% in `full-9f0a74c`), 1.12 points over the 52% of the freeze where the check allows 1 (listed in `signoff/pending`); 52.85% before the pin-fault repairs (`full-3bb26c9`), release 51.78%; core 2,390 um in a 3,230 um die | `full-7eb6dde`; `full-3bb26c9`; `full-600ff0d` |
-| Testbench, gate-level | every run passes on RTL and netlists | 17 of 17 bench items on RTL (12 runs), coverage 99.48% of lines and 99.53% of branches; gate level 24 of 24 on the synthesized and final netlists | `full-9f0a74c`, `bench-pin-faults` |
+| Testbench, gate-level | every run passes on RTL and netlists | 17 of 17 bench items on RTL (12 runs), coverage 99.48% of lines and 99.53% of branches; gate level 24 of 24 on the synthesized and final netlists | `full-7eb6dde`, `bench-frame-start` |
 | Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 20 of 20, the same four survivors as before the frame start repair, among them the `V_BACK` load enable of the panel timing copy, which no pin can show (`bench-pin-faults`) | RTL of 7eb6dde (`bench-frame-start`) |
-| Equivalence | final netlist equal to synthesis and RTL | pass; structure and crossings (14 of 14, with the narrowed crossing entries) pass | `full-9f0a74c` |
-| Scan | 8 chains balanced to one flop, shifted on the final netlist | all ones, zeros and alternating bits pass (54,360 bits) | `full-9f0a74c` |
-| Memory BIST on the final netlist | done and pass, fail with a stuck bit | BIST PASS | `full-9f0a74c` |
-| Four-state reset | no control output unknown after reset | pass on the final netlist | `full-9f0a74c` |
-| Static IR drop | 2% at 1.25 times the workload | 0.974% (VDD) and 0.937% (VSS) at 1.25 times (280.0 mW at the workload); sign-off 0.78% at the workload | `full-9f0a74c` |
-| Electromigration | straps and pad connections under the DC limit at 1.25 times | `full-9f0a74c`: 1.056 of the limit on a 0.26 um piece of the Metal1 VSS grid, a miss listed in `signoff/pending` (every other layer 0.43 or less); release: 0.813 | `full-9f0a74c`; `full-6e48aad` |
-| Decap | at least 6% of cell area, spread evenly | `full-9f0a74c`: 7.36%, but the worst 150 um tile holds 0.49 of the mean against 0.5, listed in `signoff/pending`; release: 7.36%, worst tile 0.59 | `full-9f0a74c`; `full-6e48aad` |
-| Spare cells | a group within 150 um of every logic cell | worst 128.1 um, 196 of 196 groups complete | `full-9f0a74c` |
-| Antennas, grid, placement, power | sign-off checks | antenna, grid, placement and power pass | `full-9f0a74c` |
-| DRC, LVS | clean, no waiver | DRC clean (3 of 3, fill density included); LVS clean, 26 of 26 (the kit's extra decks left out, as at a release) | `full-9f0a74c` |
+| Equivalence | final netlist equal to synthesis and RTL | pass; structure and crossings (14 of 14) pass | `full-7eb6dde` |
+| Scan | 8 chains balanced to one flop, shifted on the final netlist | all ones, zeros and alternating bits pass (54,312 bits) | `full-7eb6dde` |
+| Memory BIST on the final netlist | done and pass, fail with a stuck bit | BIST PASS (done after 5,155 cycles; the stuck copy fails as expected) | `full-7eb6dde` |
+| Four-state reset | no control output unknown after reset | pass on the final netlist | `full-7eb6dde` |
+| Static IR drop | 2% at 1.25 times the workload | 0.922% (VDD) and 0.897% (VSS) at 1.25 times (264.7 mW at the workload); sign-off 0.74% at the workload | `full-7eb6dde` |
+| Electromigration | straps and pad connections under the DC limit at 1.25 times | 0.876 of the limit, on the Metal1 VDD core grid; `full-9f0a74c` read 1.056 on a cell's Metal1 pin tab, where the IR analysis's current file leaves out pin links (`full-7eb6dde` record); release 0.813 | `full-7eb6dde`; `full-6e48aad` |
+| Decap | at least 6% of cell area, spread evenly | 7.36%, worst 150 um tile 0.56 of the mean (0.49 in `full-9f0a74c`) | `full-7eb6dde` |
+| Spare cells | a group within 150 um of every logic cell | worst 129.6 um, 196 of 196 groups complete | `full-7eb6dde` |
+| Antennas, grid, placement, power | sign-off checks | grid, placement and power pass; antenna fails on one net (`net47440`, Metal2 into a spare flop's tied-off input, ratio 439.82 against 200), which the route stage's and the ECO's antenna rounds each left (listed in `signoff/pending`) | `full-7eb6dde` |
+| DRC, LVS | clean, no waiver | DRC clean (3 of 3, fill density included); LVS clean, 26 of 26 (the kit's extra decks left out, as at a release) | `full-7eb6dde` |
 | Floorplan redraw | the revised floorplan rules | drawn and built: every SRAM against a band or another SRAM with its pin edge to its own slice; the rate buffers and SRAM interface strips are held at their pin edges through timing-driven placement, two unowned spaces of the south-west quadrant are blocked while it runs, and Metal4 and Metal5 keep all their global-route tracks, which took the first build of the current RTL from 4,193 tracks of overflow to none and clk_core at global route to -1.25 ns (F14, `grt-e07484a`); on the CI placement of 6b70d6f the registers rule passes at all nine SRAMs (worst input register 127 um from its pin, widest A_DOUT net 41 um, F41, F42) and no slice stands behind lb_mem 0 or spr_mem 2 (F43), but slice cells stand behind rb_mem 0, spr_mem 0, lb_mem 1 and spr_mem 1 and units outside their regions (`mbist` 0% inside), each listed in `signoff/pending` with its attempts; `full-6e48aad` read 0 overflow and clk_core -0.95 ns at global route, -0.05 ns after resizing and rebuffering there (F35, F38) | `full-6e48aad`, CI flow at 6b70d6f, `floorplan-rules`, `grt-e07484a` |
-| Clocks and electrical | clock-pin slew 150 ps at typical, port registers within 1.2 ns, slew and capacitance limits | `full-9f0a74c`: port skew 1.2165 ns in capture at slow (9 of 36 port registers over 1.2 ns, listed in `signoff/pending`), electrical 37 of 37; release: met: clock-pin slew at most 54.8 ps at typical (0 of 17,878 pins over; 162 ps on 5 pins in `full-e485833`, F40), port skew at most 1.02 ns (capture), no pin over a slew, capacitance or fanout limit in any mode (five enables at up to 4.39 ns in `full-e485833`, F39) | `full-6e48aad` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all written and read back in `make signoff` | `full-9f0a74c` |
+| Clocks and electrical | clock-pin slew 150 ps at typical, port registers within 1.2 ns, slew and capacitance limits | `full-7eb6dde`: port skew 1.1729 ns in capture at slow (1.2165 ns in `full-9f0a74c`), clocks 32 of 33 with only a stale pending row failing, electrical 37 of 37; release: met: clock-pin slew at most 54.8 ps at typical (0 of 17,878 pins over; 162 ps on 5 pins in `full-e485833`, F40), port skew at most 1.02 ns (capture), no pin over a slew, capacitance or fanout limit in any mode (five enables at up to 4.39 ns in `full-e485833`, F39) | `full-7eb6dde`; `full-6e48aad` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all written and read back in `make signoff` | `full-7eb6dde` |
 
 Closed: the specification, interface, model, RTL and testbench; the
 capture mode and the pin budgets in the constraints; setup and hold in
@@ -102,17 +106,17 @@ structure, gate-level simulation, scan shift, the four-state check, memory
 BIST, IR, electromigration, decap, spare cells and the hand-off views on
 `full-600ff0d`, made by a single `make signoff` of one commit from a clean
 checkout; the full-height line and the floorplan check's registers rule on
-the current RTL and flow; and on `full-9f0a74c`, the first layout of the
-pin-fault repairs, hold in every mode and corner (capture hold included),
-recovery and removal, slew, capacitance and fanout, antennas, equivalence,
-crossings with the narrowed entries, gate-level simulation, scan shift,
-the four-state check, memory BIST, sign-off's IR drop, spare cells and the
-hand-off views. Open on `full-9f0a74c`: setup -0.044 ns (slow), output
-setup on `panel_data[9]` (-0.598 ns) and `panel_data[1]` (-0.007 ns),
-port skew in capture (1.2165 ns against 1.2), utilization (53.07%),
-electromigration (1.056 of the limit on one Metal1 grid piece), the decap
-spread (0.49 of the mean), DRC and LVS as its record states, routing's
-tool row, and the floorplan check's pin-side and regions rules. Each
+the current RTL and flow; and on `full-7eb6dde`, the layout of the frame
+start repair, register hold in every mode and corner (capture hold
+included), port-register skew, recovery and removal, slew, capacitance and
+fanout, DRC with the fill density, LVS, equivalence, crossings, gate-level
+simulation, scan shift, the four-state check, memory BIST, IR drop,
+electromigration, decap, spare cells and the hand-off views. Open on
+`full-7eb6dde`: setup -0.293 ns (slow, slice 1's reconstruction loop),
+output setup on `panel_data[27]` (-0.172 ns), `panel_data[4]` (-0.045 ns)
+and `panel_data[28]` (-0.022 ns), output hold on `panel_data[9]`
+(-0.041 ns, fast), one antenna net, utilization (53.12%), routing's tool
+row, and the floorplan check's pin-side and regions rules. Each
 stands in `signoff/pending`.
 
 ## Using the repository
