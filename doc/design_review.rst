@@ -989,7 +989,8 @@ built in ``full-9f0a74c``.
        after a reset, is copied at the vsync as before but decoded from
        a later vsync, when the panel runs its timing and a chunk is
        held. A ``COMMIT`` sent after code 4 waits behind that frame when
-       a chunk came between the two ``COMMIT`` packets, and otherwise
+       a chunk of any frame came between the two ``COMMIT`` packets,
+       however late the put-off frame's chunks come, and otherwise
        replaces the set that had no data (F48).
      - ``heights`` (with its commit and timing chains), ``workload`` (a
        whole set rewritten every frame); ``demux_tb``.

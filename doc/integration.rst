@@ -170,7 +170,8 @@ document, section Host link.
    the panel runs that timing, or later, once a chunk is held. Send the
    first frame's chunks after the first ``COMMIT``. You can then send the
    next set and its ``COMMIT`` as soon as code 4 arrives, and the first
-   frame still uses the first set. A later set that writes the panel
+   frame still uses the first set, provided that at least one chunk went
+   out between the two ``COMMIT`` packets. A later set that writes the panel
    timing registers with the values that they hold starts its frame at its
    copy.
 #. The host sends one ``CHUNK`` packet for a slice for each credit it holds

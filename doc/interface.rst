@@ -374,8 +374,11 @@ following:
 - After a copy whose frame was put off (see below), it starts that frame
   if a rate buffer holds a chunk. A ``COMMIT`` that arrives after the
   put-off set's code 4 waits behind that frame, provided that you sent at
-  least one chunk between the two ``COMMIT`` packets. If you sent none,
-  the put-off set has no data, and the waiting set is copied in its place.
+  least one chunk between the two ``COMMIT`` packets. Any chunk counts,
+  also one of the frame before. The newer set is then copied only after
+  the put-off frame has started, so send that frame's chunks before you
+  wait for the newer set's code 4. If you sent none, the put-off set has
+  no data, and the waiting set is copied in its place.
   Without a chunk and without a waiting set the frame stays put off.
 - With a committed set waiting, it copies the set into the working
   registers and sends code 4. The frame starts right after the copy, or

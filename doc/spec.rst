@@ -248,11 +248,12 @@ therefore shown in that set's panel timing. ``pkt_demux`` compares each
 panel timing write with the register's value, so a host that rewrites its
 whole set for every frame loses no frame. A put-off frame starts at the
 first idle vsync at which a rate buffer holds a chunk. The host may send
-the next set as soon as code 4 arrives, and chunks that follow a
-``COMMIT`` on the link belong to that set's frame, so ``frame_ctrl`` notes
-whether a chunk was taken between two ``COMMIT`` packets. With such a
-chunk the put-off frame starts ahead of the newer ``COMMIT``, which is
-copied at a later frame start. Without one the put-off set had no data,
+the next set as soon as code 4 arrives. Any chunk taken between the two
+``COMMIT`` packets keeps the put-off frame ahead, also one that the frame
+before still takes, so ``frame_ctrl`` notes whether a chunk was taken
+between two ``COMMIT`` packets. With such a chunk the put-off frame starts
+at the first idle vsync at which a chunk is held, however late its chunks
+come, and the newer set is copied at a later frame start. Without one the put-off set had no data,
 and the newer set is copied in its place at the next idle vsync.
 
 The panel timing has a second working copy in the ``clk_panel`` domain. It
