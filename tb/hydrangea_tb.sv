@@ -2241,11 +2241,120 @@ module hydrangea_tb;
     wait_shown(shown + 2, 800.0);
   endtask
 
+  // Put-off chain on the 8-row timing. After the bring-up chain (sets 0
+  // and 1), set 2 goes out at the code 4 of set 1, ahead of the rows of
+  // frame 1 that its credits still hold back. Set 2 changes V_TOTAL, so its
+  // frame is put off. At its code 4 the host sends set 3, which keeps that
+  // timing, and its COMMIT, and then no chunk for two panel vsyncs. The rows
+  // of frame 1 lie between COMMIT 2 and COMMIT 3, so frame 2 must start with
+  // set 2 at the first vsync at which a chunk is held, and set 3 must be
+  // copied at the idle vsync after frame 2 and start frame 3 there.
+  localparam int PUT_OFF_SETS = 4;
+  localparam int V_TOTAL_ADDRESS = 8'h6F;
+
+  // Each set is written whole in two packets, 0x00 to 0x6E from its weights'
+  // set and V_TOTAL from the second timing, since a value written and then
+  // written back would put set 3 off as well.
+  task automatic push_put_off_set(input int weights);
+    push_front(KIND_COMMIT, 0, 0);
+    push_front(KIND_CONFIG, CONFIG_TIMING_B, (1 << 8) | V_TOTAL_ADDRESS);
+    push_front(KIND_CONFIG, weights, ((REGISTERS - 1) << 8) | 0);
+  endtask
+
+  task automatic put_off_chain();
+    int starts;
+    int first;
+    int floor;
+    int taken;
+    int commit_two;
+    int commit_three;
+    int rises;
+    int idle_starts;
+    real limit_us;
+
+    // bring-up with set 0, and set 1 at its code 4 behind a second panel restart
+    note("put-off chain: bring-up with sets 0 and 1");
+    starts = frame_starts;
+    reset_chip(2.0 * RESET_NS);
+    expect_panel_start(starts);
+    limit_us = 3.0 * frame_ns(config_timing(CONFIG_NORMAL)) / 1000.0;
+    taken = commit_taken_count;
+    push(KIND_CONFIG, CONFIG_NORMAL, (REGISTERS << 8) | 0);
+    push(KIND_COMMIT, 0, 0);
+    push(KIND_RESTART, 0, DOMAIN_PANEL);
+    first = sent_count;
+    floor = generation_floor;
+    queue_frame(0);
+    queue_frame(1);
+    wait_taken(taken, limit_us);
+    taken = commit_taken_count;
+    push_front(KIND_COMMIT, 0, 0);
+    push_front(KIND_CONFIG, CONFIG_WEIGHTS_A, (REGISTERS << 8) | 0);
+    push_front(KIND_RESTART, 0, DOMAIN_PANEL);
+
+    // set 2 at the code 4 of set 1, ahead of the last rows of frame 1
+    wait_taken(taken, limit_us);
+    taken = commit_taken_count;
+    commit_two = commits_sent + 1;
+    push_put_off_set(CONFIG_WEIGHTS_B);
+    note("put-off chain: code 4 of set 1, set 2 with the second V_TOTAL sent ahead of the last rows of frame 1");
+
+    // set 3 at the code 4 of set 2, then two panel vsyncs with no chunk
+    wait_taken(taken, limit_us);
+    commit_three = commits_sent + 1;
+    rises = status_rises;
+    push_put_off_set(CONFIG_NORMAL);
+    note("put-off chain: code 4 of set 2, set 3 sent, no chunk until two panel vsyncs have passed");
+    wait_vsyncs(2, limit_us);
+    if (status_rises != rises)
+      fail($sformatf("put-off chain: status[0] rose %0d times between the code 4 of set 2 and the second vsync after it, with no chunk sent, expected none",
+                     status_rises - rises));
+
+    // the chunks of frames 2 and 3
+    queue_frame(2);
+    queue_frame(3);
+    sent_gen_min[first + 2] = floor + 2;
+    sent_gen_min[first + 3] = floor + 3;
+    wait_ns(5000.0);
+    idle_starts = frame_starts;
+    wait_position_row(first + PUT_OFF_SETS - 1, 0, 3.0 * limit_us);
+
+    // The put-off frame keeps its place only with a chunk between COMMIT 2 and COMMIT 3.
+    if (commits_sent < commit_three || commit_two >= MAX_GENERATIONS)
+      fail("put-off chain: COMMIT 3 was not sent");
+    else if (chunks_after_commit[commit_two] == 0)
+      fail("put-off chain: no chunk was sent between COMMIT 2 and COMMIT 3");
+    else
+      note($sformatf("put-off chain: %0d chunks sent between COMMIT 2 and COMMIT 3", chunks_after_commit[commit_two]));
+
+    // each frame with its own set, taken last before its first line
+    for (int set = 0; set < PUT_OFF_SETS; set++) begin
+      int position;
+      int shown;
+      position = first + set;
+      shown = shown_gen[position];
+      if (shown < 0)
+        fail($sformatf("put-off chain: frame %0d was not shown", set));
+      else if (shown != floor + set || shown_taken[position] != floor + set)
+        fail($sformatf("put-off chain: frame %0d was decoded with weight set %0d of generation %0d, with generation %0d taken last, expected generation %0d (weight set %0d)",
+                       set, gen_weight_set[shown], shown, shown_taken[position], floor + set, set % 3));
+      else
+        note($sformatf("put-off chain: frame %0d shown with set %0d, generation %0d", set, set, shown));
+    end
+
+    // frame 2 at the first vsync after its chunks, frame 3 in the next panel frame
+    if (shown_gen[first + 2] >= 0 && shown_panel_frame[first + 2] != idle_starts + 1)
+      fail($sformatf("put-off chain: frame 2 was shown %0d panel frames after the one in which its chunks were sent, expected 1",
+                     shown_panel_frame[first + 2] - idle_starts));
+    expect_consecutive(first, first + 1, "put-off chain");
+    expect_consecutive(first + 2, first + 3, "put-off chain");
+  endtask
+
   // Commit rules: a set written in two packets takes effect whole, a
   // CONFIG and a second COMMIT during a pending commit are dropped, a
   // timing change loads whole, and after a core restart no frame starts
   // before the COMMIT, whose set of other weights and rate control then
-  // takes effect whole.
+  // takes effect whole. The run ends with the put-off chain.
   task automatic test_commit();
     int shown;
     int readies;
@@ -2311,6 +2420,7 @@ module hydrangea_tb;
     wait_shown(shown + 1, 300.0);
     if (gen_weight_set[last_gen_shown] != 1 || sent_picture[show_position] != PICTURE_RATE_B)
       fail("the set sent after the core restart was not used whole");
+    put_off_chain();
   endtask
 
   // A host pause that underflows the panel, and a panel restart in
