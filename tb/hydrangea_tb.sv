@@ -1553,11 +1553,13 @@ module hydrangea_tb;
   // change just before it, which the runs here do not provoke at a frame
   // start. A set that changes a panel timing value, or is the first taken
   // since a reset, puts its frame off to a later vsync, so its copy must
-  // not end in a rise. The put-off frame starts at the first idle vsync
-  // with a chunk held. A newer COMMIT waits behind it when a chunk was sent
-  // between the two COMMITs, and otherwise its set is copied in place of
-  // the put-off one. The rise window cannot tell a put-off start from an
-  // idle one, so the runs check those cases by the set each frame shows.
+  // not end in a rise. A newer COMMIT is copied ahead of the put-off frame
+  // only if no chunk, of any frame, was taken between the two COMMITs, and
+  // its set then replaces the put-off one. Otherwise the put-off frame
+  // starts at the first idle vsync at which a chunk is held, however long
+  // that takes, and the newer set waits behind it. The rise window cannot
+  // tell a put-off start from an idle one, so the runs check those cases
+  // by the set each frame shows.
   always @(posedge panel_vsync) begin
     vsync_rise_time = $realtime;
     vsync_rise_edge = core_edges;
