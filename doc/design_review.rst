@@ -992,8 +992,9 @@ built in ``full-9f0a74c``.
        a chunk of any frame came between the two ``COMMIT`` packets,
        however late the put-off frame's chunks come, and otherwise
        replaces the set that had no data (F48).
-     - ``heights`` (with its commit and timing chains), ``workload`` (a
-       whole set rewritten every frame); ``demux_tb``.
+     - ``heights`` (with its commit and timing chains), ``commit`` (its
+       put-off chain), ``workload`` (a whole set rewritten every frame);
+       ``demux_tb``.
    * - F48
      - After a pause the core started a frame with the old set at an idle
        vsync with no chunk held. A later ``COMMIT`` then waited for that
