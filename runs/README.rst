@@ -687,6 +687,18 @@ Runs before ``route-trial`` did not reach detailed routing.
      - DRC and LVS clean, 1 antenna net
      - 2,390 / 3,230 um
      - not read
+   * - ``full-5be9198``
+     - 5be9198 (put-off repair e2761e9, flow of b736abe), one ``make FLOW_THREADS=12 signoff`` from a clean checkout, moved on to 25a9daf (testbench, documents) during the tree stage
+     - 3
+     - sealed GDS and ``make signoff`` (SIGNOFF FAIL: slack, electrical, antenna on a stale pending row; open routing's tool row)
+     - 94,187 (sign-off's count)
+     - -0.535 ns placed, -0.156 ns after the trees, -0.065 ns after resizing at global route, -0.336 ns routed, -0.065 ns after the ECO (flow); sign-off -0.065 ns (slow func and bist, 10 endpoints), every output met
+     - -163 ns placed, sign-off 0.463 ns over 10 endpoints
+     - +0.062 ns (func, bist, shift and capture, fast); output hold +0.045 ns at ``panel_data[28]`` (fast)
+     - 0
+     - DRC and LVS clean, no antenna; 16 SRAM pins over their slew limit
+     - 2,390 / 3,230 um
+     - not read
 
 Up to ``place-990f8a6``, timing is OpenROAD's with ideal clocks. From
 ``route-trial`` on, WNS and TNS are sign-off's, with propagated clocks and
@@ -717,7 +729,8 @@ trial ``eco-buffer``), ``full-6e48aad.rst``, ``full-600ff0d.rst``, ``full-b54fa7
 and ``trial-buffers``), ``capture-hold.rst`` (``trial-capture-func`` and
 ``trial-capture-held``), ``full-3bb26c9.rst`` (with the ECO trial
 ``eco-held-delay``) and ``full-9f0a74c.rst`` (with ``full-1444977``), ``trace-full-9f0a74c.rst``,
-``trial-reserve.rst``, ``full-7eb6dde.rst`` (with ``full-de62c23``), with
+``trial-reserve.rst``, ``full-7eb6dde.rst`` (with ``full-de62c23``),
+``full-5be9198.rst`` (with the trial ``sizing-full-5be9198``), with
 the RTL records ``rtl-*.rst``, the bench records ``bench-*.rst`` (among
 them ``bench-pin-faults.rst`` and ``bench-frame-start.rst``) and
 ``bist-final.rst``, and the flow records ``repair-05c033f.rst``,
