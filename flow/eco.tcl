@@ -131,26 +131,22 @@ proc repair_antennas_rounds {prefix} {
 
 # Give each driver of a slew or capacitance miss the next drive strength of
 # its own cell, and return how many were changed
-proc size_up_electrical {} {
-  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+proc size_up_electrical_pass {} {
   set drivers [dict create]
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line - pin_name]} continue
-    # the pads' own pins face the board
-    if {[string match u_pad_* $pin_name]} continue
-    set pins [get_pins -quiet $pin_name]
-    if {![llength $pins]} {
-      error "pin $pin_name of the electrical report not found"
-    }
+  foreach {pin_name pins} [electrical_pins] {
     set driver [[[sta::sta_to_db_pin $pins] getNet] getFirstOutput]
     if {$driver ne "NULL"} {
-      dict set drivers [$driver getInst] 1
+      dict set drivers [$driver getInst] $driver
     }
   }
   set resized 0
   global slew_buffers
-  foreach inst [dict keys $drivers] {
+  dict for {inst output} $drivers {
     set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
+      puts "ECO: [plain_name $inst] ($master) is a macro and keeps its miss"
+      continue
+    }
     set stronger NULL
     if {[regexp {^(.*)_([0-9]+)$} $master - family strength]} {
       set stronger [[ord::get_db] findMaster ${family}_[expr {$strength * 2}]]
@@ -163,8 +159,12 @@ proc size_up_electrical {} {
       # Buffer a driver that has no stronger size
       # In full-e485833 five sg13g2_o21ai_1 drove clock-gate enables 300 um
       # away, up to 4.39 ns of slew at sign-off. The driver keeps a short
-      # net to a buffer beside it, which drives the old loads.
-      set output [$inst getFirstOutput]
+      # net to a buffer beside it, which drives the old loads. The new net
+      # has no parasitics until the next extraction, so a driver is
+      # buffered once in a call of size_up_electrical, and the passes after
+      # it size the buffer.
+      if {[dict exists $::buffered_drivers [$inst getName]]} continue
+      dict set ::buffered_drivers [$inst getName] 1
       set net [$output getNet]
       set name eco_slew_buffer_[incr slew_buffers]
       set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_4] $name]
@@ -184,6 +184,59 @@ proc size_up_electrical {} {
   }
   puts "ECO: [dict size $drivers] drivers of slew and capacitance misses, $resized sized up or buffered"
   return $resized
+}
+
+# Size up the drivers of slew and capacitance misses until the report on
+# the present parasitics shows none, or no driver over a limit can be
+# changed any more, and return how many cells were changed
+# One step of drive strength was not always enough: in full-5be9198 the
+# last round gave each driver over a limit the next size once, and the
+# stage handed on 16 SRAM input pins over their slew limit behind wire
+# buffers of the second round's repairs (buf_1 and buf_2, up to 0.895 ns
+# against 0.5952 ns); buf_8 cleared them on the same extraction. Each pass
+# reads the report again, so a driver is doubled until its loads meet, and
+# a stronger cell's larger input capacitance is caught on the net before it.
+proc size_up_electrical {} {
+  set ::buffered_drivers [dict create]
+  set total 0
+  for {set pass 1} {$pass <= 5} {incr pass} {
+    set resized [size_up_electrical_pass]
+    incr total $resized
+    if {!$resized} break
+  }
+  set left [electrical_misses]
+  puts "ECO: $total cells sized up or buffered in [expr {min($pass, 5)}] passes, $left pins over a slew or capacitance limit or within 10% of it left on these parasitics"
+  return $total
+}
+
+# Pins over a slew or capacitance limit, or within 10% of it outside the
+# clock networks, on the present parasitics, by name; the pads' own pins
+# face the board and are left out
+# The margin stands for the difference between this stage's extraction
+# and sign-off's, which extracts the final layout on its own.
+proc electrical_pins {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_count 50000 -digits 4}
+  set pins [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+([-0-9.]+) \((VIOLATED|MET)\)} $line - pin_name limit slack]} continue
+    if {[string match u_pad_* $pin_name]} continue
+    if {$slack >= 0.1 * $limit || [dict exists $pins $pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} {
+      # a top-level port faces the board, as a pad's pin does
+      if {[llength [get_ports -quiet $pin_name]]} continue
+      error "pin $pin_name of the electrical report not found"
+    }
+    # Within the margin only, a pin of a clock network is left to the tree
+    if {$slack >= 0 && [sta::is_clock $pin]} continue
+    dict set pins $pin_name $pin
+  }
+  return $pins
+}
+
+# Number of pins over a limit or within the margin
+proc electrical_misses {} {
+  return [dict size [electrical_pins]]
 }
 
 set slew_buffers 0
@@ -379,9 +432,10 @@ unset_dont_touch $tree_cells
 # In full-8742eb2 both rounds of repair_design left pkt_demux's write data
 # registers (sg13g2_sdfrbpq_1, 300 fF allowed) driving 390 fF across the
 # spine, and the buffer at the far end took a 2.5 ns slew. Each driver still
-# over a limit on this extraction takes the next drive strength of its own
-# cell; 35 of the 37 drivers found on that run's ECO database had one. The
-# legalisation below makes room for the wider cells.
+# over a limit or within the margin on this extraction is sized up until its
+# loads meet (see size_up_electrical); 35 of the 37 drivers found on that
+# run's ECO database had a stronger size. The legalisation below makes room
+# for the wider cells.
 size_up_electrical
 set_false_path -hold -to [all_outputs]
 set_false_path -hold -to $reset_pins
@@ -429,23 +483,33 @@ if {!$second_stopped} {
 # The second round's hold and setup repairs and its new routes come after
 # its sizing, and full-74014a3 ended with 8 slew and 4 capacitance pins at
 # sign-off, driven by two buf_1, an o21ai_1 and an sdfrbpq_1 among others.
-# A third round reads the second round's extraction from a session of its
-# own, sizes up each driver still over a limit, and routes again only the
-# nets of the cells that this changed or moved. It adds no buffer, so hold
-# repair is not run again. After a stopped antenna round the session no
-# longer matches eco.odb, and the round is left out.
+# Each further round reads the last round's extraction from a session of
+# its own, sizes up each driver still over a limit until its loads meet on
+# that extraction, and routes again only the nets of the cells that this
+# changed or moved. The rounds go on until an extraction shows no pin over
+# a limit, at most four of them; they add a buffer only after a driver that
+# has no stronger size, so hold repair is not run again. After a stopped
+# antenna round the session no longer matches eco.odb, and the rounds end.
 if {$second_stopped} {
-  puts "ECO: third round left out, since the second round's antenna repair stopped"
+  puts "ECO: sizing rounds left out, since the second round's antenna repair stopped"
 } else {
-  exec env ECO_EXTRACT=eco_second openroad -exit -no_init -threads [thread_count] flow/eco_extract.tcl >@ stdout 2>@ stderr
-  scaled_spef $build/eco_second
-  set before [cell_snapshot]
-  global_route -start_incremental -allow_congestion
-  set resized [size_up_electrical]
-  set dirty [legalize_changed $before]
-  global_connect
-  global_route -end_incremental -allow_congestion -congestion_iterations 5
-  if {$resized} {
+  set extraction eco_second
+  foreach round {third fourth fifth sixth} {
+    exec env ECO_EXTRACT=$extraction openroad -exit -no_init -threads [thread_count] flow/eco_extract.tcl >@ stdout 2>@ stderr
+    scaled_spef $build/$extraction
+    set misses [electrical_misses]
+    puts "ECO: $misses pins over a slew or capacitance limit or within 10% of it on the extraction $extraction"
+    if {!$misses} break
+    set before [cell_snapshot]
+    global_route -start_incremental -allow_congestion
+    set resized [size_up_electrical]
+    set dirty [legalize_changed $before]
+    global_connect
+    global_route -end_incremental -allow_congestion -congestion_iterations 5
+    if {!$resized} {
+      puts "ECO: $round round changed no cell, $misses pins stay over a limit"
+      break
+    }
     set dropped 0
     dict for {name net} $dirty {
       set wire [$net getWire]
@@ -454,13 +518,16 @@ if {$second_stopped} {
         incr dropped
       }
     }
-    puts "ECO: third round, changed nets that kept their wires, dropped: $dropped"
-    detailed_route -output_drc $build/eco_third_drc.rpt -droute_end_iter 64 -verbose 1
-    log_step "third detailed route"
+    puts "ECO: $round round, changed nets that kept their wires, dropped: $dropped"
+    detailed_route -output_drc $build/eco_${round}_drc.rpt -droute_end_iter 64 -verbose 1
+    log_step "$round detailed route"
     write_db $build/eco.odb
-    if {![repair_antennas_rounds eco_third]} {
-      write_db $build/eco.odb
+    if {[repair_antennas_rounds eco_$round]} {
+      puts "ECO: sizing rounds end, since the $round round's antenna repair stopped"
+      break
     }
+    write_db $build/eco.odb
+    set extraction eco_$round
   }
 }
 

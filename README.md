@@ -149,7 +149,7 @@ script now keeps.
 | `make dft` | spare groups and the eight scan chains with lockup latches |
 | `make cts` | clock trees, later clocks for registers behind a late branch, setup and hold repair |
 | `make route` | SRAM diodes, decap, global route with resizing and rebuffering on its parasitics, detailed route, antenna repair |
-| `make eco` | timing ECO on the routed database: extraction, later clocks for registers behind a late branch, slew, capacitance, setup and hold repair and a new route, then a second round on its own extraction (output delay chains chosen from each corner's timing, the drivers of slew and capacitance misses sized up or buffered, repairs) and a third that does the same for what is left, each routing only the changed nets again |
+| `make eco` | timing ECO on the routed database: extraction, later clocks for registers behind a late branch, slew, capacitance, setup and hold repair and a new route, then a second round on its own extraction (output delay chains chosen from each corner's timing, the drivers of slew and capacitance misses, and of pins within 10% of a limit, sized up or buffered until their loads meet, repairs), then sizing rounds on each new extraction until one shows no pin over a limit or within the margin (at most four), each routing only the changed nets again |
 | `make final`, `make gds` | grid trims, fill cells, final database and netlist, GDS with seal ring and density fill |
 | `make signoff` | all of the above, the sign-off command and the project's own checks |
 | `make ci-flow` | the CI flow through scan stitching, with the checks above |
