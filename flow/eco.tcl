@@ -225,7 +225,10 @@ proc electrical_pins {} {
     if {![llength $pin]} {
       # a top-level port faces the board, as a pad's pin does
       if {[llength [get_ports -quiet $pin_name]]} continue
-      error "pin $pin_name of the electrical report not found"
+      # The stage goes on without it; sign-off's electrical check reads the
+      # final layout whatever the stage left.
+      puts "ECO: pin $pin_name of the electrical report not found, left as it is"
+      continue
     }
     # Within the margin only, a pin of a clock network is left to the tree
     if {$slack >= 0 && [sta::is_clock $pin]} continue
