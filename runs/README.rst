@@ -699,6 +699,18 @@ Runs before ``route-trial`` did not reach detailed routing.
      - DRC and LVS clean, no antenna; 16 SRAM pins over their slew limit
      - 2,390 / 3,230 um
      - not read
+   * - ``full-2103f4c``
+     - 2103f4c (the ECO sizes each electrical miss until its loads meet, in rounds until an extraction shows none), ``make FLOW_THREADS=12 route`` from a clean checkout of 90922ba, moved on to 2103f4c (ECO, documents) during synthesis, then ``make FLOW_THREADS=12 signoff``
+     - 3
+     - sealed GDS and ``make signoff`` (SIGNOFF FAIL: electrical on eight stale pending slew rows only; open slack and routing's tool row)
+     - 94,187 (sign-off's count)
+     - -0.336 ns routed, -0.677 ns after the ECO's first round, -0.072 ns after the ECO (flow); sign-off -0.072 ns (slow func and bist, 4 endpoints), every output met
+     - sign-off 0.146 ns over 4 endpoints
+     - +0.062 ns (fast, every mode); output hold +0.060 ns at ``panel_data[28]`` (fast)
+     - 0
+     - DRC and LVS clean, no antenna, no pin over a slew, capacitance or fanout limit
+     - 2,390 / 3,230 um
+     - not read
 
 Up to ``place-990f8a6``, timing is OpenROAD's with ideal clocks. From
 ``route-trial`` on, WNS and TNS are sign-off's, with propagated clocks and
@@ -730,7 +742,8 @@ and ``trial-buffers``), ``capture-hold.rst`` (``trial-capture-func`` and
 ``trial-capture-held``), ``full-3bb26c9.rst`` (with the ECO trial
 ``eco-held-delay``) and ``full-9f0a74c.rst`` (with ``full-1444977``), ``trace-full-9f0a74c.rst``,
 ``trial-reserve.rst``, ``full-7eb6dde.rst`` (with ``full-de62c23``),
-``full-5be9198.rst`` (with the trial ``sizing-full-5be9198``), with
+``full-5be9198.rst`` (with the trial ``sizing-full-5be9198``),
+``full-2103f4c.rst``, with
 the RTL records ``rtl-*.rst``, the bench records ``bench-*.rst`` (among
 them ``bench-pin-faults.rst`` and ``bench-frame-start.rst``) and
 ``bist-final.rst``, and the flow records ``repair-05c033f.rst``,
