@@ -75,8 +75,10 @@ SIGNOFF FAIL, 25 checks passed; ``make signoff`` exited with 1.
 Every slew, capacitance and fanout item of the electrical check passed in
 every mode and corner; the check failed only on the eight pending slew
 rows of ``full-5be9198``, under which nothing fails any more, and they are
-removed. With them gone this layout reads OPEN on the slack rows and
-routing's tool row; sign-off was not run again after the removal. The
+removed. With them gone, ``signoff run --only electrical,slack`` on the
+same build at 7554d2b (its own ``--out``) read ``PASS electrical 37 of 37
+items passed`` and ``OPEN slack 70 of 72`` on the two setup rows; the full
+sign-off was not run again. The
 SRAM BIST data inputs that missed setup behind the slew pins in
 ``full-5be9198`` now meet; the four setup endpoints left are register
 paths, worst slice 1's pixel predictor at -0.072 ns (-0.065 ns in
@@ -119,7 +121,8 @@ core grid), static drop 0.987% (VDD) and 0.938% (VSS) at 1.25 times.
 Not done
 --------
 
-- Sign-off was not run again after the eight stale slew rows were removed.
+- The full sign-off was not run again after the eight stale slew rows were
+  removed; electrical and slack alone were.
 - The four register setup endpoints had no repair beyond the ECO's rounds.
 - The layout picture (``doc/images/layout.png``) was drawn by
   ``flow/picture_gds.py`` from this run's final GDS, outside ``make``.

@@ -49,8 +49,8 @@ capacitance or fanout limit in any mode or corner, and every panel output
 meets in setup and hold. Slack missed by -0.072 ns in setup at the slow
 corner (4 register endpoints), which stands in `signoff/pending`.
 Electrical failed only on eight pending slew rows of the layout before,
-under which nothing failed any more, and those rows are removed; sign-off
-was not run again after that. Every checklist figure meets its target,
+under which nothing failed any more, and those rows are removed; a run of
+electrical and slack alone after that read electrical 37 of 37 passed. Every checklist figure meets its target,
 utilization included (52.94%).
 Rows that name `full-6e48aad` or `full-600ff0d` are the release's, whose
 RTL predates these repairs. Open: the setup miss of
